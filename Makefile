@@ -1,0 +1,11 @@
+# Luganville-DPD build
+# Tool-specific rules live in tools/; bench and flow settings beside their sources.
+
+export BUILD ?= build
+
+.PHONY: all
+all: bench
+
+include tb/bench.mk
+include tools/sim.mk
+include tools/flow.mk

@@ -1,0 +1,204 @@
+Luganville-DPD interface specification
+======================================
+
+This document says what is seen at every port and register of ``dpd``, cycle by cycle, fully enough to verify the block from its pins. The arithmetic behind the sample outputs and the adapter is in the Luganville-DPD specification. Cycles are counted on ``clk``; "cycle c" means the clock period whose rising edge at its end samples the inputs.
+
+Ports
+-----
+
+======================= ===== ======= ======== ======================================================
+port                    dir   width   edge     use
+======================= ===== ======= ======== ======================================================
+``clk``                 in    1       north    the only clock
+``rst_n``               in    1       west     asynchronous reset, active low
+``smp_valid``           in    1       west     sample or packet word present
+``smp_i``, ``smp_q``    in    16, 16  west     sample (Q1.15) or packet word
+``sts_valid``           out   1       west     status word present
+``sts_data``            out   16      west     status word
+``sts_ready``           in    1       west     the receiver takes the status word
+``obs_valid``           in    1       south    observation word present
+``obs_i``, ``obs_q``    in    16, 16  south    observed amplifier output (Q1.15)
+``main_valid``          out   1       east     main branch sample present
+``main_i``, ``main_q``  out   16, 16  east     main drive (Q1.15)
+``peak_valid``          out   1       east     peak branch sample present
+``peak_i``, ``peak_q``  out   16, 16  east     peak drive (Q1.15)
+``tx_en``               out   1       east     forward path running
+``scan_en``             in    1       north    scan shift; 0 in functional mode
+``scan_in``             in    16      north    scan chain inputs
+``scan_out``            out   16      north    scan chain outputs
+======================= ===== ======= ======== ======================================================
+
+Every input but ``sts_ready`` and ``rst_n`` goes straight to a register, and every output comes straight from one.
+
+Sample input
+------------
+
+The sample input carries bursts of samples while transmit is on and packets while it is off. It has no ready, so the block takes every word it is given: a valid word (``smp_valid`` high) is a burst sample, part of a packet, or discarded.
+
+While no burst is running the input is parsed into packets. A valid word is a packet header when the parser is between packets and ``smp_valid`` was low in the cycle before. A valid word that is between packets but follows a valid word is ignored, so the host must leave at least one idle cycle before every packet. That rule restores framing after any loss: after reset, after a refused burst, or after a packet that the host cut short. Inside a packet, idle cycles may fall between words.
+
+The cycle before a header may be a cycle in which reset was asserted. The flag that remembers it samples ``smp_valid`` in every cycle and is never reset.
+
+Packet words
+~~~~~~~~~~~~
+
+A header carries the opcode in ``smp_i[15:12]``, a length in ``smp_i[11:0]`` and an address in ``smp_q[15:0]``. A data word carries the 32-bit value {``smp_i``, ``smp_q``}.
+
+====== ======== ============================================================= ===================
+opcode name     length field                                                  status reply
+====== ======== ============================================================= ===================
+1      WRITE    data words that follow, written to address, address + 1, ...  none
+2      READ     addresses to read, 1 to 7; no data words follow               1 + 2 x length words
+3      TX_ON    1; the data word holds the burst length L in bits 23:0        1 word
+4      CAPTURE  0                                                             1 word
+5      ADAPT    0                                                             1 word
+6      SOLVE    0                                                             1 word
+7      FILL     0                                                             1 word
+8      CLEAR    0                                                             1 word
+other  (bad)    data words that follow, ignored                               1 word
+====== ======== ============================================================= ===================
+
+A packet whose opcode is unknown, or whose length field is wrong for its opcode (a READ of 0 or more than 7, a TX_ON whose length is not 1, a command with a nonzero length), consumes as many data words as its length field says (none for READ) and is answered BAD. A TX_ON with L = 0 is answered BAD and starts no burst.
+
+Bursts
+~~~~~~
+
+Let the TX_ON data word be on the pins in cycle c, and the command be accepted. Then:
+
+- the words in cycles c + 1 to c + L are burst samples, valid or not;
+- ``tx_en`` is high from cycle c + 2 to cycle c + L + 16;
+- the output for the sample of cycle c + n is on ``main_*`` and ``peak_*`` in cycle c + n + 16 (``FWD_LATENCY`` = 16);
+- the input is closed in cycles c + L + 1 to c + L + 17. Valid words there are discarded and set the sticky bit ``DISCARD``;
+- the TX_ON status (DONE) is written in cycle c + L + 18, and the next header may come in that cycle, if the cycle before it was idle.
+
+A refused or dropped TX_ON takes the same cycles: its L burst words are discarded without effect, ``tx_en`` stays low, the input is closed alike, and the refusal (REFUSED) is written when it reopens. A burst word is never parsed, so a refused burst cannot be mistaken for packets.
+
+A burst word with ``smp_valid`` low enters the forward path as zero, and its output cycle has ``main_valid`` and ``peak_valid`` low. Outputs with valid low are zero. Back-to-back bursts are sent as one TX_ON.
+
+Branch outputs and TX-enable
+----------------------------
+
+``main_valid`` and ``peak_valid`` are high together, in exactly the cycles c + n + 16 for which the word in cycle c + n was a valid burst sample. ``main_i``, ``main_q``, ``peak_i`` and ``peak_q`` then carry y_main and y_peak of that sample, and are zero in every other cycle. The outputs depend on the tables and breakpoints as they stood when the TX_ON was accepted, since neither can change during a burst.
+
+Observation input
+-----------------
+
+``obs_*`` is sampled only by the capture. Its words are used in the y window of an armed capture and ignored otherwise.
+
+Status output
+-------------
+
+Status words go out on ``sts_data`` with ``sts_valid``. A word is transferred in a cycle in which ``sts_valid`` and ``sts_ready`` are both high, and the next word, if any, is shown in the following cycle. ``sts_data`` holds still while ``sts_valid`` is high and ``sts_ready`` low. Each word is shown until transferred, and never again. ``sts_ready`` may change in any cycle.
+
+A status packet is a header word and its data words, never interleaved with another packet:
+
+========== ================================================================
+bits       header field
+========== ================================================================
+15:12      opcode of the request (1 to 8, or the unknown opcode)
+11:8       result: 0 DONE, 1 REFUSED, 2 BAD, 3 BUSY
+7:0        data words that follow
+========== ================================================================
+
+A READ reply has two data words per address, bits 31:16 of the register first, then bits 15:0.
+
+The status words wait in a FIFO of 16 words. When a packet that needs a reply is decoded, the words of that reply are reserved: 1 + 2n for a READ of n addresses, 1 for every other packet that has a reply. If fewer words are free than needed (16 less the words held and the words reserved), the packet is dropped: a READ is not answered, a command is not carried out, and the sticky bit ``DROPPED`` is set. A dropped TX_ON still takes its burst cycles, with ``tx_en`` low. So a command that was accepted always has room for its completion, however long the receiver holds ``sts_ready`` low.
+
+Order of status packets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reply is written when its request completes:
+
+- READ: a few cycles after its header, in packet order, after every earlier WRITE has taken effect;
+- BAD and REFUSED replies of commands other than TX_ON: a few cycles after the packet;
+- TX_ON: when the input reopens after its burst;
+- CAPTURE: when its y window closes;
+- CLEAR, ADAPT, SOLVE, FILL: when the adapter finishes.
+
+Replies from the same source (the parser's READ, BAD and REFUSED replies; bursts; the capture; the adapter) keep the order of their requests. Between sources, the order of replies whose requests complete within a few cycles of one another is free.
+
+Registers
+---------
+
+Addresses are 16 bits. Registers hold up to 32 bits, and unused bits read zero. A WRITE to an address that is not writable is ignored. A READ of an address that is not listed returns zero.
+
+=================== =========== ====== ========================================================================
+address             name        bits   meaning
+=================== =========== ====== ========================================================================
+0x0000              ID          15:0   0x4450, read only
+0x0001              PARAMS      15:0   ``FWD_LATENCY`` in 15:8, ``TERMS`` in 7:0, read only
+0x0002              STATE       6:0    read only: 0 tables valid, 1 R and z valid, 2 c valid, 3 capture valid,
+                                       4 capture armed, 5 adapter busy, 6 TX-enable
+0x0003              STICKY      4:0    write 1 to clear: 0 ``DROPPED``, 1 ``DISCARD``, 2 ``BADPKT``,
+                                       3 ``RANGE`` (a solve's quotient out of range), 4 ``WREFUSED``
+0x0010 + 8b + k     BP_GS       31:0   breakpoint k of branch b: gain G_k in 31:16, slope S_k in 15:0
+0x0020 + 8b + k     BP_IDX      5:0    breakpoint k of branch b: index I_k
+0x0030              CAP_LEN     8:0    pairs to capture, even, 2 to 256
+0x0031              CAP_DELAY   9:0    cycles from the x window to the y window
+0x0032              CAP_OFFSET  15:0   burst sample at which the x window opens
+0x0033              OBS_GAIN    15:0   g_obs, Q2.14
+0x0034              RLS_SCALE   17:0   sqrt(lambda) / 1.646760, over 131072
+0x0035              RLS_DELTA   23:0   sqrt(delta), Q8.16
+0x0036              MU_SHIFT    2:0    coefficient step 2^-MU_SHIFT
+0x1000 + 64 tb + i  TABLE       27:0   entry i of table tb (tb < 2 x ``TERMS``): real part in 27:14, imaginary
+                                       part in 13:0
+0x2000 + 2j         COEF_RE     31:0   real part of coefficient j (j < 6 x ``TERMS``), sign-extended from 24 bits
+0x2001 + 2j         COEF_IM     31:0   imaginary part of coefficient j, alike
+=================== =========== ====== ========================================================================
+
+Reset clears every register. Until they are written, the breakpoint gains are zero and so are both branch outputs.
+
+A write is refused, and sets ``WREFUSED``, where it would change what a running unit uses: a table entry while a FILL runs; a coefficient, a breakpoint, ``OBS_GAIN``, ``RLS_SCALE``, ``RLS_DELTA`` or ``MU_SHIFT`` while the adapter is busy; ``CAP_LEN``, ``CAP_DELAY`` or ``CAP_OFFSET`` while a capture is armed. A READ that includes a table entry while a FILL runs, or a coefficient while the adapter is busy, is answered BUSY with zero in those words and the other words read as usual.
+
+Commands
+--------
+
+============ ====================================================== ===============================================
+command      refused when                                           effect
+============ ====================================================== ===============================================
+TX_ON        tables not valid, or a FILL runs                       the burst described above
+CAPTURE      a capture is armed, or an ADAPT runs; ``CAP_LEN`` odd, clears capture valid and arms the capture; on
+             below 2 or above 256 gives BAD                         completion, capture valid
+ADAPT        adapter busy, R and z not valid, capture not valid,    rotates every captured row into R and z
+             or a capture armed
+SOLVE        adapter busy, R and z not valid, or c not valid        updates c, then R = sqrt(delta) I, z = 0
+FILL         adapter busy, c not valid, or TX-enable high           writes every table; on completion, tables valid
+CLEAR        adapter busy                                           R = sqrt(delta) I, z = 0, c = identity; on
+                                                                    completion, R and z valid and c valid
+============ ====================================================== ===============================================
+
+CLEAR, ADAPT, SOLVE and FILL share the adapter, which is busy from acceptance to completion. A WRITE packet that starts at 0x2000 with at least 12 x ``TERMS`` data words writes every coefficient part and marks c valid, as CLEAR does. Nothing else marks the tables, c, or R and z valid, so after reset TX_ON, ADAPT, SOLVE and FILL are refused until the host has run CLEAR (or written c) and FILL.
+
+ADAPT at ``TERMS`` = 2 takes at most 2,000 cycles per captured pair. An ADAPT or SOLVE may run during a burst, since it needs neither the input nor the tables.
+
+Where requests meet
+-------------------
+
+======================================== ==================================================================
+case                                     outcome
+======================================== ==================================================================
+packet write against a forward read      cannot meet: packets are not parsed during a burst or its drain
+table write by packet against FILL       write refused (``WREFUSED``); READ of the table answered BUSY
+FILL against TX_ON                       TX_ON refused while FILL runs; FILL cannot arrive during a burst
+capture writes against adapter reads     cannot meet: ADAPT is refused while a capture is armed, CAPTURE
+                                         while ADAPT runs
+coefficient access against the adapter   write refused, READ answered BUSY while the adapter is busy
+two commands for the adapter             the second is refused while the first runs
+status FIFO full                         the request is dropped (``DROPPED``); accepted commands keep their
+                                         reserved word
+completions in the same cycle            each packet whole; order between sources is free
+======================================== ==================================================================
+
+Reset
+-----
+
+``rst_n`` is sampled on rising edges. If it is low at the end of cycle r, every output is quiet from cycle r + 6 until release: ``sts_valid``, ``main_valid``, ``peak_valid`` and ``tx_en`` low, data outputs zero, ``scan_out`` aside. Words on the sample input from cycle r + 5 on are not taken, and a burst in progress is abandoned: its remaining words are parsed as packets after release, subject to the idle rule. If ``rst_n`` is high at the end of cycle s after being low, the first word that can be taken is the one in cycle s + 5, and it is a header if ``smp_valid`` was low in cycle s + 4. A status word can be shown from cycle s + 6.
+
+After reset the registers, the status FIFO and every validity flag are clear. The SRAM contents are kept but are never used before they are rewritten: TX_ON needs a FILL, ADAPT needs a capture and a CLEAR, and SOLVE and FILL need c.
+
+There is one clock and one reset, so no part of the block is reset alone.
+
+Scan
+----
+
+With ``scan_en`` high, every flop shifts from its chain's ``scan_in`` bit to its ``scan_out`` bit on each rising edge, in mode ``shift`` at 5 ns. With ``scan_en`` low the scan ports have no effect and ``scan_out`` is not specified.

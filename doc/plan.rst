@@ -1,0 +1,276 @@
+Luganville-DPD specification
+============================
+
+Luganville-DPD is the digital predistorter of one transmit chain. It is hardened as one flat ASAP7 block (level ``dpd``, top module ``dpd``) clocked at 1228.8 MHz. Every cycle it takes one complex sample, splits it into a main and a peak drive for a dual-input Doherty amplifier, predistorts each drive with a table-based memory polynomial and sends both results to their DACs. A slow loop captures the input and the observed amplifier output, fits the polynomial coefficients by QR-decomposition recursive least squares (QR-RLS), and refills the tables while transmit is off.
+
+This document fixes the number formats, the arithmetic and the pipeline. What is seen at the ports and registers, packet by packet and cycle by cycle, is in the interface specification (Luganville-DPD interface specification). The reference model in ``model/`` implements both documents and is the arbiter of every bit.
+
+Sizing
+------
+
+``TERMS`` is the number of terms per branch. It is a constant of the RTL package and of the model (2 at this release; 1 to 3 are supported). The block holds 2 x ``TERMS`` term tables and fits N = 6 x ``TERMS`` complex coefficients (three polynomial orders per term).
+
+========== ========= ========== ================
+``TERMS``  tables    N          SRAM macros
+========== ========= ========== ================
+1          2         6          4
+2          4         12         6
+3          6         18         8
+========== ========= ========== ================
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. Qm.n means m integer bits including the sign and n fraction bits.
+
+=============================== ======== ========= ==================================
+quantity                        bits     format    note
+=============================== ======== ========= ==================================
+input sample x, observation y   16 + 16  Q1.15     I and Q
+squared magnitude p             32       unsigned  i^2 + q^2
+magnitude index idx             6        unsigned  0 to 63
+split gain g                    16       unsigned  value g / 32768, 1.0 = 32768
+split slope                     16       Q1.15     gain LSBs per index step
+drive u                         16 + 16  Q1.15
+table entry T                   14 + 14  Q2.12     1.0 = 4096
+branch output                   16 + 16  Q1.15
+observation gain g_obs          16       Q2.14     1.0 = 16384
+regressor, desired value, R, z  24 + 24  Q8.16     1.0 = 65536
+coefficient c, update dc        24 + 24  Q2.22     1.0 = 4194304
+rotation unit datapath          30       Q12.18    internal, two guard bits
+scale constants                 18       unsigned  value C / 131072
+=============================== ======== ========= ==================================
+
+Rounding is always half up: a value v is shifted right by k with round half up as (v + 2^(k-1)) >>> k, where >>> is the arithmetic shift. Saturation to n bits clamps to [-2^(n-1), 2^(n-1) - 1]. Both are written rnd_k and sat_n below.
+
+Forward path
+------------
+
+Branch b (0 main, 1 peak) computes, for burst sample n,
+
+   y_b(n) = sat_16( rnd_12( sum over t of u_b(n - m(t)) * T_b,t[ idx(n - k(t)) ] ) )
+
+where the products are complex and exact (16 x 14 bits, 31-bit sum of two products) and the sum over terms is exact.
+
+Every word of the sample input that is not a burst sample, and every burst word with ``smp_valid`` low, enters the forward path as the sample 0 + 0j. Samples before the first of a burst are therefore zero, which fixes the history that the delayed terms see at the start of each burst, and the output in a cycle without a valid sample is forced to zero.
+
+Term delays
+~~~~~~~~~~~
+
+===== ========= ===== ===== ==============================================
+term  kind      m(t)  k(t)  table read at
+===== ========= ===== ===== ==============================================
+0     aligned   0     0     the current sample's index
+1     lagging   1     2     the index of the sample two earlier
+2     leading   1     0     the current index, applied to the previous drive
+===== ========= ===== ===== ==============================================
+
+Term 2 exists only when ``TERMS`` is 3. Table number tb = b x ``TERMS`` + t.
+
+Envelope
+~~~~~~~~
+
+   p = i^2 + q^2 (unsigned, up to 2^31)
+
+   idx = min(63, p >> 24)
+
+so idx steps uniformly in power, with full scale (|x| = 1.0, p = 2^30) at 64 and everything above saturating at 63.
+
+Split
+~~~~~
+
+Each branch has eight breakpoints k = 0 to 7, each a register triple (index I_k, gain G_k, slope S_k). Breakpoints are meant to be in ascending order of index, with I_0 = 0, but any contents give a defined result:
+
+   s = number of k in 1..7 with I_k <= idx
+
+   d = idx - I_s (signed, -63 to 63)
+
+   g = clamp(G_s + S_s x d, 0, 65535)
+
+   u = sat_16( rnd_15( g x x ) ) for the I and Q parts separately
+
+The adapter computes its own drives from captured samples with the same rule and the same registers.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The forward latency ``FWD_LATENCY`` is 16 cycles: the output for the burst sample that is on the ``smp_*`` pins in cycle c is on the ``main_*`` and ``peak_*`` pins in cycle c + 16. It does not depend on configuration. The stages below are the RTL's; only the total is specified.
+
+====== =====================================================================
+stage  work
+====== =====================================================================
+F0     input port register
+F1     zero for non-samples, squares of I and Q
+F2     sum of squares
+F3     index with saturation, registered and replicated for the broadcast
+F4     index copies at the tables; segment select; table address register
+F5     SRAM read (the macro's own register); gain interpolation
+F6     table read data register; gain, then drive products
+F7-F9  drive product, rounding and saturation; drive delay lines
+F10-12 complex multiply: partial products, compression, final add
+F13    sum of terms
+F14    rounding and saturation
+F15    output register (nothing between flop and pin)
+====== =====================================================================
+
+The index, the table data and the drive meet at the complex multiplier. The table address and SRAM stages run in parallel with the gain interpolation and drive product, so the latency is set by the drive path.
+
+Capture
+-------
+
+Capture is armed by the CAPTURE command and records L pairs (2 <= L <= 256, L even, from ``CAP_LEN``). The x window opens at burst sample ``CAP_OFFSET`` (counting from 0 at the first sample) of the first burst after arming, and takes L consecutive cycles. Pair i holds x(i), the word that entered the forward path in that cycle (zero where it was not a valid sample). The y window opens ``CAP_DELAY`` cycles (0 to 1023) after the x window and takes L consecutive cycles of the observation input, a word with ``obs_valid`` low being stored as zero. If the burst ends before its sample ``CAP_OFFSET``, the capture stays armed for the next burst. Capture completes when the y window closes.
+
+The 256 x 64 SRAM holds x in words 0 to 127 and y in words 128 to 255, two samples a word: sample 2w in bits 31:0 and sample 2w + 1 in bits 63:32, each with I in the low half and Q in the high half. Each stream completes a word every second cycle, and a one-word holding register on y delays its write by one cycle when both complete in the same cycle, so the single port is enough.
+
+A capture whose x window opened at burst sample 0 is marked as starting with the burst. The captured length and that mark are kept for the adapter.
+
+Adapter
+-------
+
+The adapter fits the coefficient vector c (N complex values) by direct learning. Coefficient j = (b x ``TERMS`` + t) x 3 + p belongs to branch b, term t and polynomial order p. Table tb is filled from coefficients 3 tb to 3 tb + 2.
+
+All of its arithmetic runs in one pipelined rotation unit (``dpd_givens``), one operation a cycle, and in a few adders and small multipliers of the sequencer. The results of each operation below are defined exactly. The order in which independent operations enter the unit is free and does not change any result.
+
+Rotation unit
+~~~~~~~~~~~~~
+
+The unit works on 30-bit values. A 24-bit input a enters as a x 4 (two guard bits). It runs NI = 20 iterations, i = 0 to 19, and an output v leaves as
+
+   out = sat_24( rnd_19( v x C ) )
+
+where C is the operation's 18-bit scale constant. Shifts inside the iterations are arithmetic and truncate.
+
+=========================== ===============================================================================
+operation                   definition
+=========================== ===============================================================================
+circular vectoring CV(x,y)  zero flag Z = (x = 0 and y = 0). Quadrant flag Q = (x < 0); if Q, x = -x and y = -y.
+                            For each i: D_i = (y >= 0); if D_i, x += y >>> i and y -= x >>> i, else x -= y >>> i
+                            and y += x >>> i (both updates use the values before the iteration).
+                            Output x. The direction word (Z, Q, D_0..D_19) is kept for the rotations that follow.
+circular rotation CR(x,y,W) with direction word W: if Z, the iterations are skipped and the input leaves unchanged;
+                            otherwise the quadrant step and the iterations of CV run with the stored Q and D_i.
+                            Outputs x and y.
+linear rotation LR(x,y,z)   z is 24-bit Q2.22. For each i: if z >= 0, y += x >>> i and z -= 2^(22 - i); otherwise
+                            y -= x >>> i and z += 2^(22 - i). Output y, which is y + x z to within 2^-19 x.
+linear vectoring LV(x,y)    q = 0. For each i: if y >= 0, y -= x >>> i and q += 2^(22 - i); otherwise y += x >>> i and
+                            q -= 2^(22 - i). Output q (24-bit Q2.22, no scaling), the quotient y / x.
+=========================== ===============================================================================
+
+Scale constants: K_INV = 79594 (1 / 1.646760, the inverse gain of 20 circular iterations), the register ``RLS_SCALE`` (sqrt(lambda) / 1.646760, 79438 for lambda = 1 - 2^-8), and ONE = 131072. A circular output that belongs to the regression row takes K_INV, one that belongs to R or z takes ``RLS_SCALE``, and a bypassed one (Z set) takes ONE. Linear rotation outputs take ONE.
+
+Note that the forgetting factor is applied to R and z after each rotation rather than before it. Each entry of R and z is rotated exactly once per row, so after a row R^H R = lambda (R_old^H R_old + a^H a): every row's weight carries one extra factor lambda, which cancels in the solve.
+
+Regression row
+~~~~~~~~~~~~~~
+
+For captured pair i the sequencer computes, with u_b from the adapter's own split and v = idx / 64,
+
+   a_j = phi_b,t,p(i) = u_b(i - m(t)) x v(i - k(t))^p
+
+   e = x(i) - g_obs x y(i)
+
+in Q8.16, exactly as integers:
+
+   phi_p0 = 2 u,  phi_p1 = rnd_5(u x idx),  phi_p2 = rnd_11(u x idx^2)
+
+   e = 2 x - rnd_13(g_obs x y)
+
+with u, x and y the 16-bit parts and idx the index of the delayed sample. If the capture started with the burst, samples before pair 0 are zero and rows start at i = 0; otherwise rows start at i = 2.
+
+QR update
+~~~~~~~~~
+
+R is upper triangular, N x N, with a real diagonal. z has N entries. The row (a_0 .. a_N-1, e) is rotated in, column by column, for j = 0 to N - 1:
+
+1. PV: CV(re a_j, im a_j) with K_INV gives m = |a_j| and the phase word P_j.
+2. PR: for every k > j, and for e, CR(re a_k, im a_k, P_j) with K_INV gives the new a_k.
+3. AV: CV(r_jj, m) with ``RLS_SCALE`` gives the new r_jj and the angle word A_j.
+4. AR: for every k > j, CR(re r_jk, re a_k, A_j) gives the new re r_jk (``RLS_SCALE``) and re a_k (K_INV), and CR(im r_jk, im a_k, A_j) the imaginary parts alike. z_j and e are treated as r_jN and a_N.
+
+A zero a_j (a peak branch at low drive, for example) gives a zero direction word, and its rotations pass their inputs unchanged. Column j + 1 can start once its own element a_j+1 has left step 4, so one column costs a phase vectoring, an angle vectoring and one rotation, about 80 cycles. At N = 12 a row costs about 1,000 cycles when steps overlap and about 1,300 when each column drains first, against the limit of 2,000 cycles a pair.
+
+Solve
+~~~~~
+
+SOLVE back-substitutes R dc = z for j = N - 1 down to 0:
+
+1. n = z_j. For k = j + 1 to N - 1 in order: re n = LR(re r_jk, re n, -re dc_k), then re n = LR(im r_jk, re n, im dc_k); im n = LR(re r_jk, im n, -im dc_k), then im n = LR(im r_jk, im n, -re dc_k).
+2. If r_jj <= 0, or |re n| >= 2 r_jj, re dc_j = 0 and the range flag is set; otherwise re dc_j = LV(r_jj, re n). The imaginary part alike.
+
+Then c_j = sat_24(c_j + rnd_mu(dc_j)) for every j, part by part, where mu = ``MU_SHIFT`` (0 to 7, and rnd_0 is the identity). Finally R = sqrt(delta) I (r_jj = ``RLS_DELTA``, every other entry zero) and z = 0, exactly as CLEAR writes them.
+
+Because CLEAR and SOLVE leave sqrt(delta) on the diagonal, a column that no capture excites keeps a nonzero pivot, and its update stays at rounding level.
+
+Table fill
+~~~~~~~~~~
+
+FILL evaluates, for every table tb and bin 0 to 63, with v = bin x 2^16 (bin / 64 in Q2.22),
+
+   h = LR(c_2, c_1, v), then h = LR(h, c_0, v)
+
+part by part, where c_p is coefficient 3 tb + p, and writes T_tb[bin] = sat_14(rnd_10(h)) for each part. CLEAR sets c to identity: c = 1.0 for t = 0, p = 0 in each branch and zero elsewhere, which fills t0 with 1.0 and the other tables with zero.
+
+Adapter SRAM
+~~~~~~~~~~~~
+
+The 256 x 128 SRAM holds one complex entry a word, real part in bits 23:0 and imaginary part in bits 47:24. R entry (j, k), j <= k, is at word j x N - j (j - 1) / 2 + (k - j); z_j follows at N (N + 1) / 2 + j; the real and imaginary parts of c_j follow in words of their own at N (N + 3) / 2 + 2 j and + 2 j + 1, so that a packet writes a coefficient part without reading first. At N = 18 that is 225 words. The plan allowed two entries a word; one a word avoids a read-modify-write of the partner entry on every rotation, and still fits.
+
+Control
+-------
+
+The control unit parses configuration packets from the sample input while transmit is off, holds the registers, issues commands to the units, returns status packets and drives the TX-enable. The packet formats, registers, commands and the rules for refusing them are in the interface specification.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer and a three-stage registered fan-out, so every register sees a synchronous reset five cycles after ``rst_n`` falls and leaves it five cycles after ``rst_n`` rises. Reset clears every register but two unreset flags that sample ``smp_valid`` for framing. The SRAM contents survive but are stale, and validity flags in registers guard them. The interface specification gives the cycles at the ports.
+
+Clocking
+--------
+
+There is one clock, ``clk``: 813.8 ps in mode ``func`` and 5 ns in mode ``shift`` (``scan_en`` held at 1). It enters at the middle of the north edge and runs on a trunk of about 58 um to four root clock gates at the centre of the die:
+
+============ ====================================================== ===========================
+gate         enable (registered beside the gate)                    clocks
+============ ====================================================== ===========================
+forward      TX-enable                                              F1 to the output registers
+tables       TX-enable, a fill, or a table access by packet         term tables and their ports
+capture      capture armed                                          capture unit, obs registers
+adapter      adapter busy, a command or coefficient access pending  adapter, rotation, fill
+============ ====================================================== ===========================
+
+The sample port register, demultiplexer, parser, registers, status path and the ``tx_en`` port register stay on the ungated clock, because packets arrive while transmit is off. Each enable register takes its next value in the cycle before the gated edges it must pass, and each gate's enable is forced on while reset is asserted so that synchronous resets reach the gated registers. Synthesis infers fine-grained gates under these. Every gate's test enable is ``scan_en``.
+
+The mean insertion delay target is 250 ps at the slow corner, with at most one gate level between a root gate and a port register, and the port registers within 5% of the period (40.7 ps) of the mean arrival.
+
+Test
+----
+
+Full scan: every flop is a scan flop, stitched by placement into 16 chains after global placement (``scan_in[15:0]``, ``scan_out[15:0]``). The scan ports stand in the RTL, with the outputs tied low until stitching.
+
+Memories
+--------
+
+============== =============== ======= =============== ======================
+use            macro           count   size (um)       wrapper
+============== =============== ======= =============== ======================
+term tables    fakeram7_64x28  4       14.63 x 6.0     ``dpd_ram_table``
+capture        fakeram_256x64  1       16.72 x 42.0    ``dpd_ram_capture``
+adapter        fakeram_256x128 1       16.72 x 84.0    ``dpd_ram_adapter``
+============== =============== ======= =============== ======================
+
+All are single-port with a one-cycle read (clock to data 218 ps typical). Their Liberty views are typical-only, so their timing figures are estimates and carry a 10% derate. The project writes their simulation models (``sim/``). Macro area at ``TERMS`` = 2 is 2,458 um^2.
+
+Floorplan
+---------
+
+The outline is (synthesized cell area with scan flops, plus macro area) / 0.53, at 1.4 : 1 width to height. It is derived from the first synthesis and fixed at RTL freeze. The clock tree, hold buffers and repair are expected to add about 15% of cell area, so the routed density ends near 60%.
+
+- The adapter SRAM sits flush with the west edge in the south-west corner, pins facing east, with the rotation unit and adapter logic east of it along the south edge.
+- The capture SRAM sits flush with the south edge east of the adapter logic, pins facing the observation pins and the adapter.
+- The west pins (``smp_*``, ``sts_*``, ``rst_n``) lie in the strip above the adapter SRAM. The input registers, envelope and control sit in the north-west.
+- The term tables sit in the middle of the die in two pairs, main above peak, pins facing their multipliers, with the index broadcast arriving from the west.
+- Branch sums, saturation and output registers lie along the east edge, with the outputs spread over its full height.
+- ``clk`` is at the middle of the north edge, with the scan ports on either side of it.
+
+Power uses M1 and M2 rails, M5 and M6 stripes, and a mesh on M8 and M9 whose M9 stripes are the block's power pins. Signals route on M1 to M7. The SRAMs' M4 supply pins join M5 stripes in a macro grid. The static drop limit is 3% per rail at the workload's power, with 4 mW per 64 x 28 SRAM and 6 mW per larger one. Flops and the clock tree use LVT cells, and SLVT cells are used only where a path needs them, at most 35% of the cells.

@@ -1,0 +1,2 @@
+include = "signoff/dpd.limits.toml"
+design = "design.json"
