@@ -1,0 +1,452 @@
+// Unit testbench of the rotation unit against a bit-exact reference of its four operations
+`timescale 1ps / 1ps
+
+module givens_tb;
+  import dpd_pkg::*;
+
+  localparam int LATENCY = 24;
+  localparam int OPERATIONS = 40000;
+  localparam logic [CW-1:0] RLS_SCALE = 18'd79438;
+
+  localparam logic [1:0] ROT_CV = 2'd0;
+  localparam logic [1:0] ROT_CR = 2'd1;
+  localparam logic [1:0] ROT_LR = 2'd2;
+  localparam logic [1:0] ROT_LV = 2'd3;
+
+  logic          clk = 1'b0;
+  logic          rst = 1'b1;
+  logic          op_valid = 1'b0;
+  logic [1:0]    op_kind = '0;
+  logic [AW-1:0] op_x = '0;
+  logic [AW-1:0] op_y = '0;
+  logic [AW-1:0] op_z = '0;
+  logic          op_word = 1'b0;
+  logic          op_keep = 1'b0;
+  logic [CW-1:0] op_scale_x = '0;
+  logic [CW-1:0] op_scale_y = '0;
+  logic [7:0]    op_tag = '0;
+  logic          res_valid;
+  logic [AW-1:0] res_x;
+  logic [AW-1:0] res_y;
+  logic [7:0]    res_tag;
+
+  dpd_givens dut (
+    .clk,
+    .rst,
+    .op_valid,
+    .op_kind,
+    .op_x,
+    .op_y,
+    .op_z,
+    .op_word,
+    .op_keep,
+    .op_scale_x,
+    .op_scale_y,
+    .op_tag,
+    .res_valid,
+    .res_x,
+    .res_y,
+    .res_tag
+  );
+
+  always #407 clk = ~clk;
+
+  // Reference arithmetic, written from the operation table as plainly as possible
+  typedef struct {
+    bit        zero;
+    bit        quadrant;
+    bit [19:0] direction;
+  } word_t;
+
+  typedef struct {
+    longint cycle;
+    bit [1:0] kind;
+    bit [7:0] tag;
+    bit check_x;
+    bit check_y;
+    longint x;
+    longint y;
+    bit keep;
+    word_t word;
+  } expect_t;
+
+  function automatic longint scale_out(longint v, longint scale);
+    longint r;
+    r = (v * scale + (64'sd1 <<< 18)) >>> 19;
+    if (r > 64'sd8388607) begin
+      r = 64'sd8388607;
+    end
+    if (r < -64'sd8388608) begin
+      r = -64'sd8388608;
+    end
+    return r;
+  endfunction
+
+  function automatic longint widen(logic [AW-1:0] a);
+    return longint'($signed(a)) * 4;
+  endfunction
+
+  function automatic void circular(inout longint x, inout longint y, inout word_t w, input bit vectoring);
+    longint x_next;
+    longint y_next;
+    if (w.quadrant) begin
+      x = -x;
+      y = -y;
+    end
+    for (int i = 0; i < NI; i++) begin
+      if (vectoring) begin
+        w.direction[i] = (y >= 0);
+      end
+      if (w.direction[i]) begin
+        x_next = x + (y >>> i);
+        y_next = y - (x >>> i);
+      end else begin
+        x_next = x - (y >>> i);
+        y_next = y + (x >>> i);
+      end
+      x = x_next;
+      y = y_next;
+    end
+  endfunction
+
+  function automatic void reference_cv(input logic [AW-1:0] ax, ay, input logic [CW-1:0] scale,
+                                       output longint out_x, output word_t w);
+    longint x;
+    longint y;
+    x = widen(ax);
+    y = widen(ay);
+    w.zero = (x == 0) && (y == 0);
+    w.quadrant = (x < 0);
+    w.direction = '0;
+    circular(x, y, w, 1'b1);
+    out_x = scale_out(x, w.zero ? longint'(SCALE_ONE) : longint'(scale));
+  endfunction
+
+  function automatic void reference_cr(input logic [AW-1:0] ax, ay, input word_t w,
+                                       input logic [CW-1:0] scale_x, scale_y,
+                                       output longint out_x, out_y);
+    longint x;
+    longint y;
+    word_t used;
+    x = widen(ax);
+    y = widen(ay);
+    used = w;
+    if (w.zero) begin
+      out_x = scale_out(x, longint'(SCALE_ONE));
+      out_y = scale_out(y, longint'(SCALE_ONE));
+    end else begin
+      circular(x, y, used, 1'b0);
+      out_x = scale_out(x, longint'(scale_x));
+      out_y = scale_out(y, longint'(scale_y));
+    end
+  endfunction
+
+  function automatic longint reference_lr(logic [AW-1:0] ax, ay, az);
+    longint x;
+    longint y;
+    longint z;
+    x = widen(ax);
+    y = widen(ay);
+    z = longint'($signed(az));
+    for (int i = 0; i < NI; i++) begin
+      if (z >= 0) begin
+        y = y + (x >>> i);
+        z = z - (64'sd1 <<< (22 - i));
+      end else begin
+        y = y - (x >>> i);
+        z = z + (64'sd1 <<< (22 - i));
+      end
+    end
+    return scale_out(y, longint'(SCALE_ONE));
+  endfunction
+
+  function automatic longint reference_lv(logic [AW-1:0] ax, ay);
+    longint x;
+    longint y;
+    longint q;
+    x = widen(ax);
+    y = widen(ay);
+    q = 0;
+    for (int i = 0; i < NI; i++) begin
+      if (y >= 0) begin
+        y = y - (x >>> i);
+        q = q + (64'sd1 <<< (22 - i));
+      end else begin
+        y = y + (x >>> i);
+        q = q - (64'sd1 <<< (22 - i));
+      end
+    end
+    return q;
+  endfunction
+
+  // Operand choice
+  function automatic logic [AW-1:0] pick_operand();
+    int choice;
+    choice = $urandom_range(0, 15);
+    case (choice)
+      0: return '0;
+      1: return 24'sd1;
+      2: return -24'sd1;
+      3: return 24'h7fffff;
+      4: return 24'h800000;
+      5: return 24'h800001;
+      6: return AW'($signed(10'($urandom)));
+      7: return AW'($signed(16'($urandom)));
+      default: return AW'($urandom);
+    endcase
+  endfunction
+
+  function automatic logic [CW-1:0] pick_scale();
+    int choice;
+    choice = $urandom_range(0, 7);
+    case (choice)
+      0, 1, 2: return K_INV;
+      3, 4: return RLS_SCALE;
+      5: return SCALE_ONE;
+      6: return 18'h3ffff;
+      default: return CW'($urandom);
+    endcase
+  endfunction
+
+  // Scoreboard
+  expect_t pending[$];
+  word_t   phase_word;
+  word_t   angle_word;
+  longint  cycle = 0;
+  int      checked = 0;
+  int      errors = 0;
+  int      issued = 0;
+  bit [7:0] next_tag = '0;
+  int      kind_count[4] = '{0, 0, 0, 0};
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 20) begin
+      $display("mismatch at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  task automatic check_result();
+    expect_t e;
+    if (!res_valid) begin
+      return;
+    end
+    if (pending.size() == 0) begin
+      fail("result with nothing pending");
+      return;
+    end
+    e = pending.pop_front();
+    checked++;
+    if (cycle != e.cycle + LATENCY) begin
+      fail($sformatf("latency %0d, expected %0d", cycle - e.cycle, LATENCY));
+    end
+    if (res_tag != e.tag) begin
+      fail($sformatf("tag %0d, expected %0d", res_tag, e.tag));
+    end
+    if (e.check_x && longint'($signed(res_x)) != e.x) begin
+      fail($sformatf("kind %0d tag %0d x %0d, expected %0d", e.kind, e.tag, $signed(res_x), e.x));
+    end
+    if (e.check_y && longint'($signed(res_y)) != e.y) begin
+      fail($sformatf("kind %0d tag %0d y %0d, expected %0d", e.kind, e.tag, $signed(res_y), e.y));
+    end
+    if (e.kind == ROT_CV) begin
+      if (e.keep) begin
+        angle_word = e.word;
+      end else begin
+        phase_word = e.word;
+      end
+    end
+  endtask
+
+  task automatic issue(input bit [1:0] kind, input logic [AW-1:0] x, y, z, input bit word, keep,
+                       input logic [CW-1:0] scale_x, scale_y);
+    expect_t e;
+    e.cycle = cycle;
+    e.kind = kind;
+    e.tag = next_tag;
+    e.keep = keep;
+    e.check_x = 1'b0;
+    e.check_y = 1'b0;
+    e.x = 0;
+    e.y = 0;
+    e.word = '{zero: 1'b0, quadrant: 1'b0, direction: '0};
+    case (kind)
+      ROT_CV: begin
+        reference_cv(x, y, scale_x, e.x, e.word);
+        e.check_x = 1'b1;
+      end
+      ROT_CR: begin
+        reference_cr(x, y, word ? angle_word : phase_word, scale_x, scale_y, e.x, e.y);
+        e.check_x = 1'b1;
+        e.check_y = 1'b1;
+      end
+      ROT_LR: begin
+        e.y = reference_lr(x, y, z);
+        e.check_y = 1'b1;
+      end
+      default: begin
+        e.x = reference_lv(x, y);
+        e.check_x = 1'b1;
+      end
+    endcase
+    pending.push_back(e);
+    kind_count[kind]++;
+    issued++;
+    op_valid <= 1'b1;
+    op_kind <= kind;
+    op_x <= x;
+    op_y <= y;
+    op_z <= z;
+    op_word <= word;
+    op_keep <= keep;
+    op_scale_x <= scale_x;
+    op_scale_y <= scale_y;
+    op_tag <= next_tag;
+    next_tag++;
+  endtask
+
+  task automatic idle();
+    op_valid <= 1'b0;
+    op_kind <= 2'($urandom);
+    op_x <= AW'($urandom);
+    op_y <= AW'($urandom);
+    op_z <= AW'($urandom);
+  endtask
+
+  // One cycle: check what the unit shows, then drive the next operation
+  task automatic step();
+    @(negedge clk);
+    cycle++;
+    check_result();
+  endtask
+
+  task automatic issue_random();
+    bit [1:0] kind;
+    logic [AW-1:0] x;
+    logic [AW-1:0] y;
+    logic [AW-1:0] z;
+    kind = 2'($urandom);
+    x = pick_operand();
+    y = pick_operand();
+    z = pick_operand();
+    if (kind == ROT_CV && $urandom_range(0, 9) == 0) begin
+      x = '0;
+      y = '0;
+    end
+    if (kind == ROT_LV && $urandom_range(0, 3) == 0) begin
+      x = AW'($urandom_range(1, 4194303));
+      y = AW'(2 * $signed(x) - 1 + $urandom_range(0, 2));
+      if ($urandom_range(0, 1) == 1) begin
+        y = -y;
+      end
+    end
+    issue(kind, x, y, z, 1'($urandom), 1'($urandom), pick_scale(), pick_scale());
+  endtask
+
+  task automatic drain();
+    for (int i = 0; i < LATENCY + 4; i++) begin
+      step();
+      idle();
+    end
+  endtask
+
+  task automatic apply_reset();
+    rst <= 1'b1;
+    idle();
+    for (int i = 0; i < 3; i++) begin
+      step();
+      if (res_valid) begin
+        fail("result during reset");
+      end
+    end
+    pending.delete();
+    phase_word = '{zero: 1'b0, quadrant: 1'b0, direction: '0};
+    angle_word = '{zero: 1'b0, quadrant: 1'b0, direction: '0};
+    rst <= 1'b0;
+  endtask
+
+  // Directed corners for each operation
+  task automatic directed();
+    logic [AW-1:0] corner[8];
+    corner = '{24'h000000, 24'h000001, 24'hffffff, 24'h7fffff, 24'h800000, 24'h800001, 24'h400000, 24'hc00000};
+    foreach (corner[a]) begin
+      foreach (corner[b]) begin
+        step();
+        issue(ROT_CV, corner[a], corner[b], '0, 1'b0, b[0], K_INV, RLS_SCALE);
+        step();
+        issue(ROT_CR, corner[b], corner[a], '0, b[0], 1'b0, RLS_SCALE, K_INV);
+        step();
+        issue(ROT_LR, corner[a], corner[b], corner[(a + b) % 8], 1'b0, 1'b0, K_INV, K_INV);
+        step();
+        issue(ROT_LV, corner[a], corner[b], '0, 1'b0, 1'b0, K_INV, K_INV);
+      end
+    end
+    drain();
+
+    // Rotation issued in the cycle its vectoring result appears, and in the cycle before
+    for (int gap = LATENCY - 2; gap <= LATENCY + 1; gap++) begin
+      step();
+      issue(ROT_CV, 24'h123456, 24'hfedcba, '0, 1'b0, 1'b1, K_INV, K_INV);
+      for (int i = 1; i < gap; i++) begin
+        step();
+        idle();
+      end
+      step();
+      issue(ROT_CR, 24'h3a5a5a, 24'hc0ffee, '0, 1'b1, 1'b0, RLS_SCALE, K_INV);
+      drain();
+      step();
+      issue(ROT_CV, 24'h000000, 24'h000000, '0, 1'b0, 1'b1, K_INV, K_INV);
+      drain();
+    end
+  endtask
+
+  initial begin
+    int count_before;
+    apply_reset();
+    directed();
+
+    for (int n = 0; n < OPERATIONS; n++) begin
+      step();
+      if ($urandom_range(0, 9) < 3) begin
+        idle();
+      end else begin
+        issue_random();
+      end
+    end
+    drain();
+
+    // Reset in mid-traffic, then an operation in the first cycle after it
+    for (int n = 0; n < 10; n++) begin
+      step();
+      issue_random();
+    end
+    count_before = checked;
+    apply_reset();
+    issue(ROT_CR, 24'h234567, 24'h765432, '0, 1'b1, 1'b0, K_INV, K_INV);
+    step();
+    issue_random();
+    drain();
+    if (checked != count_before + 2) begin
+      fail($sformatf("%0d results after the reset, expected 2", checked - count_before));
+    end
+
+    if (pending.size() != 0) begin
+      fail($sformatf("%0d results missing", pending.size()));
+    end
+    $display("operations %0d (CV %0d, CR %0d, LR %0d, LV %0d), results checked %0d, errors %0d",
+             issued, kind_count[0], kind_count[1], kind_count[2], kind_count[3], checked, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(64'd814 * 64'd200000);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
