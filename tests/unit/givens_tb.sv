@@ -3,6 +3,8 @@
 
 module givens_tb;
   import dpd_pkg::*;
+  import dpd_model_pkg::dpd_model;
+  import dpd_model_pkg::direction_word_t;
 
   localparam int LATENCY = 24;
   localparam int OPERATIONS = 40000;
@@ -66,6 +68,8 @@ module givens_tb;
     bit check_y;
     longint x;
     longint y;
+    longint model_x;
+    longint model_y;
     bit keep;
     word_t word;
   } expect_t;
@@ -215,6 +219,7 @@ module givens_tb;
   longint  cycle = 0;
   int      checked = 0;
   int      errors = 0;
+  int      model_errors = 0;
   int      issued = 0;
   bit [7:0] next_tag = '0;
   int      kind_count[4] = '{0, 0, 0, 0};
@@ -249,6 +254,14 @@ module givens_tb;
     if (e.check_y && longint'($signed(res_y)) != e.y) begin
       fail($sformatf("kind %0d tag %0d y %0d, expected %0d", e.kind, e.tag, $signed(res_y), e.y));
     end
+    if (e.check_x && longint'($signed(res_x)) != e.model_x) begin
+      model_errors++;
+      fail($sformatf("kind %0d tag %0d x %0d, model %0d", e.kind, e.tag, $signed(res_x), e.model_x));
+    end
+    if (e.check_y && longint'($signed(res_y)) != e.model_y) begin
+      model_errors++;
+      fail($sformatf("kind %0d tag %0d y %0d, model %0d", e.kind, e.tag, $signed(res_y), e.model_y));
+    end
     if (e.kind == ROT_CV) begin
       if (e.keep) begin
         angle_word = e.word;
@@ -256,6 +269,25 @@ module givens_tb;
         phase_word = e.word;
       end
     end
+  endtask
+
+  // The model's primitives give the second expectation
+  task automatic model_expect(inout expect_t e, input logic [AW-1:0] x, y, z, input word_t w,
+                              input logic [CW-1:0] scale_x, scale_y);
+    logic signed [AW-1:0] out_x;
+    logic signed [AW-1:0] out_y;
+    direction_word_t model_word;
+    out_x = '0;
+    out_y = '0;
+    model_word = {w.zero, w.quadrant, w.direction};
+    case (e.kind)
+      ROT_CV: dpd_model::cordic_vector(x, y, scale_x, out_x, model_word);
+      ROT_CR: dpd_model::cordic_rotate(x, y, model_word, scale_x, scale_y, out_x, out_y);
+      ROT_LR: out_y = dpd_model::linear_rotate(x, y, z);
+      default: out_x = dpd_model::linear_vector(x, y);
+    endcase
+    e.model_x = longint'(out_x);
+    e.model_y = longint'(out_y);
   endtask
 
   task automatic issue(input bit [1:0] kind, input logic [AW-1:0] x, y, z, input bit word, keep,
@@ -289,6 +321,7 @@ module givens_tb;
         e.check_x = 1'b1;
       end
     endcase
+    model_expect(e, x, y, z, word ? angle_word : phase_word, scale_x, scale_y);
     pending.push_back(e);
     kind_count[kind]++;
     issued++;
@@ -433,8 +466,9 @@ module givens_tb;
     if (pending.size() != 0) begin
       fail($sformatf("%0d results missing", pending.size()));
     end
-    $display("operations %0d (CV %0d, CR %0d, LR %0d, LV %0d), results checked %0d, errors %0d",
-             issued, kind_count[0], kind_count[1], kind_count[2], kind_count[3], checked, errors);
+    $display("operations %0d (CV %0d, CR %0d, LR %0d, LV %0d), results checked %0d",
+             issued, kind_count[0], kind_count[1], kind_count[2], kind_count[3], checked);
+    $display("errors %0d, of which %0d against the model", errors, model_errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
