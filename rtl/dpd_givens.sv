@@ -145,7 +145,7 @@ module dpd_givens
   logic [NI-1:0]        step_direction [0:NI];
   info_t                step_info [0:NI];
 
-  // Quadrant step
+  // Quadrant step. A stored word with Z set always has Q clear, so the negation needs no zero test.
   logic signed [VW-1:0] wide_x;
   logic signed [VW-1:0] wide_y;
   logic                 vector_zero;
@@ -155,6 +155,8 @@ module dpd_givens
   assign wide_y = {{(VW-AW-2){entry_y[AW-1]}}, entry_y, 2'b00};
   assign vector_zero = (entry_x == '0) && (entry_y == '0);
 
+  // A bypassed rotation leaves with scale ONE, and so does the y result of a linear rotation. A
+  // vectoring of a zero vector keeps its scale, because its result is zero anyway.
   always_comb begin
     quadrant_info = entry_info;
     if (entry_info.kind == ROT_CV) begin
@@ -164,6 +166,13 @@ module dpd_givens
     if (entry_info.kind[1]) begin
       quadrant_info.zero = 1'b0;
       quadrant_info.quadrant = 1'b0;
+    end
+    if (entry_info.kind == ROT_CR && entry_info.zero) begin
+      quadrant_info.scale_x = SCALE_ONE;
+      quadrant_info.scale_y = SCALE_ONE;
+    end
+    if (entry_info.kind == ROT_LR) begin
+      quadrant_info.scale_y = SCALE_ONE;
     end
   end
 
@@ -182,8 +191,8 @@ module dpd_givens
       step_direction[0] <= '0;
       step_info[0] <= '0;
     end else if (entry_valid) begin
-      step_x[0] <= (quadrant_info.quadrant && !quadrant_info.zero) ? -wide_x : wide_x;
-      step_y[0] <= (quadrant_info.quadrant && !quadrant_info.zero) ? -wide_y : wide_y;
+      step_x[0] <= quadrant_info.quadrant ? -wide_x : wide_x;
+      step_y[0] <= quadrant_info.quadrant ? -wide_y : wide_y;
       step_direction[0] <= entry_direction;
       step_info[0] <= quadrant_info;
     end
@@ -244,8 +253,6 @@ module dpd_givens
   end
 
   // Scale products, each constant split in halves so that a stage holds one 30 x 9 multiply
-  logic [CW-1:0]        scale_x;
-  logic [CW-1:0]        scale_y;
   logic                 product_valid;
   logic signed [PW-1:0] product_x_high;
   logic signed [PW-1:0] product_x_low;
@@ -255,9 +262,6 @@ module dpd_givens
   logic                 product_keep;
   word_t                product_word;
   logic [7:0]           product_tag;
-
-  assign scale_x = step_info[NI].zero ? SCALE_ONE : step_info[NI].scale_x;
-  assign scale_y = (step_info[NI].zero || step_info[NI].kind == ROT_LR) ? SCALE_ONE : step_info[NI].scale_y;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,10 +282,10 @@ module dpd_givens
       product_word <= '0;
       product_tag <= '0;
     end else if (step_valid[NI]) begin
-      product_x_high <= PW'(step_x[NI]) * $signed({1'b0, scale_x[CW-1:HALF]});
-      product_x_low <= PW'(step_x[NI]) * $signed({1'b0, scale_x[HALF-1:0]});
-      product_y_high <= PW'(step_y[NI]) * $signed({1'b0, scale_y[CW-1:HALF]});
-      product_y_low <= PW'(step_y[NI]) * $signed({1'b0, scale_y[HALF-1:0]});
+      product_x_high <= PW'(step_x[NI]) * $signed({1'b0, step_info[NI].scale_x[CW-1:HALF]});
+      product_x_low <= PW'(step_x[NI]) * $signed({1'b0, step_info[NI].scale_x[HALF-1:0]});
+      product_y_high <= PW'(step_y[NI]) * $signed({1'b0, step_info[NI].scale_y[CW-1:HALF]});
+      product_y_low <= PW'(step_y[NI]) * $signed({1'b0, step_info[NI].scale_y[HALF-1:0]});
       product_kind <= step_info[NI].kind;
       product_keep <= step_info[NI].keep;
       product_word <= {step_info[NI].zero, step_info[NI].quadrant, step_direction[NI]};
