@@ -1,0 +1,284 @@
+// READ engine
+//
+// A READ has the FIFO positions of its whole reply when its header is decoded. We then read one
+// address a cycle in packet order, starting in the header cycle, and each read returns its two
+// halves into their own positions, so register, table and coefficient reads may come back in any
+// order. A READ that arrives while an earlier one still issues waits in a short queue, and a table
+// or coefficient read waits while a WRITE data word or a burst holds that port.
+module dpd_reader
+  import dpd_pkg::*;
+#(
+  parameter int TABLE_LATENCY = 3
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      start,
+  input  logic [15:0]               start_addr,
+  input  logic [2:0]                start_count,
+  input  logic [3:0]                start_pos,
+  input  logic                      start_table_busy,
+  input  logic                      start_coef_busy,
+  input  logic                      table_held,
+  input  logic                      coef_held,
+  output logic [15:0]               reg_addr,
+  input  logic [31:0]               reg_data,
+  output logic                      table_read,
+  output logic [$clog2(TABLES)-1:0] table_sel,
+  output logic [5:0]                table_addr,
+  input  logic [2*TW-1:0]           table_rdata [TABLES],
+  output logic                      coef_read,
+  output logic [5:0]                coef_addr,
+  input  logic                      coef_ack,
+  input  logic [AW-1:0]             coef_rdata,
+  output logic                      reg_we,
+  output logic [3:0]                reg_pos,
+  output logic [31:0]               reg_word,
+  output logic                      table_we,
+  output logic [3:0]                table_pos,
+  output logic [31:0]               table_word,
+  output logic                      coef_we,
+  output logic [3:0]                coef_pos,
+  output logic [31:0]               coef_word,
+  output logic                      idle,
+  output logic                      table_pending,
+  output logic                      coef_pending
+);
+
+  localparam int SEL_BITS = $clog2(TABLES);
+  localparam int JOBS = 3;
+  localparam int TAGS = 8;
+
+  // job queue
+  logic [15:0] job_addr [JOBS];
+  logic [2:0]  job_left [JOBS];
+  logic [3:0]  job_pos [JOBS];
+  logic        job_table_busy [JOBS];
+  logic        job_coef_busy [JOBS];
+  logic [1:0]  job_count;
+
+  // current address
+  logic        have_job;
+  logic        active;
+  logic [15:0] cur_addr;
+  logic [2:0]  cur_left;
+  logic [3:0]  cur_pos;
+  logic        cur_table_busy;
+  logic        cur_coef_busy;
+
+  assign have_job = job_count != 2'd0;
+  assign active = have_job | start;
+  assign cur_addr = have_job ? job_addr[0] : start_addr;
+  assign cur_left = have_job ? job_left[0] : start_count;
+  assign cur_pos = have_job ? job_pos[0] : start_pos;
+  assign cur_table_busy = have_job ? job_table_busy[0] : start_table_busy;
+  assign cur_coef_busy = have_job ? job_coef_busy[0] : start_coef_busy;
+
+  // address class
+  // A table entry during a fill, or a coefficient while the adapter is busy, reads as zero
+  // through the register path.
+  logic in_tables;
+  logic in_coefs;
+  logic want_table;
+  logic want_coef;
+  logic issue;
+  logic last;
+
+  assign in_tables = cur_addr[15:12] == ADDR_TABLE[15:12] && cur_addr[11:6] < 6'(TABLES);
+  assign in_coefs = cur_addr[15:12] == ADDR_COEF[15:12] && cur_addr[11:0] < 12'(2 * NCOEF);
+  assign want_table = in_tables & ~cur_table_busy;
+  assign want_coef = in_coefs & ~cur_coef_busy;
+  assign issue = active & ~(want_table & table_held) & ~(want_coef & coef_held);
+  assign last = cur_left == 3'd1;
+
+  assign reg_addr = cur_addr;
+  assign table_read = issue & want_table;
+  assign table_sel = cur_addr[6+:SEL_BITS];
+  assign table_addr = cur_addr[5:0];
+  assign coef_read = issue & want_coef;
+  assign coef_addr = cur_addr[5:0];
+
+  // queue update
+  // The head entry advances in place. A new READ joins behind it, or, when it issues in its
+  // header cycle, joins with its remaining addresses.
+  logic [15:0] next_addr [JOBS];
+  logic [2:0]  next_left [JOBS];
+  logic [3:0]  next_pos [JOBS];
+  logic        next_table_busy [JOBS];
+  logic        next_coef_busy [JOBS];
+  logic [1:0]  next_count;
+  logic        pop;
+  logic        push;
+  logic        started;
+
+  assign pop = have_job & issue & last;
+  assign started = ~have_job & issue;
+  assign push = start & ~(started & last);
+
+  always_comb begin
+    for (int j = 0; j < JOBS; j++) begin
+      next_addr[j] = job_addr[j];
+      next_left[j] = job_left[j];
+      next_pos[j] = job_pos[j];
+      next_table_busy[j] = job_table_busy[j];
+      next_coef_busy[j] = job_coef_busy[j];
+    end
+    next_count = job_count;
+
+    if (have_job && issue) begin
+      next_addr[0] = job_addr[0] + 16'd1;
+      next_left[0] = job_left[0] - 3'd1;
+      next_pos[0] = job_pos[0] + 4'd2;
+    end
+
+    if (pop) begin
+      for (int j = 0; j < JOBS - 1; j++) begin
+        next_addr[j] = job_addr[j+1];
+        next_left[j] = job_left[j+1];
+        next_pos[j] = job_pos[j+1];
+        next_table_busy[j] = job_table_busy[j+1];
+        next_coef_busy[j] = job_coef_busy[j+1];
+      end
+      next_count = next_count - 2'd1;
+    end
+
+    if (push) begin
+      for (int j = 0; j < JOBS; j++) begin
+        if (2'(j) == next_count) begin
+          next_addr[j] = started ? start_addr + 16'd1 : start_addr;
+          next_left[j] = started ? start_count - 3'd1 : start_count;
+          next_pos[j] = started ? start_pos + 4'd2 : start_pos;
+          next_table_busy[j] = start_table_busy;
+          next_coef_busy[j] = start_coef_busy;
+        end
+      end
+      next_count = next_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int j = 0; j < JOBS; j++) begin
+        job_addr[j] <= '0;
+        job_left[j] <= '0;
+        job_pos[j] <= '0;
+        job_table_busy[j] <= 1'b0;
+        job_coef_busy[j] <= 1'b0;
+      end
+      job_count <= '0;
+    end else begin
+      for (int j = 0; j < JOBS; j++) begin
+        job_addr[j] <= next_addr[j];
+        job_left[j] <= next_left[j];
+        job_pos[j] <= next_pos[j];
+        job_table_busy[j] <= next_table_busy[j];
+        job_coef_busy[j] <= next_coef_busy[j];
+      end
+      job_count <= next_count;
+    end
+  end
+
+  // register return, one cycle after the read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_we <= 1'b0;
+      reg_pos <= '0;
+      reg_word <= '0;
+    end else begin
+      reg_we <= issue & ~want_table & ~want_coef;
+      reg_pos <= cur_pos;
+      reg_word <= reg_data;
+    end
+  end
+
+  // table return
+  // The port register adds one cycle ahead of the table's own latency.
+  localparam int TABLE_STAGES = TABLE_LATENCY + 1;
+
+  logic                table_stage_valid [TABLE_STAGES];
+  logic [3:0]          table_stage_pos [TABLE_STAGES];
+  logic [SEL_BITS-1:0] table_stage_sel [TABLE_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < TABLE_STAGES; s++) begin
+        table_stage_valid[s] <= 1'b0;
+        table_stage_pos[s] <= '0;
+        table_stage_sel[s] <= '0;
+      end
+    end else begin
+      table_stage_valid[0] <= table_read;
+      table_stage_pos[0] <= cur_pos;
+      table_stage_sel[0] <= table_sel;
+      for (int s = 1; s < TABLE_STAGES; s++) begin
+        table_stage_valid[s] <= table_stage_valid[s-1];
+        table_stage_pos[s] <= table_stage_pos[s-1];
+        table_stage_sel[s] <= table_stage_sel[s-1];
+      end
+    end
+  end
+
+  assign table_we = table_stage_valid[TABLE_STAGES-1];
+  assign table_pos = table_stage_pos[TABLE_STAGES-1];
+  assign table_word = {{(32 - 2 * TW){1'b0}}, table_rdata[table_stage_sel[TABLE_STAGES-1]]};
+
+  // coefficient return
+  // The adapter answers reads in order, so the positions wait in a small tag FIFO.
+  logic [3:0] tag_pos [TAGS];
+  logic [2:0] tag_write;
+  logic [2:0] tag_read;
+  logic [3:0] tag_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int t = 0; t < TAGS; t++) begin
+        tag_pos[t] <= '0;
+      end
+      tag_write <= '0;
+      tag_read <= '0;
+      tag_count <= '0;
+    end else begin
+      if (coef_read) begin
+        tag_pos[tag_write] <= cur_pos;
+        tag_write <= tag_write + 3'd1;
+      end
+      if (coef_ack) begin
+        tag_read <= tag_read + 3'd1;
+      end
+      tag_count <= tag_count + {3'b0, coef_read} - {3'b0, coef_ack};
+    end
+  end
+
+  assign coef_we = coef_ack;
+  assign coef_pos = tag_pos[tag_read];
+  assign coef_word = {{(32 - AW){coef_rdata[AW-1]}}, coef_rdata};
+
+  // engine state for the command issue and the gates
+  logic table_any;
+
+  always_comb begin
+    table_any = 1'b0;
+    for (int s = 0; s < TABLE_STAGES; s++) begin
+      table_any = table_any | table_stage_valid[s];
+    end
+  end
+
+  assign table_pending = table_any;
+  assign coef_pending = tag_count != 4'd0;
+  assign idle = ~have_job & ~table_any & ~coef_pending;
+
+  a_queue_room: assert property (
+    @(posedge clk) disable iff (rst)
+    push |-> job_count < 2'(JOBS) || pop
+  );
+
+  a_ack_expected: assert property (
+    @(posedge clk) disable iff (rst)
+    coef_ack |-> tag_count != 4'd0
+  );
+
+  a_start_counts: assert property (
+    @(posedge clk) disable iff (rst)
+    start |-> start_count != 3'd0
+  );
+
+endmodule
