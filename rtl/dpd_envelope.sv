@@ -1,0 +1,103 @@
+// Forward path stages F1 to F3: the burst sample, its squared magnitude and its index.
+// Every word that is not a valid burst sample enters as zero, so the delay lines behind
+// hold zero history between bursts. The index and the sample leave F3 from one register
+// copy per split and per term table, so that no single register drives the broadcast.
+module dpd_envelope
+  import dpd_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          word_valid,
+  input  logic [SW-1:0] word_i,
+  input  logic [SW-1:0] word_q,
+  input  logic          burst_take,
+  output logic          split_valid [2],
+  output logic [5:0]    split_index [2],
+  output logic [SW-1:0] split_i [2],
+  output logic [SW-1:0] split_q [2],
+  output logic [5:0]    table_index [TABLES]
+);
+
+  logic take;
+  logic signed [SW-1:0] signed_i;
+  logic signed [SW-1:0] signed_q;
+
+  assign take = word_valid & burst_take;
+  assign signed_i = word_i;
+  assign signed_q = word_q;
+
+  // F1 sample and squares
+  logic          valid_1;
+  logic [SW-1:0] sample_i_1;
+  logic [SW-1:0] sample_q_1;
+  logic [30:0]   square_i;
+  logic [30:0]   square_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_1 <= 1'b0;
+      sample_i_1 <= '0;
+      sample_q_1 <= '0;
+      square_i <= '0;
+      square_q <= '0;
+    end else begin
+      valid_1 <= take;
+      sample_i_1 <= take ? word_i : '0;
+      sample_q_1 <= take ? word_q : '0;
+      square_i <= take ? 31'(signed_i * signed_i) : '0;
+      square_q <= take ? 31'(signed_q * signed_q) : '0;
+    end
+  end
+
+  // F2 sum of squares
+  // Only bits 31:24 of the power reach the index, so the low bits are not registered.
+  logic          valid_2;
+  logic [SW-1:0] sample_i_2;
+  logic [SW-1:0] sample_q_2;
+  logic [7:0]    power_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_2 <= 1'b0;
+      sample_i_2 <= '0;
+      sample_q_2 <= '0;
+      power_high <= '0;
+    end else begin
+      valid_2 <= valid_1;
+      sample_i_2 <= sample_i_1;
+      sample_q_2 <= sample_q_1;
+      power_high <= 8'((32'(square_i) + 32'(square_q)) >> 24);
+    end
+  end
+
+  // F3 index with saturation
+  logic [5:0] index;
+
+  assign index = (power_high[7:6] != 2'b00) ? 6'd63 : power_high[5:0];
+
+  // F3 broadcast copies
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < 2; b++) begin
+        split_valid[b] <= 1'b0;
+        split_index[b] <= '0;
+        split_i[b] <= '0;
+        split_q[b] <= '0;
+      end
+      for (int tb = 0; tb < TABLES; tb++) begin
+        table_index[tb] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        split_valid[b] <= valid_2;
+        split_index[b] <= index;
+        split_i[b] <= sample_i_2;
+        split_q[b] <= sample_q_2;
+      end
+      for (int tb = 0; tb < TABLES; tb++) begin
+        table_index[tb] <= index;
+      end
+    end
+  end
+
+endmodule
