@@ -144,6 +144,7 @@ module dpd
   logic [5:0]          fill_addr;
   logic [2*TW-1:0]     fill_data;
   logic                fill_running;
+  logic                cap_rd_active;
 
   dpd_control u_control (
     .clk            (clk),
@@ -160,6 +161,8 @@ module dpd
     .burst_first    (burst_first),
     .fwd_en_next    (fwd_en_next),
     .table_en_next  (table_en_next),
+    .capture_en_next(capture_en_next),
+    .adapter_en_next(adapter_en_next),
     .cfg_bp_gain    (cfg_bp_gain),
     .cfg_bp_slope   (cfg_bp_slope),
     .cfg_bp_index   (cfg_bp_index),
@@ -195,7 +198,8 @@ module dpd
     .coef_rdata     (coef_rdata),
     .cap_arm        (cap_arm),
     .cap_armed      (cap_armed),
-    .cap_done       (cap_done)
+    .cap_done       (cap_done),
+    .cap_rd_active  (cap_rd_active)
   );
 
   // forward path F1 to F3
@@ -294,7 +298,6 @@ module dpd
   logic        cap_rd_req;
   logic [7:0]  cap_rd_addr;
   logic [63:0] cap_rd_data;
-  logic        cap_rd_active;
 
   dpd_capture u_capture (
     .clk           (gclk_capture),
@@ -355,10 +358,6 @@ module dpd
     .fill_data     (fill_data),
     .fill_running  (fill_running)
   );
-
-  // gate enables of the capture and adapter
-  assign capture_en_next = cap_arm | cap_armed | cap_done | cap_rd_active;
-  assign adapter_en_next = adp_req | adp_busy | adp_done | coef_req | coef_ack;
 
   // A sample in the forward path is lost or repeated unless the gate passes the next edge.
   // We check it where the sample enters F1 and where it leaves F3, F9 and F15.

@@ -19,33 +19,45 @@ module dpd_envelope
 );
 
   logic take;
-  logic signed [SW-1:0] signed_i;
-  logic signed [SW-1:0] signed_q;
 
   assign take = word_valid & burst_take;
-  assign signed_i = word_i;
-  assign signed_q = word_q;
 
-  // F1 sample and squares
-  logic          valid_1;
-  logic [SW-1:0] sample_i_1;
-  logic [SW-1:0] sample_q_1;
-  logic [30:0]   square_i;
-  logic [30:0]   square_q;
+  // F1 sample and partial squares
+  // Each part is a signed high byte and an unsigned low byte, and we square it as three
+  // 8 x 8 products so that no multiplier spans the whole cycle.
+  logic               valid_1;
+  logic [SW-1:0]      sample_i_1;
+  logic [SW-1:0]      sample_q_1;
+  logic [14:0]        high_square [2];
+  logic signed [15:0] cross_product [2];
+  logic [15:0]        low_square [2];
+  logic signed [7:0]  high_byte [2];
+  logic [7:0]         low_byte [2];
+
+  assign high_byte[0] = word_i[15:8];
+  assign high_byte[1] = word_q[15:8];
+  assign low_byte[0] = word_i[7:0];
+  assign low_byte[1] = word_q[7:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_1 <= 1'b0;
       sample_i_1 <= '0;
       sample_q_1 <= '0;
-      square_i <= '0;
-      square_q <= '0;
+      for (int part = 0; part < 2; part++) begin
+        high_square[part] <= '0;
+        cross_product[part] <= '0;
+        low_square[part] <= '0;
+      end
     end else begin
       valid_1 <= take;
       sample_i_1 <= take ? word_i : '0;
       sample_q_1 <= take ? word_q : '0;
-      square_i <= take ? 31'(signed_i * signed_i) : '0;
-      square_q <= take ? 31'(signed_q * signed_q) : '0;
+      for (int part = 0; part < 2; part++) begin
+        high_square[part] <= take ? 15'(high_byte[part] * high_byte[part]) : '0;
+        cross_product[part] <= take ? 16'(high_byte[part] * $signed({1'b0, low_byte[part]})) : '0;
+        low_square[part] <= take ? low_byte[part] * low_byte[part] : '0;
+      end
     end
   end
 
@@ -54,7 +66,14 @@ module dpd_envelope
   logic          valid_2;
   logic [SW-1:0] sample_i_2;
   logic [SW-1:0] sample_q_2;
+  logic [31:0]   power_term [6];
   logic [7:0]    power_high;
+
+  for (genvar part = 0; part < 2; part++) begin : g_power_term
+    assign power_term[3*part] = 32'(high_square[part]) << 16;
+    assign power_term[3*part+1] = 32'(cross_product[part]) << 9;
+    assign power_term[3*part+2] = 32'(low_square[part]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,7 +85,8 @@ module dpd_envelope
       valid_2 <= valid_1;
       sample_i_2 <= sample_i_1;
       sample_q_2 <= sample_q_1;
-      power_high <= 8'((32'(square_i) + 32'(square_q)) >> 24);
+      power_high <= 8'((power_term[0] + power_term[1] + power_term[2]
+                        + power_term[3] + power_term[4] + power_term[5]) >> 24);
     end
   end
 

@@ -1,8 +1,9 @@
 // Split of a sample into one branch's drive by a piecewise-linear gain of its index.
-// Stage 1 counts the breakpoints at or below the index and selects that segment, stage 2
-// multiplies its slope by the distance from its breakpoint, and stage 3 adds the base gain
-// and clamps. Stages 4 to 6 multiply the gain by the sample in two halves, add the halves,
-// round and saturate, so u_* leaves SPLIT_LATENCY cycles after idx and x_* enter.
+// Stage 1 counts the breakpoints at or below the index, stage 2 selects that segment and
+// the distance from its breakpoint, stages 3 and 4 interpolate and clamp the gain, and
+// stages 5 and 6 multiply the gain by the sample, round and saturate. Both products are
+// formed from narrow parts and added in the following stage, so that no stage holds a
+// whole multiplier. u_* leaves SPLIT_LATENCY cycles after idx and x_* enter.
 module dpd_split
   import dpd_pkg::*;
 (
@@ -36,35 +37,48 @@ module dpd_split
   assign out_valid = valid_pipe[SPLIT_LATENCY-1];
 
   // sample delay to the drive product
-  logic [SW-1:0] sample_i [3];
-  logic [SW-1:0] sample_q [3];
+  logic [SW-1:0] sample_i [4];
+  logic [SW-1:0] sample_q [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         sample_i[s] <= '0;
         sample_q[s] <= '0;
       end
     end else begin
       sample_i[0] <= x_i;
       sample_q[0] <= x_q;
-      for (int s = 1; s < 3; s++) begin
+      for (int s = 1; s < 4; s++) begin
         sample_i[s] <= sample_i[s-1];
         sample_q[s] <= sample_q[s-1];
       end
     end
   end
 
-  // stage 1: segment select
+  // stage 1: breakpoint count
+  logic [2:0] count;
   logic [2:0] segment;
+  logic [5:0] index_1;
 
   always_comb begin
-    segment = '0;
+    count = '0;
     for (int k = 1; k < 8; k++) begin
-      segment = segment + 3'(bp_index[k] <= idx);
+      count = count + 3'(bp_index[k] <= idx);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment <= '0;
+      index_1 <= '0;
+    end else begin
+      segment <= count;
+      index_1 <= idx;
+    end
+  end
+
+  // stage 2: segment and distance
   logic [15:0]        base_gain [2];
   logic signed [15:0] slope;
   logic signed [6:0]  distance;
@@ -77,29 +91,32 @@ module dpd_split
     end else begin
       base_gain[0] <= bp_gain[segment];
       slope <= bp_slope[segment];
-      distance <= $signed({1'b0, idx}) - $signed({1'b0, bp_index[segment]});
+      distance <= $signed({1'b0, index_1}) - $signed({1'b0, bp_index[segment]});
     end
   end
 
-  // stage 2: slope times distance
-  logic signed [22:0] gain_step;
+  // stage 3: slope times the low three bits and the signed high bits of the distance
+  logic signed [18:0] step_low;
+  logic signed [19:0] step_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       base_gain[1] <= '0;
-      gain_step <= '0;
+      step_low <= '0;
+      step_high <= '0;
     end else begin
       base_gain[1] <= base_gain[0];
-      gain_step <= slope * distance;
+      step_low <= slope * $signed({1'b0, distance[2:0]});
+      step_high <= slope * $signed(distance[6:3]);
     end
   end
 
-  // stage 3: gain with clamp
+  // stage 4: gain with clamp
   logic signed [23:0] gain_sum;
   logic [15:0]        gain_clamped;
   logic [15:0]        gain;
 
-  assign gain_sum = $signed({8'd0, base_gain[1]}) + gain_step;
+  assign gain_sum = $signed({8'd0, base_gain[1]}) + 24'(step_low) + (24'(step_high) <<< 3);
 
   always_comb begin
     if (gain_sum < 0) begin
@@ -119,45 +136,42 @@ module dpd_split
     end
   end
 
-  // stage 4: gain times the low and high bytes of the sample
-  logic [23:0]        low_i;
-  logic [23:0]        low_q;
-  logic signed [24:0] high_i;
-  logic signed [24:0] high_q;
+  // stage 5: gain times each nibble of the sample, the top nibble signed
+  function automatic logic signed [20:0] nibble_product(input logic [15:0] gain_value,
+                                                        input logic signed [4:0] nibble);
+    return 21'($signed({1'b0, gain_value}) * nibble);
+  endfunction
+
+  logic signed [20:0] part_i [4];
+  logic signed [20:0] part_q [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      low_i <= '0;
-      low_q <= '0;
-      high_i <= '0;
-      high_q <= '0;
+      for (int n = 0; n < 4; n++) begin
+        part_i[n] <= '0;
+        part_q[n] <= '0;
+      end
     end else begin
-      low_i <= gain * sample_i[2][7:0];
-      low_q <= gain * sample_q[2][7:0];
-      high_i <= $signed({1'b0, gain}) * $signed(sample_i[2][15:8]);
-      high_q <= $signed({1'b0, gain}) * $signed(sample_q[2][15:8]);
+      for (int n = 0; n < 3; n++) begin
+        part_i[n] <= nibble_product(gain, {1'b0, sample_i[3][4*n +: 4]});
+        part_q[n] <= nibble_product(gain, {1'b0, sample_q[3][4*n +: 4]});
+      end
+      part_i[3] <= nibble_product(gain, {sample_i[3][15], sample_i[3][15:12]});
+      part_q[3] <= nibble_product(gain, {sample_q[3][15], sample_q[3][15:12]});
     end
   end
 
-  // stage 5: full drive product
-  // The product of a 16-bit gain and a Q1.15 sample always fits in 32 bits.
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      product_i <= '0;
-      product_q <= '0;
-    end else begin
-      product_i <= (32'(high_i) <<< 8) + $signed({8'd0, low_i});
-      product_q <= (32'(high_q) <<< 8) + $signed({8'd0, low_q});
-    end
-  end
-
-  // stage 6: round and saturate
-  function automatic logic [SW-1:0] round_drive(input logic signed [31:0] product);
+  // stage 6: sum, round and saturate
+  // The product of a 16-bit gain and a Q1.15 sample, rounding constant included, always
+  // fits in 32 bits.
+  function automatic logic [SW-1:0] round_drive(input logic signed [20:0] part [4]);
+    logic signed [31:0] total;
     logic signed [16:0] rounded;
-    rounded = 17'((product + 32'sd16384) >>> 15);
+    total = 32'sd16384;
+    for (int n = 0; n < 4; n++) begin
+      total = total + (32'(part[n]) <<< (4 * n));
+    end
+    rounded = 17'(total >>> 15);
     if (rounded > 17'sd32767) begin
       return 16'h7fff;
     end else if (rounded < -17'sd32768) begin
@@ -172,8 +186,8 @@ module dpd_split
       u_i <= '0;
       u_q <= '0;
     end else begin
-      u_i <= round_drive(product_i);
-      u_q <= round_drive(product_q);
+      u_i <= round_drive(part_i);
+      u_q <= round_drive(part_q);
     end
   end
 

@@ -1,6 +1,6 @@
 // One term of a branch: its table SRAM and its complex multiplier.
 // The table is read at F4 to F6 at the index of the sample k(t) earlier and waits in F7 to F9
-// for the drive of the sample m(t) earlier. The multiplier forms eight partial products at
+// for the drive of the sample m(t) earlier. The multiplier forms twelve partial products at
 // F10, compresses them to sum and carry at F11 and adds them at F12. A table access by
 // packet in cycle t has its read word on tbl_rdata in cycle t + 3.
 module dpd_term
@@ -145,64 +145,75 @@ module dpd_term
   end
 
   // F10 partial products
-  // Each entry splits into an unsigned low part of 7 bits and a signed high part, so every
-  // partial product is a 16 x 8 signed product of at most 23 bits.
-  logic signed [7:0] factor [6];
-
-  assign factor[0] = {1'b0, entry_re[6:0]};
-  assign factor[1] = {entry_re[TW-1], entry_re[TW-1:7]};
-  assign factor[2] = {1'b0, entry_im_negated[6:0]};
-  assign factor[3] = entry_im_negated[TW:7];
-  assign factor[4] = {1'b0, entry_im[6:0]};
-  assign factor[5] = {entry_im[TW-1], entry_im[TW-1:7]};
-
+  // Each entry, sign-extended to 15 bits, splits into three 5-bit chunks, the top one signed,
+  // so every partial product is a 16 x 5 product of at most 21 bits.
+  logic signed [TW:0] wide_re;
+  logic signed [TW:0] wide_im;
+  logic signed [TW:0] wide_im_negated;
   logic signed [SW-1:0] signed_drive_i;
   logic signed [SW-1:0] signed_drive_q;
 
+  assign wide_re = {entry_re[TW-1], entry_re};
+  assign wide_im = {entry_im[TW-1], entry_im};
+  assign wide_im_negated = entry_im_negated;
   assign signed_drive_i = term_drive_i;
   assign signed_drive_q = term_drive_q;
 
-  logic signed [22:0] partial [8];
+  function automatic logic signed [20:0] chunk_product(input logic signed [SW-1:0] drive,
+                                                       input logic signed [TW:0] value,
+                                                       input int chunk);
+    logic signed [5:0] factor;
+    if (chunk == 2) begin
+      factor = 6'($signed(value[TW:10]));
+    end else begin
+      factor = {1'b0, value[5*chunk +: 5]};
+    end
+    return 21'(drive * factor);
+  endfunction
+
+  // partial[0..5] form the real part and partial[6..11] the imaginary part
+  logic signed [20:0] partial [12];
 
   always_ff @(posedge gclk_fwd) begin
     if (rst_fwd) begin
-      for (int p = 0; p < 8; p++) begin
+      for (int p = 0; p < 12; p++) begin
         partial[p] <= '0;
       end
     end else begin
-      partial[0] <= 23'(signed_drive_i * factor[0]);
-      partial[1] <= 23'(signed_drive_i * factor[1]);
-      partial[2] <= 23'(signed_drive_q * factor[2]);
-      partial[3] <= 23'(signed_drive_q * factor[3]);
-      partial[4] <= 23'(signed_drive_i * factor[4]);
-      partial[5] <= 23'(signed_drive_i * factor[5]);
-      partial[6] <= 23'(signed_drive_q * factor[0]);
-      partial[7] <= 23'(signed_drive_q * factor[1]);
+      for (int c = 0; c < 3; c++) begin
+        partial[c] <= chunk_product(signed_drive_i, wide_re, c);
+        partial[3+c] <= chunk_product(signed_drive_q, wide_im_negated, c);
+        partial[6+c] <= chunk_product(signed_drive_i, wide_im, c);
+        partial[9+c] <= chunk_product(signed_drive_q, wide_re, c);
+      end
     end
   end
 
-  // F11 carry-save compression
-  function automatic logic [61:0] compress(input logic signed [22:0] low_a,
-                                           input logic signed [22:0] high_a,
-                                           input logic signed [22:0] low_b,
-                                           input logic signed [22:0] high_b);
-    logic [30:0] a;
-    logic [30:0] b;
-    logic [30:0] c;
-    logic [30:0] d;
-    logic [30:0] sum_1;
-    logic [30:0] carry_1;
-    logic [30:0] sum_2;
-    logic [30:0] carry_2;
-    a = 31'(low_a);
-    b = 31'(high_a) << 7;
-    c = 31'(low_b);
-    d = 31'(high_b) << 7;
-    sum_1 = a ^ b ^ c;
-    carry_1 = ((a & b) | (a & c) | (b & c)) << 1;
-    sum_2 = sum_1 ^ carry_1 ^ d;
-    carry_2 = ((sum_1 & carry_1) | (sum_1 & d) | (carry_1 & d)) << 1;
-    return {sum_2, carry_2};
+  // F11 carry-save compression of six partial products to sum and carry
+  function automatic logic [61:0] full_add(input logic [30:0] a,
+                                           input logic [30:0] b,
+                                           input logic [30:0] c);
+    logic [30:0] sum;
+    logic [30:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
+  function automatic logic [61:0] compress(input logic signed [20:0] part [12], input int first);
+    logic [30:0] row [6];
+    logic [30:0] level_1 [4];
+    logic [30:0] level_2 [2];
+    logic [30:0] level_3 [2];
+    for (int c = 0; c < 3; c++) begin
+      row[c] = 31'(part[first+c]) << (5 * c);
+      row[3+c] = 31'(part[first+3+c]) << (5 * c);
+    end
+    {level_1[0], level_1[1]} = full_add(row[0], row[1], row[2]);
+    {level_1[2], level_1[3]} = full_add(row[3], row[4], row[5]);
+    {level_2[0], level_2[1]} = full_add(level_1[0], level_1[1], level_1[2]);
+    {level_3[0], level_3[1]} = full_add(level_2[0], level_2[1], level_1[3]);
+    return {level_3[0], level_3[1]};
   endfunction
 
   logic [30:0] sum_re;
@@ -217,8 +228,8 @@ module dpd_term
       sum_im <= '0;
       carry_im <= '0;
     end else begin
-      {sum_re, carry_re} <= compress(partial[0], partial[1], partial[2], partial[3]);
-      {sum_im, carry_im} <= compress(partial[4], partial[5], partial[6], partial[7]);
+      {sum_re, carry_re} <= compress(partial, 0);
+      {sum_im, carry_im} <= compress(partial, 6);
     end
   end
 
