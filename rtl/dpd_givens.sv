@@ -96,7 +96,8 @@ module dpd_givens
     return rounded[AW-1:0];
   endfunction
 
-  // Stored direction words
+  // Stored direction words. A vectoring's word is written at the edge that shows its result, so a
+  // rotation issued in the cycle the result appears already uses it.
   word_t phase_word;
   word_t angle_word;
   word_t issue_word;
