@@ -86,12 +86,10 @@ module dpd_capture
   logic          counting;
   logic          counting_now;
   logic [15:0]   burst_count;
-  logic [15:0]   burst_index;
   logic          open;
 
   assign counting_now = sample_first || counting;
-  assign burst_index = sample_first ? '0 : burst_count;
-  assign open = waiting && sample_take && counting_now && (burst_index == offset);
+  assign open = waiting && sample_take && counting_now && (sample_first ? offset == '0 : burst_count == offset);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,7 +97,7 @@ module dpd_capture
       burst_count <= '0;
     end else if (waiting) begin
       counting <= sample_take && counting_now;
-      burst_count <= burst_index + 16'd1;
+      burst_count <= sample_first ? 16'd1 : burst_count + 16'd1;
     end
   end
 
@@ -111,7 +109,6 @@ module dpd_capture
   logic          x_word;
   logic          y_wait;
   logic [9:0]    y_countdown;
-  logic [9:0]    y_countdown_now;
   logic          y_start;
   logic          y_run;
   logic [7:0]    y_index;
@@ -124,8 +121,7 @@ module dpd_capture
   assign x_position = x_run ? x_index : '0;
   assign x_word = x_take && x_position[0];
 
-  assign y_countdown_now = open ? delay : y_countdown;
-  assign y_start = (open || y_wait) && (y_countdown_now == '0);
+  assign y_start = open ? (delay == '0) : (y_wait && y_countdown == '0);
   assign y_take = y_start || y_run;
   assign y_position = y_run ? y_index : '0;
   assign y_word = y_take && y_position[0];
@@ -154,7 +150,7 @@ module dpd_capture
 
       if (open || y_wait) begin
         y_wait <= !y_start;
-        y_countdown <= y_countdown_now - 10'd1;
+        y_countdown <= open ? delay - 10'd1 : y_countdown - 10'd1;
       end
 
       if (y_take) begin
