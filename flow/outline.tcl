@@ -1,0 +1,72 @@
+# Die outline from the synthesized cell table
+# usage: tclsh flow/outline.tcl CELL_TABLE LEF... > outline.mk
+
+set utilization 0.53
+set aspect 1.4
+set row_pitch 0.54
+set site_width 0.054
+set margin 2.16
+
+lassign $argv table_file
+set lef_files [lrange $argv 1 end]
+
+# Cell sizes from the LEF views
+set sizes [dict create]
+foreach lef $lef_files {
+  set channel [open $lef]
+  set master ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+      set master $name
+    } elseif {$master ne "" && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+      dict set sizes $master [expr {$width * $height}]
+      set master ""
+    }
+  }
+  close $channel
+}
+
+proc area_of {sizes cell} {
+  if {![dict exists $sizes $cell]} {
+    error "no LEF size for $cell"
+  }
+  dict get $sizes $cell
+}
+
+# Cell and macro area, with every flop as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set cells 0
+set channel [open $table_file]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] instance cell
+  if {[string match fakeram* $cell]} {
+    set macro_area [expr {$macro_area + [area_of $sizes $cell]}]
+    continue
+  }
+  if {[regexp {^DFFHQNx([1-3])_(ASAP7_75t_\w+)$} $cell -> drive suffix]} {
+    set cell SDFHx${drive}_$suffix
+    incr flops
+  }
+  set cell_area [expr {$cell_area + [area_of $sizes $cell]}]
+  incr cells
+}
+close $channel
+
+# Core at the starting utilization, rounded up to whole row pairs and sites
+# The die adds a margin of eight rows all round. Supply stripes stop at the
+# core, so that only the M9 stripes become pins and no rail reaches the edge.
+set target [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {ceil(sqrt($target / $aspect) / $row_pitch) * $row_pitch}]
+set width [expr {ceil($target / $height / $site_width) * $site_width}]
+set utilization_reached [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+set core [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+set die [format "0 0 %.3f %.3f" [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+
+puts "# cells $cells, of them flops $flops"
+puts [format "# cell area %.1f um2 with scan flops, macro area %.1f um2" $cell_area $macro_area]
+puts [format "# core %.3f x %.3f um, utilization %.2f%%" $width $height $utilization_reached]
+puts "export DIE_AREA = $die"
+puts "export CORE_AREA = $core"

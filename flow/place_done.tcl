@@ -1,0 +1,3 @@
+# Placed layout and netlist for the checks
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
