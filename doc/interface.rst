@@ -112,7 +112,7 @@ Each reply is written when its request completes:
 - READ: a few cycles after its header, in packet order, after every earlier WRITE has taken effect;
 - BAD and REFUSED replies of commands other than TX_ON: a few cycles after the packet;
 - TX_ON: when the input reopens after its burst;
-- CAPTURE: when its y window closes;
+- CAPTURE: within eight cycles of the last y word on ``obs_*``;
 - CLEAR, ADAPT, SOLVE, FILL: when the adapter finishes.
 
 Replies from the same source (the parser's READ, BAD and REFUSED replies; bursts; the capture; the adapter) keep the order of their requests. Between sources, the order of replies whose requests complete within a few cycles of one another is free.
