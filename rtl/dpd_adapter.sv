@@ -25,9 +25,9 @@ module dpd_adapter
   output logic                      coef_ack,
   output logic [AW-1:0]             coef_rdata,
 
-  input  logic [1:0][7:0][15:0]     cfg_bp_gain,
-  input  logic [1:0][7:0][15:0]     cfg_bp_slope,
-  input  logic [1:0][7:0][5:0]      cfg_bp_index,
+  input  logic [15:0]               cfg_bp_gain [2][8],
+  input  logic [15:0]               cfg_bp_slope [2][8],
+  input  logic [5:0]                cfg_bp_index [2][8],
   input  logic [15:0]               cfg_obs_gain,
   input  logic [CW-1:0]             cfg_rls_scale,
   input  logic [AW-1:0]             cfg_rls_delta,
@@ -63,13 +63,6 @@ module dpd_adapter
     MODE_FILL
   } mode_t;
 
-  typedef enum logic [1:0] {
-    COEF_IDLE,
-    COEF_READ,
-    COEF_DATA,
-    COEF_ACK
-  } coef_state_t;
-
   mode_t mode;
   logic [1:0] command;
   logic start_adapt;
@@ -82,8 +75,8 @@ module dpd_adapter
   logic [7:0] init_diag;
   logic [4:0] init_row;
 
-  // coefficient access
-  coef_state_t coef_state;
+  // coefficient reads in flight
+  logic [1:0] coef_read_pipe;
 
   // SRAM pins
   logic mem_ce_q;
@@ -121,6 +114,7 @@ module dpd_adapter
   logic solve_done;
   logic solve_range;
   logic rls_res_valid;
+  logic fill_res_valid;
   logic rls_mem_ce;
   logic rls_mem_we;
   logic [7:0] rls_mem_addr;
@@ -146,7 +140,9 @@ module dpd_adapter
   logic [AW-1:0] fill_op_z;
   logic [7:0] fill_op_tag;
 
+  // Results go to whichever of the two issued them.
   assign rls_res_valid = res_valid && mode != MODE_FILL;
+  assign fill_res_valid = res_valid && mode == MODE_FILL;
 
   dpd_regressor u_regressor (
     .clk            (clk),
@@ -218,7 +214,7 @@ module dpd_adapter
     .op_y      (fill_op_y),
     .op_z      (fill_op_z),
     .op_tag    (fill_op_tag),
-    .res_valid (res_valid),
+    .res_valid (fill_res_valid),
     .res_y     (res_y),
     .res_tag   (res_tag),
     .fill_we   (fill_we),
@@ -271,7 +267,7 @@ module dpd_adapter
   // SRAM port by mode
   logic coef_access;
 
-  assign coef_access = mode == MODE_IDLE && coef_state == COEF_IDLE && coef_req;
+  assign coef_access = mode == MODE_IDLE && coef_req;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -349,44 +345,25 @@ module dpd_adapter
     end
   end
 
-  // coefficient reads and writes between commands
+  // coefficient reads and writes between commands, one a cycle
   always_ff @(posedge clk) begin
     if (rst) begin
-      coef_state <= COEF_IDLE;
+      coef_read_pipe <= '0;
       coef_ack <= 1'b0;
       coef_rdata <= '0;
     end else begin
-      coef_ack <= 1'b0;
-      case (coef_state)
-        COEF_IDLE: begin
-          if (coef_access) begin
-            if (coef_we) begin
-              coef_ack <= 1'b1;
-              coef_state <= COEF_ACK;
-            end else begin
-              coef_state <= COEF_READ;
-            end
-          end
-        end
-        COEF_READ: begin
-          coef_state <= COEF_DATA;
-        end
-        COEF_DATA: begin
-          coef_rdata <= mem_rdata[AW-1:0];
-          coef_ack <= 1'b1;
-          coef_state <= COEF_ACK;
-        end
-        default: begin
-          coef_state <= COEF_IDLE;
-        end
-      endcase
+      coef_read_pipe <= {coef_read_pipe[0], coef_access && !coef_we};
+      coef_ack <= coef_read_pipe[1];
+      if (coef_read_pipe[1]) begin
+        coef_rdata <= mem_rdata[AW-1:0];
+      end
     end
   end
 
   // command sequencer
   logic command_accept;
 
-  assign command_accept = mode == MODE_IDLE && !adp_busy && adp_req && coef_state == COEF_IDLE && !coef_req;
+  assign command_accept = mode == MODE_IDLE && !adp_busy && adp_req && !coef_req;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -104,13 +104,13 @@ module dpd_fill
   end
 
   // table entry rounding
-  localparam logic signed [AW-1:0] ENTRY_MAX = AW'(2 ** (TW - 1) - 1);
-  localparam logic signed [AW-1:0] ENTRY_MIN = -AW'(2 ** (TW - 1));
+  localparam logic signed [AW:0] ENTRY_MAX = (AW+1)'(2 ** (TW - 1) - 1);
+  localparam logic signed [AW:0] ENTRY_MIN = -(AW+1)'(2 ** (TW - 1));
 
-  logic signed [AW-1:0] rounded;
+  logic signed [AW:0] rounded;
   logic [TW-1:0] entry;
 
-  assign rounded = ($signed(res_y) + AW'(512)) >>> 10;
+  assign rounded = ((AW+1)'($signed(res_y)) + (AW+1)'(512)) >>> 10;
 
   always_comb begin
     entry = rounded[TW-1:0];

@@ -16,10 +16,10 @@ module dpd_regressor
   input  logic                 cap_from_start,
   output logic                 done,
 
-  input  logic [1:0][7:0][15:0] cfg_bp_gain,
-  input  logic [1:0][7:0][15:0] cfg_bp_slope,
-  input  logic [1:0][7:0][5:0]  cfg_bp_index,
-  input  logic [15:0]           cfg_obs_gain,
+  input  logic [15:0]          cfg_bp_gain [2][8],
+  input  logic [15:0]          cfg_bp_slope [2][8],
+  input  logic [5:0]           cfg_bp_index [2][8],
+  input  logic [15:0]          cfg_obs_gain,
 
   output logic                 cap_rd_req,
   output logic [7:0]           cap_rd_addr,
@@ -138,6 +138,18 @@ module dpd_regressor
   assign pipe_busy = m1_job != JOB_NONE || m2_job != JOB_NONE || m3_job != JOB_NONE;
 
   // own split, one branch at a time
+  logic [15:0] split_gain [8];
+  logic [15:0] split_slope [8];
+  logic [5:0] split_index [8];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      split_gain[k] = cfg_bp_gain[split_branch][k];
+      split_slope[k] = cfg_bp_slope[split_branch][k];
+      split_index[k] = cfg_bp_index[split_branch][k];
+    end
+  end
+
   dpd_split u_split (
     .clk       (clk),
     .rst       (rst),
@@ -145,9 +157,9 @@ module dpd_regressor
     .idx       (idx_cur),
     .x_i       (x_re),
     .x_q       (x_im),
-    .bp_gain   (cfg_bp_gain[split_branch]),
-    .bp_slope  (cfg_bp_slope[split_branch]),
-    .bp_index  (cfg_bp_index[split_branch]),
+    .bp_gain   (split_gain),
+    .bp_slope  (split_slope),
+    .bp_index  (split_index),
     .u_i       (split_u_i),
     .u_q       (split_u_q),
     .out_valid (split_out_valid)
