@@ -725,7 +725,7 @@ module dpd_control
   a_burst_words_inert: assert property (
     @(posedge clk) disable iff (rst)
     (state == PARSE_BURST || state == PARSE_DRAIN) |->
-      !register_write && !command_accept && !parser_we && take == 5'd0 && !tbl_req_next && !coef_write
+      !register_write && !command_accept && !parser_we && take == 5'd0 && !reader_table_read
   );
 
   a_table_port_alone: assert property (

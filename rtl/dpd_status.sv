@@ -153,16 +153,20 @@ module dpd_status
   end
 
   // free space
-  // A transfer returns its word one cycle late, which only makes a drop decision cautious.
-  logic transfer;
+  // The count takes a transfer back one cycle late, and the output adds it in, so the free space
+  // is exact in the cycle after the transfer.
+  logic       transfer;
+  logic [4:0] free_count;
+
+  assign free = free_count + {4'b0, transfer};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       transfer <= 1'b0;
-      free <= 5'(STATUS_DEPTH);
+      free_count <= 5'(STATUS_DEPTH);
     end else begin
       transfer <= sts_valid & sts_ready;
-      free <= free - take + {4'b0, transfer};
+      free_count <= free - take;
     end
   end
 
@@ -174,7 +178,7 @@ module dpd_status
 
   a_held_within_claims: assert property (
     @(posedge clk) disable iff (rst)
-    32'(stored) + 32'(sts_valid) + 32'(free) + 32'(transfer) <= STATUS_DEPTH
+    32'(stored) + 32'(sts_valid) + 32'(free) <= STATUS_DEPTH
   );
 
   a_register_pair_claimed: assert property (
