@@ -119,7 +119,8 @@ module dpd_regressor
   logic m1_last;
 
   logic [2:0] m2_job;
-  logic signed [32:0] m2_prod;
+  logic signed [25:0] m2_low;
+  logic signed [23:0] m2_high;
   logic [1:0] m2_shift;
   logic [4:0] m2_index;
   logic m2_part;
@@ -249,21 +250,40 @@ module dpd_regressor
   end
 
   // multiply, round half up, deliver
+  // The product is formed as two partial products, for the low nine bits of b and for the rest,
+  // which we add in the next stage together with the rounding constant.
+  logic signed [32:0] m2_half;
+  logic signed [32:0] m2_sum;
   logic signed [31:0] m2_rounded;
 
   always_comb begin
     case (m2_shift)
       SHIFT_5: begin
-        m2_rounded = 32'((m2_prod + 33'sd16) >>> 5);
+        m2_half = 33'sd16;
       end
       SHIFT_11: begin
-        m2_rounded = 32'((m2_prod + 33'sd1024) >>> 11);
+        m2_half = 33'sd1024;
       end
       SHIFT_13: begin
-        m2_rounded = 32'((m2_prod + 33'sd4096) >>> 13);
+        m2_half = 33'sd4096;
       end
       default: begin
-        m2_rounded = 32'(m2_prod);
+        m2_half = 33'sd0;
+      end
+    endcase
+    m2_sum = 33'(m2_low) + (33'(m2_high) <<< 9) + m2_half;
+    case (m2_shift)
+      SHIFT_5: begin
+        m2_rounded = 32'(m2_sum >>> 5);
+      end
+      SHIFT_11: begin
+        m2_rounded = 32'(m2_sum >>> 11);
+      end
+      SHIFT_13: begin
+        m2_rounded = 32'(m2_sum >>> 13);
+      end
+      default: begin
+        m2_rounded = 32'(m2_sum);
       end
     endcase
   end
@@ -279,7 +299,8 @@ module dpd_regressor
       m1_addend <= '0;
       m1_last <= 1'b0;
       m2_job <= JOB_NONE;
-      m2_prod <= '0;
+      m2_low <= '0;
+      m2_high <= '0;
       m2_shift <= SHIFT_0;
       m2_index <= '0;
       m2_part <= 1'b0;
@@ -302,7 +323,8 @@ module dpd_regressor
       m1_last <= job_last;
 
       m2_job <= m1_job;
-      m2_prod <= m1_a * m1_b;
+      m2_low <= m1_a * $signed({1'b0, m1_b[8:0]});
+      m2_high <= m1_a * $signed(m1_b[16:9]);
       m2_shift <= m1_shift;
       m2_index <= m1_index;
       m2_part <= m1_part;

@@ -99,6 +99,7 @@ module dpd_rls
     SV_LR2_RE,
     SV_LR2_IM,
     SV_WAIT2,
+    SV_RANGE,
     SV_LV_RE,
     SV_LV_IM,
     SV_LV_WAIT,
@@ -153,6 +154,9 @@ module dpd_rls
   logic [5:0] sv_q;
   logic [2*AW-1:0] rword;
   logic [AW-1:0] cword;
+  logic re_out_of_range;
+  logic im_out_of_range;
+  logic signed [AW:0] dc_step;
 
   // read tracking
   logic [2:0] rd_dest_1;
@@ -199,7 +203,7 @@ module dpd_rls
     if (sv_state != SV_IDLE) begin
       port_index = sv_k;
     end
-    if (sv_state == SV_CWRITE) begin
+    if (sv_state == SV_CREAD || sv_state == SV_CWAIT) begin
       port_index = IW'(sv_q[5:1]);
     end
   end
@@ -224,20 +228,16 @@ module dpd_rls
   assign av_issue = !ar_issue && col_state == COL_AV && diag_valid && !ar_active;
   assign pr_issue = !ar_issue && col_state == COL_PR && !ar_wait[col_k];
 
-  // range test of the quotient
+  // range test of the quotient, registered in SV_RANGE
   logic signed [AW+1:0] pivot_twice;
   logic signed [AW+1:0] n_re_abs;
   logic signed [AW+1:0] n_im_abs;
   logic pivot_bad;
-  logic re_out_of_range;
-  logic im_out_of_range;
 
   assign pivot_twice = {{1{rjj[AW-1]}}, rjj, 1'b0};
   assign n_re_abs = n_re[AW-1] ? -{{2{n_re[AW-1]}}, n_re} : {2'b00, n_re};
   assign n_im_abs = n_im[AW-1] ? -{{2{n_im[AW-1]}}, n_im} : {2'b00, n_im};
   assign pivot_bad = rjj[AW-1] || rjj == '0;
-  assign re_out_of_range = pivot_bad || n_re_abs >= pivot_twice;
-  assign im_out_of_range = pivot_bad || n_im_abs >= pivot_twice;
 
   assign solve_range = (sv_state == SV_LV_RE && re_out_of_range) || (sv_state == SV_LV_IM && im_out_of_range);
 
@@ -259,7 +259,7 @@ module dpd_rls
     if (cfg_mu_shift != 3'd0) begin
       dc_rounded = (dc_wide + ((AW+1)'(1) <<< (cfg_mu_shift - 3'd1))) >>> cfg_mu_shift;
     end
-    c_sum = (AW+2)'($signed(cword)) + (AW+2)'(dc_rounded);
+    c_sum = (AW+2)'($signed(cword)) + (AW+2)'(dc_step);
     c_next = c_sum[AW-1:0];
     if (c_sum > C_MAX) begin
       c_next = {1'b0, {(AW-1){1'b1}}};
@@ -704,6 +704,9 @@ module dpd_rls
       sv_q <= '0;
       rword <= '0;
       cword <= '0;
+      re_out_of_range <= 1'b0;
+      im_out_of_range <= 1'b0;
+      dc_step <= '0;
       rjj <= '0;
     end else begin
       if (rd_dest_2 == RD_DIAG) begin
@@ -737,7 +740,7 @@ module dpd_rls
             sv_raddr <= sv_raddr + 8'd1;
             sv_state <= SV_KWAIT;
           end else if (rd_dest_1 == RD_NONE && rd_dest_2 == RD_NONE) begin
-            sv_state <= SV_LV_RE;
+            sv_state <= SV_RANGE;
           end
         end
         SV_KWAIT: begin
@@ -768,6 +771,11 @@ module dpd_rls
             sv_state <= SV_KREAD;
           end
         end
+        SV_RANGE: begin
+          re_out_of_range <= pivot_bad || n_re_abs >= pivot_twice;
+          im_out_of_range <= pivot_bad || n_im_abs >= pivot_twice;
+          sv_state <= SV_LV_RE;
+        end
         SV_LV_RE: begin
           sv_state <= SV_LV_IM;
         end
@@ -790,6 +798,7 @@ module dpd_rls
           sv_state <= SV_CWAIT;
         end
         SV_CWAIT: begin
+          dc_step <= dc_rounded;
           if (rd_dest_2 == RD_CWORD) begin
             sv_state <= SV_CWRITE;
           end
