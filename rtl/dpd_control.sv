@@ -211,27 +211,40 @@ module dpd_control
   assign packet_end = word_valid && remaining == 12'd1;
 
   // write path
+  // The class of the write address is registered along with it, so a data word goes to its
+  // port without an address decode in front of the port requests and gate enables.
+  typedef struct packed {
+    logic table_entry;
+    logic coef_part;
+    logic locked;
+    logic capture_setting;
+  } address_class_t;
+
+  function automatic address_class_t classify(logic [15:0] addr);
+    address_class_t c;
+    logic breakpoint;
+    logic adapter_setting;
+    breakpoint = addr[15:6] == 10'd0 && (addr[5:4] == 2'd1 || addr[5:4] == 2'd2);
+    adapter_setting = addr >= ADDR_OBS_GAIN && addr <= ADDR_MU_SHIFT;
+    c.table_entry = addr[15:12] == ADDR_TABLE[15:12] && addr[11:6] < 6'(TABLES);
+    c.coef_part = addr[15:12] == ADDR_COEF[15:12] && addr[11:0] < 12'(2 * NCOEF);
+    c.locked = breakpoint || adapter_setting;
+    c.capture_setting = addr == ADDR_CAP_LEN || addr == ADDR_CAP_DELAY || addr == ADDR_CAP_OFFSET;
+    return c;
+  endfunction
+
+  address_class_t address_class;
   logic write_word;
-  logic write_table;
-  logic write_coef;
-  logic write_breakpoint;
-  logic write_capture;
-  logic write_adapter;
   logic write_refused;
   logic register_write;
   logic table_write;
   logic coef_write;
 
   assign write_word = state == PARSE_WRITE && word_valid;
-  assign write_table = address[15:12] == ADDR_TABLE[15:12] && address[11:6] < 6'(TABLES);
-  assign write_coef = address[15:12] == ADDR_COEF[15:12] && address[11:0] < 12'(2 * NCOEF);
-  assign write_breakpoint = address[15:6] == 10'd0 && (address[5:4] == 2'd1 || address[5:4] == 2'd2);
-  assign write_capture = address == ADDR_CAP_LEN || address == ADDR_CAP_DELAY || address == ADDR_CAP_OFFSET;
-  assign write_adapter = address >= ADDR_OBS_GAIN && address <= ADDR_MU_SHIFT;
-  assign write_refused = (write_table && fill_busy) || ((write_coef || write_breakpoint || write_adapter) && adapter_busy) || (write_capture && capture_armed);
+  assign write_refused = (address_class.table_entry && fill_busy) || ((address_class.coef_part || address_class.locked) && adapter_busy) || (address_class.capture_setting && capture_armed);
   assign register_write = write_word && !write_refused;
-  assign table_write = register_write && write_table;
-  assign coef_write = register_write && write_coef;
+  assign table_write = write_word && address_class.table_entry && !fill_busy;
+  assign coef_write = write_word && address_class.coef_part && !adapter_busy;
 
   // coefficient packet
   // A WRITE from 0x2000 that reaches the last coefficient part with every part taken marks c valid.
@@ -242,27 +255,46 @@ module dpd_control
   assign coef_complete = coef_write && coef_run && coef_run_ok && address == COEF_LAST;
 
   // TX_ON data word
-  // This decision and fwd_en_next are one level of logic on the port register, because the gate
-  // enables and the tx_en port register take them at the end of the same cycle.
+  // The decision is one gate level on the port register and two registered flags, because the
+  // root gate enables and the tx_en port register take fwd_en_next at the end of the same cycle
+  // and the gate enable registers are clocked early. tx_ready holds the refusal rules while the
+  // parser waits for the data word, and fwd_hold keeps the forward path running after it.
   logic        length_word;
   logic [23:0] burst_length;
   logic        burst_length_zero;
   logic        burst_accept;
+  logic        tx_ready;
+  logic        tx_allowed_next;
+  logic        fwd_hold;
   logic [23:0] burst_count;
   logic        burst_last;
   logic        burst_ok;
   logic        burst_reply;
   logic [4:0]  drain_count;
-  logic        drain_forward;
   logic        drain_end;
 
   assign length_word = state == PARSE_LENGTH && word_valid;
   assign burst_length = {word_i[7:0], word_q};
   assign burst_length_zero = burst_length == 24'd0;
-  assign burst_accept = length_word && !burst_length_zero && !packet_dropped && tables_valid && !fill_busy;
-  assign drain_forward = state == PARSE_DRAIN && drain_count < DRAIN_FORWARD;
+  assign burst_accept = tx_ready && word_valid && !burst_length_zero;
   assign drain_end = state == PARSE_DRAIN && drain_count == DRAIN_LAST;
-  assign fwd_en_next = burst_accept || (burst_ok && (state == PARSE_BURST || drain_forward));
+  assign fwd_en_next = burst_accept || fwd_hold;
+  assign tx_allowed_next = (tables_valid || (adp_done && adapter_cmd == ADP_FILL)) && !(fill_busy && !adp_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_ready <= 1'b0;
+      fwd_hold <= 1'b0;
+    end else begin
+      tx_ready <= (header && tx_good && room && tx_allowed_next) || (state == PARSE_LENGTH && !word_valid && !packet_dropped && tx_allowed_next);
+      case (state)
+        PARSE_LENGTH: fwd_hold <= burst_accept;
+        PARSE_BURST: fwd_hold <= burst_ok;
+        PARSE_DRAIN: fwd_hold <= burst_ok && drain_count < DRAIN_FORWARD - 5'd1;
+        default: fwd_hold <= 1'b0;
+      endcase
+    end
+  end
 
   // parser
   always_ff @(posedge clk) begin
@@ -270,6 +302,7 @@ module dpd_control
       state <= PARSE_IDLE;
       remaining <= '0;
       address <= '0;
+      address_class <= '0;
       packet_op <= '0;
       packet_dropped <= 1'b0;
       coef_run <= 1'b0;
@@ -287,6 +320,7 @@ module dpd_control
             address <= word_q;
             packet_op <= opcode;
             packet_dropped <= !room;
+            address_class <= classify(word_q);
             coef_run <= word_q == ADDR_COEF;
             coef_run_ok <= 1'b1;
             if (op_write && !length_zero) begin
@@ -301,8 +335,9 @@ module dpd_control
         PARSE_WRITE: begin
           if (word_valid) begin
             address <= address + 16'd1;
+            address_class <= classify(address + 16'd1);
             remaining <= remaining - 12'd1;
-            if (write_coef && write_refused) begin
+            if (address_class.coef_part && write_refused) begin
               coef_run_ok <= 1'b0;
             end
             if (packet_end) begin
@@ -509,8 +544,9 @@ module dpd_control
   logic [3:0]          coef_pos;
   logic [31:0]         coef_word;
 
-  // The forward path owns the table port from the TX_ON data word until the drain ends.
-  assign table_held = fill_we || table_write || state == PARSE_LENGTH || state == PARSE_BURST || state == PARSE_DRAIN;
+  // A WRITE packet keeps the table and coefficient ports for its data words, and the forward path
+  // owns the table port from the TX_ON data word until the drain ends.
+  assign table_held = fill_we || state == PARSE_WRITE || state == PARSE_LENGTH || state == PARSE_BURST || state == PARSE_DRAIN;
 
   dpd_reader #(
     .TABLE_LATENCY(TABLE_LATENCY)
@@ -524,7 +560,7 @@ module dpd_control
     .start_table_busy(fill_busy),
     .start_coef_busy (adapter_busy),
     .table_held      (table_held),
-    .coef_held       (coef_write),
+    .coef_held       (state == PARSE_WRITE),
     .reg_addr        (reg_addr),
     .reg_data        (reg_data),
     .table_read      (reader_table_read),
@@ -726,6 +762,16 @@ module dpd_control
     @(posedge clk) disable iff (rst)
     (state == PARSE_BURST || state == PARSE_DRAIN) |->
       !register_write && !command_accept && !parser_we && take == 5'd0 && !reader_table_read
+  );
+
+  a_tx_ready_rules: assert property (
+    @(posedge clk) disable iff (rst)
+    state == PARSE_LENGTH |-> tx_ready == (!packet_dropped && tables_valid && !fill_busy)
+  );
+
+  a_fwd_hold_window: assert property (
+    @(posedge clk) disable iff (rst)
+    fwd_hold == (burst_ok && (state == PARSE_BURST || (state == PARSE_DRAIN && drain_count < DRAIN_FORWARD)))
   );
 
   a_table_port_alone: assert property (

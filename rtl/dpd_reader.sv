@@ -1,10 +1,10 @@
 // READ engine
 //
-// A READ has the FIFO positions of its whole reply when its header is decoded. We then read one
-// address a cycle in packet order, starting in the header cycle, and each read returns its two
-// halves into their own positions, so register, table and coefficient reads may come back in any
-// order. A READ that arrives while an earlier one still issues waits in a short queue, and a table
-// or coefficient read waits while a WRITE data word or a burst holds that port.
+// A READ has the FIFO positions of its whole reply when its header is decoded. From the next cycle
+// we read one address a cycle in packet order, and each read returns its two halves into their own
+// positions, so register, table and coefficient reads may come back in any order. A READ that
+// arrives while an earlier one still issues waits in a short queue, and a table or coefficient read
+// waits while a WRITE packet, a fill or a burst holds that port.
 module dpd_reader
   import dpd_pkg::*;
 #(
@@ -48,71 +48,60 @@ module dpd_reader
   localparam int JOBS = 3;
   localparam int TAGS = 8;
 
+  // address class
+  // A table entry during a fill, or a coefficient while the adapter is busy, reads as zero
+  // through the register path. We keep the class of every queued address in registers, so the
+  // port requests leave the queue without decoding.
+  function automatic logic [1:0] read_class(logic [15:0] addr, logic table_busy, logic coef_busy);
+    logic in_tables;
+    logic in_coefs;
+    in_tables = addr[15:12] == ADDR_TABLE[15:12] && addr[11:6] < 6'(TABLES);
+    in_coefs = addr[15:12] == ADDR_COEF[15:12] && addr[11:0] < 12'(2 * NCOEF);
+    return {in_coefs & ~coef_busy, in_tables & ~table_busy};
+  endfunction
+
   // job queue
   logic [15:0] job_addr [JOBS];
   logic [2:0]  job_left [JOBS];
   logic [3:0]  job_pos [JOBS];
   logic        job_table_busy [JOBS];
   logic        job_coef_busy [JOBS];
+  logic [1:0]  job_class [JOBS];
   logic [1:0]  job_count;
 
-  // current address
-  logic        have_job;
-  logic        active;
-  logic [15:0] cur_addr;
-  logic [2:0]  cur_left;
-  logic [3:0]  cur_pos;
-  logic        cur_table_busy;
-  logic        cur_coef_busy;
-
-  assign have_job = job_count != 2'd0;
-  assign active = have_job | start;
-  assign cur_addr = have_job ? job_addr[0] : start_addr;
-  assign cur_left = have_job ? job_left[0] : start_count;
-  assign cur_pos = have_job ? job_pos[0] : start_pos;
-  assign cur_table_busy = have_job ? job_table_busy[0] : start_table_busy;
-  assign cur_coef_busy = have_job ? job_coef_busy[0] : start_coef_busy;
-
-  // address class
-  // A table entry during a fill, or a coefficient while the adapter is busy, reads as zero
-  // through the register path.
-  logic in_tables;
-  logic in_coefs;
+  // head of the queue
+  logic have_job;
   logic want_table;
   logic want_coef;
   logic issue;
   logic last;
 
-  assign in_tables = cur_addr[15:12] == ADDR_TABLE[15:12] && cur_addr[11:6] < 6'(TABLES);
-  assign in_coefs = cur_addr[15:12] == ADDR_COEF[15:12] && cur_addr[11:0] < 12'(2 * NCOEF);
-  assign want_table = in_tables & ~cur_table_busy;
-  assign want_coef = in_coefs & ~cur_coef_busy;
-  assign issue = active & ~(want_table & table_held) & ~(want_coef & coef_held);
-  assign last = cur_left == 3'd1;
+  assign have_job = job_count != 2'd0;
+  assign want_table = job_class[0][0];
+  assign want_coef = job_class[0][1];
+  assign issue = have_job & ~(want_table & table_held) & ~(want_coef & coef_held);
+  assign last = job_left[0] == 3'd1;
 
-  assign reg_addr = cur_addr;
+  assign reg_addr = job_addr[0];
   assign table_read = issue & want_table;
-  assign table_sel = cur_addr[6+:SEL_BITS];
-  assign table_addr = cur_addr[5:0];
+  assign table_sel = job_addr[0][6+:SEL_BITS];
+  assign table_addr = job_addr[0][5:0];
   assign coef_read = issue & want_coef;
-  assign coef_addr = cur_addr[5:0];
+  assign coef_addr = job_addr[0][5:0];
 
   // queue update
-  // The head entry advances in place. A new READ joins behind it, or, when it issues in its
-  // header cycle, joins with its remaining addresses.
   logic [15:0] next_addr [JOBS];
   logic [2:0]  next_left [JOBS];
   logic [3:0]  next_pos [JOBS];
   logic        next_table_busy [JOBS];
   logic        next_coef_busy [JOBS];
+  logic [1:0]  next_class [JOBS];
   logic [1:0]  next_count;
+  logic [15:0] step_addr;
   logic        pop;
-  logic        push;
-  logic        started;
 
-  assign pop = have_job & issue & last;
-  assign started = ~have_job & issue;
-  assign push = start & ~(started & last);
+  assign pop = issue & last;
+  assign step_addr = job_addr[0] + 16'd1;
 
   always_comb begin
     for (int j = 0; j < JOBS; j++) begin
@@ -121,13 +110,15 @@ module dpd_reader
       next_pos[j] = job_pos[j];
       next_table_busy[j] = job_table_busy[j];
       next_coef_busy[j] = job_coef_busy[j];
+      next_class[j] = job_class[j];
     end
     next_count = job_count;
 
-    if (have_job && issue) begin
-      next_addr[0] = job_addr[0] + 16'd1;
+    if (issue) begin
+      next_addr[0] = step_addr;
       next_left[0] = job_left[0] - 3'd1;
       next_pos[0] = job_pos[0] + 4'd2;
+      next_class[0] = read_class(step_addr, job_table_busy[0], job_coef_busy[0]);
     end
 
     if (pop) begin
@@ -137,18 +128,20 @@ module dpd_reader
         next_pos[j] = job_pos[j+1];
         next_table_busy[j] = job_table_busy[j+1];
         next_coef_busy[j] = job_coef_busy[j+1];
+        next_class[j] = job_class[j+1];
       end
       next_count = next_count - 2'd1;
     end
 
-    if (push) begin
+    if (start) begin
       for (int j = 0; j < JOBS; j++) begin
         if (2'(j) == next_count) begin
-          next_addr[j] = started ? start_addr + 16'd1 : start_addr;
-          next_left[j] = started ? start_count - 3'd1 : start_count;
-          next_pos[j] = started ? start_pos + 4'd2 : start_pos;
+          next_addr[j] = start_addr;
+          next_left[j] = start_count;
+          next_pos[j] = start_pos;
           next_table_busy[j] = start_table_busy;
           next_coef_busy[j] = start_coef_busy;
+          next_class[j] = read_class(start_addr, start_table_busy, start_coef_busy);
         end
       end
       next_count = next_count + 2'd1;
@@ -163,6 +156,7 @@ module dpd_reader
         job_pos[j] <= '0;
         job_table_busy[j] <= 1'b0;
         job_coef_busy[j] <= 1'b0;
+        job_class[j] <= '0;
       end
       job_count <= '0;
     end else begin
@@ -172,6 +166,7 @@ module dpd_reader
         job_pos[j] <= next_pos[j];
         job_table_busy[j] <= next_table_busy[j];
         job_coef_busy[j] <= next_coef_busy[j];
+        job_class[j] <= next_class[j];
       end
       job_count <= next_count;
     end
@@ -185,7 +180,7 @@ module dpd_reader
       reg_word <= '0;
     end else begin
       reg_we <= issue & ~want_table & ~want_coef;
-      reg_pos <= cur_pos;
+      reg_pos <= job_pos[0];
       reg_word <= reg_data;
     end
   end
@@ -207,7 +202,7 @@ module dpd_reader
       end
     end else begin
       table_stage_valid[0] <= table_read;
-      table_stage_pos[0] <= cur_pos;
+      table_stage_pos[0] <= job_pos[0];
       table_stage_sel[0] <= table_sel;
       for (int s = 1; s < TABLE_STAGES; s++) begin
         table_stage_valid[s] <= table_stage_valid[s-1];
@@ -222,34 +217,34 @@ module dpd_reader
   assign table_word = {{(32 - 2 * TW){1'b0}}, table_rdata[table_stage_sel[TABLE_STAGES-1]]};
 
   // coefficient return
-  // The adapter answers reads in order, so the positions wait in a small tag FIFO.
+  // The adapter answers reads in order, so their positions wait in a short shift register
+  // whose oldest entry is always at the front.
   logic [3:0] tag_pos [TAGS];
-  logic [2:0] tag_write;
-  logic [2:0] tag_read;
   logic [3:0] tag_count;
+  logic [3:0] tag_fill;
+
+  assign tag_fill = tag_count - {3'b0, coef_ack};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int t = 0; t < TAGS; t++) begin
         tag_pos[t] <= '0;
       end
-      tag_write <= '0;
-      tag_read <= '0;
       tag_count <= '0;
     end else begin
-      if (coef_read) begin
-        tag_pos[tag_write] <= cur_pos;
-        tag_write <= tag_write + 3'd1;
+      for (int t = 0; t < TAGS; t++) begin
+        if (coef_read && 4'(t) == tag_fill) begin
+          tag_pos[t] <= job_pos[0];
+        end else if (coef_ack && t < TAGS - 1) begin
+          tag_pos[t] <= tag_pos[t+1];
+        end
       end
-      if (coef_ack) begin
-        tag_read <= tag_read + 3'd1;
-      end
-      tag_count <= tag_count + {3'b0, coef_read} - {3'b0, coef_ack};
+      tag_count <= tag_fill + {3'b0, coef_read};
     end
   end
 
   assign coef_we = coef_ack;
-  assign coef_pos = tag_pos[tag_read];
+  assign coef_pos = tag_pos[0];
   assign coef_word = {{(32 - AW){coef_rdata[AW-1]}}, coef_rdata};
 
   // engine state for the command issue and the gates
@@ -268,7 +263,12 @@ module dpd_reader
 
   a_queue_room: assert property (
     @(posedge clk) disable iff (rst)
-    push |-> job_count < 2'(JOBS) || pop
+    start |-> job_count < 2'(JOBS) || pop
+  );
+
+  a_tags_room: assert property (
+    @(posedge clk) disable iff (rst)
+    coef_read |-> tag_count < 4'(TAGS) || coef_ack
   );
 
   a_ack_expected: assert property (
