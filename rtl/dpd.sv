@@ -362,42 +362,42 @@ module dpd
   // A sample in the forward path is lost or repeated unless the gate passes the next edge.
   // We check it where the sample enters F1 and where it leaves F3, F9 and F15.
   a_forward_gate_takes: assert property (
-    @(posedge clk) disable iff (rst_ctrl)
+    @(posedge clk) disable iff (rst_ctrl !== 1'b0)
     burst_take |-> $past(fwd_en_next)
   );
 
   for (genvar b = 0; b < 2; b++) begin : g_forward_gate
     a_forward_gate_index: assert property (
-      @(posedge clk) disable iff (rst_ctrl)
+      @(posedge clk) disable iff (rst_ctrl !== 1'b0)
       split_valid[b] |-> $past(fwd_en_next)
     );
 
     a_forward_gate_drive: assert property (
-      @(posedge clk) disable iff (rst_ctrl)
+      @(posedge clk) disable iff (rst_ctrl !== 1'b0)
       g_branch[b].drive_valid |-> $past(fwd_en_next)
     );
 
     a_forward_gate_output: assert property (
-      @(posedge clk) disable iff (rst_ctrl)
+      @(posedge clk) disable iff (rst_ctrl !== 1'b0)
       out_valid[b] |-> $past(fwd_en_next)
     );
   end
 
   // The tables are read at the same edges as the forward registers around them.
   a_table_gate_with_forward: assert property (
-    @(posedge clk) disable iff (rst_ctrl)
+    @(posedge clk) disable iff (rst_ctrl !== 1'b0)
     fwd_en_next |-> table_en_next
   );
 
   // A table access takes the table port from the forward index, so it never meets a burst.
   // The table gate stays open until its write is done or its read word is registered.
   a_table_access_alone: assert property (
-    @(posedge clk) disable iff (rst_ctrl)
+    @(posedge clk) disable iff (rst_ctrl !== 1'b0)
     tbl_req |-> !$past(fwd_en_next) && $past(table_en_next) && table_en_next
   );
 
   a_table_access_read: assert property (
-    @(posedge clk) disable iff (rst_ctrl)
+    @(posedge clk) disable iff (rst_ctrl !== 1'b0)
     $past(tbl_req) && !$past(rst_ctrl) |-> table_en_next
   );
 
