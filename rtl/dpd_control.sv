@@ -523,6 +523,8 @@ module dpd_control
   end
 
   // READ engine
+  logic [6:0]          state_flags;
+  logic [4:0]          sticky;
   logic                reader_table_read;
   logic [SEL_BITS-1:0] reader_table_sel;
   logic [5:0]          reader_table_addr;
@@ -544,9 +546,9 @@ module dpd_control
   logic [3:0]          coef_pos;
   logic [31:0]         coef_word;
 
-  // A WRITE packet keeps the table and coefficient ports for its data words, and the forward path
-  // owns the table port from the TX_ON data word until the drain ends.
-  assign table_held = fill_we || state == PARSE_WRITE || state == PARSE_LENGTH || state == PARSE_BURST || state == PARSE_DRAIN;
+  // A WRITE data word takes the table and coefficient ports in its cycle, whatever its address,
+  // and the forward path owns the table port from the TX_ON data word until the drain ends.
+  assign table_held = fill_we || write_word || state == PARSE_LENGTH || state == PARSE_BURST || state == PARSE_DRAIN;
 
   dpd_reader #(
     .TABLE_LATENCY(TABLE_LATENCY)
@@ -559,8 +561,10 @@ module dpd_control
     .start_pos       (status_next_pos + 4'd1),
     .start_table_busy(fill_busy),
     .start_coef_busy (adapter_busy),
+    .start_state     (state_flags),
+    .start_sticky    (sticky),
     .table_held      (table_held),
-    .coef_held       (state == PARSE_WRITE),
+    .coef_held       (write_word),
     .reg_addr        (reg_addr),
     .reg_data        (reg_data),
     .table_read      (reader_table_read),
@@ -587,7 +591,6 @@ module dpd_control
 
   // registers
   logic [4:0] sticky_set;
-  logic [6:0] state_flags;
 
   assign sticky_set[0] = dropped;
   assign sticky_set[1] = state == PARSE_DRAIN && word_valid;
@@ -603,7 +606,7 @@ module dpd_control
     .write_addr (address),
     .write_data ({word_i, word_q}),
     .sticky_set (sticky_set),
-    .state_flags(state_flags),
+    .sticky     (sticky),
     .read_addr  (reg_addr),
     .read_data  (reg_data),
     .bp_gain    (cfg_bp_gain),

@@ -18,6 +18,8 @@ module dpd_reader
   input  logic [3:0]                start_pos,
   input  logic                      start_table_busy,
   input  logic                      start_coef_busy,
+  input  logic [6:0]                start_state,
+  input  logic [4:0]                start_sticky,
   input  logic                      table_held,
   input  logic                      coef_held,
   output logic [15:0]               reg_addr,
@@ -67,6 +69,8 @@ module dpd_reader
   logic        job_table_busy [JOBS];
   logic        job_coef_busy [JOBS];
   logic [1:0]  job_class [JOBS];
+  logic [6:0]  job_state [JOBS];
+  logic [4:0]  job_sticky [JOBS];
   logic [1:0]  job_count;
 
   // head of the queue
@@ -96,6 +100,8 @@ module dpd_reader
   logic        next_table_busy [JOBS];
   logic        next_coef_busy [JOBS];
   logic [1:0]  next_class [JOBS];
+  logic [6:0]  next_state [JOBS];
+  logic [4:0]  next_sticky [JOBS];
   logic [1:0]  next_count;
   logic [15:0] step_addr;
   logic        pop;
@@ -111,6 +117,8 @@ module dpd_reader
       next_table_busy[j] = job_table_busy[j];
       next_coef_busy[j] = job_coef_busy[j];
       next_class[j] = job_class[j];
+      next_state[j] = job_state[j];
+      next_sticky[j] = job_sticky[j];
     end
     next_count = job_count;
 
@@ -129,6 +137,8 @@ module dpd_reader
         next_table_busy[j] = job_table_busy[j+1];
         next_coef_busy[j] = job_coef_busy[j+1];
         next_class[j] = job_class[j+1];
+        next_state[j] = job_state[j+1];
+        next_sticky[j] = job_sticky[j+1];
       end
       next_count = next_count - 2'd1;
     end
@@ -142,6 +152,8 @@ module dpd_reader
           next_table_busy[j] = start_table_busy;
           next_coef_busy[j] = start_coef_busy;
           next_class[j] = read_class(start_addr, start_table_busy, start_coef_busy);
+          next_state[j] = start_state;
+          next_sticky[j] = start_sticky;
         end
       end
       next_count = next_count + 2'd1;
@@ -157,6 +169,8 @@ module dpd_reader
         job_table_busy[j] <= 1'b0;
         job_coef_busy[j] <= 1'b0;
         job_class[j] <= '0;
+        job_state[j] <= '0;
+        job_sticky[j] <= '0;
       end
       job_count <= '0;
     end else begin
@@ -167,12 +181,26 @@ module dpd_reader
         job_table_busy[j] <= next_table_busy[j];
         job_coef_busy[j] <= next_coef_busy[j];
         job_class[j] <= next_class[j];
+        job_state[j] <= next_state[j];
+        job_sticky[j] <= next_sticky[j];
       end
       job_count <= next_count;
     end
   end
 
   // register return, one cycle after the read
+  // STATE and STICKY come from the job's own copy taken at its header, so a READ reports them as
+  // they stood when it was decoded, even where a TX_ON or a command follows before it gets there.
+  logic [31:0] reg_value;
+
+  always_comb begin
+    case (job_addr[0])
+      ADDR_STATE: reg_value = {25'h0, job_state[0]};
+      ADDR_STICKY: reg_value = {27'h0, job_sticky[0]};
+      default: reg_value = reg_data;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_we <= 1'b0;
@@ -181,7 +209,7 @@ module dpd_reader
     end else begin
       reg_we <= issue & ~want_table & ~want_coef;
       reg_pos <= job_pos[0];
-      reg_word <= reg_data;
+      reg_word <= reg_value;
     end
   end
 

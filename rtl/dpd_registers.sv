@@ -1,4 +1,5 @@
 // Configuration registers, sticky bits and the register read port
+// STATE and STICKY are read through the READ engine's copies, so they do not appear here.
 module dpd_registers
   import dpd_pkg::*;
 (
@@ -8,7 +9,7 @@ module dpd_registers
   input  logic [15:0]   write_addr,
   input  logic [31:0]   write_data,
   input  logic [4:0]    sticky_set,
-  input  logic [6:0]    state_flags,
+  output logic [4:0]    sticky,
   input  logic [15:0]   read_addr,
   output logic [31:0]   read_data,
   output logic [15:0]   bp_gain [2][8],
@@ -85,7 +86,6 @@ module dpd_registers
 
   // sticky bits
   // An event in the same cycle as a clear wins, so no event is lost.
-  logic [4:0] sticky;
   logic [4:0] sticky_clear;
 
   assign sticky_clear = write_sticky ? write_data[4:0] : 5'b0;
@@ -108,8 +108,6 @@ module dpd_registers
     case (read_addr)
       ADDR_ID: read_data = {16'h0, ID_VALUE};
       ADDR_PARAMS: read_data = {16'h0, PARAMS_VALUE};
-      ADDR_STATE: read_data = {25'h0, state_flags};
-      ADDR_STICKY: read_data = {27'h0, sticky};
       ADDR_CAP_LEN: read_data = {23'h0, cap_len};
       ADDR_CAP_DELAY: read_data = {22'h0, cap_delay};
       ADDR_CAP_OFFSET: read_data = {16'h0, cap_offset};
