@@ -3,8 +3,8 @@
 // Reply words wait in a FIFO of STATUS_DEPTH words whose space is claimed when a request is decoded,
 // so a reply that is due later always finds room. A READ claims the positions of its whole reply at
 // once and its data words arrive later, possibly out of order, so each entry has a filled bit and the
-// port waits at the head until that word is there. The port register loads from the head, or straight
-// from the single-word write port when the FIFO is empty.
+// port waits at a header until its whole packet is there. The port register loads from the head, or
+// straight from the single-word write port when the FIFO is empty.
 module dpd_status
   import dpd_pkg::*;
 (
@@ -110,20 +110,44 @@ module dpd_status
     end
   end
 
+  // packet completeness
+  // A packet is shown only when all its words are in the FIFO, so its words leave back to back.
+  // A header's low bits count the words that follow it (2n for a READ of n addresses, 0 for every
+  // other reply), so the window of positions to check comes from the head word itself.
+  logic [3:0]              packet_left;
+  logic                    at_header;
+  logic [3:0]              head_count;
+  logic [STATUS_DEPTH-1:0] window;
+  logic                    packet_complete;
+
+  assign at_header = packet_left == 4'd0;
+  assign head_count = storage[head_slot][3:0];
+
+  always_comb begin
+    for (int i = 0; i < STATUS_DEPTH; i++) begin
+      logic [PW-1:0] offset;
+
+      offset = PW'(i) - head_slot;
+      window[i] = offset <= head_count;
+    end
+  end
+
+  assign packet_complete = &(filled | ~window);
+
   // port register
-  // sts_ready reaches the load enable and the pop through one gate each. A word written into an
-  // empty FIFO goes to the port at once, so a reply written in cycle t is shown from cycle t + 1.
-  logic        head_filled;
+  // sts_ready reaches the load enable and the pop through one gate each. A single-word reply
+  // written into an empty FIFO goes to the port at once, so it is shown from the next cycle.
+  logic        head_ready;
   logic        bypass;
   logic        avail;
   logic [15:0] avail_data;
   logic        load;
   logic        pop;
 
-  assign head_filled = stored != '0 && filled[head_slot];
-  assign bypass = word_we && stored == '0;
-  assign avail = head_filled | bypass;
-  assign avail_data = head_filled ? storage[head_slot] : word_data;
+  assign head_ready = stored != '0 && (at_header ? packet_complete : filled[head_slot]);
+  assign bypass = word_we && word_extra == 4'd0 && stored == '0;
+  assign avail = head_ready | bypass;
+  assign avail_data = head_ready ? storage[head_slot] : word_data;
   assign load = sts_ready | ~sts_valid;
   assign pop = load & avail;
 
@@ -134,6 +158,14 @@ module dpd_status
     end else if (load) begin
       sts_valid <= avail;
       sts_data <= avail ? avail_data : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_left <= '0;
+    end else if (pop) begin
+      packet_left <= at_header ? avail_data[3:0] : packet_left - 4'd1;
     end
   end
 
@@ -179,6 +211,11 @@ module dpd_status
   a_held_within_claims: assert property (
     @(posedge clk) disable iff (rst)
     32'(stored) + 32'(sts_valid) + 32'(free) <= STATUS_DEPTH
+  );
+
+  a_header_counts: assert property (
+    @(posedge clk) disable iff (rst)
+    pop && at_header |-> avail_data[7:4] == 4'd0
   );
 
   a_register_pair_claimed: assert property (
