@@ -1,0 +1,963 @@
+// Stimulus and directed tests of the Luganville-DPD testbench
+package dpd_tests_pkg;
+
+  import dpd_model_pkg::*;
+  import dpd_tb_pkg::*;
+
+    // observation delay behind the branch outputs
+    localparam int PA_DELAY = 3;
+
+    // sample kinds
+    localparam int FULL_SCALE = 0;
+    localparam int LOW_LEVEL = 1;
+    localparam int GAPPED = 2;
+    localparam int HEADERS = 3;
+    localparam int RAMP = 4;
+
+    // ready behaviour
+    localparam int READY_LOW = 0;
+    localparam int READY_HIGH = 1;
+    localparam int READY_RANDOM = 2;
+
+    logic clk;
+    logic rst_n;
+    logic smp_valid;
+
+  class dpd_host;
+    virtual dpd_pins pins;
+    dpd_scoreboard sb;
+    string test_name;
+    int seed;
+    int unsigned rng;
+    int ready_mode;
+    bit rst_level;
+    bit last_valid;
+    bit gap_noise;
+    bit verbose;
+    logic signed [15:0] pa_memory_i;
+    logic signed [15:0] pa_memory_q;
+
+    // throughput over one burst
+    bit measuring;
+    int measure_first_out;
+    int measure_in;
+    int measure_out;
+    int burst_data_cycle;
+
+    function new(virtual dpd_pins pins, string test_name, int seed);
+      this.pins = pins;
+      this.test_name = test_name;
+      this.seed = seed;
+      sb = new();
+      rng = 32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b);
+      if (rng == 0)
+        rng = 1;
+      ready_mode = READY_HIGH;
+      rst_level = 0;
+      last_valid = 0;
+      gap_noise = 0;
+      verbose = $test$plusargs("verbose");
+      pa_memory_i = '0;
+      pa_memory_q = '0;
+      measuring = 0;
+      measure_first_out = -1;
+      measure_in = 0;
+      measure_out = 0;
+      burst_data_cycle = 0;
+    endfunction
+
+    // random numbers of our own, so that every simulator draws the same stimulus
+    function int unsigned rand32();
+      rng ^= rng << 13;
+      rng ^= rng >> 17;
+      rng ^= rng << 5;
+      return rng;
+    endfunction
+
+    function int below(int n);
+      return int'(rand32() % n);
+    endfunction
+
+    function logic [15:0] saturate16(longint value);
+      if (value > 32767)
+        return 16'h7fff;
+      if (value < -32768)
+        return 16'h8000;
+      return 16'(value);
+    endfunction
+
+    // Amplifier seen through the observation receiver: the two drives add, gain compresses with
+    // power, the phase turns a little and a trace of the previous sample stays.
+    task observe(branch_word_t drive);
+      longint sum_i;
+      longint sum_q;
+      longint power;
+      longint gain;
+      longint out_i;
+      longint out_q;
+      sum_i = longint'($signed(drive.main_i)) + longint'($signed(drive.peak_i));
+      sum_q = longint'($signed(drive.main_q)) + longint'($signed(drive.peak_q));
+      power = sum_i * sum_i + sum_q * sum_q;
+      gain = 32768 - (power >>> 19);
+      if (gain < 8192)
+        gain = 8192;
+      out_i = (sum_i * gain) >>> 16;
+      out_q = (sum_q * gain) >>> 16;
+      out_i = out_i - (out_q >>> 3) + (longint'(pa_memory_i) >>> 4);
+      out_q = out_q + (out_i >>> 3) + (longint'(pa_memory_q) >>> 4);
+      pa_memory_i = saturate16(out_i);
+      pa_memory_q = saturate16(out_q);
+      pins.obs_valid = drive.valid;
+      if (drive.valid) begin
+        pins.obs_i = pa_memory_i;
+        pins.obs_q = pa_memory_q;
+      end else begin
+        pins.obs_i = 16'(rand32());
+        pins.obs_q = 16'(rand32());
+        pa_memory_i = '0;
+        pa_memory_q = '0;
+      end
+    endtask
+
+    // one clock cycle: outputs checked, then this cycle's inputs driven
+    task step(bit valid, logic [15:0] word_i, logic [15:0] word_q);
+      @(negedge pins.clk);
+      case (ready_mode)
+        READY_LOW: pins.sts_ready = 0;
+        READY_HIGH: pins.sts_ready = 1;
+        default: pins.sts_ready = below(2) == 0;
+      endcase
+      sb.check_branch(pins.main_valid, pins.main_i, pins.main_q, pins.peak_valid, pins.peak_i, pins.peak_q, pins.tx_en);
+      sb.check_status(pins.sts_valid, pins.sts_data, pins.sts_ready);
+      if (verbose)
+        $display("cycle %0d: sts %b %b %h, tx_en %b, main %b", sb.cycle, pins.sts_valid, pins.sts_ready, pins.sts_data,
+                 pins.tx_en, pins.main_valid);
+      if (measuring) begin
+        if (pins.main_valid && measure_first_out < 0)
+          measure_first_out = sb.cycle;
+        measure_out += int'(pins.main_valid) + int'(pins.peak_valid);
+      end
+
+      pins.rst_n = rst_level;
+      pins.smp_valid = valid;
+      pins.smp_i = word_i;
+      pins.smp_q = word_q;
+      if (!valid && !gap_noise) begin
+        pins.smp_i = '0;
+        pins.smp_q = '0;
+      end
+      observe(sb.output_at(sb.cycle - PA_DELAY));
+      sb.take_inputs(pins.rst_n, pins.smp_valid, pins.smp_i, pins.smp_q, pins.obs_valid, pins.obs_i, pins.obs_q);
+      last_valid = valid;
+    endtask
+
+    task idle(int cycles);
+      repeat (cycles)
+        step(0, 16'(rand32()), 16'(rand32()));
+    endtask
+
+    // packets
+    task send_header(int op, int length, int addr);
+      if (last_valid)
+        idle(1);
+      step(1, {4'(op), 12'(length)}, 16'(addr));
+    endtask
+
+    task send_data(logic [31:0] data);
+      step(1, data[31:16], data[15:0]);
+    endtask
+
+    task write_regs(int addr, logic [31:0] data[$]);
+      send_header(OP_WRITE, data.size(), addr);
+      foreach (data[k])
+        send_data(data[k]);
+    endtask
+
+    task write_reg(int addr, logic [31:0] data);
+      send_header(OP_WRITE, 1, addr);
+      send_data(data);
+    endtask
+
+    task read_regs(int addr, int count);
+      wait_room(1 + 2 * count);
+      send_header(OP_READ, count, addr);
+    endtask
+
+    // reads in packets of up to seven addresses
+    task read_range(int addr, int count);
+      int chunk;
+      while (count > 0) begin
+        chunk = (count > 7) ? 7 : count;
+        read_regs(addr, chunk);
+        addr += chunk;
+        count -= chunk;
+      end
+    endtask
+
+    task command(int op);
+      wait_room(1);
+      send_header(op, 0, 0);
+    endtask
+
+    // samples
+    task sample(int kind, int n, output bit valid, output logic [15:0] word_i, output logic [15:0] word_q);
+      int amplitude;
+      valid = 1;
+      case (kind)
+        LOW_LEVEL: begin
+          word_i = 16'(below(28001) - 14000);
+          word_q = 16'(below(28001) - 14000);
+        end
+        GAPPED: begin
+          valid = below(5) != 0;
+          word_i = 16'(rand32());
+          word_q = 16'(rand32());
+        end
+        HEADERS: begin
+          word_i = {4'(1 + below(8)), 12'(below(3))};
+          word_q = 16'(A_BP_GS + below(40));
+        end
+        RAMP: begin
+          amplitude = (n * 97) % 23170;
+          word_i = 16'(below(2) != 0 ? amplitude : -amplitude);
+          word_q = 16'(below(2) != 0 ? amplitude : -amplitude);
+        end
+        default: begin
+          word_i = 16'(rand32());
+          word_q = 16'(rand32());
+        end
+      endcase
+    endtask
+
+    task samples(int length, int kind);
+      bit valid;
+      logic [15:0] word_i;
+      logic [15:0] word_q;
+      for (int n = 0; n < length; n++) begin
+        sample(kind, n, valid, word_i, word_q);
+        step(valid, word_i, word_q);
+        if (measuring)
+          measure_in += int'(valid);
+      end
+    endtask
+
+    task tx_on(int length, logic [7:0] spare);
+      send_header(OP_TX_ON, 1, 0);
+      burst_data_cycle = sb.cycle;
+      send_data({spare, 24'(length)});
+    endtask
+
+    // a burst and its drain, leaving the next cycle free for a header
+    task burst(int length, int kind);
+      tx_on(length, 8'h00);
+      samples(length, kind);
+      idle(DRAIN);
+    endtask
+
+    // waiting
+    task wait_idle(int limit);
+      int start;
+      start = sb.cycle;
+      while (!sb.idle() && sb.cycle - start < limit)
+        idle(1);
+      if (!sb.idle())
+        sb.fail($sformatf("no status after %0d cycles; waiting for:%s", limit, sb.waiting_for()));
+    endtask
+
+    task wait_room(int need);
+      int start;
+      start = sb.cycle;
+      if (ready_mode == READY_LOW)
+        return;
+      while (sb.room() < need && sb.cycle - start < 2000)
+        idle(1);
+    endtask
+
+    task run_command(int op, int limit);
+      command(op);
+      wait_idle(limit);
+    endtask
+
+    // reset
+    task pulse_reset(int length, int kind);
+      bit valid;
+      logic [15:0] word_i;
+      logic [15:0] word_q;
+      for (int n = 0; n < length; n++) begin
+        rst_level = 0;
+        sample(kind, n, valid, word_i, word_q);
+        step(valid, word_i, word_q);
+      end
+      rst_level = 1;
+    endtask
+
+    task start();
+      rst_level = 0;
+      ready_mode = READY_HIGH;
+      idle(10);
+      rst_level = 1;
+      idle(5);
+      read_regs(A_ID, 4);
+      wait_idle(200);
+    endtask
+
+    // configuration
+    function logic [31:0] breakpoint(int gain, int next_gain);
+      return {16'(gain), 16'((next_gain - gain) / 8)};
+    endfunction
+
+    task configure();
+      int main_gain[9] = '{32768, 32768, 32768, 32000, 30000, 27000, 24000, 21000, 18000};
+      int peak_gain[9] = '{0, 0, 0, 0, 6000, 12000, 18000, 24000, 30000};
+      logic [31:0] gs[$];
+      logic [31:0] index[$];
+      for (int k = 0; k < 8; k++)
+        gs.push_back(breakpoint(main_gain[k], main_gain[k + 1]));
+      for (int k = 0; k < 8; k++)
+        gs.push_back(breakpoint(peak_gain[k], peak_gain[k + 1]));
+      for (int b = 0; b < 2; b++)
+        for (int k = 0; k < 8; k++)
+          index.push_back(32'(8 * k));
+      write_regs(A_BP_GS, gs);
+      write_regs(A_BP_IDX, index);
+      write_regs(A_OBS_GAIN, {32'd16384, 32'd79438, 32'h4000, 32'd1});
+      write_regs(A_CAP_LEN, {32'd16, 32'(DRAIN - 1 + PA_DELAY), 32'd4});
+      read_range(A_BP_GS, 16);
+      read_range(A_BP_IDX, 16);
+      read_range(A_CAP_LEN, 7);
+    endtask
+
+    task capture_setup(int length, int delay, int offset);
+      write_regs(A_CAP_LEN, {32'(length), 32'(delay), 32'(offset)});
+    endtask
+
+    task clear_and_fill();
+      run_command(OP_CLEAR, 2000);
+      run_command(OP_FILL, 5000);
+    endtask
+
+    task check_coefficients();
+      read_range(A_COEF, COEF_WORDS);
+      wait_idle(500);
+    endtask
+
+    task check_tables();
+      read_range(A_TABLE, TABLE_WORDS);
+      wait_idle(500);
+    endtask
+
+    task finish();
+      ready_mode = READY_HIGH;
+      wait_idle(300000);
+      read_regs(A_ID, 4);
+      wait_idle(300);
+      idle(LATENCY + 4);
+      if (sb.errors == 0) begin
+        $display("test %s: %0d cycles, %0d status words, %0d bursts", test_name, sb.cycle, sb.status_words,
+                 sb.bursts_accepted);
+        $display("BENCH PASS");
+      end else begin
+        $display("test %s: %0d errors", test_name, sb.errors);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+
+    // throughput window
+    task measure_start();
+      measuring = 1;
+      measure_first_out = -1;
+      measure_in = 0;
+      measure_out = 0;
+    endtask
+
+    // tests
+    task test_sustained();
+      int length;
+      int adapt_start;
+      int rows;
+      real start_ns;
+      real end_ns;
+
+      start();
+      configure();
+      run_command(OP_CLEAR, 2000);
+      check_coefficients();
+      run_command(OP_FILL, 5000);
+      check_tables();
+
+      capture_setup(64, DRAIN - 1 + PA_DELAY, 40);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(600, FULL_SCALE);
+      wait_idle(2000);
+
+      // adapt during a long burst
+      command(OP_ADAPT);
+      if (!sb.adp_busy)
+        sb.fail("ADAPT was not accepted");
+      adapt_start = sb.adp_accept;
+      rows = sb.adapt_rows;
+      idle(FEW);
+      length = 2000 * rows;
+      if ($value$plusargs("length=%d", length))
+        $display("burst length %0d", length);
+      tx_on(length, 8'h00);
+      measure_start();
+      start_ns = $realtime;
+      samples(length, FULL_SCALE);
+      end_ns = $realtime;
+      idle(DRAIN);
+      measuring = 0;
+      wait_idle(2100 * rows);
+      if (sb.adp_busy)
+        sb.fail("ADAPT did not complete");
+      $display("FIGURE load_start_ns %0.1f", start_ns);
+      $display("FIGURE load_end_ns %0.1f", end_ns);
+      $display("FIGURE fwd_latency_cycles %0d", measure_first_out - (burst_data_cycle + 1));
+      $display("FIGURE samples_in_per_cycle %0.3f", real'(measure_in) / real'(length));
+      $display("FIGURE samples_out_per_cycle %0.3f", real'(measure_out) / real'(length));
+      $display("FIGURE adapt_cycles_per_pair %0.1f", real'(sb.adp_done - adapt_start) / real'(rows));
+
+      // solve, fill and run on the new tables
+      run_command(OP_SOLVE, 20000);
+      check_coefficients();
+      read_regs(A_STATE, 2);
+      run_command(OP_FILL, 5000);
+      check_tables();
+      burst(300, FULL_SCALE);
+      finish();
+    endtask
+
+    task test_idle();
+      real start_ns;
+      start();
+      configure();
+      clear_and_fill();
+      start_ns = $realtime;
+      idle(4000);
+      $display("FIGURE idle_start_ns %0.1f", start_ns);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      read_regs(A_STATE, 2);
+      finish();
+    endtask
+
+    task test_reset_burst();
+      bit valid;
+      logic [15:0] word_i;
+      logic [15:0] word_q;
+      start();
+      configure();
+      clear_and_fill();
+      check_tables();
+
+      // reset in mid-burst with the source still sending, and its words looking like packets
+      tx_on(300, 8'h00);
+      samples(100, FULL_SCALE);
+      pulse_reset(8, FULL_SCALE);
+      samples(240, HEADERS);
+      idle(4);
+      read_regs(A_ID, 4);
+      read_range(A_BP_GS, 16);
+      read_range(A_CAP_LEN, 7);
+      check_tables();
+
+      // a header in the first cycle after reset
+      pulse_reset(8, FULL_SCALE);
+      idle(5);
+      read_regs(A_ID, 4);
+      wait_idle(200);
+
+      // a word in the last reset cycle hides the header after it
+      pulse_reset(4, FULL_SCALE);
+      idle(4);
+      step(1, 16'h1234, 16'h5678);
+      step(1, 16'h2004, 16'h0000);
+      idle(2);
+      read_regs(A_ID, 2);
+      wait_idle(200);
+
+      // burst and register read after reset
+      configure();
+      clear_and_fill();
+      burst(120, GAPPED);
+      read_range(A_BP_GS, 8);
+      wait_idle(200);
+
+      // reset with status traffic and an adapter command in flight
+      ready_mode = READY_LOW;
+      read_regs(A_BP_GS, 7);
+      command(OP_CLEAR);
+      idle(20);
+      ready_mode = READY_RANDOM;
+      idle(2);
+      pulse_reset(8, HEADERS);
+      idle(30);
+      ready_mode = READY_HIGH;
+      read_regs(A_ID, 4);
+      read_range(A_COEF, 4);
+      command(OP_FILL);
+      command(OP_ADAPT);
+      command(OP_SOLVE);
+      wait_idle(300);
+      burst(20, FULL_SCALE);
+      read_regs(A_STATE, 2);
+      wait_idle(300);
+      configure();
+      clear_and_fill();
+      burst(60, FULL_SCALE);
+      read_range(A_CAP_LEN, 7);
+      finish();
+    endtask
+
+    task test_refuse();
+      start();
+      configure();
+
+      // nothing valid after reset
+      command(OP_FILL);
+      command(OP_SOLVE);
+      command(OP_ADAPT);
+      wait_idle(300);
+      tx_on(30, 8'h00);
+      samples(30, HEADERS);
+      idle(DRAIN);
+      read_regs(A_STATE, 2);
+      read_range(A_BP_GS, 16);
+      wait_idle(300);
+
+      // one table entry written by packet does not make the tables valid
+      write_reg(A_TABLE + 5, 32'h0abc_d123);
+      tx_on(20, 8'h00);
+      samples(20, FULL_SCALE);
+      idle(DRAIN);
+      read_regs(A_TABLE + 4, 3);
+      read_regs(A_STATE, 1);
+      wait_idle(300);
+
+      // during a fill
+      run_command(OP_CLEAR, 2000);
+      command(OP_FILL);
+      read_regs(A_TABLE, 2);
+      write_reg(A_TABLE + 7, 32'h0123_4567);
+      tx_on(8, 8'h00);
+      samples(8, HEADERS);
+      idle(DRAIN);
+      command(OP_CLEAR);
+      write_reg(A_COEF + 3, 32'h0000_1234);
+      read_regs(A_COEF, 2);
+      wait_idle(5000);
+      read_regs(A_STICKY, 1);
+      write_reg(A_STICKY, 32'h1f);
+      read_regs(A_STICKY, 1);
+      check_tables();
+      burst(40, FULL_SCALE);
+      read_regs(A_STATE, 2);
+      wait_idle(300);
+
+      // capture rules
+      capture_setup(9, 3, 0);
+      command(OP_CAPTURE);
+      capture_setup(8, 20, 0);
+      command(OP_CAPTURE);
+      idle(FEW);
+      command(OP_CAPTURE);
+      write_reg(A_CAP_LEN, 32'd12);
+      read_regs(A_CAP_LEN, 3);
+      read_regs(A_STATE, 2);
+      wait_idle(300);
+      burst(30, FULL_SCALE);
+      wait_idle(300);
+      read_regs(A_STATE, 2);
+      wait_idle(300);
+
+      // status FIFO full
+      ready_mode = READY_LOW;
+      read_regs(A_BP_GS, 7);
+      send_header(9, 0, 0);
+      idle(4);
+      tx_on(30, 8'h00);
+      samples(30, HEADERS);
+      idle(DRAIN);
+      command(OP_CLEAR);
+      idle(40);
+      ready_mode = READY_HIGH;
+      wait_idle(300);
+      read_regs(A_STATE, 2);
+      wait_idle(300);
+      burst(50, FULL_SCALE);
+      read_range(A_BP_GS, 4);
+      write_reg(A_STICKY, 32'h1f);
+      read_regs(A_STICKY, 1);
+      finish();
+    endtask
+
+    task test_drain();
+      start();
+      configure();
+      clear_and_fill();
+
+      // packets during the drain are discarded; a register write in the first free cycle
+      tx_on(40, 8'h00);
+      samples(40, FULL_SCALE);
+      idle(1);
+      write_reg(A_BP_GS, 32'h4000_0000);
+      send_header(OP_CLEAR, 0, 0);
+      idle(DRAIN - 5);
+      write_reg(A_BP_GS + 1, breakpoint(16384, 20000));
+      tx_on(40, 8'h00);
+      samples(40, FULL_SCALE);
+      idle(DRAIN);
+
+      // table write in the first free cycle
+      write_reg(A_TABLE + 70, {4'h0, 14'h0800, 14'h3f00});
+      tx_on(40, 8'h00);
+      samples(40, FULL_SCALE);
+      idle(DRAIN);
+
+      // TX_ON in the first free cycle
+      tx_on(40, 8'h00);
+      samples(40, FULL_SCALE);
+      idle(DRAIN);
+      tx_on(40, 8'h00);
+      samples(40, GAPPED);
+      idle(DRAIN);
+
+      // a valid word in the last closed cycle hides the header after it
+      tx_on(20, 8'h00);
+      samples(20, FULL_SCALE);
+      idle(DRAIN - 1);
+      step(1, 16'h2001, 16'h0000);
+      step(1, 16'h2001, 16'h0001);
+      idle(3);
+      read_regs(A_STICKY, 1);
+      write_reg(A_STICKY, 32'h2);
+      read_regs(A_STICKY, 1);
+      read_range(A_BP_GS, 2);
+      finish();
+    endtask
+
+    task check_near_start(int first, int last, int limit);
+      int start_value;
+      for (int j = first; j <= last; j++) begin
+        start_value = (j % (3 * TERMS) == 0) ? 4194304 : 0;
+        if (sb.model.c_re[j] - start_value > limit || start_value - sb.model.c_re[j] > limit ||
+            sb.model.c_im[j] > limit || -sb.model.c_im[j] > limit)
+          sb.fail($sformatf("coefficient %0d moved to %0d %0d from its start", j, sb.model.c_re[j], sb.model.c_im[j]));
+      end
+      if (sb.adp_range)
+        sb.fail("SOLVE found a quotient out of range");
+    endtask
+
+    task test_pivot();
+      start();
+      configure();
+      run_command(OP_CLEAR, 2000);
+
+      // no pairs at all
+      run_command(OP_SOLVE, 20000);
+      check_near_start(0, NCOEF - 1, 4);
+      check_coefficients();
+      read_regs(A_STATE, 2);
+
+      // eight pairs
+      capture_setup(8, DRAIN - 1 + PA_DELAY, 10);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(60, FULL_SCALE);
+      wait_idle(500);
+      run_command(OP_ADAPT, 20000);
+      run_command(OP_SOLVE, 20000);
+      if (sb.adp_range)
+        sb.fail("SOLVE after eight pairs found a quotient out of range");
+      check_coefficients();
+      read_regs(A_STATE, 2);
+
+      // below the peak breakpoint the peak columns stay at their start
+      run_command(OP_CLEAR, 2000);
+      capture_setup(24, DRAIN - 1 + PA_DELAY, 0);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(60, LOW_LEVEL);
+      wait_idle(500);
+      run_command(OP_ADAPT, 60000);
+      run_command(OP_SOLVE, 20000);
+      check_near_start(3 * TERMS, NCOEF - 1, 4);
+      check_coefficients();
+      read_regs(A_STATE, 2);
+      run_command(OP_FILL, 5000);
+      check_tables();
+      burst(40, LOW_LEVEL);
+      finish();
+    endtask
+
+    task test_history();
+      logic [31:0] coef[$];
+      start();
+      configure();
+      run_command(OP_CLEAR, 2000);
+
+      // every term table nonzero, the lagging ones far from zero
+      for (int j = 0; j < NCOEF; j++) begin
+        case (j % 3)
+          0: coef.push_back((j % (3 * TERMS) == 0) ? 32'd3800000 : 32'd1500000);
+          1: coef.push_back(32'(-200000 - 10000 * j));
+          default: coef.push_back(32'(90000 + 5000 * j));
+        endcase
+        coef.push_back(32'(300000 - 40000 * j));
+      end
+      write_regs(A_COEF, coef);
+      read_regs(A_STATE, 1);
+      run_command(OP_FILL, 5000);
+      check_tables();
+
+      // nonzero words in every gap and in the length word
+      gap_noise = 1;
+      tx_on(50, 8'h00);
+      samples(50, FULL_SCALE);
+      idle(3);
+      write_reg(A_BP_GS, 32'h7fff_7fff);
+      idle(DRAIN - 5);
+      tx_on(50, 8'h5a);
+      samples(50, FULL_SCALE);
+      idle(DRAIN + 4);
+      tx_on(40, 8'hff);
+      step(0, 16'h7fff, 16'h7fff);
+      samples(39, FULL_SCALE);
+      idle(DRAIN);
+      burst(30, GAPPED);
+      gap_noise = 0;
+      read_regs(A_STICKY, 1);
+      finish();
+    endtask
+
+    task test_status();
+      start();
+      configure();
+      clear_and_fill();
+
+      // back to back with ready high, then toggling
+      for (int k = 0; k < 6; k++)
+        read_regs(A_BP_GS + k, 7);
+      wait_idle(500);
+      ready_mode = READY_RANDOM;
+      for (int k = 0; k < 12; k++) begin
+        read_regs(A_BP_GS + k, 1 + k % 7);
+        wait_room(15);
+      end
+      wait_idle(1000);
+
+      // ready held low through ADAPT and reads until the FIFO is full
+      ready_mode = READY_HIGH;
+      capture_setup(8, DRAIN - 1 + PA_DELAY, 0);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(40, FULL_SCALE);
+      wait_idle(500);
+      ready_mode = READY_LOW;
+      command(OP_ADAPT);
+      read_regs(A_BP_GS, 7);
+      idle(4);
+      read_regs(A_ID, 1);
+      idle(20000);
+      ready_mode = READY_HIGH;
+      wait_idle(2000);
+      read_regs(A_STATE, 2);
+      wait_idle(300);
+
+      // a command dropped on a full FIFO is not carried out
+      ready_mode = READY_LOW;
+      read_regs(A_BP_GS, 7);
+      send_header(9, 0, 0);
+      command(OP_CLEAR);
+      idle(100);
+      ready_mode = READY_RANDOM;
+      wait_idle(300);
+      ready_mode = READY_HIGH;
+      read_regs(A_STATE, 2);
+      finish();
+    endtask
+
+    // random traffic
+    task random_write();
+      int addr;
+      logic [31:0] data[$];
+      int count;
+      case (below(8))
+        0: addr = A_BP_GS + below(16);
+        1: addr = A_BP_IDX + below(16);
+        2: addr = A_CAP_LEN + below(7);
+        3: addr = A_TABLE + below(TABLE_WORDS);
+        4: addr = A_COEF + below(COEF_WORDS);
+        5: addr = A_STICKY;
+        6: addr = below(64);
+        default: addr = below(65536);
+      endcase
+      count = 1 + below(4);
+      for (int k = 0; k < count; k++) begin
+        if (addr + k == A_CAP_LEN && below(4) != 0)
+          data.push_back(32'(2 * (1 + below(12))));
+        else if (addr + k == A_CAP_DELAY || addr + k == A_CAP_OFFSET)
+          data.push_back(32'(below(40)));
+        else if (addr + k >= A_BP_IDX && addr + k < A_BP_IDX + 16)
+          data.push_back(32'(below(64)));
+        else
+          data.push_back(rand32());
+      end
+      write_regs(addr, data);
+    endtask
+
+    task random_read();
+      int addr;
+      case (below(6))
+        0: addr = A_ID;
+        1: addr = A_BP_GS + below(24);
+        2: addr = A_CAP_LEN + below(4);
+        3: addr = A_TABLE + below(TABLE_WORDS);
+        4: addr = A_COEF + below(COEF_WORDS);
+        default: addr = below(65536);
+      endcase
+      read_regs(addr, 1 + below(7));
+    endtask
+
+    task random_bad();
+      int length;
+      case (below(6))
+        0: begin
+          length = below(3);
+          send_header(below(2) != 0 ? 0 : 9 + below(7), length, below(65536));
+          repeat (length)
+            send_data(rand32());
+        end
+        1: send_header(OP_READ, below(2) != 0 ? 0 : 8 + below(4000), below(65536));
+        2: begin
+          length = 1 + below(2);
+          send_header(OP_CAPTURE + below(5), length, 0);
+          repeat (length)
+            send_data(rand32());
+        end
+        3: begin
+          length = below(2) != 0 ? 0 : 2;
+          send_header(OP_TX_ON, length, 0);
+          repeat (length)
+            send_data(32'(1 + below(20)));
+        end
+        4: tx_on(0, 8'(below(256)));
+        default: begin
+          if (sb.cap_state == CAP_IDLE && !(sb.adp_busy && sb.adp_cmd == OP_ADAPT)) begin
+            write_reg(A_CAP_LEN, below(2) != 0 ? 32'(2 * below(10) + 1) : 32'(258 + below(100)));
+            command(OP_CAPTURE);
+          end
+        end
+      endcase
+    endtask
+
+    task random_burst();
+      int length;
+      int kinds[4] = '{FULL_SCALE, LOW_LEVEL, GAPPED, RAMP};
+      length = 1 + below(40);
+      tx_on(length, 8'(below(256)));
+      samples(length, kinds[below(4)]);
+      for (int k = 0; k < DRAIN; k++)
+        step(below(4) == 0, 16'(rand32()), 16'(rand32()));
+    endtask
+
+    function bit capture_length_fits();
+      int length;
+      length = int'(sb.model.cap_len);
+      return length % 2 == 0 && length >= 2 && length <= 256;
+    endfunction
+
+    function bit settled();
+      for (int h = sb.cycle; h <= sb.cycle + 20; h += 4)
+        if (!sb.adapter_settled(h) || !sb.capture_settled(h))
+          return 0;
+      return 1;
+    endfunction
+
+    // Wait until the adapter and the capture no longer hang on open times, with ready high.
+    task settle();
+      int start;
+      int saved;
+      saved = ready_mode;
+      start = sb.cycle;
+      if (settled())
+        return;
+      if (ready_mode == READY_LOW)
+        idle(FEW + 2);
+      ready_mode = READY_HIGH;
+      while (!settled() && sb.cycle - start < 60000)
+        idle(1);
+      ready_mode = saved;
+    endtask
+
+    task test_random();
+      int ops;
+      int choice;
+      ops = 400;
+      void'($value$plusargs("ops=%d", ops));
+      start();
+      configure();
+      if (below(2) != 0)
+        clear_and_fill();
+      for (int n = 0; n < ops; n++) begin
+        if (below(16) == 0) begin
+          idle(FEW + 2);
+          ready_mode = (below(4) == 0) ? READY_LOW : (below(3) == 0) ? READY_RANDOM : READY_HIGH;
+        end
+        if (ready_mode != READY_LOW)
+          wait_room(15);
+        if (below(3) == 0)
+          idle(below(6));
+        choice = below(20);
+        if (choice < 16 || choice == 19)
+          settle();
+        case (choice)
+          0, 1, 2, 3: random_write();
+          4, 5, 6, 7: random_read();
+          8, 9: random_bad();
+          10, 11: random_burst();
+          12: command(OP_CLEAR);
+          13: command(OP_FILL);
+          14: command(below(2) != 0 ? OP_SOLVE : OP_ADAPT);
+          15: begin
+            if (below(2) != 0)
+              capture_setup(2 * (1 + below(8)), below(30), below(20));
+            if (capture_length_fits() || (sb.cap_state == CAP_IDLE && !(sb.adp_busy && sb.adp_cmd == OP_ADAPT)))
+              command(OP_CAPTURE);
+          end
+          16: write_reg(A_STICKY, 32'(rand32()));
+          17: read_regs(A_STATE, 2);
+          18: idle(below(200));
+          default: begin
+            if (sb.idle() && below(4) == 0)
+              pulse_reset(1 + below(8), GAPPED);
+            idle(FEW);
+          end
+        endcase
+      end
+      finish();
+    endtask
+
+    task run();
+      case (test_name)
+        "sustained": test_sustained();
+        "idle": test_idle();
+        "reset_burst": test_reset_burst();
+        "refuse": test_refuse();
+        "drain": test_drain();
+        "pivot": test_pivot();
+        "history": test_history();
+        "status": test_status();
+        "random": test_random();
+        default: begin
+          $display("ERROR unknown test %s", test_name);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    endtask
+
+  endclass
+
+endpackage
