@@ -145,12 +145,14 @@ module dpd_control
 
   assign capture_length_bad = cfg_cap_len[0] || cfg_cap_len < 9'd2 || cfg_cap_len > 9'd256;
 
+  // A FILL is also refused while TX-enable is high, which never meets a header here, because the
+  // input stays closed until the drain has ended. An assertion below holds that.
   always_comb begin
     case (opcode)
       OP_CAPTURE: command_refused = capture_armed || adapt_running;
       OP_ADAPT: command_refused = adapter_busy || !rz_valid || !capture_valid || capture_armed;
       OP_SOLVE: command_refused = adapter_busy || !rz_valid || !c_valid;
-      OP_FILL: command_refused = adapter_busy || !c_valid || tx_en;
+      OP_FILL: command_refused = adapter_busy || !c_valid;
       default: command_refused = adapter_busy;
     endcase
   end
@@ -313,7 +315,7 @@ module dpd_control
       burst_reply <= 1'b0;
       drain_count <= '0;
     end else begin
-      case (state)
+      unique case (state)
         PARSE_IDLE: begin
           if (header) begin
             remaining <= length;
@@ -375,9 +377,6 @@ module dpd_control
           if (drain_end) begin
             state <= PARSE_IDLE;
           end
-        end
-        default: begin
-          state <= PARSE_IDLE;
         end
       endcase
     end
@@ -775,6 +774,11 @@ module dpd_control
   a_fwd_hold_window: assert property (
     @(posedge clk) disable iff (rst)
     fwd_hold == (burst_ok && (state == PARSE_BURST || (state == PARSE_DRAIN && drain_count < DRAIN_FORWARD)))
+  );
+
+  a_no_header_with_tx_en: assert property (
+    @(posedge clk) disable iff (rst)
+    header |-> !tx_en
   );
 
   a_table_port_alone: assert property (

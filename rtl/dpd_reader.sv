@@ -4,7 +4,7 @@
 // we read one address a cycle in packet order, and each read returns its two halves into their own
 // positions, so register, table and coefficient reads may come back in any order. A READ that
 // arrives while an earlier one still issues waits in a short queue, and a table or coefficient read
-// waits while a WRITE packet, a fill or a burst holds that port.
+// waits while a WRITE data word, a fill or a burst holds that port.
 module dpd_reader
   import dpd_pkg::*;
 #(
