@@ -27,10 +27,11 @@ module dpd_branch
   end
 
   // F13 sum of terms
-  logic signed [SUM_WIDTH-1:0] total_re;
-  logic signed [SUM_WIDTH-1:0] total_im;
-  logic signed [SUM_WIDTH-1:0] sum_re;
-  logic signed [SUM_WIDTH-1:0] sum_im;
+  // Bits below 11 cannot reach the rounded output, so they are not registered.
+  logic signed [SUM_WIDTH-1:0]  total_re;
+  logic signed [SUM_WIDTH-1:0]  total_im;
+  logic signed [SUM_WIDTH-1:11] sum_re;
+  logic signed [SUM_WIDTH-1:11] sum_im;
 
   always_comb begin
     total_re = '0;
@@ -46,15 +47,15 @@ module dpd_branch
       sum_re <= '0;
       sum_im <= '0;
     end else begin
-      sum_re <= total_re;
-      sum_im <= total_im;
+      sum_re <= total_re[SUM_WIDTH-1:11];
+      sum_im <= total_im[SUM_WIDTH-1:11];
     end
   end
 
   // F14 round and saturate
-  function automatic logic [SW-1:0] round_output(input logic signed [SUM_WIDTH-1:0] sum);
+  function automatic logic [SW-1:0] round_output(input logic signed [SUM_WIDTH-1:11] sum);
     logic signed [SUM_WIDTH-13:0] rounded;
-    rounded = (SUM_WIDTH-12)'((sum + SUM_WIDTH'(2048)) >>> 12);
+    rounded = (SUM_WIDTH-12)'((sum + (SUM_WIDTH-11)'(1)) >>> 1);
     if (rounded > (SUM_WIDTH-12)'(32767)) begin
       return 16'h7fff;
     end else if (rounded < -(SUM_WIDTH-12)'(32768)) begin

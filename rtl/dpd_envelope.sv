@@ -24,13 +24,17 @@ module dpd_envelope
 
   // F1 sample and partial squares
   // Each part is a signed high byte and an unsigned low byte, and we square it as three
-  // 8 x 8 products so that no multiplier spans the whole cycle.
+  // 8 x 8 products so that no multiplier spans the whole cycle. Bit 1 of a square is always
+  // zero and bit 0 equals bit 0 of its root, so we keep bits 14:2 of the high square and
+  // take bit 0 from the sample. The low square's bits 1:0 never reach the index.
   logic               valid_1;
   logic [SW-1:0]      sample_i_1;
   logic [SW-1:0]      sample_q_1;
-  logic [14:0]        high_square [2];
+  logic [14:2]        high_square [2];
   logic signed [15:0] cross_product [2];
-  logic [15:0]        low_square [2];
+  logic [15:2]        low_square [2];
+  logic [14:0]        high_square_full [2];
+  logic [15:0]        low_square_full [2];
   logic signed [7:0]  high_byte [2];
   logic [7:0]         low_byte [2];
 
@@ -38,6 +42,11 @@ module dpd_envelope
   assign high_byte[1] = word_q[15:8];
   assign low_byte[0] = word_i[7:0];
   assign low_byte[1] = word_q[7:0];
+
+  for (genvar part = 0; part < 2; part++) begin : g_square
+    assign high_square_full[part] = 15'(high_byte[part] * high_byte[part]);
+    assign low_square_full[part] = low_byte[part] * low_byte[part];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -54,9 +63,9 @@ module dpd_envelope
       sample_i_1 <= take ? word_i : '0;
       sample_q_1 <= take ? word_q : '0;
       for (int part = 0; part < 2; part++) begin
-        high_square[part] <= take ? 15'(high_byte[part] * high_byte[part]) : '0;
+        high_square[part] <= take ? high_square_full[part][14:2] : '0;
         cross_product[part] <= take ? 16'(high_byte[part] * $signed({1'b0, low_byte[part]})) : '0;
-        low_square[part] <= take ? low_byte[part] * low_byte[part] : '0;
+        low_square[part] <= take ? low_square_full[part][15:2] : '0;
       end
     end
   end
@@ -69,10 +78,12 @@ module dpd_envelope
   logic [31:0]   power_term [6];
   logic [7:0]    power_high;
 
+  assign power_term[0] = {1'b0, high_square[0], 1'b0, sample_i_1[8], 16'd0};
+  assign power_term[3] = {1'b0, high_square[1], 1'b0, sample_q_1[8], 16'd0};
+
   for (genvar part = 0; part < 2; part++) begin : g_power_term
-    assign power_term[3*part] = 32'(high_square[part]) << 16;
     assign power_term[3*part+1] = 32'(cross_product[part]) << 9;
-    assign power_term[3*part+2] = 32'(low_square[part]);
+    assign power_term[3*part+2] = {16'd0, low_square[part], 2'd0};
   end
 
   always_ff @(posedge clk) begin

@@ -137,40 +137,47 @@ module dpd_split
   end
 
   // stage 5: gain times each nibble of the sample, the top nibble signed
-  function automatic logic signed [20:0] nibble_product(input logic [15:0] gain_value,
-                                                        input logic signed [4:0] nibble);
-    return 21'($signed({1'b0, gain_value}) * nibble);
-  endfunction
-
-  logic signed [20:0] part_i [4];
-  logic signed [20:0] part_q [4];
-
+  // The lowest product's bits 3:0 never reach the rounded drive, so they are not kept.
+  logic [19:4]        first_i;
+  logic [19:4]        first_q;
+  logic [19:0]        middle_i [2];
+  logic [19:0]        middle_q [2];
+  logic signed [19:0] top_i;
+  logic signed [19:0] top_q;
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int n = 0; n < 4; n++) begin
-        part_i[n] <= '0;
-        part_q[n] <= '0;
+      first_i <= '0;
+      first_q <= '0;
+      for (int n = 0; n < 2; n++) begin
+        middle_i[n] <= '0;
+        middle_q[n] <= '0;
       end
+      top_i <= '0;
+      top_q <= '0;
     end else begin
-      for (int n = 0; n < 3; n++) begin
-        part_i[n] <= nibble_product(gain, {1'b0, sample_i[3][4*n +: 4]});
-        part_q[n] <= nibble_product(gain, {1'b0, sample_q[3][4*n +: 4]});
+      first_i <= 16'(20'(gain * sample_i[3][3:0]) >> 4);
+      first_q <= 16'(20'(gain * sample_q[3][3:0]) >> 4);
+      for (int n = 0; n < 2; n++) begin
+        middle_i[n] <= gain * sample_i[3][4*n+4 +: 4];
+        middle_q[n] <= gain * sample_q[3][4*n+4 +: 4];
       end
-      part_i[3] <= nibble_product(gain, {sample_i[3][15], sample_i[3][15:12]});
-      part_q[3] <= nibble_product(gain, {sample_q[3][15], sample_q[3][15:12]});
+      top_i <= 20'($signed({1'b0, gain}) * $signed(sample_i[3][15:12]));
+      top_q <= 20'($signed({1'b0, gain}) * $signed(sample_q[3][15:12]));
     end
   end
 
   // stage 6: sum, round and saturate
   // The product of a 16-bit gain and a Q1.15 sample, rounding constant included, always
   // fits in 32 bits.
-  function automatic logic [SW-1:0] round_drive(input logic signed [20:0] part [4]);
+  function automatic logic [SW-1:0] round_drive(input logic [19:4] first,
+                                                input logic [19:0] middle [2],
+                                                input logic signed [19:0] top);
     logic signed [31:0] total;
     logic signed [16:0] rounded;
-    total = 32'sd16384;
-    for (int n = 0; n < 4; n++) begin
-      total = total + (32'(part[n]) <<< (4 * n));
-    end
+    total = (32'(top) <<< 12) + 32'sd16384;
+    total = total + $signed({12'd0, first, 4'd0});
+    total = total + $signed(32'(middle[0]) << 4);
+    total = total + $signed(32'(middle[1]) << 8);
     rounded = 17'(total >>> 15);
     if (rounded > 17'sd32767) begin
       return 16'h7fff;
@@ -186,8 +193,8 @@ module dpd_split
       u_i <= '0;
       u_q <= '0;
     end else begin
-      u_i <= round_drive(part_i);
-      u_q <= round_drive(part_q);
+      u_i <= round_drive(first_i, middle_i, top_i);
+      u_q <= round_drive(first_q, middle_q, top_q);
     end
   end
 

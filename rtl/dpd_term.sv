@@ -109,9 +109,10 @@ module dpd_term
   end
 
   // F9 entry, with the imaginary part also negated for the real product
+  // A negation keeps bit 0, so the negated part takes it from entry_im.
   logic [TW-1:0] entry_re;
   logic [TW-1:0] entry_im;
-  logic [TW:0]   entry_im_negated;
+  logic [TW:1]   entry_im_negated;
 
   always_ff @(posedge gclk_fwd) begin
     if (rst_fwd) begin
@@ -121,7 +122,7 @@ module dpd_term
     end else begin
       entry_re <= entry[1][2*TW-1:TW];
       entry_im <= entry[1][TW-1:0];
-      entry_im_negated <= -{entry[1][TW-1], entry[1][TW-1:0]};
+      entry_im_negated <= TW'((-{entry[1][TW-1], entry[1][TW-1:0]}) >> 1);
     end
   end
 
@@ -155,7 +156,7 @@ module dpd_term
 
   assign wide_re = {entry_re[TW-1], entry_re};
   assign wide_im = {entry_im[TW-1], entry_im};
-  assign wide_im_negated = entry_im_negated;
+  assign wide_im_negated = {entry_im_negated, entry_im[0]};
   assign signed_drive_i = term_drive_i;
   assign signed_drive_q = term_drive_q;
 
@@ -200,7 +201,8 @@ module dpd_term
     return {sum, carry};
   endfunction
 
-  function automatic logic [61:0] compress(input logic signed [20:0] part [12], input int first);
+  // The carry's two lowest bits are always zero, so the result leaves them out.
+  function automatic logic [59:0] compress(input logic signed [20:0] part [12], input int first);
     logic [30:0] row [6];
     logic [30:0] level_1 [4];
     logic [30:0] level_2 [2];
@@ -213,13 +215,13 @@ module dpd_term
     {level_1[2], level_1[3]} = full_add(row[3], row[4], row[5]);
     {level_2[0], level_2[1]} = full_add(level_1[0], level_1[1], level_1[2]);
     {level_3[0], level_3[1]} = full_add(level_2[0], level_2[1], level_1[3]);
-    return {level_3[0], level_3[1]};
+    return {level_3[0], level_3[1][30:2]};
   endfunction
 
   logic [30:0] sum_re;
-  logic [30:0] carry_re;
+  logic [30:2] carry_re;
   logic [30:0] sum_im;
-  logic [30:0] carry_im;
+  logic [30:2] carry_im;
 
   always_ff @(posedge gclk_fwd) begin
     if (rst_fwd) begin
@@ -239,8 +241,8 @@ module dpd_term
       product_re <= '0;
       product_im <= '0;
     end else begin
-      product_re <= sum_re + carry_re;
-      product_im <= sum_im + carry_im;
+      product_re <= sum_re + {carry_re, 2'b00};
+      product_im <= sum_im + {carry_im, 2'b00};
     end
   end
 
