@@ -18,9 +18,15 @@ module dpd_envelope
   output logic [5:0]    table_index [TABLES]
 );
 
-  logic take;
+  // The sample is zeroed ahead of the squares, so that packet words and idle noise on the
+  // input do not toggle the multipliers while transmit is off.
+  logic          take;
+  logic [SW-1:0] taken_i;
+  logic [SW-1:0] taken_q;
 
   assign take = word_valid & burst_take;
+  assign taken_i = take ? word_i : '0;
+  assign taken_q = take ? word_q : '0;
 
   // F1 sample and partial squares
   // Each part is a signed high byte and an unsigned low byte, and we square it as three
@@ -38,10 +44,10 @@ module dpd_envelope
   logic signed [7:0]  high_byte [2];
   logic [7:0]         low_byte [2];
 
-  assign high_byte[0] = word_i[15:8];
-  assign high_byte[1] = word_q[15:8];
-  assign low_byte[0] = word_i[7:0];
-  assign low_byte[1] = word_q[7:0];
+  assign high_byte[0] = taken_i[15:8];
+  assign high_byte[1] = taken_q[15:8];
+  assign low_byte[0] = taken_i[7:0];
+  assign low_byte[1] = taken_q[7:0];
 
   for (genvar part = 0; part < 2; part++) begin : g_square
     assign high_square_full[part] = 15'(high_byte[part] * high_byte[part]);
@@ -60,12 +66,12 @@ module dpd_envelope
       end
     end else begin
       valid_1 <= take;
-      sample_i_1 <= take ? word_i : '0;
-      sample_q_1 <= take ? word_q : '0;
+      sample_i_1 <= taken_i;
+      sample_q_1 <= taken_q;
       for (int part = 0; part < 2; part++) begin
-        high_square[part] <= take ? high_square_full[part][14:2] : '0;
-        cross_product[part] <= take ? 16'(high_byte[part] * $signed({1'b0, low_byte[part]})) : '0;
-        low_square[part] <= take ? low_square_full[part][15:2] : '0;
+        high_square[part] <= high_square_full[part][14:2];
+        cross_product[part] <= 16'(high_byte[part] * $signed({1'b0, low_byte[part]}));
+        low_square[part] <= low_square_full[part][15:2];
       end
     end
   end
