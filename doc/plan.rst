@@ -100,14 +100,18 @@ The forward latency ``FWD_LATENCY`` is 16 cycles: the output for the burst sampl
 stage  work
 ====== =====================================================================
 F0     input port register
-F1     zero for non-samples, squares of I and Q
+F1     zero for non-samples, three 8 x 8 partial squares per part
 F2     sum of squares
-F3     index with saturation, registered and replicated for the broadcast
-F4     index copies at the tables; segment select; table address register
-F5     SRAM read (the macro's own register); gain interpolation
-F6     table read data register; gain, then drive products
-F7-F9  drive product, rounding and saturation; drive delay lines
-F10-12 complex multiply: partial products, compression, final add
+F3     index with saturation, one copy per table and per split
+F4     breakpoint count; table address register
+F5     segment and distance; SRAM read (the macro's own register)
+F6     slope times distance in two parts; table read data register
+F7     gain sum and clamp
+F8     gain times each nibble of the sample
+F9     sum, round and saturate the drive; drive delay line
+F10    complex multiply: twelve 16 x 5 partial products
+F11    compression to sum and carry
+F12    final add
 F13    sum of terms
 F14    rounding and saturation
 F15    output register (nothing between flop and pin)
@@ -223,7 +227,7 @@ The control unit parses configuration packets from the sample input while transm
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer and a three-stage registered fan-out, so every register sees a synchronous reset five cycles after ``rst_n`` falls and leaves it five cycles after ``rst_n`` rises. Reset clears every register but two unreset flags that sample ``smp_valid`` for framing. The SRAM contents survive but are stale, and validity flags in registers guard them. The interface specification gives the cycles at the ports.
+``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer and a three-stage registered fan-out, so every register sees a synchronous reset five cycles after ``rst_n`` falls and leaves it five cycles after ``rst_n`` rises. Reset clears every register but the two unreset flags that sample ``smp_valid`` for framing, and the five flops that carry the reset itself. The SRAM contents survive but are stale, and validity flags in registers guard them. The interface specification gives the cycles at the ports.
 
 Clocking
 --------
