@@ -175,8 +175,9 @@ package dpd_tb_pkg;
 
     // status
     status_packet queue[SOURCES][$];
-    status_packet current;
-    int current_index;
+    status_packet receiving;
+    int receive_left;
+    int receive_index;
     int reserved;
     int transferred;
     int drop_cycle[$];
@@ -247,8 +248,9 @@ package dpd_tb_pkg;
       tx_to = 0;
       bursts_accepted = 0;
       samples_taken = 0;
-      current = null;
-      current_index = 0;
+      receiving = null;
+      receive_index = 0;
+      receive_left = 0;
       prev_sts_valid = 0;
       prev_sts_ready = 0;
       prev_transfer = 0;
@@ -292,7 +294,8 @@ package dpd_tb_pkg;
       ignored = 0;
       for (int s = 0; s < SOURCES; s++)
         queue[s].delete();
-      current = null;
+      receiving = null;
+      receive_left = 0;
       reserved = 0;
       transferred = 0;
       drop_cycle.delete();
@@ -395,13 +398,12 @@ package dpd_tb_pkg;
       return DEPTH - (reserved - transferred);
     endfunction
 
-    function bit idle();
-      if (current != null || pstate != P_IDLE)
-        return 0;
+    function bit quiet();
+      bit waiting;
+      waiting = (receive_left > 0) || (pstate != P_IDLE);
       for (int s = 0; s < SOURCES; s++)
-        if (queue[s].size() != 0)
-          return 0;
-      return 1;
+        waiting |= (queue[s].size() != 0);
+      return !waiting;
     endfunction
 
     function string waiting_for();
@@ -410,8 +412,11 @@ package dpd_tb_pkg;
       for (int s = 0; s < SOURCES; s++)
         if (queue[s].size() != 0)
           text = {text, " ", queue[s][0].what, $sformatf(" (request in cycle %0d)", queue[s][0].request)};
-      if (current != null)
-        text = {text, " rest of ", current.what};
+      if (receive_left > 0)
+        text = {text, " rest of ", receiving.what};
+      if (pstate == P_PACKET)
+        text = {text, $sformatf(" data word %0d of %0d of the %s packet from cycle %0d", pk_count, pk_len,
+                                op_name(pk_op), pk_header)};
       return text;
     endfunction
 
@@ -873,7 +878,7 @@ package dpd_tb_pkg;
       bit held;
       bit follow;
       held = prev_sts_valid && !prev_sts_ready && (cycle > quiet_through);
-      follow = prev_transfer && current != null && (cycle > quiet_through);
+      follow = prev_transfer && receive_left > 0 && (cycle > quiet_through);
       prev_sts_valid = valid;
       prev_sts_ready = ready;
       prev_transfer = valid && ready;
@@ -881,8 +886,8 @@ package dpd_tb_pkg;
         prev_sts_valid = 0;
         return;
       end
-      if ($isunknown(valid) || (valid && $isunknown(data))) begin
-        fail($sformatf("unknown status output: valid %b data %h", valid, data));
+      if ($isunknown(valid)) begin
+        fail($sformatf("unknown sts_valid in cycle %0d", cycle));
         prev_sts_valid = 0;
         return;
       end
@@ -891,8 +896,8 @@ package dpd_tb_pkg;
       if (held && !valid)
         fail($sformatf("status word %h withdrawn before it was taken", prev_sts_data));
       if (follow && !valid)
-        fail($sformatf("%s: no word in the cycle after word %0d was taken", current.what, current_index - 1));
-      if (held && valid && data != prev_sts_data)
+        fail($sformatf("%s: no word in the cycle after word %0d was taken", receiving.what, receive_index - 1));
+      if (held && valid && data !== prev_sts_data)
         fail($sformatf("status word changed from %h to %h while not taken", prev_sts_data, data));
       prev_sts_data = data;
       if (valid && ready)
@@ -918,16 +923,21 @@ package dpd_tb_pkg;
         end
       end
 
-      if (current != null) begin
-        if ((word & current.masks[current_index]) != current.words[current_index])
-          fail($sformatf("%s word %0d: expected %h (mask %h), seen %h", current.what, current_index,
-                         current.words[current_index], current.masks[current_index], word));
-        current_index++;
-        if (current_index == current.words.size())
-          current = null;
+      if (receive_left > 0) begin
+        if ((word & receiving.masks[receive_index]) !== receiving.words[receive_index])
+          fail($sformatf("%s word %0d: expected %h (mask %h), seen %h", receiving.what, receive_index,
+                         receiving.words[receive_index], receiving.masks[receive_index], word));
+        receive_index++;
+        receive_left--;
+        if (receive_left == 0)
+          receiving = null;
         return;
       end
 
+      if ($isunknown(word)) begin
+        fail($sformatf("unknown status header %h", word));
+        return;
+      end
       found = -1;
       for (int s = 0; s < SOURCES; s++)
         if (found < 0 && queue[s].size() != 0 && queue[s][0].words[0] == word)
@@ -937,16 +947,17 @@ package dpd_tb_pkg;
                        op_name(int'(word[15:12])), result_name(int'(word[11:8])), word[7:0], waiting_for()));
         return;
       end
-      current = queue[found].pop_front();
-      current_index = 1;
+      receiving = queue[found].pop_front();
+      receive_index = 1;
+      receive_left = receiving.words.size() - 1;
       last_header_cycle = cycle;
       last_header = word;
-      if (cycle < current.earliest)
-        fail($sformatf("%s shown in cycle %0d, before it can have been written", current.what, cycle));
+      if (cycle < receiving.earliest)
+        fail($sformatf("%s shown in cycle %0d, before it can have been written", receiving.what, cycle));
       if (found == SRC_ADAPTER)
         adapter_finished();
-      if (current.words.size() == 1)
-        current = null;
+      if (receive_left == 0)
+        receiving = null;
     endfunction
 
     function void adapter_finished();

@@ -13,6 +13,7 @@ package dpd_tests_pkg;
     localparam int GAPPED = 2;
     localparam int HEADERS = 3;
     localparam int RAMP = 4;
+  localparam int NOTHING = 5;
 
     // ready behaviour
     localparam int READY_LOW = 0;
@@ -129,9 +130,6 @@ package dpd_tests_pkg;
       endcase
       sb.check_branch(pins.main_valid, pins.main_i, pins.main_q, pins.peak_valid, pins.peak_i, pins.peak_q, pins.tx_en);
       sb.check_status(pins.sts_valid, pins.sts_data, pins.sts_ready);
-      if (verbose)
-        $display("cycle %0d: sts %b %b %h, tx_en %b, main %b", sb.cycle, pins.sts_valid, pins.sts_ready, pins.sts_data,
-                 pins.tx_en, pins.main_valid);
       if (measuring) begin
         if (pins.main_valid && measure_first_out < 0)
           measure_first_out = sb.cycle;
@@ -147,13 +145,19 @@ package dpd_tests_pkg;
         pins.smp_q = '0;
       end
       observe(sb.output_at(sb.cycle - PA_DELAY));
+      if (verbose)
+        $display("cycle %0d: rst_n %b smp %b %h %h, sts %b %b %h, tx_en %b, main %b", sb.cycle, pins.rst_n, pins.smp_valid,
+                 pins.smp_i, pins.smp_q, pins.sts_valid, pins.sts_ready, pins.sts_data, pins.tx_en, pins.main_valid);
       sb.take_inputs(pins.rst_n, pins.smp_valid, pins.smp_i, pins.smp_q, pins.obs_valid, pins.obs_i, pins.obs_q);
       last_valid = valid;
     endtask
 
     task idle(int cycles);
-      repeat (cycles)
-        step(0, 16'(rand32()), 16'(rand32()));
+      logic [31:0] noise;
+      repeat (cycles) begin
+        noise = rand32();
+        step(0, noise[31:16], noise[15:0]);
+      end
     endtask
 
     // packets
@@ -214,8 +218,14 @@ package dpd_tests_pkg;
           word_q = 16'(rand32());
         end
         HEADERS: begin
-          word_i = {4'(1 + below(8)), 12'(below(3))};
+          word_i = {4'(1 + below(8)), 12'd0};
+          word_i[1:0] = 2'(below(3));
           word_q = 16'(A_BP_GS + below(40));
+        end
+        NOTHING: begin
+          valid = 0;
+          word_i = '0;
+          word_q = '0;
         end
         RAMP: begin
           amplitude = (n * 97) % 23170;
@@ -258,9 +268,9 @@ package dpd_tests_pkg;
     task wait_idle(int limit);
       int start;
       start = sb.cycle;
-      while (!sb.idle() && sb.cycle - start < limit)
+      while (!sb.quiet() && sb.cycle - start < limit)
         idle(1);
-      if (!sb.idle())
+      if (!sb.quiet())
         sb.fail($sformatf("no status after %0d cycles; waiting for:%s", limit, sb.waiting_for()));
     endtask
 
@@ -463,13 +473,13 @@ package dpd_tests_pkg;
       check_tables();
 
       // a header in the first cycle after reset
-      pulse_reset(8, FULL_SCALE);
+      pulse_reset(8, NOTHING);
       idle(5);
       read_regs(A_ID, 4);
       wait_idle(200);
 
       // a word in the last reset cycle hides the header after it
-      pulse_reset(4, FULL_SCALE);
+      pulse_reset(4, NOTHING);
       idle(4);
       step(1, 16'h1234, 16'h5678);
       step(1, 16'h2004, 16'h0000);
@@ -491,7 +501,7 @@ package dpd_tests_pkg;
       idle(20);
       ready_mode = READY_RANDOM;
       idle(2);
-      pulse_reset(8, HEADERS);
+      pulse_reset(8, NOTHING);
       idle(30);
       ready_mode = READY_HIGH;
       read_regs(A_ID, 4);
@@ -822,14 +832,19 @@ package dpd_tests_pkg;
 
     task random_bad();
       int length;
+      int op;
       case (below(6))
         0: begin
           length = below(3);
-          send_header(below(2) != 0 ? 0 : 9 + below(7), length, below(65536));
+          op = below(2) != 0 ? 0 : 9 + below(7);
+          send_header(op, length, below(65536));
           repeat (length)
             send_data(rand32());
         end
-        1: send_header(OP_READ, below(2) != 0 ? 0 : 8 + below(4000), below(65536));
+        1: begin
+          length = below(2) != 0 ? 0 : 8 + below(4000);
+          send_header(OP_READ, length, below(65536));
+        end
         2: begin
           length = 1 + below(2);
           send_header(OP_CAPTURE + below(5), length, 0);
@@ -854,12 +869,23 @@ package dpd_tests_pkg;
 
     task random_burst();
       int length;
+      logic [31:0] noise;
       int kinds[4] = '{FULL_SCALE, LOW_LEVEL, GAPPED, RAMP};
       length = 1 + below(40);
       tx_on(length, 8'(below(256)));
       samples(length, kinds[below(4)]);
-      for (int k = 0; k < DRAIN; k++)
-        step(below(4) == 0, 16'(rand32()), 16'(rand32()));
+      for (int k = 0; k < DRAIN; k++) begin
+        noise = rand32();
+        step(below(4) == 0, noise[31:16], noise[15:0]);
+      end
+    endtask
+
+    task capture_random();
+      int length;
+      int delay;
+      length = 2 * (1 + below(8));
+      delay = below(30);
+      capture_setup(length, delay, below(20));
     endtask
 
     function bit capture_length_fits();
@@ -922,7 +948,7 @@ package dpd_tests_pkg;
           14: command(below(2) != 0 ? OP_SOLVE : OP_ADAPT);
           15: begin
             if (below(2) != 0)
-              capture_setup(2 * (1 + below(8)), below(30), below(20));
+              capture_random();
             if (capture_length_fits() || (sb.cap_state == CAP_IDLE && !(sb.adp_busy && sb.adp_cmd == OP_ADAPT)))
               command(OP_CAPTURE);
           end
@@ -930,7 +956,7 @@ package dpd_tests_pkg;
           17: read_regs(A_STATE, 2);
           18: idle(below(200));
           default: begin
-            if (sb.idle() && below(4) == 0)
+            if (sb.quiet() && below(4) == 0)
               pulse_reset(1 + below(8), GAPPED);
             idle(FEW);
           end
