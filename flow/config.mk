@@ -48,6 +48,7 @@ export SYNC_FIRST_STAGES = *u_sync.first_stage*
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SETTINGS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)/place_done.tcl
 
 # Routing layers
