@@ -1,1 +1,166 @@
-# placeholder until written
+# Synthesis (gatesyn), floorplan and placement (laypnr running
+# OpenROAD-flow-scripts), equivalence (eqcheck) and the CI checks
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(BUILD)/flow
+THREADS ?= 6
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SRAMS := fakeram7_64x28 fakeram_256x64 fakeram_256x128
+RTL_FILES ?= rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SYNTH_OUT := $(FLOW_BUILD)/synth
+ORFS_WORK := $(FLOW_BUILD)/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/dpd/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+  WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
+  NUM_CORES=$(THREADS)
+
+.PHONY: synth floorplan place flow-gates equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
+
+# A stage runs again when the content of its inputs changes, whatever their
+# dates. Its key file holds a hash of them and is rewritten only when that
+# hash moves, so make sees the key newer than the stage only then.
+define content_key
+	@mkdir -p $(dir $@)
+	@{ $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl /opt/signoff/sdc.tcl
+
+$(FLOW_BUILD)/synth.key: FORCE
+	$(call content_key,$(SYNTH_INPUTS),$(GATESYN) --version; echo $(RTL_FILES))
+
+$(FLOW_BUILD)/synth.done: $(FLOW_BUILD)/synth.key
+	rm -rf $(SYNTH_OUT) && mkdir -p $(SYNTH_OUT)
+	SYNTH_DIR=$(SYNTH_OUT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+	  $(GATESYN) tools/synth.tcl > $(SYNTH_OUT)/synth.log 2>&1 || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_OUT)/synth.log
+	touch $@
+
+synth: $(FLOW_BUILD)/synth.done
+
+# Floorplan: outline, pins, macros, scan flops, taps and power grid
+FLOORPLAN_INPUTS = $(SYNTH_OUT)/dpd.v $(SYNTH_OUT)/area.tsv flow/config.mk flow/outline.tcl \
+  flow/floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/grid.tcl flow/floorplan_done.tcl \
+  constraints/func.sdc
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/synth.done FORCE
+	$(call content_key,$(FLOORPLAN_INPUTS),$(LAYPNR) --version; echo $(FLOW_HOME))
+
+$(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.key
+	tclsh flow/outline.tcl $(SYNTH_OUT)/area.tsv $(LEF_FILES) > $(FLOW_BUILD)/outline.mk
+	head -3 $(FLOW_BUILD)/outline.mk
+	rm -rf $(ORFS_WORK) && mkdir -p $(RESULTS)
+	cp $(SYNTH_OUT)/dpd.v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+floorplan: $(FLOW_BUILD)/floorplan.done
+
+# Placement: global placement, scan stitching, repair and detailed placement
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.key flow/scan_stitch.tcl flow/place_repair.tcl flow/place_done.tcl
+
+$(FLOW_BUILD)/place.key: $(FLOW_BUILD)/floorplan.done FORCE
+	$(call content_key,$(PLACE_INPUTS),$(LAYPNR) --version)
+
+$(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.key
+	$(ORFS) do-place
+	touch $@
+
+place: $(FLOW_BUILD)/place.done
+
+# Gates on the placed design
+PLACED_DB = $(RESULTS)/3_place.odb
+PLACED_DEF = $(RESULTS)/3_place.def
+
+flow-gates: place
+	DB=$(abspath $(PLACED_DB)) SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -threads $(THREADS) --no-guess --run-record $(FLOW_BUILD)/gates.json \
+	  -exit tools/check_place.tcl > $(FLOW_BUILD)/gates.log 2>&1 \
+	  || { grep -v "^read" $(FLOW_BUILD)/gates.log | tail -20; exit 1; }
+	grep "Check\|run ends" $(FLOW_BUILD)/gates.log
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real folder with its inputs one below. Scan is checked in functional mode,
+# with scan_en held low and the scan outputs taken off both sides.
+EQUIV_DIR = $(realpath $(FLOW_BUILD))/equiv
+MACRO_LIBS = $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+STD_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+equiv: place
+	$(MAKE) --no-print-directory equiv-only
+
+equiv-only:
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top dpd $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+	  $(RESULTS)/3_place.v > $(EQUIV_DIR)/in/net.v
+	! grep -q "^ output .*scan_out" $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_OUT)/hints $(EQUIV_DIR)/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'dpd'"; \
+	  echo "verilog_design2_top: 'dpd'"; \
+	  echo "liberty_files: [$$(echo $(STD_LIBS) $(MACRO_LIBS) | sed "s/ /, /g")]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_L]"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+	tail -5 $(EQUIV_DIR)/equiv.log
+
+# Floorplan and scan targets
+FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
+CHECK_FLOORPLAN = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+check-floorplan: place
+	STAGE=floorplan DEF=$(FLOORPLAN_DEF) $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; grep "^pass\|^FAIL\|CHECK" $(FLOW_BUILD)/check_floorplan.log; exit $$status
+	STAGE=placed DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_placed.log 2>&1; \
+	  status=$$?; grep "^FAIL\|CHECK" $(FLOW_BUILD)/check_placed.log; exit $$status
+
+# The same check must fail on a layout with known faults, and name each one.
+check-floorplan-faults: place
+	DEF=$(PLACED_DEF) FAULTY_DEF=$(FLOW_BUILD)/faulty.def FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit tests/cases/floorplan_faults.tcl > $(FLOW_BUILD)/faulty.log 2>&1
+	! STAGE=placed DEF=$(FLOW_BUILD)/faulty.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_faulty.log 2>&1
+	grep "^FAIL" $(FLOW_BUILD)/check_faulty.log
+	grep -q "^FAIL .*mirrored, pins east" $(FLOW_BUILD)/check_faulty.log
+	grep -q "^FAIL  clk on the north edge" $(FLOW_BUILD)/check_faulty.log
+	grep -q "^FAIL  chain 3 runs" $(FLOW_BUILD)/check_faulty.log
+
+# Continuous integration
+SIGNOFF ?= signoff
+
+ci:
+	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench --out $(BUILD)/signoff-ci -j $(THREADS)
+	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults
+	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
