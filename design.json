@@ -60,6 +60,7 @@
       "+test=pivot",
       "+test=history",
       "+test=status",
+      "+test=order",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

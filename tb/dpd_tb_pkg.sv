@@ -140,6 +140,7 @@ package dpd_tb_pkg;
     int cycle;
     int errors;
     int reports_left;
+    bit verbose;
     bit probing;
     bit probe_unsure;
 
@@ -236,6 +237,7 @@ package dpd_tb_pkg;
       cycle = 0;
       errors = 0;
       reports_left = 40;
+      verbose = $test$plusargs("verbose");
       probing = 0;
       probe_unsure = 0;
       foreach (rst_low[k])
@@ -332,6 +334,11 @@ package dpd_tb_pkg;
       end
     endfunction
 
+    function void note(string text);
+      if (verbose)
+        $display("cycle %0d: %s", cycle, text);
+    endfunction
+
     function void unsure(string what, int h);
       if (probing)
         probe_unsure = 1;
@@ -425,6 +432,7 @@ package dpd_tb_pkg;
       int held;
       held = reserved - transferred;
       if (held + need > DEPTH) begin
+        note($sformatf("%s packet dropped", op_name(pk_op)));
         sticky[STICKY_DROPPED] = 1;
         drop_cycle.push_back(c);
         drop_room.push_back(DEPTH - held);
@@ -564,10 +572,12 @@ package dpd_tb_pkg;
       else if (addr >= A_CAP_LEN && addr <= A_CAP_OFFSET)
         refused = capture_armed(c, what);
       if (refused) begin
+        note($sformatf("%s refused", what));
         sticky[STICKY_WREFUSED] = 1;
         pk_refused = 1;
         return;
       end
+      note($sformatf("%s with %h", what, data));
       model.reg_write(16'(addr), data);
       if (addr >= A_TABLE && addr < A_TABLE + TABLE_WORDS) begin
         index = addr - A_TABLE;
@@ -615,6 +625,7 @@ package dpd_tb_pkg;
             mask[k] = '0;
         end
       end
+      note($sformatf("%s of %0d%s", what, count, busy ? ", BUSY" : ""));
       packet = new(SRC_PARSER, OP_READ, busy ? RES_BUSY : RES_DONE, c, c + 1);
       packet.what = $sformatf("READ of %0d at %04h", count, addr);
       for (int k = 0; k < count; k++) begin
@@ -651,6 +662,7 @@ package dpd_tb_pkg;
         default:
           refused = adapter_busy(c, what);
       endcase
+      note($sformatf("%s %s", what, bad ? "BAD" : refused ? "refused" : "accepted"));
       if (bad) begin
         sticky[STICKY_BADPKT] = 1;
         reply(c, op, RES_BAD);
@@ -704,6 +716,7 @@ package dpd_tb_pkg;
       if (!reserve(c, 1))
         return;
       refused = fill_running(c, "TX_ON") || !tables_valid;
+      note($sformatf("TX_ON of %0d %s", length, refused ? "refused" : "accepted"));
       packet = new(SRC_BURST, OP_TX_ON, refused ? RES_REFUSED : RES_DONE, c, c + length + 19);
       push(packet);
       if (refused)
@@ -771,6 +784,8 @@ package dpd_tb_pkg;
 
     function void apply_reset(int c);
       int later[$];
+      if (quiet_through < c)
+        note("reset acts");
       foreach (expect_out[k])
         if (k > c)
           later.push_back(k);
@@ -961,6 +976,7 @@ package dpd_tb_pkg;
     endfunction
 
     function void adapter_finished();
+      note($sformatf("%s finished", op_name(adp_cmd)));
       adp_busy = 0;
       adp_done = cycle;
       case (adp_cmd)

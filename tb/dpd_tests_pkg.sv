@@ -252,6 +252,7 @@ package dpd_tests_pkg;
     endtask
 
     task tx_on(int length, logic [7:0] spare);
+      wait_room(1);
       send_header(OP_TX_ON, 1, 0);
       burst_data_cycle = sb.cycle;
       send_data({spare, 24'(length)});
@@ -357,6 +358,8 @@ package dpd_tests_pkg;
     endtask
 
     task finish();
+      if (ready_mode == READY_LOW)
+        idle(FEW + 2);
       ready_mode = READY_HIGH;
       wait_idle(300000);
       read_regs(A_ID, 4);
@@ -521,6 +524,7 @@ package dpd_tests_pkg;
     endtask
 
     task test_refuse();
+      logic [31:0] entries[$];
       start();
       configure();
 
@@ -544,6 +548,13 @@ package dpd_tests_pkg;
       read_regs(A_TABLE + 4, 3);
       read_regs(A_STATE, 1);
       wait_idle(300);
+
+      // a whole table by packet, and back
+      for (int i = 0; i < 64; i++)
+        entries.push_back({4'h0, 28'(rand32())});
+      write_regs(A_TABLE + 64, entries);
+      read_range(A_TABLE + 64, 64);
+      wait_idle(500);
 
       // during a fill
       run_command(OP_CLEAR, 2000);
@@ -788,6 +799,28 @@ package dpd_tests_pkg;
       finish();
     endtask
 
+    // A READ answers with the state at its place in the packet stream, so a WRITE right behind
+    // it to the same address must not show in its reply.
+    task read_then_write(int addr, int count, int target, logic [31:0] data[$]);
+      read_regs(addr, count);
+      write_regs(target, data);
+      read_regs(addr, count);
+      wait_idle(500);
+    endtask
+
+    task test_order();
+      start();
+      configure();
+      clear_and_fill();
+      read_then_write(A_BP_GS, 7, A_BP_GS + 6, {32'h1234_0010});
+      read_then_write(A_STICKY, 1, A_STICKY, {32'h1f});
+      read_then_write(A_CAP_LEN, 3, A_CAP_OFFSET, {32'd9});
+      read_then_write(A_TABLE, 7, A_TABLE + 3, {32'h0123_4567, 32'h0765_4321});
+      read_then_write(A_COEF, 7, A_COEF + 3, {32'h0011_2233, 32'h0044_5566, 32'h0077_8899});
+      read_then_write(A_COEF + 12, 7, A_COEF + 18, {32'h0012_3456});
+      finish();
+    endtask
+
     // random traffic
     task random_write();
       int addr;
@@ -803,7 +836,7 @@ package dpd_tests_pkg;
         6: addr = below(64);
         default: addr = below(65536);
       endcase
-      count = 1 + below(4);
+      count = (below(8) == 0) ? 30 + below(40) : 1 + below(4);
       for (int k = 0; k < count; k++) begin
         if (addr + k == A_CAP_LEN && below(4) != 0)
           data.push_back(32'(2 * (1 + below(12))));
@@ -833,9 +866,10 @@ package dpd_tests_pkg;
     task random_bad();
       int length;
       int op;
+      wait_room(1);
       case (below(6))
         0: begin
-          length = below(3);
+          length = (below(4) == 0) ? 30 + below(40) : below(3);
           op = below(2) != 0 ? 0 : 9 + below(7);
           send_header(op, length, below(65536));
           repeat (length)
@@ -894,25 +928,25 @@ package dpd_tests_pkg;
       return length % 2 == 0 && length >= 2 && length <= 256;
     endfunction
 
-    function bit settled();
-      for (int h = sb.cycle; h <= sb.cycle + 20; h += 4)
+    function bit settled(int span);
+      for (int h = sb.cycle; h <= sb.cycle + span; h += 4)
         if (!sb.adapter_settled(h) || !sb.capture_settled(h))
           return 0;
       return 1;
     endfunction
 
     // Wait until the adapter and the capture no longer hang on open times, with ready high.
-    task settle();
+    task settle(int span);
       int start;
       int saved;
       saved = ready_mode;
       start = sb.cycle;
-      if (settled())
+      if (settled(span))
         return;
       if (ready_mode == READY_LOW)
         idle(FEW + 2);
       ready_mode = READY_HIGH;
-      while (!settled() && sb.cycle - start < 60000)
+      while (!settled(span) && sb.cycle - start < 60000)
         idle(1);
       ready_mode = saved;
     endtask
@@ -937,7 +971,7 @@ package dpd_tests_pkg;
           idle(below(6));
         choice = below(20);
         if (choice < 16 || choice == 19)
-          settle();
+          settle((choice < 4 || choice == 8 || choice == 9) ? 100 : 24);
         case (choice)
           0, 1, 2, 3: random_write();
           4, 5, 6, 7: random_read();
@@ -975,6 +1009,7 @@ package dpd_tests_pkg;
         "pivot": test_pivot();
         "history": test_history();
         "status": test_status();
+        "order": test_order();
         "random": test_random();
         default: begin
           $display("ERROR unknown test %s", test_name);
