@@ -518,6 +518,17 @@ package dpd_tests_pkg;
       clear_and_fill();
       burst(60, FULL_SCALE);
       read_range(A_CAP_LEN, 7);
+      wait_idle(300);
+
+      // a coefficient packet cut short by reset marks nothing valid
+      send_header(OP_WRITE, COEF_WORDS, A_COEF);
+      for (int k = 0; k < 10; k++)
+        send_data(rand32());
+      pulse_reset(8, NOTHING);
+      idle(5);
+      command(OP_FILL);
+      read_range(A_COEF, COEF_WORDS);
+      read_regs(A_STATE, 2);
       finish();
     endtask
 
@@ -537,6 +548,18 @@ package dpd_tests_pkg;
       read_regs(A_STATE, 2);
       read_range(A_BP_GS, 16);
       wait_idle(300);
+
+      // only a packet from the first coefficient with all of them marks c valid
+      for (int k = 0; k < COEF_WORDS; k++)
+        entries.push_back(rand32());
+      write_regs(A_COEF + 1, entries);
+      command(OP_FILL);
+      void'(entries.pop_back());
+      write_regs(A_COEF, entries);
+      command(OP_FILL);
+      read_regs(A_STATE, 1);
+      wait_idle(300);
+      entries.delete();
 
       // one table entry written by packet does not make the tables valid
       write_reg(A_TABLE + 5, 32'h0abc_d123);
