@@ -68,6 +68,7 @@ module dpd_adapter
   logic start_adapt;
   logic start_solve;
   logic start_fill;
+  logic range_seen;
 
   // store initialisation
   logic [7:0] init_addr;
@@ -373,6 +374,7 @@ module dpd_adapter
       adp_done <= 1'b0;
       adp_done_cmd <= ADP_CLEAR;
       adp_range <= 1'b0;
+      range_seen <= 1'b0;
       start_adapt <= 1'b0;
       start_solve <= 1'b0;
       start_fill <= 1'b0;
@@ -384,7 +386,7 @@ module dpd_adapter
       init_row <= '0;
     end else begin
       adp_done <= 1'b0;
-      adp_range <= solve_range;
+      adp_range <= 1'b0;
       start_adapt <= 1'b0;
       start_solve <= 1'b0;
       start_fill <= 1'b0;
@@ -393,6 +395,7 @@ module dpd_adapter
         MODE_IDLE: begin
           if (command_accept) begin
             adp_busy <= 1'b1;
+            range_seen <= 1'b0;
             command <= adp_cmd;
             init_addr <= '0;
             init_diag <= '0;
@@ -426,11 +429,13 @@ module dpd_adapter
             init_diag <= init_diag + 8'(N) - {3'b000, init_row};
             init_row <= init_row + 5'd1;
           end
+          // A SOLVE reports its range flag together with its completion.
           if (init_addr + 8'd1 == init_end) begin
             mode <= MODE_IDLE;
             adp_busy <= 1'b0;
             adp_done <= 1'b1;
             adp_done_cmd <= command;
+            adp_range <= range_seen;
           end
         end
         MODE_ADAPT: begin
@@ -448,6 +453,9 @@ module dpd_adapter
           end
         end
         MODE_SOLVE: begin
+          if (solve_range) begin
+            range_seen <= 1'b1;
+          end
           if (solve_done) begin
             mode <= MODE_INIT;
           end

@@ -157,6 +157,9 @@ module adapter_tb;
     end
     if (adp_range) begin
       range_pulses <= range_pulses + 1;
+      if (!adp_done || adp_done_cmd != ADP_SOLVE) begin
+        fail("range flag outside the completion of a SOLVE");
+      end
     end
     if (cap_rd_req && !cap_rd_active) begin
       fail("capture read without cap_rd_active");
@@ -381,6 +384,32 @@ module adapter_tb;
     $display("%s %s", errors == errors_before ? "match" : "MISMATCH", what);
   endtask
 
+  // any register values, as a host may write them
+  task automatic configure_wild();
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        bp_index[b][k] = 6'($urandom);
+        bp_gain[b][k] = 16'($urandom);
+        bp_slope[b][k] = 16'($urandom);
+        model.reg_write(ADDR_BP_GS + 16'(8 * b + k), {bp_gain[b][k], bp_slope[b][k]});
+        model.reg_write(ADDR_BP_IDX + 16'(8 * b + k), {26'd0, bp_index[b][k]});
+      end
+    end
+    obs_gain = 16'($urandom);
+    rls_scale = 18'($urandom);
+    case ($urandom_range(0, 3))
+      0: rls_delta = '0;
+      1: rls_delta = AW'($urandom);
+      2: rls_delta = AW'($urandom_range(1, 300));
+      default: rls_delta = AW'(-$urandom_range(1, 3000));
+    endcase
+    mu_shift = 3'($urandom);
+    model.reg_write(ADDR_OBS_GAIN, {16'd0, obs_gain});
+    model.reg_write(ADDR_RLS_SCALE, {14'd0, rls_scale});
+    model.reg_write(ADDR_RLS_DELTA, {8'd0, rls_delta});
+    model.reg_write(ADDR_MU_SHIFT, {29'd0, mu_shift});
+  endtask
+
   // one adaptation round
   int adapt_cycles = 0;
   int adapt_rows = 0;
@@ -409,7 +438,7 @@ module adapter_tb;
       fail($sformatf("%s: range %0d, model %0d", name, range_pulses, flagged));
     end
     if (flagged) begin
-      $display("%s: SOLVE found %0d quotients out of range", name, range_pulses);
+      $display("%s: SOLVE found quotients out of range", name);
     end
     check_store({name, " solve"});
 
@@ -470,6 +499,49 @@ module adapter_tb;
     check_coefficients_by_read();
     configure(1'b0, 1'b0);
     round("from saturated coefficients", 20, 1'b1, 98);
+
+    // random commands and register values
+    for (int step = 0; step < 40; step++) begin
+      int choice;
+      choice = $urandom_range(0, 9);
+      if (choice == 0) begin
+        configure_wild();
+      end else if (choice == 1) begin
+        configure(1'($urandom), 1'($urandom));
+      end else if (choice == 2) begin
+        command(ADP_CLEAR, cycles);
+        model.clear();
+        check_store($sformatf("step %0d clear", step));
+      end else if (choice == 3) begin
+        write_all_coefficients($urandom_range(1, 8388607));
+      end else if (choice <= 5) begin
+        int pairs;
+        bit from_start;
+        pairs = 2 * $urandom_range(1, 20);
+        from_start = 1'($urandom);
+        capture(pairs, $urandom_range(1, 100));
+        cap_pairs = 9'(pairs);
+        cap_from_start = from_start;
+        command(ADP_ADAPT, cycles);
+        model.adapt(x_i, x_q, y_i, y_q, from_start);
+        check_store($sformatf("step %0d adapt", step));
+      end else if (choice <= 7) begin
+        bit flagged;
+        range_pulses = 0;
+        command(ADP_SOLVE, cycles);
+        flagged = model.solve_update();
+        if (flagged != (range_pulses != 0)) begin
+          fail($sformatf("step %0d: range %0d, model %0d", step, range_pulses, flagged));
+        end
+        check_store($sformatf("step %0d solve", step));
+      end else begin
+        fill_writes = 0;
+        command(ADP_FILL, cycles);
+        model.fill();
+        check_tables($sformatf("step %0d fill", step));
+      end
+    end
+    check_coefficients_by_read();
 
     $display("FIGURE adapt_cycles_per_pair %0d", adapt_cycles / adapt_rows);
     if (errors == 0) begin
