@@ -20,7 +20,7 @@ define bench_runs
 	    name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	    start=$$(date +%s.%N); \
 	    $(1) $$args > $(2)/$$name.log 2>&1; status=$$?; \
-	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    last=$$(grep -v '^- ' $(2)/$$name.log | grep -v '^$$' | tail -n 1); \
 	    ran=$$((ran + 1)); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$name.log; then \

@@ -4,25 +4,21 @@ package dpd_tests_pkg;
   import dpd_model_pkg::*;
   import dpd_tb_pkg::*;
 
-    // observation delay behind the branch outputs
-    localparam int PA_DELAY = 3;
+  // observation delay behind the branch outputs
+  localparam int PA_DELAY = 3;
 
-    // sample kinds
-    localparam int FULL_SCALE = 0;
-    localparam int LOW_LEVEL = 1;
-    localparam int GAPPED = 2;
-    localparam int HEADERS = 3;
-    localparam int RAMP = 4;
+  // sample kinds
+  localparam int FULL_SCALE = 0;
+  localparam int LOW_LEVEL = 1;
+  localparam int GAPPED = 2;
+  localparam int HEADERS = 3;
+  localparam int RAMP = 4;
   localparam int NOTHING = 5;
 
-    // ready behaviour
-    localparam int READY_LOW = 0;
-    localparam int READY_HIGH = 1;
-    localparam int READY_RANDOM = 2;
-
-    logic clk;
-    logic rst_n;
-    logic smp_valid;
+  // ready behaviour
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_RANDOM = 2;
 
   class dpd_host;
     virtual dpd_pins pins;
@@ -87,8 +83,8 @@ package dpd_tests_pkg;
       return 16'(value);
     endfunction
 
-    // Amplifier seen through the observation receiver: the two drives add, gain compresses with
-    // power, the phase turns a little and a trace of the previous sample stays.
+    // We model the amplifier as seen through the observation receiver. The two drives add, the gain
+    // compresses with power, the phase turns a little and a trace of the previous sample stays.
     task observe(branch_word_t drive);
       longint sum_i;
       longint sum_q;
@@ -120,7 +116,7 @@ package dpd_tests_pkg;
       end
     endtask
 
-    // one clock cycle: outputs checked, then this cycle's inputs driven
+    // one cycle, outputs checked before inputs driven
     task step(bit valid, logic [15:0] word_i, logic [15:0] word_q);
       @(negedge pins.clk);
       case (ready_mode)
@@ -331,7 +327,7 @@ package dpd_tests_pkg;
       write_regs(A_BP_GS, gs);
       write_regs(A_BP_IDX, index);
       write_regs(A_OBS_GAIN, {32'd16384, 32'd79438, 32'h4000, 32'd1});
-      write_regs(A_CAP_LEN, {32'd16, 32'(DRAIN - 1 + PA_DELAY), 32'd4});
+      write_regs(A_CAP_LEN, {32'd16, 32'(LATENCY + PA_DELAY), 32'd4});
       read_range(A_BP_GS, 16);
       read_range(A_BP_IDX, 16);
       read_range(A_CAP_LEN, 7);
@@ -398,7 +394,7 @@ package dpd_tests_pkg;
       run_command(OP_FILL, 5000);
       check_tables();
 
-      capture_setup(64, DRAIN - 1 + PA_DELAY, 40);
+      capture_setup(64, LATENCY + PA_DELAY, 40);
       command(OP_CAPTURE);
       idle(FEW);
       burst(600, FULL_SCALE);
@@ -454,9 +450,6 @@ package dpd_tests_pkg;
     endtask
 
     task test_reset_burst();
-      bit valid;
-      logic [15:0] word_i;
-      logic [15:0] word_q;
       start();
       configure();
       clear_and_fill();
@@ -639,7 +632,7 @@ package dpd_tests_pkg;
       configure();
       clear_and_fill();
 
-      // packets during the drain are discarded; a register write in the first free cycle
+      // packets in the drain, then a register write in the first free cycle
       tx_on(40, 8'h00);
       samples(40, FULL_SCALE);
       idle(1);
@@ -712,7 +705,7 @@ package dpd_tests_pkg;
       read_regs(A_STATE, 2);
 
       // eight pairs
-      capture_setup(8, DRAIN - 1 + PA_DELAY, 10);
+      capture_setup(8, LATENCY + PA_DELAY, 10);
       command(OP_CAPTURE);
       idle(FEW);
       burst(60, FULL_SCALE);
@@ -726,7 +719,7 @@ package dpd_tests_pkg;
 
       // below the peak breakpoint the peak columns stay at their start
       run_command(OP_CLEAR, 2000);
-      capture_setup(24, DRAIN - 1 + PA_DELAY, 0);
+      capture_setup(24, LATENCY + PA_DELAY, 0);
       command(OP_CAPTURE);
       idle(FEW);
       burst(60, LOW_LEVEL);
@@ -800,7 +793,7 @@ package dpd_tests_pkg;
 
       // ready held low through ADAPT and reads until the FIFO is full
       ready_mode = READY_HIGH;
-      capture_setup(8, DRAIN - 1 + PA_DELAY, 0);
+      capture_setup(8, LATENCY + PA_DELAY, 0);
       command(OP_CAPTURE);
       idle(FEW);
       burst(40, FULL_SCALE);
