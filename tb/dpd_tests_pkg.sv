@@ -426,8 +426,11 @@ package dpd_tests_pkg;
       $display("FIGURE samples_out_per_cycle %0.3f", real'(measure_out) / real'(length));
       $display("FIGURE adapt_cycles_per_pair %0.1f", real'(sb.adp_done - adapt_start) / real'(rows));
 
-      // solve, fill and run on the new tables
-      run_command(OP_SOLVE, 20000);
+      // solve during a burst, fill and run on the new tables
+      command(OP_SOLVE);
+      idle(FEW);
+      burst(300, FULL_SCALE);
+      wait_idle(20000);
       check_coefficients();
       read_regs(A_STATE, 2);
       run_command(OP_FILL, 5000);
@@ -597,6 +600,7 @@ package dpd_tests_pkg;
       command(OP_CAPTURE);
       idle(FEW);
       command(OP_CAPTURE);
+      command(OP_ADAPT);
       write_reg(A_CAP_LEN, 32'd12);
       read_regs(A_CAP_LEN, 3);
       read_regs(A_STATE, 2);
@@ -710,7 +714,11 @@ package dpd_tests_pkg;
       idle(FEW);
       burst(60, FULL_SCALE);
       wait_idle(500);
-      run_command(OP_ADAPT, 20000);
+      command(OP_ADAPT);
+      command(OP_CAPTURE);
+      command(OP_SOLVE);
+      read_regs(A_STATE, 2);
+      wait_idle(20000);
       run_command(OP_SOLVE, 20000);
       if (sb.adp_range)
         sb.fail("SOLVE after eight pairs found a quotient out of range");
