@@ -335,11 +335,11 @@ package dpd_model_pkg;
       for (int i = 0; i < NI; i++) begin
         word.steps[i] = (ys >= 0);
         if (word.steps[i]) begin
-          x_next = wrap30(longint'(xs) + longint'(ys) >>> i);
-          y_next = wrap30(longint'(ys) - longint'(xs) >>> i);
+          x_next = wrap30(longint'(xs) + (longint'(ys) >>> i));
+          y_next = wrap30(longint'(ys) - (longint'(xs) >>> i));
         end else begin
-          x_next = wrap30(longint'(xs) - longint'(ys) >>> i);
-          y_next = wrap30(longint'(ys) + longint'(xs) >>> i);
+          x_next = wrap30(longint'(xs) - (longint'(ys) >>> i));
+          y_next = wrap30(longint'(ys) + (longint'(xs) >>> i));
         end
         xs = x_next;
         ys = y_next;
@@ -367,11 +367,11 @@ package dpd_model_pkg;
       end
       for (int i = 0; i < NI; i++) begin
         if (word.steps[i]) begin
-          x_next = wrap30(longint'(xs) + longint'(ys) >>> i);
-          y_next = wrap30(longint'(ys) - longint'(xs) >>> i);
+          x_next = wrap30(longint'(xs) + (longint'(ys) >>> i));
+          y_next = wrap30(longint'(ys) - (longint'(xs) >>> i));
         end else begin
-          x_next = wrap30(longint'(xs) - longint'(ys) >>> i);
-          y_next = wrap30(longint'(ys) + longint'(xs) >>> i);
+          x_next = wrap30(longint'(xs) - (longint'(ys) >>> i));
+          y_next = wrap30(longint'(ys) + (longint'(xs) >>> i));
         end
         xs = x_next;
         ys = y_next;
@@ -389,10 +389,10 @@ package dpd_model_pkg;
       zs = int'(z);
       for (int i = 0; i < NI; i++) begin
         if (zs >= 0) begin
-          ys = wrap30(longint'(ys) + longint'(xs) >>> i);
+          ys = wrap30(longint'(ys) + (longint'(xs) >>> i));
           zs = zs - (1 << (22 - i));
         end else begin
-          ys = wrap30(longint'(ys) - longint'(xs) >>> i);
+          ys = wrap30(longint'(ys) - (longint'(xs) >>> i));
           zs = zs + (1 << (22 - i));
         end
       end
@@ -408,10 +408,10 @@ package dpd_model_pkg;
       quotient = 0;
       for (int i = 0; i < NI; i++) begin
         if (ys >= 0) begin
-          ys = wrap30(longint'(ys) - longint'(xs) >>> i);
+          ys = wrap30(longint'(ys) - (longint'(xs) >>> i));
           quotient = quotient + (1 << (22 - i));
         end else begin
-          ys = wrap30(longint'(ys) + longint'(xs) >>> i);
+          ys = wrap30(longint'(ys) + (longint'(xs) >>> i));
           quotient = quotient - (1 << (22 - i));
         end
       end
