@@ -69,9 +69,9 @@ Let the TX_ON data word be on the pins in cycle c, and the command be accepted. 
 - ``tx_en`` is high from cycle c + 2 to cycle c + L + 16;
 - the output for the sample of cycle c + n is on ``main_*`` and ``peak_*`` in cycle c + n + 16 (``FWD_LATENCY`` = 16);
 - the input is closed in cycles c + L + 1 to c + L + 17. Valid words there are discarded and set the sticky bit ``DISCARD``;
-- the TX_ON status (DONE) is written in cycle c + L + 18, and the next header may come in that cycle, if the cycle before it was idle.
+- the TX_ON status (DONE) enters the status FIFO in cycle c + L + 18, so with the FIFO empty and ``sts_ready`` high it is on ``sts_data`` in cycle c + L + 19. The next header may come in cycle c + L + 18, if the cycle before it was idle.
 
-A refused or dropped TX_ON takes the same cycles: its L burst words are discarded without effect, ``tx_en`` stays low, the input is closed alike, and the refusal (REFUSED) is written when it reopens. A burst word is never parsed, so a refused burst cannot be mistaken for packets.
+A refused or dropped TX_ON takes the same cycles: its L burst words are discarded without effect (they do not set ``DISCARD``), ``tx_en`` stays low, the input is closed alike, and the refusal (REFUSED) is written when it reopens. A burst word is never parsed, so a refused burst cannot be mistaken for packets.
 
 A burst word with ``smp_valid`` low enters the forward path as zero, and its output cycle has ``main_valid`` and ``peak_valid`` low. Outputs with valid low are zero. Back-to-back bursts are sent as one TX_ON.
 
@@ -88,7 +88,7 @@ Observation input
 Status output
 -------------
 
-Status words go out on ``sts_data`` with ``sts_valid``. A word is transferred in a cycle in which ``sts_valid`` and ``sts_ready`` are both high, and the next word, if any, is shown in the following cycle. ``sts_data`` holds still while ``sts_valid`` is high and ``sts_ready`` low. Each word is shown until transferred, and never again. ``sts_ready`` may change in any cycle.
+Status words go out on ``sts_data`` with ``sts_valid``. A word is transferred in a cycle in which ``sts_valid`` and ``sts_ready`` are both high, and the next word, if any, is shown in the following cycle. A packet is shown only once all its words are in the FIFO, so its words leave back to back while ``sts_ready`` stays high. ``sts_data`` holds still while ``sts_valid`` is high and ``sts_ready`` low. Each word is shown until transferred, and never again. ``sts_ready`` may change in any cycle.
 
 A status packet is a header word and its data words, never interleaved with another packet:
 
@@ -102,14 +102,14 @@ bits       header field
 
 A READ reply has two data words per address, bits 31:16 of the register first, then bits 15:0.
 
-The status words wait in a FIFO of 16 words. When a packet that needs a reply is decoded, the words of that reply are reserved: 1 + 2n for a READ of n addresses, 1 for every other packet that has a reply. If fewer words are free than needed (16 less the words held and the words reserved), the packet is dropped: a READ is not answered, a command is not carried out, and the sticky bit ``DROPPED`` is set. A dropped TX_ON still takes its burst cycles, with ``tx_en`` low. So a command that was accepted always has room for its completion, however long the receiver holds ``sts_ready`` low.
+The status words wait in a FIFO of 16 words. When a packet that needs a reply is decoded, the words of that reply are reserved: 1 + 2n for a READ of n addresses, 1 for every other packet that has a reply. If fewer words are free than needed (16 less the words held, the word on ``sts_data`` included, and the words reserved; a word transferred in cycle t is free for a header on the pins in cycle t), the packet is dropped: a READ is not answered, a command is not carried out, and the sticky bit ``DROPPED`` is set. A dropped TX_ON still takes its burst cycles, with ``tx_en`` low. So a command that was accepted always has room for its completion, however long the receiver holds ``sts_ready`` low.
 
 Order of status packets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reply is written when its request completes:
 
-- READ: a few cycles after its header, in packet order, after every earlier WRITE has taken effect;
+- READ: a few cycles after its header, in packet order, after every earlier WRITE has taken effect. STATE and STICKY are read as they stood at the header. Table entries that are not yet read when a TX_ON is accepted are read after its burst, so that reply comes after the burst but before the TX_ON reply;
 - BAD and REFUSED replies of commands other than TX_ON: a few cycles after the packet;
 - TX_ON: when the input reopens after its burst;
 - CAPTURE: within eight cycles of the last y word on ``obs_*``;
@@ -129,7 +129,8 @@ address             name        bits   meaning
 0x0001              PARAMS      15:0   ``FWD_LATENCY`` in 15:8, ``TERMS`` in 7:0, read only
 0x0002              STATE       6:0    read only: 0 tables valid, 1 R and z valid, 2 c valid, 3 capture valid,
                                        4 capture armed, 5 adapter busy, 6 TX-enable
-0x0003              STICKY      4:0    write 1 to clear: 0 ``DROPPED``, 1 ``DISCARD``, 2 ``BADPKT``,
+0x0003              STICKY      4:0    write 1 to clear (an event in the same cycle wins): 0 ``DROPPED``,
+                                       1 ``DISCARD``, 2 ``BADPKT`` (a BAD reply written),
                                        3 ``RANGE`` (a solve's quotient out of range), 4 ``WREFUSED``
 0x0010 + 8b + k     BP_GS       31:0   breakpoint k of branch b: gain G_k in 31:16, slope S_k in 15:0
 0x0020 + 8b + k     BP_IDX      5:0    breakpoint k of branch b: index I_k
@@ -157,8 +158,8 @@ Commands
 command      refused when                                           effect
 ============ ====================================================== ===============================================
 TX_ON        tables not valid, or a FILL runs                       the burst described above
-CAPTURE      a capture is armed, or an ADAPT runs; ``CAP_LEN`` odd, clears capture valid and arms the capture; on
-             below 2 or above 256 gives BAD                         completion, capture valid
+CAPTURE      a capture is armed, or an ADAPT runs; otherwise a     clears capture valid and arms the capture; on
+             ``CAP_LEN`` odd, below 2 or above 256 gives BAD        completion, capture valid
 ADAPT        adapter busy, R and z not valid, capture not valid,    rotates every captured row into R and z
              or a capture armed
 SOLVE        adapter busy, R and z not valid, or c not valid        updates c, then R = sqrt(delta) I, z = 0
@@ -187,6 +188,8 @@ two commands for the adapter             the second is refused while the first r
 status FIFO full                         the request is dropped (``DROPPED``); accepted commands keep their
                                          reserved word
 completions in the same cycle            each packet whole; order between sources is free
+READ followed closely by a WRITE         a WRITE whose data arrive before the READ has read that address
+                                         (within n cycles of a READ of n addresses) may be seen by it
 ======================================== ==================================================================
 
 Reset
