@@ -74,7 +74,7 @@ Envelope
 
    idx = min(63, p >> 24)
 
-so idx steps uniformly in power, with full scale (|x| = 1.0, p = 2^30) at 64 and everything above saturating at 63.
+so idx steps uniformly in power, with full scale (magnitude 1.0, p = 2^30) at 64 and everything above saturating at 63.
 
 Split
 ~~~~~
@@ -186,7 +186,7 @@ QR update
 
 R is upper triangular, N x N, with a real diagonal. z has N entries. The row (a_0 .. a_N-1, e) is rotated in, column by column, for j = 0 to N - 1:
 
-1. PV: CV(re a_j, im a_j) with K_INV gives m = |a_j| and the phase word P_j.
+1. PV: CV(re a_j, im a_j) with K_INV gives m, the magnitude of a_j, and the phase word P_j.
 2. PR: for every k > j, and for e, CR(re a_k, im a_k, P_j) with K_INV gives the new a_k.
 3. AV: CV(r_jj, m) with ``RLS_SCALE`` gives the new r_jj and the angle word A_j.
 4. AR: for every k > j, CR(re r_jk, re a_k, A_j) gives the new re r_jk (``RLS_SCALE``) and re a_k (K_INV), and CR(im r_jk, im a_k, A_j) the imaginary parts alike. z_j and e are treated as r_jN and a_N.
@@ -199,7 +199,7 @@ Solve
 SOLVE back-substitutes R dc = z for j = N - 1 down to 0:
 
 1. n = z_j. For k = j + 1 to N - 1 in order: re n = LR(re r_jk, re n, -re dc_k), then re n = LR(im r_jk, re n, im dc_k); im n = LR(re r_jk, im n, -im dc_k), then im n = LR(im r_jk, im n, -re dc_k).
-2. If r_jj <= 0, or |re n| >= 2 r_jj, re dc_j = 0 and the range flag is set; otherwise re dc_j = LV(r_jj, re n). The imaginary part alike.
+2. If r_jj <= 0, or abs(re n) >= 2 r_jj, re dc_j = 0 and the range flag is set; otherwise re dc_j = LV(r_jj, re n). The imaginary part alike.
 
 Then c_j = sat_24(c_j + rnd_mu(dc_j)) for every j, part by part, where mu = ``MU_SHIFT`` (0 to 7, and rnd_0 is the identity). Finally R = sqrt(delta) I (r_jj = ``RLS_DELTA``, every other entry zero) and z = 0, exactly as CLEAR writes them.
 
