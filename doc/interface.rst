@@ -159,7 +159,7 @@ command      refused when                                           effect
 ============ ====================================================== ===============================================
 TX_ON        tables not valid, or a FILL runs                       the burst described above
 CAPTURE      a capture is armed, or an ADAPT runs. Otherwise a      clears capture valid and arms the capture; on
-             ``CAP_LEN`` odd, below 2 or above 256 gives BAD       completion, capture valid
+             ``CAP_LEN`` odd, below 2 or above 256 gives BAD        completion, capture valid
 ADAPT        adapter busy, R and z not valid, capture not valid,    rotates every captured row into R and z
              or a capture armed
 SOLVE        adapter busy, R and z not valid, or c not valid        updates c, then R = sqrt(delta) I, z = 0
