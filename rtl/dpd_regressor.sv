@@ -502,6 +502,7 @@ module dpd_regressor
           end
         end
         RG_ROW_WAIT: begin
+          // pairs 0 and 1 as history only
           if (!from_start && pair[8:1] == 8'd0) begin
             state <= RG_NEXT;
           end else if (row_free && !row_building && !pipe_busy) begin

@@ -1,11 +1,10 @@
 // QR update and back-substitution of the adapter
 //
-// We rotate one regression row into R and z column by column. The row sits in registers, and R
-// and z in the adapter SRAM. A column is a phase vectoring, an angle vectoring and the rotations
-// of the elements to its right, and the next column starts as soon as its own element has been
-// rotated, so only that chain sets the pace. Two busy bits per element keep the rotations of
-// neighbouring columns in order. SOLVE reuses the row registers for dc and n, finds one quotient
-// at a time, and then adds the rounded step to c.
+// We rotate one regression row, held in registers, into R and z in the adapter SRAM, column by
+// column. A column is a phase vectoring, an angle vectoring and the rotations of the elements to
+// its right, and the next column starts as soon as its own element has been rotated, so only that
+// chain sets the pace. SOLVE reuses the row registers for dc and n, finds one quotient at a time,
+// and then adds the rounded step to c.
 module dpd_rls
   import dpd_pkg::*;
 (
@@ -216,6 +215,9 @@ module dpd_rls
   assign n_im = row_im[LAST];
 
   // issue choice
+  // A rotation with R waits for the element's phase rotation of the same column to come back,
+  // and the angle vectoring waits until every rotation with the previous angle has gone in,
+  // because its result replaces the stored angle word.
   logic ar_issue;
   logic pv_issue;
   logic av_issue;
