@@ -676,6 +676,11 @@ package dpd_tests_pkg;
       finish();
     endtask
 
+    task require(bit condition, string what);
+      if (!condition)
+        sb.fail({"the test did not reach its case: ", what});
+    endtask
+
     // The reads that follow compare the block's coefficients with the model's, so the model's
     // values stand for both here.
     task check_near_start(int first, int last, int limit);
@@ -691,6 +696,9 @@ package dpd_tests_pkg;
         most = (moved > most) ? moved : (-moved > most) ? -moved : most;
       end
       $display("coefficients %0d to %0d moved at most %0d LSB from their start", first, last, most);
+      if (verbose)
+        for (int j = first; j <= last; j++)
+          $display("  c%0d = %0d %0d, dc = %0d %0d", j, sb.model.c_re[j], sb.model.c_im[j], sb.model.dc_re[j], sb.model.dc_im[j]);
       if (most > limit)
         sb.fail($sformatf("coefficients %0d to %0d moved %0d LSB, more than %0d", first, last, most, limit));
       if (sb.adp_range)
@@ -701,6 +709,7 @@ package dpd_tests_pkg;
       start();
       configure();
       run_command(OP_CLEAR, 2000);
+      run_command(OP_FILL, 5000);
 
       // no pairs at all
       run_command(OP_SOLVE, 20000);
@@ -714,7 +723,9 @@ package dpd_tests_pkg;
       idle(FEW);
       burst(60, FULL_SCALE);
       wait_idle(500);
+      require(sb.cap_valid, "capture of eight pairs");
       command(OP_ADAPT);
+      require(sb.adp_busy, "ADAPT of eight pairs");
       command(OP_CAPTURE);
       command(OP_SOLVE);
       read_regs(A_STATE, 2);
@@ -732,8 +743,13 @@ package dpd_tests_pkg;
       idle(FEW);
       burst(60, LOW_LEVEL);
       wait_idle(500);
-      run_command(OP_ADAPT, 60000);
-      run_command(OP_SOLVE, 20000);
+      require(sb.cap_valid, "capture below the peak breakpoint");
+      command(OP_ADAPT);
+      require(sb.adp_busy, "ADAPT below the peak breakpoint");
+      wait_idle(60000);
+      command(OP_SOLVE);
+      require(sb.adp_busy, "SOLVE below the peak breakpoint");
+      wait_idle(20000);
       check_near_start(3 * TERMS, NCOEF - 1, 8);
       check_coefficients();
       read_regs(A_STATE, 2);
