@@ -340,6 +340,7 @@ package dpd_tests_pkg;
     task clear_and_fill();
       run_command(OP_CLEAR, 2000);
       run_command(OP_FILL, 5000);
+      require(sb.tables_valid && sb.c_valid && sb.rz_valid, "CLEAR and FILL");
     endtask
 
     task check_coefficients();
@@ -777,6 +778,7 @@ package dpd_tests_pkg;
       write_regs(A_COEF, coef);
       read_regs(A_STATE, 1);
       run_command(OP_FILL, 5000);
+      require(sb.tables_valid, "FILL from written coefficients");
       check_tables();
 
       // nonzero words in every gap and in the length word
@@ -822,8 +824,10 @@ package dpd_tests_pkg;
       idle(FEW);
       burst(40, FULL_SCALE);
       wait_idle(500);
+      require(sb.cap_valid, "capture of eight pairs");
       ready_mode = READY_LOW;
       command(OP_ADAPT);
+      require(sb.adp_busy, "ADAPT with ready low");
       read_regs(A_BP_GS, 7);
       idle(4);
       read_regs(A_ID, 1);
