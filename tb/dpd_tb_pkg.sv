@@ -149,7 +149,6 @@ package dpd_tb_pkg;
     int quiet_through;
     int judge_from;
     bit prev_valid;
-    int resets;
 
     // forward path
     branch_word_t expect_out[int];
@@ -157,7 +156,6 @@ package dpd_tb_pkg;
     int tx_from;
     int tx_to;
     int bursts_accepted;
-    int samples_taken;
 
     // parser
     int pstate;
@@ -171,8 +169,6 @@ package dpd_tb_pkg;
     int burst_n;
     int closed_left;
     bit burst_accepted;
-    int discarded;
-    int ignored;
 
     // status
     status_packet queue[SOURCES][$];
@@ -190,8 +186,6 @@ package dpd_tb_pkg;
     bit prev_transfer;
     logic [15:0] prev_sts_data;
     int status_words;
-    int last_header_cycle;
-    logic [15:0] last_header;
 
     // flags
     bit tables_valid;
@@ -217,7 +211,6 @@ package dpd_tb_pkg;
     int cap_x0;
     int cap_y_close;
     int cap_closed_at;
-    int cap_armed_at;
     bit cap_from_start;
     logic [31:0] fwd_history[HISTORY];
     logic [31:0] obs_history[HISTORY];
@@ -245,11 +238,9 @@ package dpd_tb_pkg;
       quiet_through = 0;
       judge_from = 6;
       prev_valid = 0;
-      resets = 0;
       tx_from = 1;
       tx_to = 0;
       bursts_accepted = 0;
-      samples_taken = 0;
       receiving = null;
       receive_index = 0;
       receive_left = 0;
@@ -258,8 +249,6 @@ package dpd_tb_pkg;
       prev_transfer = 0;
       prev_sts_data = '0;
       status_words = 0;
-      last_header_cycle = -1;
-      last_header = '0;
       foreach (out_history[k])
         out_history[k] = '0;
       foreach (fwd_history[k]) begin
@@ -292,8 +281,6 @@ package dpd_tb_pkg;
       burst_n = 0;
       closed_left = 0;
       burst_accepted = 0;
-      discarded = 0;
-      ignored = 0;
       for (int s = 0; s < SOURCES; s++)
         queue[s].delete();
       receiving = null;
@@ -321,7 +308,6 @@ package dpd_tb_pkg;
       cap_x0 = 0;
       cap_y_close = 0;
       cap_closed_at = -1000;
-      cap_armed_at = -1000;
       cap_from_start = 0;
     endfunction
 
@@ -429,13 +415,11 @@ package dpd_tb_pkg;
 
     // status FIFO reservation
     function bit reserve(int c, int need);
-      int held;
-      held = reserved - transferred;
-      if (held + need > DEPTH) begin
+      if (need > room()) begin
         note($sformatf("%s packet dropped", op_name(pk_op)));
         sticky[STICKY_DROPPED] = 1;
         drop_cycle.push_back(c);
-        drop_room.push_back(DEPTH - held);
+        drop_room.push_back(room());
         drop_need.push_back(need);
         drop_seen.push_back(transferred);
         return 0;
@@ -675,7 +659,6 @@ package dpd_tb_pkg;
       if (op == OP_CAPTURE) begin
         cap_valid = 0;
         cap_state = CAP_ARMED;
-        cap_armed_at = c;
         cap_delay = int'(model.reg_read(16'(A_CAP_DELAY)));
         cap_offset = int'(model.reg_read(16'(A_CAP_OFFSET)));
         return;
@@ -740,7 +723,6 @@ package dpd_tb_pkg;
         if (valid) begin
           out = {1'b1, main_i, main_q, peak_i, peak_q};
           fwd_history[c % HISTORY] = {wq, wi};
-          samples_taken++;
         end else
           out = '0;
         expect_out[c + LATENCY] = out;
@@ -808,7 +790,6 @@ package dpd_tb_pkg;
       clear_state();
       model.reset();
       if (quiet_through < c)
-        resets++;
       quiet_through = c + 1;
     endfunction
 
@@ -832,8 +813,6 @@ package dpd_tb_pkg;
         P_IDLE: begin
           if (valid && !prev_valid)
             header(c, wi, wq);
-          else if (valid)
-            ignored++;
         end
         P_PACKET: begin
           if (valid)
@@ -844,7 +823,6 @@ package dpd_tb_pkg;
         default: begin
           if (valid) begin
             sticky[STICKY_DISCARD] = 1;
-            discarded++;
           end
           closed_left--;
           if (closed_left == 0)
@@ -965,8 +943,6 @@ package dpd_tb_pkg;
       receiving = queue[found].pop_front();
       receive_index = 1;
       receive_left = receiving.words.size() - 1;
-      last_header_cycle = cycle;
-      last_header = word;
       if (cycle < receiving.earliest)
         fail($sformatf("%s shown in cycle %0d, before it can have been written", receiving.what, cycle));
       if (found == SRC_ADAPTER)
