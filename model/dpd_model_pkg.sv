@@ -45,14 +45,6 @@ package dpd_model_pkg;
     return value;
   endfunction
 
-  // The rotation unit's registers are 30 bits wide. Values stay well inside that range, but we
-  // wrap anyway so that the model and the datapath agree by construction.
-  function automatic int wrap30(input longint value);
-    logic signed [29:0] narrow;
-    narrow = value[29:0];
-    return int'(narrow);
-  endfunction
-
   function automatic logic signed [23:0] unit_output(input int value, input logic [17:0] scale);
     longint product;
     product = longint'(value) * longint'(scale);
@@ -317,6 +309,8 @@ package dpd_model_pkg;
     endfunction
 
     // rotation unit
+    // Internal values stay below 2^28 for any 24-bit inputs, so the unit's 30-bit registers never
+    // wrap and plain int arithmetic matches them.
     static function void cordic_vector(input logic signed [23:0] x, y, input logic [17:0] scale,
                                        output logic signed [23:0] magnitude,
                                        output direction_word_t word);
@@ -329,17 +323,17 @@ package dpd_model_pkg;
       word.zero = (x == 0) && (y == 0);
       word.quadrant = (xs < 0);
       if (word.quadrant) begin
-        xs = wrap30(-longint'(xs));
-        ys = wrap30(-longint'(ys));
+        xs = -xs;
+        ys = -ys;
       end
       for (int i = 0; i < NI; i++) begin
         word.steps[i] = (ys >= 0);
         if (word.steps[i]) begin
-          x_next = wrap30(longint'(xs) + (longint'(ys) >>> i));
-          y_next = wrap30(longint'(ys) - (longint'(xs) >>> i));
+          x_next = xs + (ys >>> i);
+          y_next = ys - (xs >>> i);
         end else begin
-          x_next = wrap30(longint'(xs) - (longint'(ys) >>> i));
-          y_next = wrap30(longint'(ys) + (longint'(xs) >>> i));
+          x_next = xs - (ys >>> i);
+          y_next = ys + (xs >>> i);
         end
         xs = x_next;
         ys = y_next;
@@ -362,16 +356,16 @@ package dpd_model_pkg;
       xs = int'(x) * 4;
       ys = int'(y) * 4;
       if (word.quadrant) begin
-        xs = wrap30(-longint'(xs));
-        ys = wrap30(-longint'(ys));
+        xs = -xs;
+        ys = -ys;
       end
       for (int i = 0; i < NI; i++) begin
         if (word.steps[i]) begin
-          x_next = wrap30(longint'(xs) + (longint'(ys) >>> i));
-          y_next = wrap30(longint'(ys) - (longint'(xs) >>> i));
+          x_next = xs + (ys >>> i);
+          y_next = ys - (xs >>> i);
         end else begin
-          x_next = wrap30(longint'(xs) - (longint'(ys) >>> i));
-          y_next = wrap30(longint'(ys) + (longint'(xs) >>> i));
+          x_next = xs - (ys >>> i);
+          y_next = ys + (xs >>> i);
         end
         xs = x_next;
         ys = y_next;
@@ -389,10 +383,10 @@ package dpd_model_pkg;
       zs = int'(z);
       for (int i = 0; i < NI; i++) begin
         if (zs >= 0) begin
-          ys = wrap30(longint'(ys) + (longint'(xs) >>> i));
+          ys = ys + (xs >>> i);
           zs = zs - (1 << (22 - i));
         end else begin
-          ys = wrap30(longint'(ys) - (longint'(xs) >>> i));
+          ys = ys - (xs >>> i);
           zs = zs + (1 << (22 - i));
         end
       end
@@ -408,10 +402,10 @@ package dpd_model_pkg;
       quotient = 0;
       for (int i = 0; i < NI; i++) begin
         if (ys >= 0) begin
-          ys = wrap30(longint'(ys) - (longint'(xs) >>> i));
+          ys = ys - (xs >>> i);
           quotient = quotient + (1 << (22 - i));
         end else begin
-          ys = wrap30(longint'(ys) + (longint'(xs) >>> i));
+          ys = ys + (xs >>> i);
           quotient = quotient - (1 << (22 - i));
         end
       end
