@@ -83,14 +83,6 @@ module model_check_tb;
     return value;
   endfunction
 
-  function automatic real clamp16(input real value);
-    if (value > 32767.0)
-      return 32767.0;
-    if (value < -32768.0)
-      return -32768.0;
-    return value;
-  endfunction
-
   // register file
   task automatic test_registers();
     logic [31:0] value;
@@ -137,7 +129,7 @@ module model_check_tb;
     check(value == 32'h0fff_ffff && model.reg_read(16'h2000) == 32'h007f_ffff, "reset keeps memories");
   endtask
 
-  // identity tables, then a lagging term against real arithmetic
+  // forward path: rounding, identity tables and the lagging term
   task automatic test_forward();
     logic signed [15:0] xi;
     logic signed [15:0] xq;
@@ -191,8 +183,8 @@ module model_check_tb;
       check(idx == (power >= 1073741824.0 ? 63 : int'($floor(power / 16777216.0))), "index");
       for (int b = 0; b < 2; b++) begin
         model.split(b, idx, xi, xq, ui, uq);
-        check(abs_real(real'(ui) - clamp16(split_real(b, idx, xi))) <= 0.5 &&
-              abs_real(real'(uq) - clamp16(split_real(b, idx, xq))) <= 0.5, "split");
+        check(abs_real(real'(ui) - saturate_real(split_real(b, idx, xi), 16)) <= 0.5 &&
+              abs_real(real'(uq) - saturate_real(split_real(b, idx, xq), 16)) <= 0.5, "split");
       end
     end
 
@@ -243,16 +235,16 @@ module model_check_tb;
         expect_im = (previous_re[0] * real'($signed(entry[13:0])) +
                      previous_im[0] * real'($signed(entry[27:14]))) / 4096.0;
         if (valid)
-          check(abs_real(real'(out[0]) - clamp16(expect_re)) <= 1.0 &&
-                abs_real(real'(out[1]) - clamp16(expect_im)) <= 1.0, "lagging term, main");
+          check(abs_real(real'(out[0]) - saturate_real(expect_re, 16)) <= 1.0 &&
+                abs_real(real'(out[1]) - saturate_real(expect_im, 16)) <= 1.0, "lagging term, main");
         entry = model.table_entry[TERMS + 1][history_index[2]];
         expect_re = (previous_re[1] * real'($signed(entry[27:14])) -
                      previous_im[1] * real'($signed(entry[13:0]))) / 4096.0;
         expect_im = (previous_re[1] * real'($signed(entry[13:0])) +
                      previous_im[1] * real'($signed(entry[27:14]))) / 4096.0;
         if (valid)
-          check(abs_real(real'(out[2]) - clamp16(expect_re)) <= 1.0 &&
-                abs_real(real'(out[3]) - clamp16(expect_im)) <= 1.0, "lagging term, peak");
+          check(abs_real(real'(out[2]) - saturate_real(expect_re, 16)) <= 1.0 &&
+                abs_real(real'(out[3]) - saturate_real(expect_im, 16)) <= 1.0, "lagging term, peak");
 
         for (int b = 0; b < 2; b++) begin
           model.split(b, idx, xi, xq, ui, uq);
@@ -389,8 +381,12 @@ module model_check_tb;
         for (int t = 0; t < TERMS; t++) begin
           drive_sample = i - TERM_DRIVE_LAG[t];
           index_sample = i - TERM_INDEX_LAG[t];
-          u_re = (drive_sample >= 0) ? clamp16(split_real(b, idx[drive_sample], xi[drive_sample])) : 0.0;
-          u_im = (drive_sample >= 0) ? clamp16(split_real(b, idx[drive_sample], xq[drive_sample])) : 0.0;
+          u_re = 0.0;
+          u_im = 0.0;
+          if (drive_sample >= 0) begin
+            u_re = saturate_real(split_real(b, idx[drive_sample], xi[drive_sample]), 16);
+            u_im = saturate_real(split_real(b, idx[drive_sample], xq[drive_sample]), 16);
+          end
           power = (index_sample >= 0) ? real'(idx[index_sample]) / 64.0 : 0.0;
           for (int p = 0; p < 3; p++) begin
             j = (b * TERMS + t) * 3 + p;
@@ -406,16 +402,12 @@ module model_check_tb;
             "desired value");
     end
 
-    // known rows: u = +-1 at index 32 puts every rounding step of the row on a half
+    // known rows: u = +-1 at index 32 puts phi_p1, phi_p2 and e exactly on a half
     model.reset();
     for (int b = 0; b < 2; b++)
       for (int k = 0; k < 8; k++)
         model.reg_write(16'h0010 + 16'(8 * b + k), 32'h0001_0000);
     model.reg_write(16'h0033, 32'd1);
-    xi = new[3];
-    xq = new[3];
-    yi = new[3];
-    yq = new[3];
     xi = '{16'sd23171, -16'sd23171, 16'sd0};
     xq = '{16'sd0, 16'sd0, 16'sd0};
     yi = '{16'sd4096, -16'sd4096, 16'sd0};
@@ -426,7 +418,8 @@ module model_check_tb;
           model.row_re[NCOEF] == 46341, "row 0 rounds half up");
     model.regression_row(1);
     check(model.row_re[0] == -2 && model.row_re[1] == -1 && model.row_re[2] == 0 && model.row_re[3] == 2 &&
-          model.row_re[4] == 0 && model.row_re[5] == 0 && model.row_re[NCOEF] == -46342, "row 1 rounds half up");
+          model.row_re[4] == 0 && model.row_re[5] == 0 && model.row_re[NCOEF] == -46342,
+          "row 1 rounds half up");
     model.regression_row(2);
     check(model.row_re[0] == 0 && model.row_re[3] == -2 && model.row_re[4] == -1 && model.row_re[5] == 0,
           "row 2 reads the index two samples back");
@@ -524,7 +517,8 @@ module model_check_tb;
         if (abs_real(sum_im - gram_im[j][k]) > worst)
           worst = abs_real(sum_im - gram_im[j][k]);
       end
-    // Rounding in every rotation leaves R a few LSB from the exact factor, about 3e-4 of the largest entry here.
+    // Rounding in every rotation leaves R a few LSB from the exact factor, which comes to about 3e-4
+    // of the largest entry here.
     $display("QR: R^H R against the weighted sum, worst %g of largest %g", worst, largest);
     check(worst <= 1.0e-3 * largest, "R^H R");
 
@@ -697,10 +691,10 @@ module model_check_tb;
       end
       y_re = (2.0 * real'(xi[i]) - e_re) / 3.0;
       y_im = (2.0 * real'(xq[i]) - e_im) / 3.0;
-      if (clamp16(y_re) != y_re || clamp16(y_im) != y_im)
+      if (saturate_real(y_re, 16) != y_re || saturate_real(y_im, 16) != y_im)
         in_range = 1'b0;
-      yi[i] = 16'(int'(clamp16(y_re)));
-      yq[i] = 16'(int'(clamp16(y_im)));
+      yi[i] = 16'(int'(saturate_real(y_re, 16)));
+      yq[i] = 16'(int'(saturate_real(y_im, 16)));
     end
     check(in_range, "observations in range");
 
@@ -767,7 +761,6 @@ module model_check_tb;
     model.reg_write(16'h0035, 32'd655);
     model.reg_write(16'h0033, 32'd16384);
     model.clear();
-    c_before_re = model.c_re;
     out_of_range = model.solve_update();
 
     // Linear vectoring of a zero numerator ends one quotient step above zero, at 2^3.
@@ -793,7 +786,6 @@ module model_check_tb;
         model.reg_write(16'h0010 + 16'(8 * b + k), (b == 0) == (k == 0) ? 32'h8000_0000 : 32'h0);
       end
     model.clear();
-    c_before_re = model.c_re;
     xi = new[8];
     xq = new[8];
     yi = new[8];
@@ -839,8 +831,10 @@ module model_check_tb;
     for (int tb = 0; tb < TABLES; tb++)
       for (int bin = 0; bin < 64; bin++) begin
         v = real'(bin) / 64.0;
-        h_re = saturate_real(saturate_real(c_re[3 * tb + 1] + c_re[3 * tb + 2] * v, 24) * v + c_re[3 * tb], 24);
-        h_im = saturate_real(saturate_real(c_im[3 * tb + 1] + c_im[3 * tb + 2] * v, 24) * v + c_im[3 * tb], 24);
+        h_re = saturate_real(c_re[3 * tb + 1] + c_re[3 * tb + 2] * v, 24);
+        h_re = saturate_real(c_re[3 * tb] + h_re * v, 24);
+        h_im = saturate_real(c_im[3 * tb + 1] + c_im[3 * tb + 2] * v, 24);
+        h_im = saturate_real(c_im[3 * tb] + h_im * v, 24);
         entry = model.table_entry[tb][bin];
         if (abs_real(real'($signed(entry[27:14])) - saturate_real(h_re / 1024.0, 14)) > 1.0 ||
             abs_real(real'($signed(entry[13:0])) - saturate_real(h_im / 1024.0, 14)) > 1.0)
