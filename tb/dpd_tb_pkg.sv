@@ -109,23 +109,38 @@ package dpd_tb_pkg;
     int source;
     int request;
     int earliest;
+    int due;
+    int due_from;
+    int read_addr;
+    int read_count;
     string what;
     logic [15:0] words[$];
     logic [15:0] masks[$];
+    logic [15:0] others[$];
 
     function new(int source, int op, int result, int request, int earliest);
       this.source = source;
       this.request = request;
       this.earliest = earliest;
+      due = -1;
+      due_from = 0;
+      read_count = 0;
       what = $sformatf("%s %s", op_name(op), result_name(result));
       words.push_back({4'(op), 4'(result), 8'd0});
       masks.push_back(16'hffff);
+      others.push_back(words[0]);
     endfunction
 
     function void add(logic [15:0] word, logic [15:0] mask);
       words.push_back(word & mask);
       masks.push_back(mask);
+      others.push_back(word & mask);
       words[0][7:0] = 8'(words.size() - 1);
+      others[0] = words[0];
+    endfunction
+
+    function bit agrees(int k, logic [15:0] word);
+      return (word & masks[k]) === words[k] || (word & masks[k]) === others[k];
     endfunction
   endclass
 
@@ -165,6 +180,8 @@ package dpd_tb_pkg;
     int pk_count;
     int pk_header;
     bit pk_refused;
+    bit pk_dropped;
+    int badpkt_from;
     int burst_left;
     int burst_n;
     int closed_left;
@@ -177,13 +194,11 @@ package dpd_tb_pkg;
     int receive_index;
     int reserved;
     int transferred;
-    int drop_cycle[$];
-    int drop_room[$];
-    int drop_need[$];
-    int drop_seen[$];
     bit prev_sts_valid;
     bit prev_sts_ready;
     bit prev_transfer;
+    int last_ready_low;
+    int last_transfer;
     logic [15:0] prev_sts_data;
     int status_words;
 
@@ -247,6 +262,8 @@ package dpd_tb_pkg;
       prev_sts_valid = 0;
       prev_sts_ready = 0;
       prev_transfer = 0;
+      last_ready_low = 0;
+      last_transfer = 0;
       prev_sts_data = '0;
       status_words = 0;
       foreach (out_history[k])
@@ -277,6 +294,8 @@ package dpd_tb_pkg;
       pk_count = 0;
       pk_header = 0;
       pk_refused = 0;
+      pk_dropped = 0;
+      badpkt_from = -1000;
       burst_left = 0;
       burst_n = 0;
       closed_left = 0;
@@ -287,10 +306,6 @@ package dpd_tb_pkg;
       receive_left = 0;
       reserved = 0;
       transferred = 0;
-      drop_cycle.delete();
-      drop_room.delete();
-      drop_need.delete();
-      drop_seen.delete();
       tables_valid = 0;
       rz_valid = 0;
       c_valid = 0;
@@ -418,10 +433,6 @@ package dpd_tb_pkg;
       if (need > room()) begin
         note($sformatf("%s packet dropped", op_name(pk_op)));
         sticky[STICKY_DROPPED] = 1;
-        drop_cycle.push_back(c);
-        drop_room.push_back(room());
-        drop_need.push_back(need);
-        drop_seen.push_back(transferred);
         return 0;
       end
       reserved += need;
@@ -438,12 +449,14 @@ package dpd_tb_pkg;
       push(packet);
     endfunction
 
+    // BADPKT is set when the reply is written, a few cycles after the packet.
     function void answer_bad(int c, int op);
-      if (!reserve(c, 1)) begin
-        sticky_unknown[STICKY_BADPKT] = 1;
+      if (pk_dropped)
         return;
-      end
+      if (!sticky[STICKY_BADPKT])
+        badpkt_from = c;
       sticky[STICKY_BADPKT] = 1;
+      sticky_unknown[STICKY_BADPKT] = 0;
       reply(c, op, RES_BAD);
     endfunction
 
@@ -478,9 +491,11 @@ package dpd_tb_pkg;
       endcase
     endfunction
 
-    function void sticky_word(output logic [31:0] value, output logic [31:0] mask);
+    function void sticky_word(int h, output logic [31:0] value, output logic [31:0] mask);
       value = {27'd0, sticky};
       mask = {27'd0, ~sticky_unknown};
+      if (h <= badpkt_from + FEW)
+        mask[STICKY_BADPKT] = 0;
       if (adp_busy && adp_cmd == OP_SOLVE)
         mask[STICKY_RANGE] = 0;
     endfunction
@@ -493,17 +508,20 @@ package dpd_tb_pkg;
       pk_count = 0;
       pk_header = c;
       pk_refused = 0;
+      pk_dropped = 0;
+      if (pk_op == OP_READ && pk_len >= 1 && pk_len <= 7) begin
+        read(c, pk_addr, pk_len);
+        return;
+      end
+      if (pk_op != OP_WRITE)
+        pk_dropped = !reserve(c, 1);
       case (pk_op)
         OP_WRITE: begin
           if (pk_len != 0)
             pstate = P_PACKET;
         end
-        OP_READ: begin
-          if (pk_len < 1 || pk_len > 7)
-            answer_bad(c, pk_op);
-          else
-            read(c, pk_addr, pk_len);
-        end
+        OP_READ:
+          answer_bad(c, pk_op);
         OP_CAPTURE, OP_ADAPT, OP_SOLVE, OP_FILL, OP_CLEAR: begin
           if (pk_len == 0)
             command(c, pk_op);
@@ -545,6 +563,8 @@ package dpd_tb_pkg;
       if (addr == A_STICKY) begin
         sticky &= ~data[4:0];
         sticky_unknown &= ~data[4:0];
+        if (data[STICKY_BADPKT] && c <= badpkt_from + FEW)
+          sticky_unknown[STICKY_BADPKT] = 1;
         return;
       end
       if (addr >= A_TABLE && addr < A_TABLE + TABLE_WORDS)
@@ -563,6 +583,7 @@ package dpd_tb_pkg;
       end
       note($sformatf("%s with %h", what, data));
       model.reg_write(16'(addr), data);
+      may_be_read(c, addr);
       if (addr >= A_TABLE && addr < A_TABLE + TABLE_WORDS) begin
         index = addr - A_TABLE;
         table_known[index] = 1;
@@ -574,6 +595,21 @@ package dpd_tb_pkg;
         coef_written[index] = c;
         if (pk_addr == A_COEF && pk_len >= COEF_WORDS && pk_count == COEF_WORDS - 1 && !pk_refused)
           c_valid = 1;
+      end
+    endfunction
+
+    // A READ of n addresses may see a WRITE whose data arrive within n cycles of its header.
+    function void may_be_read(int c, int addr);
+      logic [31:0] value;
+      int k;
+      value = model.reg_read(16'(addr));
+      foreach (queue[SRC_PARSER][p]) begin
+        k = (addr - queue[SRC_PARSER][p].read_addr) & 'hffff;
+        if (c - queue[SRC_PARSER][p].request <= queue[SRC_PARSER][p].read_count && k < queue[SRC_PARSER][p].read_count
+            && addr != A_STATE && addr != A_STICKY) begin
+          queue[SRC_PARSER][p].others[1 + 2 * k] = value[31:16] & queue[SRC_PARSER][p].masks[1 + 2 * k];
+          queue[SRC_PARSER][p].others[2 + 2 * k] = value[15:0] & queue[SRC_PARSER][p].masks[2 + 2 * k];
+        end
       end
     endfunction
 
@@ -594,7 +630,7 @@ package dpd_tb_pkg;
         if (a == A_STATE)
           state_word(c, value[k], mask[k]);
         else if (a == A_STICKY)
-          sticky_word(value[k], mask[k]);
+          sticky_word(c, value[k], mask[k]);
         else if (a >= A_TABLE && a < A_TABLE + TABLE_WORDS && fill_running(c, what)) begin
           busy = 1;
           value[k] = '0;
@@ -612,6 +648,8 @@ package dpd_tb_pkg;
       note($sformatf("%s of %0d%s", what, count, busy ? ", BUSY" : ""));
       packet = new(SRC_PARSER, OP_READ, busy ? RES_BUSY : RES_DONE, c, c + 1);
       packet.what = $sformatf("READ of %0d at %04h", count, addr);
+      packet.read_addr = addr;
+      packet.read_count = count;
       for (int k = 0; k < count; k++) begin
         packet.add(value[k][31:16], mask[k][31:16]);
         packet.add(value[k][15:0], mask[k][15:0]);
@@ -625,7 +663,7 @@ package dpd_tb_pkg;
       bit bad;
       string what;
       what = op_name(op);
-      if (!reserve(c, 1))
+      if (pk_dropped)
         return;
       bad = 0;
       refused = 0;
@@ -633,9 +671,7 @@ package dpd_tb_pkg;
         OP_CAPTURE: begin
           refused = capture_armed(c, what) || adapter_running(OP_ADAPT, c, what);
           cap_len = int'(model.reg_read(16'(A_CAP_LEN)));
-          bad = cap_len[0] || cap_len < 2 || cap_len > 256;
-          if (bad && refused)
-            unsure("CAPTURE both refused and BAD", c);
+          bad = !refused && (cap_len[0] || cap_len < 2 || cap_len > 256);
         end
         OP_ADAPT:
           refused = adapter_busy(c, what) || !rz_valid || !capture_valid(c, what) || capture_armed(c, what);
@@ -648,8 +684,7 @@ package dpd_tb_pkg;
       endcase
       note($sformatf("%s %s", what, bad ? "BAD" : refused ? "refused" : "accepted"));
       if (bad) begin
-        sticky[STICKY_BADPKT] = 1;
-        reply(c, op, RES_BAD);
+        answer_bad(c, op);
         return;
       end
       if (refused) begin
@@ -696,11 +731,13 @@ package dpd_tb_pkg;
       burst_left = length;
       burst_n = 0;
       burst_accepted = 0;
-      if (!reserve(c, 1))
+      if (pk_dropped)
         return;
       refused = fill_running(c, "TX_ON") || !tables_valid;
       note($sformatf("TX_ON of %0d %s", length, refused ? "refused" : "accepted"));
       packet = new(SRC_BURST, OP_TX_ON, refused ? RES_REFUSED : RES_DONE, c, c + length + 19);
+      packet.due = c + length + 19;
+      packet.due_from = c + length + 19;
       push(packet);
       if (refused)
         return;
@@ -761,6 +798,8 @@ package dpd_tb_pkg;
       cap_valid = 1;
       cap_closed_at = c;
       packet = new(SRC_CAPTURE, OP_CAPTURE, RES_DONE, c, c + 1);
+      packet.due = c + 9;
+      packet.due_from = c;
       push(packet);
     endfunction
 
@@ -893,31 +932,35 @@ package dpd_tb_pkg;
       if (held && valid && data !== prev_sts_data)
         fail($sformatf("status word changed from %h to %h while not taken", prev_sts_data, data));
       prev_sts_data = data;
+      if (!ready)
+        last_ready_low = cycle;
       if (valid && ready)
         receive(data);
+      overdue();
+    endfunction
+
+    // A reply with a stated time must be out by then when the FIFO held nothing else once it was
+    // written and the receiver has been ready since.
+    function void overdue();
+      int waiting;
+      waiting = 0;
+      for (int s = 0; s < SOURCES; s++)
+        waiting += queue[s].size();
+      if (waiting != 1 || receive_left > 0)
+        return;
+      for (int s = 0; s < SOURCES; s++)
+        if (queue[s].size() == 1 && queue[s][0].due == cycle && last_ready_low < queue[s][0].due_from &&
+            last_transfer < queue[s][0].due_from)
+          fail($sformatf("%s not shown by cycle %0d", queue[s][0].what, cycle));
     endfunction
 
     function void receive(logic [15:0] word);
       int found;
       transferred++;
+      last_transfer = cycle;
       status_words++;
-      for (int k = drop_cycle.size() - 1; k >= 0; k--) begin
-        if (cycle > drop_cycle[k] + FEW) begin
-          drop_cycle.delete(k);
-          drop_room.delete(k);
-          drop_need.delete(k);
-          drop_seen.delete(k);
-        end else if (drop_room[k] + (transferred - drop_seen[k]) >= drop_need[k]) begin
-          unsure("a drop decision", drop_cycle[k]);
-          drop_cycle.delete(k);
-          drop_room.delete(k);
-          drop_need.delete(k);
-          drop_seen.delete(k);
-        end
-      end
-
       if (receive_left > 0) begin
-        if ((word & receiving.masks[receive_index]) !== receiving.words[receive_index])
+        if (!receiving.agrees(receive_index, word))
           fail($sformatf("%s word %0d: expected %h (mask %h), seen %h", receiving.what, receive_index,
                          receiving.words[receive_index], receiving.masks[receive_index], word));
         receive_index++;

@@ -31,6 +31,7 @@ package dpd_tests_pkg;
     bit last_valid;
     bit gap_noise;
     bit verbose;
+    bit patient;
     logic signed [15:0] pa_memory_i;
     logic signed [15:0] pa_memory_q;
 
@@ -54,6 +55,7 @@ package dpd_tests_pkg;
       last_valid = 0;
       gap_noise = 0;
       verbose = $test$plusargs("verbose");
+      patient = 1;
       pa_memory_i = '0;
       pa_memory_q = '0;
       measuring = 0;
@@ -273,7 +275,7 @@ package dpd_tests_pkg;
     task wait_room(int need);
       int start;
       start = sb.cycle;
-      if (ready_mode == READY_LOW)
+      if (ready_mode == READY_LOW || !patient)
         return;
       while (sb.room() < need && sb.cycle - start < 2000)
         idle(1);
@@ -357,6 +359,7 @@ package dpd_tests_pkg;
       if (ready_mode == READY_LOW)
         idle(FEW + 2);
       ready_mode = READY_HIGH;
+      patient = 1;
       wait_idle(300000);
       read_regs(A_ID, 4);
       wait_idle(300);
@@ -850,10 +853,11 @@ package dpd_tests_pkg;
       finish();
     endtask
 
-    // A READ answers with the state at its place in the packet stream, so a WRITE right behind
-    // it to the same address must not show in its reply.
-    task read_then_write(int addr, int count, int target, logic [31:0] data[$]);
+    // A READ of n addresses may see a WRITE whose data arrive within n cycles of its header, and
+    // no later one. The WRITE's header follows the READ's after one idle cycle and a gap.
+    task read_then_write(int addr, int count, int gap, int target, logic [31:0] data[$]);
       read_regs(addr, count);
+      idle(1 + gap);
       write_regs(target, data);
       read_regs(addr, count);
       wait_idle(500);
@@ -863,12 +867,26 @@ package dpd_tests_pkg;
       start();
       configure();
       clear_and_fill();
-      read_then_write(A_BP_GS, 7, A_BP_GS + 6, {32'h1234_0010});
-      read_then_write(A_STICKY, 1, A_STICKY, {32'h1f});
-      read_then_write(A_CAP_LEN, 3, A_CAP_OFFSET, {32'd9});
-      read_then_write(A_TABLE, 7, A_TABLE + 3, {32'h0123_4567, 32'h0765_4321});
-      read_then_write(A_COEF, 7, A_COEF + 3, {32'h0011_2233, 32'h0044_5566, 32'h0077_8899});
-      read_then_write(A_COEF + 12, 7, A_COEF + 18, {32'h0012_3456});
+
+      // right behind, either value
+      read_then_write(A_BP_GS, 7, 0, A_BP_GS + 6, {32'h1234_0010});
+      read_then_write(A_TABLE, 7, 0, A_TABLE + 3, {32'h0123_4567, 32'h0765_4321});
+      read_then_write(A_COEF, 7, 0, A_COEF + 3, {32'h0011_2233, 32'h0044_5566, 32'h0077_8899});
+
+      // later than n cycles, the old value
+      read_then_write(A_STICKY, 1, 0, A_STICKY, {32'h1f});
+      read_then_write(A_CAP_LEN, 1, 0, A_CAP_LEN, {32'd30});
+      read_then_write(A_BP_GS + 3, 1, 0, A_BP_GS + 3, {32'h2222_0001});
+      read_then_write(A_BP_GS, 7, 5, A_BP_GS + 6, {32'h3333_0002});
+      read_then_write(A_TABLE + 9, 1, 0, A_TABLE + 9, {32'h0aaa_5555});
+      read_then_write(A_TABLE + 64, 7, 5, A_TABLE + 70, {32'h0bbb_6666});
+      read_then_write(A_COEF + 5, 2, 0, A_COEF + 6, {32'h0000_4321});
+      read_then_write(A_COEF + 12, 7, 5, A_COEF + 18, {32'h0012_3456});
+
+      // the same addresses in order, the first inside the n cycles and the last beyond them
+      read_then_write(A_BP_GS + 8, 4, 0, A_BP_GS + 8, {32'h4444_0001, 32'h4444_0002, 32'h4444_0003, 32'h4444_0004});
+      read_then_write(A_TABLE + 20, 4, 0, A_TABLE + 20, {32'h0111_1111, 32'h0222_2222, 32'h0333_3333, 32'h0444_4444});
+      read_then_write(A_COEF + 8, 4, 0, A_COEF + 8, {32'h0011_1111, 32'h0022_2222, 32'h0033_3333, 32'h0044_4444});
       finish();
     endtask
 
@@ -944,10 +962,8 @@ package dpd_tests_pkg;
         end
         4: tx_on(0, 8'(below(256)));
         default: begin
-          if (sb.cap_state == CAP_IDLE && !(sb.adp_busy && sb.adp_cmd == OP_ADAPT)) begin
-            write_reg(A_CAP_LEN, below(2) != 0 ? 32'(2 * below(10) + 1) : 32'(258 + below(100)));
-            command(OP_CAPTURE);
-          end
+          write_reg(A_CAP_LEN, below(2) != 0 ? 32'(2 * below(10) + 1) : 32'(258 + below(100)));
+          command(OP_CAPTURE);
         end
       endcase
     endtask
@@ -972,12 +988,6 @@ package dpd_tests_pkg;
       delay = below(30);
       capture_setup(length, delay, below(20));
     endtask
-
-    function bit capture_length_fits();
-      int length;
-      length = int'(sb.model.cap_len);
-      return length % 2 == 0 && length >= 2 && length <= 256;
-    endfunction
 
     function bit settled(int span);
       for (int h = sb.cycle; h <= sb.cycle + span; h += 4)
@@ -1016,8 +1026,8 @@ package dpd_tests_pkg;
           idle(FEW + 2);
           ready_mode = (below(4) == 0) ? READY_LOW : (below(3) == 0) ? READY_RANDOM : READY_HIGH;
         end
-        if (ready_mode != READY_LOW)
-          wait_room(15);
+        patient = ready_mode == READY_HIGH || below(2) == 0;
+        wait_room(15);
         if (below(3) == 0)
           idle(below(6));
         choice = below(20);
@@ -1034,8 +1044,7 @@ package dpd_tests_pkg;
           15: begin
             if (below(2) != 0)
               capture_random();
-            if (capture_length_fits() || (sb.cap_state == CAP_IDLE && !(sb.adp_busy && sb.adp_cmd == OP_ADAPT)))
-              command(OP_CAPTURE);
+            command(OP_CAPTURE);
           end
           16: write_reg(A_STICKY, 32'(rand32()));
           17: read_regs(A_STATE, 2);
