@@ -413,6 +413,9 @@ module adapter_tb;
   // one adaptation round
   int adapt_cycles = 0;
   int adapt_rows = 0;
+  int solve_cycles = 0;
+  int fill_cycles = 0;
+  int clear_cycles = 0;
 
   task automatic round(input string name, input int pairs, input bit from_start, input int percent);
     int cycles;
@@ -433,6 +436,7 @@ module adapter_tb;
 
     range_pulses = 0;
     command(ADP_SOLVE, cycles);
+    solve_cycles = cycles;
     flagged = model.solve_update();
     if (flagged != (range_pulses != 0)) begin
       fail($sformatf("%s: range %0d, model %0d", name, range_pulses, flagged));
@@ -444,6 +448,7 @@ module adapter_tb;
 
     fill_writes = 0;
     command(ADP_FILL, cycles);
+    fill_cycles = cycles;
     model.fill();
     check_tables({name, " fill"});
   endtask
@@ -464,6 +469,7 @@ module adapter_tb;
 
     // identity after CLEAR, and its tables
     command(ADP_CLEAR, cycles);
+    clear_cycles = cycles;
     model.clear();
     check_store("clear");
     fill_writes = 0;
@@ -544,6 +550,9 @@ module adapter_tb;
     check_coefficients_by_read();
 
     $display("FIGURE adapt_cycles_per_pair %0d", adapt_cycles / adapt_rows);
+    $display("FIGURE solve_cycles %0d", solve_cycles);
+    $display("FIGURE fill_cycles %0d", fill_cycles);
+    $display("FIGURE clear_cycles %0d", clear_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
