@@ -907,8 +907,8 @@ package dpd_tests_pkg;
       endcase
       count = (below(8) == 0) ? 30 + below(40) : 1 + below(4);
       for (int k = 0; k < count; k++) begin
-        if (addr + k == A_CAP_LEN && below(4) != 0)
-          data.push_back(32'(2 * (1 + below(12))));
+        if (addr + k == A_CAP_LEN)
+          data.push_back(below(4) != 0 ? 32'(2 * (1 + below(12))) : 32'(2 * below(20) + 1));
         else if (addr + k == A_CAP_DELAY || addr + k == A_CAP_OFFSET)
           data.push_back(32'(below(40)));
         else if (addr + k >= A_BP_IDX && addr + k < A_BP_IDX + 16)
