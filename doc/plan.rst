@@ -147,7 +147,8 @@ where C is the operation's 18-bit scale constant. Shifts inside the iterations a
 =========================== ===============================================================================
 operation                   definition
 =========================== ===============================================================================
-circular vectoring CV(x,y)  zero flag Z = (x = 0 and y = 0). Quadrant flag Q = (x < 0); if Q, x = -x and y = -y.
+circular vectoring CV(x,y)  zero flag Z = (y = 0 and x >= 0). If Z, the iterations are skipped and x leaves as it
+                            came. Otherwise Q = (x < 0); if Q, x = -x and y = -y.
                             For each i: D_i = (y >= 0); if D_i, x += y >>> i and y -= x >>> i, else x -= y >>> i
                             and y += x >>> i (both updates use the values before the iteration).
                             Output x. The direction word (Z, Q, D_0..D_19) is kept for the rotations that follow.
@@ -160,7 +161,7 @@ linear vectoring LV(x,y)    q = 0. For each i: if y >= 0, y -= x >>> i and q += 
                             q -= 2^(22 - i). Output q (24-bit Q2.22, no scaling), the quotient y / x.
 =========================== ===============================================================================
 
-Scale constants: K_INV = 79594 (1 / 1.646760, the inverse gain of 20 circular iterations), the register ``RLS_SCALE`` (sqrt(lambda) / 1.646760, 79438 for lambda = 1 - 2^-8), and ONE = 131072. A circular output that belongs to the regression row takes K_INV, one that belongs to R or z takes ``RLS_SCALE``, and a bypassed one (Z set) takes ONE. Linear rotation outputs take ONE.
+Scale constants: K_INV = 79594 (1 / 1.646760, the inverse gain of 20 circular iterations), the register ``RLS_SCALE`` (sqrt(lambda) / 1.646760, 79438 for lambda = 1 - 2^-8), and ONE = 131072. A circular output that belongs to the regression row takes K_INV, one that belongs to R or z takes ``RLS_SCALE``, and a bypassed one (Z set, in vectoring or rotation) takes ONE. Linear rotation outputs take ONE.
 
 Note that the forgetting factor is applied to R and z after each rotation rather than before it. Each entry of R and z is rotated exactly once per row, so after a row R^H R = lambda (R_old^H R_old + a^H a): every row's weight carries one extra factor lambda, which cancels in the solve.
 
@@ -191,7 +192,7 @@ R is upper triangular, N x N, with a real diagonal. z has N entries. The row (a_
 3. AV: CV(r_jj, m) with ``RLS_SCALE`` gives the new r_jj and the angle word A_j.
 4. AR: for every k > j, CR(re r_jk, re a_k, A_j) gives the new re r_jk (``RLS_SCALE``) and re a_k (K_INV), and CR(im r_jk, im a_k, A_j) the imaginary parts alike. z_j and e are treated as r_jN and a_N.
 
-A zero a_j (a peak branch at low drive, for example) gives a zero direction word, and its rotations pass their inputs unchanged. Column j + 1 can start once its own element a_j+1 has left step 4, so one column costs a phase vectoring, an angle vectoring and one rotation, about 80 cycles. At N = 12 a row costs about 1,000 cycles when steps overlap and about 1,300 when each column drains first, against the limit of 2,000 cycles a pair.
+A vector that already lies on the positive x axis gives a zero direction word, and its rotations pass their inputs unchanged. So a zero a_j (a peak branch at low drive, for example) leaves the row as it is, and the angle vectoring (r_jj, 0) that follows leaves row j of R and z exactly as they were, without the forgetting factor. Without that exact bypass the vectoring of (r_jj, 0) would turn by its residual angle, about 2^-19, and over 24 unexcited rows move an unexcited coefficient by some hundreds of LSB when ``RLS_DELTA`` is 0.25. Column j + 1 can start once its own element a_j+1 has left step 4, so one column costs a phase vectoring, an angle vectoring and one rotation, about 80 cycles. At N = 12 a row costs about 1,000 cycles when steps overlap and about 1,300 when each column drains first, against the limit of 2,000 cycles a pair.
 
 Solve
 ~~~~~

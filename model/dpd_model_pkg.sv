@@ -320,8 +320,13 @@ package dpd_model_pkg;
       int y_next;
       xs = int'(x) * 4;
       ys = int'(y) * 4;
-      word.zero = (x == 0) && (y == 0);
+      word.zero = (y == 0) && (x >= 0);
       word.quadrant = (xs < 0);
+      if (word.zero) begin
+        word.steps = '0;
+        magnitude = x;
+        return;
+      end
       if (word.quadrant) begin
         xs = -xs;
         ys = -ys;

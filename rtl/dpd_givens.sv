@@ -154,15 +154,18 @@ module dpd_givens
 
   assign wide_x = {{(VW-AW-2){entry_x[AW-1]}}, entry_x, 2'b00};
   assign wide_y = {{(VW-AW-2){entry_y[AW-1]}}, entry_y, 2'b00};
-  assign vector_zero = (entry_x == '0) && (entry_y == '0);
+  assign vector_zero = (entry_y == '0) && !entry_x[AW-1];
 
-  // A bypassed rotation leaves with scale ONE, and so does the y result of a linear rotation. A
-  // vectoring of a zero vector keeps its scale, because its result is zero anyway.
+  // A vector already on the positive x axis is bypassed, in vectoring and in the rotations that
+  // use its word, and leaves with scale ONE, as does the y result of a linear rotation.
   always_comb begin
     quadrant_info = entry_info;
     if (entry_info.kind == ROT_CV) begin
       quadrant_info.zero = vector_zero;
       quadrant_info.quadrant = entry_x[AW-1];
+    end
+    if (entry_info.kind == ROT_CV && vector_zero) begin
+      quadrant_info.scale_x = SCALE_ONE;
     end
     if (entry_info.kind[1]) begin
       quadrant_info.zero = 1'b0;

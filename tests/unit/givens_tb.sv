@@ -119,10 +119,12 @@ module givens_tb;
     longint y;
     x = widen(ax);
     y = widen(ay);
-    w.zero = (x == 0) && (y == 0);
+    w.zero = (y == 0) && (x >= 0);
     w.quadrant = (x < 0);
     w.direction = '0;
-    circular(x, y, w, 1'b1);
+    if (!w.zero) begin
+      circular(x, y, w, 1'b1);
+    end
     out_x = scale_out(x, w.zero ? longint'(SCALE_ONE) : longint'(scale));
   endfunction
 
