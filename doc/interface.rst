@@ -109,7 +109,7 @@ Order of status packets
 
 Each reply is written when its request completes:
 
-- READ: a few cycles after its header, in packet order, after every earlier WRITE has taken effect. STATE and STICKY are read as they stood at the header. Table entries that are not yet read when a TX_ON is accepted are read after its burst, so that reply comes after the burst but before the TX_ON reply;
+- READ: a few cycles after its header, in packet order, after every earlier WRITE has taken effect. The addresses are read one a cycle in order, and a table entry or coefficient waits while a WRITE data word uses its port, so a WRITE that follows closely may be seen (see Where requests meet). STATE and STICKY are read as they stood at the header. Table entries that are not yet read when a TX_ON is accepted are read after its burst, so that reply comes after the burst but before the TX_ON reply;
 - BAD and REFUSED replies of commands other than TX_ON: a few cycles after the packet;
 - TX_ON: when the input reopens after its burst;
 - CAPTURE: within eight cycles of the last y word on ``obs_*``;
@@ -188,8 +188,9 @@ two commands for the adapter             the second is refused while the first r
 status FIFO full                         the request is dropped (``DROPPED``); accepted commands keep their
                                          reserved word
 completions in the same cycle            each packet whole; order between sources is free
-READ followed closely by a WRITE         a WRITE whose data arrive before the READ has read that address
-                                         (within n cycles of a READ of n addresses) may be seen by it
+READ followed closely by a WRITE         free for each WRITE data word that is on the pins before the READ's
+                                         reply header is shown; with n + 2 idle cycles after a READ of n
+                                         addresses the READ sees none of the WRITE
 ======================================== ==================================================================
 
 Reset
