@@ -196,7 +196,7 @@ READ followed closely by a WRITE         free for each WRITE data word that is o
 Reset
 -----
 
-``rst_n`` is sampled on rising edges. If it is low at the end of cycle r, every output is quiet from cycle r + 6 until release: ``sts_valid``, ``main_valid``, ``peak_valid`` and ``tx_en`` low, data outputs zero, ``scan_out`` aside. Words on the sample input from cycle r + 5 on are not taken, and a burst in progress is abandoned: its remaining words are parsed as packets after release, subject to the idle rule. If ``rst_n`` is high at the end of cycle s after being low, the first word that can be taken is the one in cycle s + 5, and it is a header if ``smp_valid`` was low in cycle s + 4. A status word can be shown from cycle s + 6.
+``rst_n`` may change at any time and passes a synchronizer, so the cycles below hold to within one cycle when it changes close to a rising edge. If it is low at the end of cycle r, every output is quiet from cycle r + 6 until release: ``sts_valid``, ``main_valid``, ``peak_valid`` and ``tx_en`` low, data outputs zero, ``scan_out`` aside. Words on the sample input from cycle r + 5 on are not taken, and a burst in progress is abandoned: its remaining words are parsed as packets after release, subject to the idle rule. If ``rst_n`` is high at the end of cycle s after being low, the first word that can be taken is the one in cycle s + 5, and it is a header if ``smp_valid`` was low in cycle s + 4. A status word can be shown from cycle s + 6.
 
 After reset the registers, the status FIFO and every validity flag are clear. The SRAM contents are kept but are never used before they are rewritten: TX_ON needs a FILL, ADAPT needs a capture and a CLEAR, and SOLVE and FILL need c.
 

@@ -122,7 +122,7 @@ The index, the table data and the drive meet at the complex multiplier. The tabl
 Capture
 -------
 
-Capture is armed by the CAPTURE command and records L pairs (2 <= L <= 256, L even, from ``CAP_LEN``). The x window opens at burst sample ``CAP_OFFSET`` (counting from 0 at the first sample) of the first burst whose TX_ON packet follows the CAPTURE packet, and takes L consecutive cycles. Pair i holds x(i), the word that entered the forward path in that cycle (zero where it was not a valid sample). The y window opens ``CAP_DELAY`` cycles (0 to 1023) after the x window and takes L consecutive cycles of the observation input, a word with ``obs_valid`` low being stored as zero. Both windows count pin cycles: y(i) is the word on ``obs_*`` ``CAP_DELAY`` cycles after the cycle in which x(i) was on ``smp_*``. If the burst ends before its sample ``CAP_OFFSET``, the capture stays armed for the next burst. Capture completes when the y window closes.
+Capture is armed by the CAPTURE command and records L pairs (2 <= L <= 256, L even, from ``CAP_LEN``). The x window opens at burst sample ``CAP_OFFSET`` (counting from 0 at the first sample) of the first accepted burst whose TX_ON packet follows the CAPTURE packet, and takes L consecutive cycles. Pair i holds x(i), the word that entered the forward path in that cycle (zero where it was not a valid sample). The y window opens ``CAP_DELAY`` cycles (0 to 1023) after the x window and takes L consecutive cycles of the observation input, a word with ``obs_valid`` low being stored as zero. Both windows count pin cycles: y(i) is the word on ``obs_*`` ``CAP_DELAY`` cycles after the cycle in which x(i) was on ``smp_*``. If the burst ends before its sample ``CAP_OFFSET``, the capture stays armed for the next burst. Capture completes when the y window closes.
 
 The 256 x 64 SRAM holds x in words 0 to 127 and y in words 128 to 255, two samples a word: sample 2w in bits 31:0 and sample 2w + 1 in bits 63:32, each with I in the low half and Q in the high half. Each stream completes a word every second cycle, and a one-word holding register on y delays its write by one cycle when both complete in the same cycle, so the single port is enough.
 
