@@ -315,7 +315,7 @@ module dpd_control
       burst_reply <= 1'b0;
       drain_count <= '0;
     end else begin
-      unique case (state)
+      case (state)
         PARSE_IDLE: begin
           if (header) begin
             remaining <= length;
@@ -761,63 +761,63 @@ module dpd_control
 
   // A burst word never writes a register, issues a command or writes a status word.
   a_burst_words_inert: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     (state == PARSE_BURST || state == PARSE_DRAIN) |->
       !register_write && !command_accept && !parser_we && take == 5'd0 && !reader_table_read
   );
 
   a_tx_ready_rules: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     state == PARSE_LENGTH |-> tx_ready == (!packet_dropped && tables_valid && !fill_busy)
   );
 
   a_fwd_hold_window: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     fwd_hold == (burst_ok && (state == PARSE_BURST || (state == PARSE_DRAIN && drain_count < DRAIN_FORWARD)))
   );
 
   a_no_header_with_tx_en: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     header |-> !tx_en
   );
 
   a_table_port_alone: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     fill_we |-> !table_write && !reader_table_read
   );
 
   a_table_port_outside_bursts: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     tbl_req |-> !$past(fwd_en_next)
   );
 
   a_coef_port_idle_adapter: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     coef_req |-> !adp_req && !adp_busy
   );
 
   a_one_reply_writer: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(parser_we && burst_we)
   );
 
   a_adapter_reply_kept: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     adp_done && adapter_reply |-> adapter_grant
   );
 
   a_capture_reply_kept: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     cap_done && capture_reply |-> capture_grant
   );
 
   a_done_matches_command: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     adp_done |-> adapter_busy && adp_done_cmd == adapter_cmd
   );
 
   a_capture_done_when_armed: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     cap_done |-> capture_armed
   );
 

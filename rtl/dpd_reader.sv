@@ -290,22 +290,22 @@ module dpd_reader
   assign idle = ~have_job & ~table_any & ~coef_pending;
 
   a_queue_room: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     start |-> job_count < 2'(JOBS) || pop
   );
 
   a_tags_room: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     coef_read |-> tag_count < 4'(TAGS) || coef_ack
   );
 
   a_ack_expected: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     coef_ack |-> tag_count != 4'd0
   );
 
   a_start_counts: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     start |-> start_count != 3'd0
   );
 

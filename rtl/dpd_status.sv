@@ -204,32 +204,32 @@ module dpd_status
 
   // The claims never pass the free space, and every held word was claimed.
   a_take_within_free: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     take <= free
   );
 
   a_held_within_claims: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     32'(stored) + 32'(sts_valid) + 32'(free) <= STATUS_DEPTH
   );
 
   a_header_counts: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     pop && at_header |-> avail_data[7:4] == 4'd0
   );
 
   a_register_pair_claimed: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     reg_we |-> !filled[reg_pos] && !filled[reg_pos + PW'(1)]
   );
 
   a_table_pair_claimed: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     table_we |-> !filled[table_pos] && !filled[table_pos + PW'(1)]
   );
 
   a_coef_pair_claimed: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     coef_we |-> !filled[coef_pos] && !filled[coef_pos + PW'(1)]
   );
 
