@@ -281,7 +281,8 @@ module model_check_tb;
       length = $sqrt(real'(x) * real'(x) + real'(y) * real'(y));
       tolerance = 3.0 + 4.0e-6 * length;
       dpd_model::cordic_vector(x, y, K_INV, magnitude, word);
-      check(!word.zero && abs_real(real'(magnitude) - length) <= tolerance, "vectoring magnitude");
+      check(word.zero == (y == 0 && x > 0) && abs_real(real'(magnitude) - length) <= tolerance,
+            "vectoring magnitude");
 
       dpd_model::cordic_rotate(x, y, word, K_INV, K_INV, x_out, y_out);
       check(abs_real(real'(x_out) - length) <= tolerance && abs_real(real'(y_out)) <= tolerance,
@@ -298,22 +299,27 @@ module model_check_tb;
       check(abs_real(real'(x_out) - expect_x) <= tolerance &&
             abs_real(real'(y_out) - expect_y) <= tolerance, "rotation by a stored word");
 
-      // scale constant applied to the output
+      // scale constant applied to the output, unless the word bypasses
       dpd_model::cordic_rotate(u, w, word, 18'd65536, 18'd98304, x_out, y_out);
-      check(abs_real(real'(x_out) - 0.5 * cordic_gain * expect_x) <= tolerance &&
-            abs_real(real'(y_out) - 0.75 * cordic_gain * expect_y) <= tolerance, "rotation scale");
+      if (word.zero)
+        check(x_out == u && y_out == w, "bypassed rotation");
+      else
+        check(abs_real(real'(x_out) - 0.5 * cordic_gain * expect_x) <= tolerance &&
+              abs_real(real'(y_out) - 0.75 * cordic_gain * expect_y) <= tolerance, "rotation scale");
     end
 
-    // With x = 1, y ends at -1 after four steps. The truncating shift of -1 stays -1, so x gains one
-    // unit in each of the last 16 iterations and leaves as 24, which K_INV takes to 4.
-    dpd_model::cordic_vector(24'sd1, 24'sd0, K_INV, magnitude, word);
-    check(magnitude == 4 && word.steps == 20'h00001 && !word.quadrant, "vectoring of (1, 0)");
+    // After the quadrant step, y ends at -1 after four steps. The truncating shift of -1 stays -1,
+    // so x gains one unit in each of the last 16 iterations and leaves as 24, which K_INV takes to 4.
     dpd_model::cordic_vector(-24'sd1, 24'sd0, K_INV, magnitude, word);
-    check(magnitude == 4 && word.steps == 20'h00001 && word.quadrant, "vectoring of (-1, 0)");
+    check(!word.zero && magnitude == 4 && word.steps == 20'h00001 && word.quadrant, "vectoring of (-1, 0)");
 
-    // zero input bypasses
+    // vectors on the positive x axis, zero included, bypass
     dpd_model::cordic_vector(24'sd0, 24'sd0, K_INV, magnitude, word);
     check(word.zero && magnitude == 0, "zero vector sets the zero flag");
+    dpd_model::cordic_vector(24'sd1, 24'sd0, 18'd79438, magnitude, word);
+    check(word.zero && magnitude == 1, "vectoring of (1, 0) is bypassed");
+    dpd_model::cordic_vector(24'sd8388607, 24'sd0, K_INV, magnitude, word);
+    check(word.zero && magnitude == 24'sd8388607, "vectoring of full scale on the x axis is bypassed");
     for (int n = 0; n < 100; n++) begin
       u = 24'($urandom);
       w = 24'($urandom);
@@ -433,6 +439,8 @@ module model_check_tb;
     real cross_im[NCOEF];
     real a_re[NCOEF + 1];
     real a_im[NCOEF + 1];
+    real top_re[NCOEF + 1];
+    real top_im[NCOEF + 1];
     real lambda;
     real delta;
     real sum_re;
@@ -445,6 +453,7 @@ module model_check_tb;
     logic signed [23:0] saved_z_re[NCOEF];
     logic signed [23:0] saved_z_im[NCOEF];
     bit triangular;
+    bit bypassed;
     bit out_of_range;
 
     model.reset();
@@ -467,7 +476,7 @@ module model_check_tb;
         if (j == NCOEF) begin
           model.row_re[j] = 24'(random_range(-6000, 6000));
           model.row_im[j] = 24'(random_range(-6000, 6000));
-        end else if (j % 5 == i % 7) begin
+        end else if (j == 0 && i % 7 == 3) begin
           model.row_re[j] = '0;
           model.row_im[j] = '0;
         end else begin
@@ -477,14 +486,31 @@ module model_check_tb;
         a_re[j] = real'(model.row_re[j]) / 65536.0;
         a_im[j] = real'(model.row_im[j]) / 65536.0;
       end
+      for (int k = 0; k < NCOEF; k++) begin
+        top_re[k] = real'(model.r_re[0][k]) / 65536.0;
+        top_im[k] = real'(model.r_im[0][k]) / 65536.0;
+      end
+      top_re[NCOEF] = real'(model.z_re[0]) / 65536.0;
+      top_im[NCOEF] = real'(model.z_im[0]) / 65536.0;
+      bypassed = (model.row_re[0] == 0 && model.row_im[0] == 0);
       model.rotate_row();
+
+      // A zero first element bypasses column 0, so row 0 of R and z keeps its weight that row.
       for (int j = 0; j < NCOEF; j++) begin
         for (int k = 0; k < NCOEF; k++) begin
           gram_re[j][k] = lambda * (gram_re[j][k] + a_re[j] * a_re[k] + a_im[j] * a_im[k]);
           gram_im[j][k] = lambda * (gram_im[j][k] + a_re[j] * a_im[k] - a_im[j] * a_re[k]);
+          if (bypassed) begin
+            gram_re[j][k] += (1.0 - lambda) * (top_re[j] * top_re[k] + top_im[j] * top_im[k]);
+            gram_im[j][k] += (1.0 - lambda) * (top_re[j] * top_im[k] - top_im[j] * top_re[k]);
+          end
         end
         cross_re[j] = lambda * (cross_re[j] + a_re[j] * a_re[NCOEF] + a_im[j] * a_im[NCOEF]);
         cross_im[j] = lambda * (cross_im[j] + a_re[j] * a_im[NCOEF] - a_im[j] * a_re[NCOEF]);
+        if (bypassed) begin
+          cross_re[j] += (1.0 - lambda) * (top_re[j] * top_re[NCOEF] + top_im[j] * top_im[NCOEF]);
+          cross_im[j] += (1.0 - lambda) * (top_re[j] * top_im[NCOEF] - top_im[j] * top_re[NCOEF]);
+        end
       end
     end
 
@@ -798,14 +824,13 @@ module model_check_tb;
     model.adapt(xi, xq, yi, yq, 1'b1);
     out_of_range = model.solve_update();
 
-    // Only rounding left in z reaches the unexcited columns, divided by the pivot sqrt(delta).
+    // Every peak column is bypassed, so its rows of R and z stay as CLEAR left them.
     bounded = 1'b1;
     for (int j = 3 * TERMS; j < NCOEF; j++)
-      if (abs_real(real'(model.dc_re[j])) > 16.0 * 4194304.0 / 655.0 ||
-          abs_real(real'(model.dc_im[j])) > 16.0 * 4194304.0 / 655.0)
+      if (model.dc_re[j] != 8 || model.dc_im[j] != 8)
         bounded = 1'b0;
     check(!out_of_range, "SOLVE after 8 pairs without a range flag");
-    check(bounded, "peak updates at rounding level of z without peak drive");
+    check(bounded, "peak updates at the last quotient step without peak drive");
   endtask
 
   // FILL against the polynomial in real arithmetic, saturation included
