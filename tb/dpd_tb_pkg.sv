@@ -111,12 +111,19 @@ package dpd_tb_pkg;
     int earliest;
     int due;
     int due_from;
+    int shown;
     int read_addr;
     int read_count;
+    bit table_read;
     string what;
     logic [15:0] words[$];
     logic [15:0] masks[$];
-    logic [15:0] others[$];
+    status_packet ahead_of;
+
+    // A READ word may show any value listed for its address, and the low half must come from the
+    // same value as the high half. The values stand in one flat list, tagged with their address.
+    int choice_address[$];
+    logic [31:0] choice_value[$];
 
     function new(int source, int op, int result, int request, int earliest);
       this.source = source;
@@ -124,23 +131,49 @@ package dpd_tb_pkg;
       this.earliest = earliest;
       due = -1;
       due_from = 0;
+      shown = -1;
       read_count = 0;
+      table_read = 0;
+      ahead_of = null;
       what = $sformatf("%s %s", op_name(op), result_name(result));
       words.push_back({4'(op), 4'(result), 8'd0});
       masks.push_back(16'hffff);
-      others.push_back(words[0]);
     endfunction
 
-    function void add(logic [15:0] word, logic [15:0] mask);
-      words.push_back(word & mask);
-      masks.push_back(mask);
-      others.push_back(word & mask);
+    function void add(logic [31:0] value, logic [31:0] mask);
+      choice_address.push_back((words.size() - 1) / 2);
+      choice_value.push_back(value & mask);
+      words.push_back(value[31:16] & mask[31:16]);
+      masks.push_back(mask[31:16]);
+      words.push_back(value[15:0] & mask[15:0]);
+      masks.push_back(mask[15:0]);
       words[0][7:0] = 8'(words.size() - 1);
-      others[0] = words[0];
+    endfunction
+
+    function void may_see(int k, logic [31:0] value);
+      choice_address.push_back(k);
+      choice_value.push_back(value & {masks[1 + 2 * k], masks[2 + 2 * k]});
     endfunction
 
     function bit agrees(int k, logic [15:0] word);
-      return (word & masks[k]) === words[k] || (word & masks[k]) === others[k];
+      int kept_address[$];
+      logic [31:0] kept_value[$];
+      logic [15:0] part;
+      bit found;
+      if (k == 0)
+        return word === words[0];
+      found = 0;
+      foreach (choice_value[m]) begin
+        part = (k % 2 == 1) ? choice_value[m][31:16] : choice_value[m][15:0];
+        if (choice_address[m] != (k - 1) / 2 || (word & masks[k]) === part) begin
+          kept_address.push_back(choice_address[m]);
+          kept_value.push_back(choice_value[m]);
+          found |= choice_address[m] == (k - 1) / 2;
+        end
+      end
+      choice_address = kept_address;
+      choice_value = kept_value;
+      return found;
     endfunction
   endclass
 
@@ -201,6 +234,7 @@ package dpd_tb_pkg;
     int last_transfer;
     logic [15:0] prev_sts_data;
     int status_words;
+    logic [31:0] read_first[int];
 
     // flags
     bit tables_valid;
@@ -598,18 +632,20 @@ package dpd_tb_pkg;
       end
     endfunction
 
-    // A READ of n addresses may see a WRITE whose data arrive within n cycles of its header.
+    // A READ of n addresses may see a WRITE data word that is on the pins before its reply header
+    // is shown, unless n + 2 idle cycles came between them.
     function void may_be_read(int c, int addr);
       logic [31:0] value;
+      status_packet packet;
       int k;
+      if (addr == A_STATE || addr == A_STICKY)
+        return;
       value = model.reg_read(16'(addr));
       foreach (queue[SRC_PARSER][p]) begin
-        k = (addr - queue[SRC_PARSER][p].read_addr) & 'hffff;
-        if (c - queue[SRC_PARSER][p].request <= queue[SRC_PARSER][p].read_count && k < queue[SRC_PARSER][p].read_count
-            && addr != A_STATE && addr != A_STICKY) begin
-          queue[SRC_PARSER][p].others[1 + 2 * k] = value[31:16] & queue[SRC_PARSER][p].masks[1 + 2 * k];
-          queue[SRC_PARSER][p].others[2 + 2 * k] = value[15:0] & queue[SRC_PARSER][p].masks[2 + 2 * k];
-        end
+        packet = queue[SRC_PARSER][p];
+        k = (addr - packet.read_addr) & 'hffff;
+        if (k < packet.read_count && packet.shown < 0 && c <= packet.request + packet.read_count + 3)
+          packet.may_see(k, value);
       end
     endfunction
 
@@ -618,12 +654,14 @@ package dpd_tb_pkg;
       logic [31:0] value[7];
       logic [31:0] mask[7];
       bit busy;
+      bit table_read;
       int a;
       string what;
       what = $sformatf("READ of %04h", addr);
       if (!reserve(c, 1 + 2 * count))
         return;
       busy = 0;
+      table_read = 0;
       for (int k = 0; k < count; k++) begin
         a = (addr + k) & 'hffff;
         mask[k] = '1;
@@ -639,6 +677,8 @@ package dpd_tb_pkg;
           value[k] = '0;
         end else begin
           value[k] = model.reg_read(16'(a));
+          if (a >= A_TABLE && a < A_TABLE + TABLE_WORDS)
+            table_read = 1;
           if (a >= A_TABLE && a < A_TABLE + TABLE_WORDS && !table_known[a - A_TABLE])
             mask[k] = '0;
           if (a >= A_COEF && a < A_COEF + COEF_WORDS && !coef_known[a - A_COEF])
@@ -650,9 +690,9 @@ package dpd_tb_pkg;
       packet.what = $sformatf("READ of %0d at %04h", count, addr);
       packet.read_addr = addr;
       packet.read_count = count;
+      packet.table_read = table_read;
       for (int k = 0; k < count; k++) begin
-        packet.add(value[k][31:16], mask[k][31:16]);
-        packet.add(value[k][15:0], mask[k][15:0]);
+        packet.add(value[k], mask[k]);
       end
       push(packet);
     endfunction
@@ -742,10 +782,27 @@ package dpd_tb_pkg;
       if (refused)
         return;
       burst_accepted = 1;
+      hold_reads(c, length, packet);
       bursts_accepted++;
       model.burst_start();
       tx_from = c + 2;
       tx_to = c + length + LATENCY;
+    endfunction
+
+    // Table entries that a READ had not reached when a TX_ON was accepted are read after the
+    // burst, and that reply comes before the TX_ON reply.
+    function void hold_reads(int c, int length, status_packet tx_reply);
+      int a;
+      foreach (queue[SRC_PARSER][p])
+        if (queue[SRC_PARSER][p].table_read) begin
+          queue[SRC_PARSER][p].ahead_of = tx_reply;
+          for (int k = 0; k < queue[SRC_PARSER][p].read_count; k++) begin
+            a = (queue[SRC_PARSER][p].read_addr + k) & 'hffff;
+            if (a >= A_TABLE && a < A_TABLE + TABLE_WORDS && queue[SRC_PARSER][p].request + k > c &&
+                queue[SRC_PARSER][p].earliest <= c + length)
+              queue[SRC_PARSER][p].earliest = c + length + 1;
+          end
+        end
     endfunction
 
     function void burst_word(int c, bit valid, logic [15:0] wi, logic [15:0] wq);
@@ -932,11 +989,19 @@ package dpd_tb_pkg;
       if (held && valid && data !== prev_sts_data)
         fail($sformatf("status word changed from %h to %h while not taken", prev_sts_data, data));
       prev_sts_data = data;
+      if (valid && receive_left == 0)
+        mark_shown(data);
       if (!ready)
         last_ready_low = cycle;
       if (valid && ready)
         receive(data);
       overdue();
+    endfunction
+
+    function void mark_shown(logic [15:0] word);
+      for (int s = 0; s < SOURCES; s++)
+        if (queue[s].size() != 0 && queue[s][0].shown < 0 && queue[s][0].words[0] === word)
+          queue[s][0].shown = cycle;
     endfunction
 
     // A reply with a stated time must be out by then when the FIFO held nothing else once it was
@@ -963,6 +1028,10 @@ package dpd_tb_pkg;
         if (!receiving.agrees(receive_index, word))
           fail($sformatf("%s word %0d: expected %h (mask %h), seen %h", receiving.what, receive_index,
                          receiving.words[receive_index], receiving.masks[receive_index], word));
+        if (receiving.read_count > 0 && receive_index == 1)
+          read_first[receiving.request][31:16] = word;
+        if (receiving.read_count > 0 && receive_index == 2)
+          read_first[receiving.request][15:0] = word;
         receive_index++;
         receive_left--;
         if (receive_left == 0)
@@ -986,8 +1055,14 @@ package dpd_tb_pkg;
       receiving = queue[found].pop_front();
       receive_index = 1;
       receive_left = receiving.words.size() - 1;
-      if (cycle < receiving.earliest)
-        fail($sformatf("%s shown in cycle %0d, before it can have been written", receiving.what, cycle));
+      if (receiving.shown < 0)
+        receiving.shown = cycle;
+      if (receiving.shown < receiving.earliest)
+        fail($sformatf("%s shown in cycle %0d, before cycle %0d", receiving.what, receiving.shown, receiving.earliest));
+      foreach (queue[SRC_PARSER][p])
+        if (queue[SRC_PARSER][p].ahead_of == receiving)
+          fail($sformatf("%s shown before %s (request in cycle %0d)", receiving.what, queue[SRC_PARSER][p].what,
+                         queue[SRC_PARSER][p].request));
       if (found == SRC_ADAPTER)
         adapter_finished();
       if (receive_left == 0)

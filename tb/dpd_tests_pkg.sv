@@ -853,8 +853,7 @@ package dpd_tests_pkg;
       finish();
     endtask
 
-    // A READ of n addresses may see a WRITE whose data arrive within n cycles of its header, and
-    // no later one. The WRITE's header follows the READ's after one idle cycle and a gap.
+    // The WRITE's header follows the READ's after one idle cycle and a gap.
     task read_then_write(int addr, int count, int gap, int target, logic [31:0] data[$]);
       read_regs(addr, count);
       idle(1 + gap);
@@ -863,7 +862,34 @@ package dpd_tests_pkg;
       wait_idle(500);
     endtask
 
+    // The same with the receiver holding sts_ready low behind another reply, so the READ's reply
+    // header is not shown.
+    task read_then_write_held(int addr, int count, int gap, int target, logic [31:0] data[$]);
+      ready_mode = READY_LOW;
+      read_regs(A_ID, 1);
+      idle(2);
+      read_regs(addr, count);
+      idle(1 + gap);
+      write_regs(target, data);
+      idle(4);
+      ready_mode = READY_HIGH;
+      wait_idle(500);
+      read_regs(addr, count);
+      wait_idle(500);
+    endtask
+
+    // A READ of table entries directly before a TX_ON finishes after the burst.
+    task read_then_burst(int addr, int count, int length);
+      wait_idle(500);
+      read_regs(addr, count);
+      tx_on(length, 8'h00);
+      samples(length, FULL_SCALE);
+      idle(DRAIN);
+      wait_idle(500);
+    endtask
+
     task test_order();
+      logic [31:0] entries[$];
       start();
       configure();
       clear_and_fill();
@@ -872,21 +898,40 @@ package dpd_tests_pkg;
       read_then_write(A_BP_GS, 7, 0, A_BP_GS + 6, {32'h1234_0010});
       read_then_write(A_TABLE, 7, 0, A_TABLE + 3, {32'h0123_4567, 32'h0765_4321});
       read_then_write(A_COEF, 7, 0, A_COEF + 3, {32'h0011_2233, 32'h0044_5566, 32'h0077_8899});
-
-      // later than n cycles, the old value
-      read_then_write(A_STICKY, 1, 0, A_STICKY, {32'h1f});
       read_then_write(A_CAP_LEN, 1, 0, A_CAP_LEN, {32'd30});
-      read_then_write(A_BP_GS + 3, 1, 0, A_BP_GS + 3, {32'h2222_0001});
-      read_then_write(A_BP_GS, 7, 5, A_BP_GS + 6, {32'h3333_0002});
-      read_then_write(A_TABLE + 9, 1, 0, A_TABLE + 9, {32'h0aaa_5555});
-      read_then_write(A_TABLE + 64, 7, 5, A_TABLE + 70, {32'h0bbb_6666});
-      read_then_write(A_COEF + 5, 2, 0, A_COEF + 6, {32'h0000_4321});
-      read_then_write(A_COEF + 12, 7, 5, A_COEF + 18, {32'h0012_3456});
-
-      // the same addresses in order, the first inside the n cycles and the last beyond them
       read_then_write(A_BP_GS + 8, 4, 0, A_BP_GS + 8, {32'h4444_0001, 32'h4444_0002, 32'h4444_0003, 32'h4444_0004});
       read_then_write(A_TABLE + 20, 4, 0, A_TABLE + 20, {32'h0111_1111, 32'h0222_2222, 32'h0333_3333, 32'h0444_4444});
       read_then_write(A_COEF + 8, 4, 0, A_COEF + 8, {32'h0011_1111, 32'h0022_2222, 32'h0033_3333, 32'h0044_4444});
+
+      // n + 2 idle cycles, the old values
+      read_then_write(A_STICKY, 1, 0, A_STICKY, {32'h1f});
+      read_then_write(A_CAP_LEN, 1, 2, A_CAP_LEN, {32'd32});
+      read_then_write(A_BP_GS + 3, 1, 2, A_BP_GS + 3, {32'h2222_0001});
+      read_then_write(A_BP_GS, 7, 8, A_BP_GS + 6, {32'h3333_0002});
+      read_then_write(A_TABLE + 9, 1, 2, A_TABLE + 9, {32'h0aaa_5555});
+      read_then_write(A_TABLE + 64, 7, 8, A_TABLE + 64, {32'h0bbb_6666, 32'h0ccc_7777, 32'h0ddd_8888, 32'h0eee_9999,
+                                                         32'h0fff_aaaa, 32'h0123_bbbb, 32'h0456_cccc});
+      read_then_write(A_COEF + 5, 2, 3, A_COEF + 5, {32'h0000_4321, 32'h0000_8765});
+      read_then_write(A_COEF + 12, 7, 8, A_COEF + 12, {32'h0012_3456, 32'h0023_4567, 32'h0034_5678, 32'h0045_6789,
+                                                       32'h0056_789a, 32'h0067_89ab, 32'h0078_9abc});
+      read_then_write(A_BP_GS + 8, 4, 5, A_BP_GS + 8, {32'h5555_0001, 32'h5555_0002, 32'h5555_0003, 32'h5555_0004});
+      read_then_write(A_TABLE + 20, 4, 5, A_TABLE + 20, {32'h0555_1111, 32'h0666_2222, 32'h0777_3333, 32'h0888_4444});
+
+      // reply held on the pins: free until n + 3 cycles, then the old values
+      read_then_write_held(A_TABLE + 30, 3, 3, A_TABLE + 30, {32'h0135_7531, 32'h0246_8642, 32'h0357_9753});
+      read_then_write_held(A_TABLE + 30, 3, 4, A_TABLE + 30, {32'h0975_3113, 32'h0864_2224, 32'h0753_1335});
+      read_then_write_held(A_COEF + 2, 3, 4, A_COEF + 2, {32'h0076_5432, 32'h0065_4321, 32'h0054_3210});
+      read_then_write_held(A_BP_IDX, 3, 4, A_BP_IDX, {32'd0, 32'd9, 32'd17});
+
+      // table reads held over a burst, on tables of every kind
+      for (int i = 0; i < TABLE_WORDS; i++)
+        entries.push_back({4'h0, 28'(rand32())});
+      write_regs(A_TABLE, entries);
+      read_then_burst(A_TABLE + 60, 7, 40);
+      read_then_burst(A_TABLE + 190, 6, 30);
+      read_then_burst(A_TABLE + 250, 5, 20);
+      read_then_burst(A_TABLE + 100, 7, 1);
+      read_range(A_TABLE, TABLE_WORDS);
       finish();
     endtask
 
