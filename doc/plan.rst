@@ -163,7 +163,7 @@ linear vectoring LV(x,y)    q = 0. For each i: if y >= 0, y -= x >>> i and q += 
 
 Scale constants: K_INV = 79594 (1 / 1.646760, the inverse gain of 20 circular iterations), the register ``RLS_SCALE`` (sqrt(lambda) / 1.646760, 79438 for lambda = 1 - 2^-8), and ONE = 131072. A circular output that belongs to the regression row takes K_INV, one that belongs to R or z takes ``RLS_SCALE``, and a bypassed one (Z set, in vectoring or rotation) takes ONE. Linear rotation outputs take ONE.
 
-Note that the forgetting factor is applied to R and z after each rotation rather than before it. Each entry of R and z is rotated exactly once per row, so after a row R^H R = lambda (R_old^H R_old + a^H a): every row's weight carries one extra factor lambda, which cancels in the solve.
+Note that the forgetting factor is applied to R and z after each rotation rather than before it. Each entry of R and z is rotated exactly once per row, so after a row R^H R = lambda (R_old^H R_old + a^H a): every row's weight carries one extra factor lambda, which cancels in the solve. A row j of R whose angle vectoring is bypassed keeps its weight for that row, without the factor.
 
 Regression row
 ~~~~~~~~~~~~~~
@@ -204,7 +204,7 @@ SOLVE back-substitutes R dc = z for j = N - 1 down to 0:
 
 Then c_j = sat_24(c_j + rnd_mu(dc_j)) for every j, part by part, where mu = ``MU_SHIFT`` (0 to 7, and rnd_0 is the identity). Finally R = sqrt(delta) I (r_jj = ``RLS_DELTA``, every other entry zero) and z = 0, exactly as CLEAR writes them.
 
-Because CLEAR and SOLVE leave sqrt(delta) on the diagonal, a column that no capture excites keeps a nonzero pivot, and its update stays at rounding level.
+Because CLEAR and SOLVE leave sqrt(delta) on the diagonal, a column that no capture excites keeps a nonzero pivot, and its update stays at rounding level. Linear vectoring of a zero numerator ends at q = 2^3 (one step of the last iteration), so an unexcited coefficient moves by at most 8 LSB per SOLVE at ``MU_SHIFT`` 0 and not at all from ``MU_SHIFT`` 5 on. The quotient's error grows as the pivot shrinks, roughly 2^22 / r_jj LSB, so ``RLS_DELTA`` should be at least 1.0 (65536).
 
 Table fill
 ~~~~~~~~~~
