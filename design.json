@@ -61,6 +61,7 @@
       "+test=history",
       "+test=status",
       "+test=order",
+      "+test=limits",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

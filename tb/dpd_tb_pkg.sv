@@ -250,6 +250,7 @@ package dpd_tb_pkg;
     int adp_accept;
     int adp_done;
     bit adp_range;
+    bit range_cleared;
     int adapt_rows;
 
     // capture
@@ -350,6 +351,7 @@ package dpd_tb_pkg;
       adp_cmd = 0;
       adp_accept = 0;
       adp_range = 0;
+      range_cleared = 0;
       cap_state = CAP_IDLE;
       cap_len = 0;
       cap_delay = 0;
@@ -496,19 +498,24 @@ package dpd_tb_pkg;
 
     // register views that the bench owns
     function void state_word(int h, output logic [31:0] value, output logic [31:0] mask);
+      bit ending;
       value = '0;
       mask = 32'h7f;
       value[0] = tables_valid;
       value[1] = rz_valid;
       value[2] = c_valid;
+      // A running command may drop the flags that it rewrites, and raises them only on completion.
       if (adp_busy) begin
         value[5] = 1;
-        if (h + FEW > adp_accept + MIN_BUSY)
+        ending = h + FEW > adp_accept + MIN_BUSY;
+        if (ending)
           mask[5] = 0;
-        if (adp_cmd == OP_FILL)
+        if (adp_cmd == OP_FILL && (tables_valid || ending))
           mask[0] = 0;
-        if (adp_cmd == OP_CLEAR || adp_cmd == OP_SOLVE)
-          mask[2:1] = '0;
+        if ((adp_cmd == OP_CLEAR || adp_cmd == OP_SOLVE) && (rz_valid || ending))
+          mask[1] = 0;
+        if ((adp_cmd == OP_CLEAR || adp_cmd == OP_SOLVE) && (c_valid || ending))
+          mask[2] = 0;
       end
       case (cap_state)
         CAP_IDLE: begin
@@ -599,6 +606,8 @@ package dpd_tb_pkg;
         sticky_unknown &= ~data[4:0];
         if (data[STICKY_BADPKT] && c <= badpkt_from + FEW)
           sticky_unknown[STICKY_BADPKT] = 1;
+        if (data[STICKY_RANGE] && adp_busy && adp_cmd == OP_SOLVE && c + FEW > adp_accept + MIN_BUSY)
+          range_cleared = 1;
         return;
       end
       if (addr >= A_TABLE && addr < A_TABLE + TABLE_WORDS)
@@ -741,6 +750,7 @@ package dpd_tb_pkg;
       adp_busy = 1;
       adp_cmd = op;
       adp_accept = c;
+      range_cleared = 0;
       case (op)
         OP_ADAPT: begin
           model.adapt(cap_xi, cap_xq, cap_yi, cap_yq, cap_from_start);
@@ -1086,8 +1096,11 @@ package dpd_tb_pkg;
             table_known[k] = 1;
         end
         OP_SOLVE: begin
-          if (adp_range)
+          // A RANGE clear late in the SOLVE may come before or after the event.
+          if (adp_range) begin
             sticky[STICKY_RANGE] = 1;
+            sticky_unknown[STICKY_RANGE] = range_cleared;
+          end
         end
         default: ;
       endcase

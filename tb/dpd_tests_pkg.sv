@@ -248,9 +248,10 @@ package dpd_tests_pkg;
       end
     endtask
 
-    task tx_on(int length, logic [7:0] spare);
+    task tx_on(int length, logic [7:0] spare, int gap = 0);
       wait_room(1);
       send_header(OP_TX_ON, 1, 0);
+      idle(gap);
       burst_data_cycle = sb.cycle;
       send_data({spare, 24'(length)});
     endtask
@@ -457,6 +458,7 @@ package dpd_tests_pkg;
     endtask
 
     task test_reset_burst();
+      logic [31:0] coef[$];
       start();
       configure();
       clear_and_fill();
@@ -495,7 +497,13 @@ package dpd_tests_pkg;
       read_range(A_BP_GS, 8);
       wait_idle(200);
 
-      // reset with status traffic and an adapter command in flight
+      // reset with status traffic and an adapter command in flight, after a capture
+      capture_setup(8, LATENCY + PA_DELAY, 0);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(30, FULL_SCALE);
+      wait_idle(300);
+      require(sb.cap_valid, "capture before reset");
       ready_mode = READY_LOW;
       read_regs(A_BP_GS, 7);
       command(OP_CLEAR);
@@ -514,6 +522,13 @@ package dpd_tests_pkg;
       burst(20, FULL_SCALE);
       read_regs(A_STATE, 2);
       wait_idle(300);
+
+      // reset cleared the capture, so ADAPT after CLEAR is refused
+      run_command(OP_CLEAR, 2000);
+      require(sb.rz_valid && !sb.cap_valid, "CLEAR after reset");
+      command(OP_ADAPT);
+      read_regs(A_STATE, 1);
+      wait_idle(300);
       configure();
       clear_and_fill();
       burst(60, FULL_SCALE);
@@ -529,6 +544,40 @@ package dpd_tests_pkg;
       command(OP_FILL);
       read_range(A_COEF, COEF_WORDS);
       read_regs(A_STATE, 2);
+      wait_idle(300);
+
+      // a whole coefficient packet, with words to spare, marks c valid
+      for (int k = 0; k < COEF_WORDS + 2; k++)
+        coef.push_back(32'(below(1 << 20)));
+      write_regs(A_COEF, coef);
+      read_regs(A_STATE, 1);
+      command(OP_FILL);
+      require(sb.c_valid && sb.adp_busy, "FILL from a coefficient packet");
+
+      // resets of one cycle with the rotation unit full, then a whole adapter loop
+      idle(150);
+      pulse_reset(1, NOTHING);
+      idle(10);
+      configure();
+      run_command(OP_CLEAR, 2000);
+      command(OP_FILL);
+      idle(181);
+      pulse_reset(1, NOTHING);
+      idle(10);
+      configure();
+      clear_and_fill();
+      capture_setup(8, LATENCY + PA_DELAY, 0);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(40, FULL_SCALE);
+      wait_idle(300);
+      require(sb.cap_valid, "capture after short resets");
+      run_command(OP_ADAPT, 20000);
+      run_command(OP_SOLVE, 20000);
+      check_coefficients();
+      run_command(OP_FILL, 5000);
+      check_tables();
+      burst(40, FULL_SCALE);
       finish();
     endtask
 
@@ -560,6 +609,26 @@ package dpd_tests_pkg;
       read_regs(A_STATE, 1);
       wait_idle(300);
       entries.delete();
+
+      // a coefficient packet while CLEAR runs is refused and marks nothing valid
+      require(!sb.c_valid && !sb.rz_valid, "nothing valid before CLEAR");
+      command(OP_CLEAR);
+      for (int k = 0; k < COEF_WORDS; k++)
+        entries.push_back(rand32());
+      write_regs(A_COEF, entries);
+      read_regs(A_STATE, 1);
+      read_regs(A_STICKY, 1);
+      require(sb.adp_busy && !sb.c_valid && sb.sticky[STICKY_WREFUSED], "coefficient packet while CLEAR runs");
+      wait_idle(2000);
+      entries.delete();
+      check_coefficients();
+      write_reg(A_STICKY, 32'h10);
+
+      // ADAPT after CLEAR with no capture
+      require(sb.rz_valid && !sb.cap_valid, "CLEAR without a capture");
+      command(OP_ADAPT);
+      read_regs(A_STATE, 1);
+      wait_idle(300);
 
       // one table entry written by packet does not make the tables valid
       write_reg(A_TABLE + 5, 32'h0abc_d123);
@@ -799,9 +868,66 @@ package dpd_tests_pkg;
       samples(39, FULL_SCALE);
       idle(DRAIN);
       burst(30, GAPPED);
+
+      // idle cycles between the TX_ON header and its data word
+      tx_on(30, 8'h00, 1);
+      samples(30, FULL_SCALE);
+      idle(DRAIN);
+      tx_on(20, 8'h00, 5);
+      samples(20, GAPPED);
+      idle(DRAIN);
+      tx_on(0, 8'h00, 2);
+      idle(2);
       gap_noise = 0;
       read_regs(A_STICKY, 1);
       finish();
+    endtask
+
+    // the first cycle within limit in which sts_valid is high, or -1
+    task watch_status(int limit, output int seen);
+      seen = -1;
+      for (int k = 0; k < limit && seen < 0; k++) begin
+        idle(1);
+        if (pins.sts_valid === 1'b1)
+          seen = sb.cycle - 1;
+      end
+    endtask
+
+    task shown_while_held();
+      int seen;
+      wait_idle(500);
+      ready_mode = READY_LOW;
+      read_regs(A_ID, 2);
+      watch_status(FEW + 8, seen);
+      if (seen < 0)
+        sb.fail("READ reply not shown with sts_ready low");
+      idle(10);
+      ready_mode = READY_HIGH;
+      wait_idle(300);
+      ready_mode = READY_LOW;
+      command(OP_CLEAR);
+      watch_status(5000, seen);
+      if (seen < 0)
+        sb.fail("CLEAR reply not shown with sts_ready low");
+      idle(10);
+      ready_mode = READY_HIGH;
+      wait_idle(300);
+    endtask
+
+    task burst_reply_time(int length, int mode);
+      int seen;
+      wait_idle(500);
+      idle(4);
+      ready_mode = mode;
+      tx_on(length, 8'h00);
+      samples(length, FULL_SCALE);
+      watch_status(DRAIN + 8, seen);
+      if (seen != burst_data_cycle + length + 19)
+        sb.fail($sformatf("TX_ON of %0d with data word in cycle %0d: reply shown in cycle %0d, expected %0d", length,
+                          burst_data_cycle, seen, burst_data_cycle + length + 19));
+      idle(4);
+      ready_mode = READY_HIGH;
+      wait_idle(300);
     endtask
 
     task test_status();
@@ -839,6 +965,15 @@ package dpd_tests_pkg;
       wait_idle(2000);
       read_regs(A_STATE, 2);
       wait_idle(300);
+
+      // replies shown while sts_ready is held low
+      shown_while_held();
+
+      // TX_ON reply into an empty FIFO
+      burst_reply_time(25, READY_HIGH);
+      burst_reply_time(1, READY_HIGH);
+      burst_reply_time(40, READY_LOW);
+      burst_reply_time(7, READY_RANDOM);
 
       // a command dropped on a full FIFO is not carried out
       ready_mode = READY_LOW;
@@ -932,6 +1067,162 @@ package dpd_tests_pkg;
       read_then_burst(A_TABLE + 250, 5, 20);
       read_then_burst(A_TABLE + 100, 7, 1);
       read_range(A_TABLE, TABLE_WORDS);
+      finish();
+    endtask
+
+    // SOLVE with RANGE cleared beforehand and STICKY read at header cycle h + offset, h being the
+    // SOLVE's header cycle
+    task range_probe(int offset, output bit seen, output int done);
+      int header;
+      int read_at;
+      write_reg(A_STICKY, 32'h8);
+      wait_idle(300);
+      command(OP_SOLVE);
+      header = sb.cycle - 1;
+      idle(header + offset - sb.cycle);
+      read_at = sb.cycle;
+      read_regs(A_STICKY, 1);
+      wait_idle(20000);
+      done = sb.adp_done - header;
+      seen = 0;
+      if (!sb.read_first.exists(read_at))
+        sb.fail($sformatf("no STICKY read from cycle %0d", read_at));
+      else
+        seen = sb.read_first[read_at][STICKY_RANGE];
+    endtask
+
+    task test_limits();
+      logic [31:0] coef[$];
+      bit seen;
+      int done;
+      int lower;
+      int upper;
+      int middle;
+      int header;
+      int read_at;
+      int high;
+      int low;
+      start();
+      configure();
+
+      // every pivot zero, so every quotient of a SOLVE is out of range
+      write_reg(A_RLS_DELTA, 32'h0);
+      run_command(OP_CLEAR, 2000);
+      range_probe(2, seen, done);
+      require(!seen && sb.sticky[STICKY_RANGE], "SOLVE out of range");
+      lower = 2;
+      upper = done + 4;
+      range_probe(upper, seen, done);
+      require(seen, "RANGE read after the SOLVE");
+
+      // first STICKY read that shows the event
+      while (upper - lower > 1) begin
+        middle = (lower + upper) / 2;
+        range_probe(middle, seen, done);
+        if (seen)
+          upper = middle;
+        else
+          lower = middle;
+      end
+      $display("RANGE first read at %0d cycles after the SOLVE header", upper);
+
+      // A clear whose data word is on the pins in the cycle before that read's header meets the
+      // event in the same cycle, and the event wins.
+      write_reg(A_STICKY, 32'h8);
+      wait_idle(300);
+      command(OP_SOLVE);
+      header = sb.cycle - 1;
+      idle(header + upper - 2 - sb.cycle);
+      write_reg(A_STICKY, 32'h8);
+      read_at = sb.cycle + 1;
+      read_regs(A_STICKY, 1);
+      wait_idle(20000);
+      if (!sb.read_first.exists(read_at) || !sb.read_first[read_at][STICKY_RANGE])
+        sb.fail($sformatf("RANGE lost to a clear in the cycle of its event (SOLVE header in cycle %0d)", header));
+      sb.sticky_unknown[STICKY_RANGE] = 0;
+      read_regs(A_STICKY, 1);
+
+      // the clear a cycle later
+      write_reg(A_STICKY, 32'h8);
+      wait_idle(300);
+      command(OP_SOLVE);
+      header = sb.cycle - 1;
+      idle(header + upper - 1 - sb.cycle);
+      write_reg(A_STICKY, 32'h8);
+      read_regs(A_STICKY, 1);
+      wait_idle(20000);
+      read_regs(A_STICKY, 1);
+      wait_idle(300);
+
+      // SOLVE saturating c, from coefficients at both limits
+      write_regs(A_RLS_DELTA, {32'h4000, 32'd0});
+      clear_and_fill();
+      capture_setup(8, LATENCY + PA_DELAY, 10);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(60, FULL_SCALE);
+      wait_idle(500);
+      require(sb.cap_valid, "capture for the saturating SOLVE");
+      run_command(OP_ADAPT, 30000);
+      for (int j = 0; j < NCOEF; j++) begin
+        coef.push_back(j % 2 == 0 ? 32'h007f_ffff : 32'hff80_0000);
+        coef.push_back(j % 2 == 0 ? 32'hff80_0000 : 32'h007f_ffff);
+      end
+      write_regs(A_COEF, coef);
+      run_command(OP_SOLVE, 20000);
+      high = 0;
+      low = 0;
+      for (int j = 0; j < NCOEF; j++) begin
+        high += int'(sb.model.dc_re[j] > 0 && sb.model.c_re[j] == 24'h7f_ffff);
+        high += int'(sb.model.dc_im[j] > 0 && sb.model.c_im[j] == 24'h7f_ffff);
+        low += int'(sb.model.dc_re[j] < 0 && sb.model.c_re[j] == 24'h80_0000);
+        low += int'(sb.model.dc_im[j] < 0 && sb.model.c_im[j] == 24'h80_0000);
+      end
+      require(high > 0 && low > 0, "SOLVE saturating c both ways");
+      check_coefficients();
+
+      // FILL at the table limits: full scale on both sides, and either side of the rounding edge
+      coef.delete();
+      for (int j = 0; j < NCOEF; j++) begin
+        case (j)
+          0, 1, 2: begin
+            coef.push_back(32'h007f_ffff);
+            coef.push_back(32'hff80_0000);
+          end
+          3: begin
+            coef.push_back(32'h007f_fe00);
+            coef.push_back(32'h007f_fdff);
+          end
+          6: begin
+            coef.push_back(32'hff80_0000);
+            coef.push_back(32'hff80_01ff);
+          end
+          7: begin
+            coef.push_back(32'h007f_ffff);
+            coef.push_back(32'hff80_0000);
+          end
+          8: begin
+            coef.push_back(32'hff80_0000);
+            coef.push_back(32'h007f_ffff);
+          end
+          default: begin
+            coef.push_back(32'(rand32()));
+            coef.push_back(32'(rand32()));
+          end
+        endcase
+      end
+      write_regs(A_COEF, coef);
+      run_command(OP_FILL, 5000);
+      high = 0;
+      low = 0;
+      for (int tb = 0; tb < TABLES; tb++)
+        for (int bin = 0; bin < 64; bin++) begin
+          high += int'(sb.model.table_entry[tb][bin][27:14] == 14'h1fff);
+          low += int'(sb.model.table_entry[tb][bin][13:0] == 14'h2000);
+        end
+      require(high > 0 && low > 0, "FILL at both table limits");
+      check_tables();
+      burst(80, FULL_SCALE);
       finish();
     endtask
 
@@ -1115,6 +1406,7 @@ package dpd_tests_pkg;
         "history": test_history();
         "status": test_status();
         "order": test_order();
+        "limits": test_limits();
         "random": test_random();
         default: begin
           $display("ERROR unknown test %s", test_name);
