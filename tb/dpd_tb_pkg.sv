@@ -650,7 +650,7 @@ package dpd_tb_pkg;
       if (addr == A_STATE || addr == A_STICKY)
         return;
       value = model.reg_read(16'(addr));
-      foreach (queue[SRC_PARSER][p]) begin
+      for (int p = 0; p < queue[SRC_PARSER].size(); p++) begin
         packet = queue[SRC_PARSER][p];
         k = (addr - packet.read_addr) & 'hffff;
         if (k < packet.read_count && packet.shown < 0 && c <= packet.request + packet.read_count + 3)
@@ -803,7 +803,7 @@ package dpd_tb_pkg;
     // burst, and that reply comes before the TX_ON reply.
     function void hold_reads(int c, int length, status_packet tx_reply);
       int a;
-      foreach (queue[SRC_PARSER][p])
+      for (int p = 0; p < queue[SRC_PARSER].size(); p++)
         if (queue[SRC_PARSER][p].table_read) begin
           queue[SRC_PARSER][p].ahead_of = tx_reply;
           for (int k = 0; k < queue[SRC_PARSER][p].read_count; k++) begin
@@ -1069,7 +1069,7 @@ package dpd_tb_pkg;
         receiving.shown = cycle;
       if (receiving.shown < receiving.earliest)
         fail($sformatf("%s shown in cycle %0d, before cycle %0d", receiving.what, receiving.shown, receiving.earliest));
-      foreach (queue[SRC_PARSER][p])
+      for (int p = 0; p < queue[SRC_PARSER].size(); p++)
         if (queue[SRC_PARSER][p].ahead_of == receiving)
           fail($sformatf("%s shown before %s (request in cycle %0d)", receiving.what, queue[SRC_PARSER][p].what,
                          queue[SRC_PARSER][p].request));
