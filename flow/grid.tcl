@@ -28,8 +28,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAM grids
 # Every SRAM has its supply pins on M4 across its full width. Denser M5
 # stripes over each one join those pins and reach the M6 stripes above.
-define_pdn_grid -name srams -voltage_domains CORE -macro \
-  -cells {fakeram7_64x28 fakeram_256x64 fakeram_256x128} \
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells [lsort -unique $srams] \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
