@@ -19,18 +19,18 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# Worst endpoint of each unit
+# Worst endpoint of each unit, with the count of failing ones
 set worst {}
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 100] {
   set pin [get_full_name [$path endpoint]]
-  set start [get_full_name [$path startpoint]]
   regsub {^\\?g_branch\\?\[(\d)\\?\]\.} $pin {branch\1.} unit_path
   set unit [lindex [split $unit_path .] 0]
   if {![dict exists $worst $unit]} {
-    dict set worst $unit [list [$path slack] 0 $start $pin]
+    dict set worst $unit [list [$path slack] 0 [get_full_name [$path startpoint]] $pin]
   }
-  lassign [dict get $worst $unit] slack count first_start first_end
-  dict set worst $unit [list $slack [incr count] $first_start $first_end]
+  if {[$path slack] < 0} {
+    dict set worst $unit [lreplace [dict get $worst $unit] 1 1 [expr {[lindex [dict get $worst $unit] 1] + 1}]]
+  }
 }
 puts "unit | failing endpoints | worst slack (ps) | worst path"
 dict for {unit record} $worst {
