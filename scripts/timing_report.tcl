@@ -1,5 +1,5 @@
 # Setup timing of a placed database at the slow corner, worst paths by unit
-# usage: DB=... FLOW_HOME=... laypnr -exit scripts/timing_report.tcl
+# usage: make place-timing
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {LVT SLVT} {
