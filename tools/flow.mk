@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
   NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place flow-gates equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
+.PHONY: synth floorplan place flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its key file holds a hash of them and is rewritten only when that
@@ -99,6 +99,13 @@ flow-gates: place
 	  -exit tools/check_place.tcl > $(FLOW_BUILD)/gates.log 2>&1 \
 	  || { grep -v "^read" $(FLOW_BUILD)/gates.log | tail -20; exit 1; }
 	grep "Check\|run ends" $(FLOW_BUILD)/gates.log
+
+# Setup timing at the slow corner, worst paths by unit
+place-timing: place
+	DB=$(abspath $(PLACED_DB)) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -threads $(THREADS) \
+	  -exit scripts/timing_report.tcl > $(FLOW_BUILD)/place_timing.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/place_timing.log; exit 1; }
+	grep -A20 "^worst slack" $(FLOW_BUILD)/place_timing.log
 
 # Equivalence of the placed netlist with the RTL
 # The proof goes in two steps that chain: the synthesized netlist against the
