@@ -52,7 +52,6 @@ module dpd_adapter
   localparam logic [7:0] STORE_END = 8'(N * (N + 3) / 2 + 2 * N);
   localparam logic [7:0] IDENTITY_PEAK = 8'(N * (N + 3) / 2 + 6 * TERMS);
   localparam logic [AW-1:0] ONE_Q22 = AW'(4194304);
-  localparam logic [1:0] KIND_LR = 2'd2;
 
   typedef enum logic [2:0] {
     MODE_IDLE,
@@ -94,8 +93,7 @@ module dpd_adapter
   logic [AW-1:0] op_z_q;
   logic op_word_q;
   logic op_keep_q;
-  logic [CW-1:0] op_scale_x_q;
-  logic [CW-1:0] op_scale_y_q;
+  logic op_scale_x_sel_q;
   logic [7:0] op_tag_q;
   logic res_valid;
   logic [AW-1:0] res_x;
@@ -127,8 +125,7 @@ module dpd_adapter
   logic [AW-1:0] rls_op_z;
   logic rls_op_word;
   logic rls_op_keep;
-  logic [CW-1:0] rls_op_scale_x;
-  logic [CW-1:0] rls_op_scale_y;
+  logic rls_op_scale_x_sel;
   logic [7:0] rls_op_tag;
 
   // fill
@@ -168,38 +165,36 @@ module dpd_adapter
   );
 
   dpd_rls u_rls (
-    .clk           (clk),
-    .rst           (rst),
-    .cfg_rls_scale (cfg_rls_scale),
-    .cfg_mu_shift  (cfg_mu_shift),
-    .row_we        (row_we),
-    .row_index     (row_index),
-    .row_part      (row_part),
-    .row_value     (row_value),
-    .row_start     (row_start),
-    .row_free      (row_free),
-    .solve_start   (start_solve),
-    .solve_done    (solve_done),
-    .solve_range   (solve_range),
-    .mem_ce        (rls_mem_ce),
-    .mem_we        (rls_mem_we),
-    .mem_addr      (rls_mem_addr),
-    .mem_wdata     (rls_mem_wdata),
-    .mem_rdata     (mem_rdata),
-    .op_valid      (rls_op_valid),
-    .op_kind       (rls_op_kind),
-    .op_x          (rls_op_x),
-    .op_y          (rls_op_y),
-    .op_z          (rls_op_z),
-    .op_word       (rls_op_word),
-    .op_keep       (rls_op_keep),
-    .op_scale_x    (rls_op_scale_x),
-    .op_scale_y    (rls_op_scale_y),
-    .op_tag        (rls_op_tag),
-    .res_valid     (rls_res_valid),
-    .res_x         (res_x),
-    .res_y         (res_y),
-    .res_tag       (res_tag)
+    .clk            (clk),
+    .rst            (rst),
+    .cfg_mu_shift   (cfg_mu_shift),
+    .row_we         (row_we),
+    .row_index      (row_index),
+    .row_part       (row_part),
+    .row_value      (row_value),
+    .row_start      (row_start),
+    .row_free       (row_free),
+    .solve_start    (start_solve),
+    .solve_done     (solve_done),
+    .solve_range    (solve_range),
+    .mem_ce         (rls_mem_ce),
+    .mem_we         (rls_mem_we),
+    .mem_addr       (rls_mem_addr),
+    .mem_wdata      (rls_mem_wdata),
+    .mem_rdata      (mem_rdata),
+    .op_valid       (rls_op_valid),
+    .op_kind        (rls_op_kind),
+    .op_x           (rls_op_x),
+    .op_y           (rls_op_y),
+    .op_z           (rls_op_z),
+    .op_word        (rls_op_word),
+    .op_keep        (rls_op_keep),
+    .op_scale_x_sel (rls_op_scale_x_sel),
+    .op_tag         (rls_op_tag),
+    .res_valid      (rls_res_valid),
+    .res_x          (res_x),
+    .res_y          (res_y),
+    .res_tag        (res_tag)
   );
 
   dpd_fill u_fill (
@@ -225,22 +220,22 @@ module dpd_adapter
   );
 
   dpd_givens u_givens (
-    .clk        (clk),
-    .rst        (rst),
-    .op_valid   (op_valid_q),
-    .op_kind    (op_kind_q),
-    .op_x       (op_x_q),
-    .op_y       (op_y_q),
-    .op_z       (op_z_q),
-    .op_word    (op_word_q),
-    .op_keep    (op_keep_q),
-    .op_scale_x (op_scale_x_q),
-    .op_scale_y (op_scale_y_q),
-    .op_tag     (op_tag_q),
-    .res_valid  (res_valid),
-    .res_x      (res_x),
-    .res_y      (res_y),
-    .res_tag    (res_tag)
+    .clk            (clk),
+    .rst            (rst),
+    .op_valid       (op_valid_q),
+    .op_kind        (op_kind_q),
+    .op_x           (op_x_q),
+    .op_y           (op_y_q),
+    .op_z           (op_z_q),
+    .op_word        (op_word_q),
+    .op_keep        (op_keep_q),
+    .op_scale_x_sel (op_scale_x_sel_q),
+    .op_tag         (op_tag_q),
+    .cfg_rls_scale  (cfg_rls_scale),
+    .res_valid      (res_valid),
+    .res_x          (res_x),
+    .res_y          (res_y),
+    .res_tag        (res_tag)
   );
 
   dpd_ram_adapter u_ram (
@@ -318,19 +313,17 @@ module dpd_adapter
       op_z_q <= '0;
       op_word_q <= 1'b0;
       op_keep_q <= 1'b0;
-      op_scale_x_q <= '0;
-      op_scale_y_q <= '0;
+      op_scale_x_sel_q <= 1'b0;
       op_tag_q <= '0;
     end else if (mode == MODE_FILL) begin
       op_valid_q <= fill_op_valid;
-      op_kind_q <= KIND_LR;
+      op_kind_q <= ROT_LR;
       op_x_q <= fill_op_x;
       op_y_q <= fill_op_y;
       op_z_q <= fill_op_z;
       op_word_q <= 1'b0;
       op_keep_q <= 1'b0;
-      op_scale_x_q <= SCALE_ONE;
-      op_scale_y_q <= SCALE_ONE;
+      op_scale_x_sel_q <= 1'b0;
       op_tag_q <= fill_op_tag;
     end else begin
       op_valid_q <= rls_op_valid;
@@ -340,8 +333,7 @@ module dpd_adapter
       op_z_q <= rls_op_z;
       op_word_q <= rls_op_word;
       op_keep_q <= rls_op_keep;
-      op_scale_x_q <= rls_op_scale_x;
-      op_scale_y_q <= rls_op_scale_y;
+      op_scale_x_sel_q <= rls_op_scale_x_sel;
       op_tag_q <= rls_op_tag;
     end
   end

@@ -175,8 +175,8 @@ module dpd_fill
       load_code[1] <= load_code[0];
 
       // The constant term goes to the bank of the table's parity, since the second rotations of
-      // the table before still read the other one. That holds while the rotation unit's latency
-      // is below the 128 first rotations of a table.
+      // the table before still read the other one. That holds while GIVENS_LATENCY is below the
+      // 128 first rotations of a table.
       if (load_valid[1]) begin
         case (load_code[1])
           3'd0: begin

@@ -16,26 +16,16 @@ module dpd_givens
   input  logic [AW-1:0] op_z,
   input  logic          op_word,
   input  logic          op_keep,
-  input  logic [CW-1:0] op_scale_x,
-  input  logic [CW-1:0] op_scale_y,
+  input  logic          op_scale_x_sel,
   input  logic [7:0]    op_tag,
+
+  input  logic [CW-1:0] cfg_rls_scale,
 
   output logic          res_valid,
   output logic [AW-1:0] res_x,
   output logic [AW-1:0] res_y,
   output logic [7:0]    res_tag
 );
-
-  // An operation issued in cycle c has its result on res_* in cycle c + 24, counting the entry,
-  // quadrant, product and result registers around the iterations.
-  /* verilator lint_off UNUSEDPARAM */
-  localparam int GIVENS_LATENCY = NI + 4;
-  /* verilator lint_on UNUSEDPARAM */
-
-  localparam logic [1:0] ROT_CV = 2'd0;
-  localparam logic [1:0] ROT_CR = 2'd1;
-  localparam logic [1:0] ROT_LR = 2'd2;
-  localparam logic [1:0] ROT_LV = 2'd3;
 
   localparam int VW = 30;
   localparam int HALF = CW / 2;
@@ -52,8 +42,7 @@ module dpd_givens
     logic          keep;
     logic          zero;
     logic          quadrant;
-    logic [CW-1:0] scale_x;
-    logic [CW-1:0] scale_y;
+    logic          scale_x_sel;
     logic [7:0]    tag;
   } info_t;
 
@@ -133,8 +122,7 @@ module dpd_givens
       entry_info.keep <= op_keep;
       entry_info.zero <= issue_word.zero;
       entry_info.quadrant <= issue_word.quadrant;
-      entry_info.scale_x <= op_scale_x;
-      entry_info.scale_y <= op_scale_y;
+      entry_info.scale_x_sel <= op_scale_x_sel;
       entry_info.tag <= op_tag;
     end
   end
@@ -157,26 +145,16 @@ module dpd_givens
   assign vector_zero = (entry_y == '0) && !entry_x[AW-1];
 
   // A vector already on the positive x axis is bypassed, in vectoring and in the rotations that
-  // use its word, and leaves with scale ONE, as does the y result of a linear rotation.
+  // use its word.
   always_comb begin
     quadrant_info = entry_info;
     if (entry_info.kind == ROT_CV) begin
       quadrant_info.zero = vector_zero;
       quadrant_info.quadrant = entry_x[AW-1];
     end
-    if (entry_info.kind == ROT_CV && vector_zero) begin
-      quadrant_info.scale_x = SCALE_ONE;
-    end
     if (entry_info.kind[1]) begin
       quadrant_info.zero = 1'b0;
       quadrant_info.quadrant = 1'b0;
-    end
-    if (entry_info.kind == ROT_CR && entry_info.zero) begin
-      quadrant_info.scale_x = SCALE_ONE;
-      quadrant_info.scale_y = SCALE_ONE;
-    end
-    if (entry_info.kind == ROT_LR) begin
-      quadrant_info.scale_y = SCALE_ONE;
     end
   end
 
@@ -256,6 +234,25 @@ module dpd_givens
     end
   end
 
+  // The x constant (K_INV, or RLS_SCALE where op_scale_x_sel was set) is chosen a stage ahead so
+  // that its products start from a register. RLS_SCALE is read 21 cycles after issue, which is safe
+  // because writes to it are refused while the adapter is busy.
+  logic          unit_scale;
+  logic [CW-1:0] scale_x;
+  logic          scale_y_one;
+
+  assign unit_scale = step_info[NI-1].zero || step_info[NI-1].kind[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scale_x <= '0;
+      scale_y_one <= 1'b0;
+    end else if (step_valid[NI-1]) begin
+      scale_x <= unit_scale ? SCALE_ONE : (step_info[NI-1].scale_x_sel ? cfg_rls_scale : K_INV);
+      scale_y_one <= unit_scale;
+    end
+  end
+
   // Scale products, each constant split in halves so that a stage holds one 30 x 9 multiply
   logic                 product_valid;
   logic signed [PW-1:0] product_x_high;
@@ -286,10 +283,16 @@ module dpd_givens
       product_word <= '0;
       product_tag <= '0;
     end else if (step_valid[NI]) begin
-      product_x_high <= PW'(step_x[NI]) * $signed({1'b0, step_info[NI].scale_x[CW-1:HALF]});
-      product_x_low <= PW'(step_x[NI]) * $signed({1'b0, step_info[NI].scale_x[HALF-1:0]});
-      product_y_high <= PW'(step_y[NI]) * $signed({1'b0, step_info[NI].scale_y[CW-1:HALF]});
-      product_y_low <= PW'(step_y[NI]) * $signed({1'b0, step_info[NI].scale_y[HALF-1:0]});
+      product_x_high <= PW'(step_x[NI]) * $signed({1'b0, scale_x[CW-1:HALF]});
+      product_x_low <= PW'(step_x[NI]) * $signed({1'b0, scale_x[HALF-1:0]});
+      // A y result only ever takes K_INV or ONE, so its products are fixed multiplies.
+      if (scale_y_one) begin
+        product_y_high <= PW'(step_y[NI]) * $signed({1'b0, SCALE_ONE[CW-1:HALF]});
+        product_y_low <= PW'(step_y[NI]) * $signed({1'b0, SCALE_ONE[HALF-1:0]});
+      end else begin
+        product_y_high <= PW'(step_y[NI]) * $signed({1'b0, K_INV[CW-1:HALF]});
+        product_y_low <= PW'(step_y[NI]) * $signed({1'b0, K_INV[HALF-1:0]});
+      end
       product_kind <= step_info[NI].kind;
       product_keep <= step_info[NI].keep;
       product_word <= {step_info[NI].zero, step_info[NI].quadrant, step_direction[NI]};

@@ -15,8 +15,15 @@ package dpd_pkg;
 
   // rotation unit
   localparam int NI = 20;
+  localparam int GIVENS_LATENCY = NI + 4;
   localparam logic [CW-1:0] K_INV = 18'd79594;
   localparam logic [CW-1:0] SCALE_ONE = 18'd131072;
+
+  // rotation unit operations
+  localparam logic [1:0] ROT_CV = 2'd0;
+  localparam logic [1:0] ROT_CR = 2'd1;
+  localparam logic [1:0] ROT_LR = 2'd2;
+  localparam logic [1:0] ROT_LV = 2'd3;
 
   // packet opcodes
   localparam logic [3:0] OP_WRITE = 4'd1;

@@ -11,7 +11,6 @@ module dpd_rls
   input  logic            clk,
   input  logic            rst,
 
-  input  logic [CW-1:0]   cfg_rls_scale,
   input  logic [2:0]      cfg_mu_shift,
 
   input  logic            row_we,
@@ -38,8 +37,7 @@ module dpd_rls
   output logic [AW-1:0]   op_z,
   output logic            op_word,
   output logic            op_keep,
-  output logic [CW-1:0]   op_scale_x,
-  output logic [CW-1:0]   op_scale_y,
+  output logic            op_scale_x_sel,
   output logic [7:0]      op_tag,
   input  logic            res_valid,
   input  logic [AW-1:0]   res_x,
@@ -53,11 +51,8 @@ module dpd_rls
   localparam logic [7:0] ZBASE = 8'(N * (N + 1) / 2);
   localparam logic [7:0] CBASE = 8'(N * (N + 3) / 2);
 
-  // rotation unit operations
-  localparam logic [1:0] KIND_CV = 2'd0;
-  localparam logic [1:0] KIND_CR = 2'd1;
-  localparam logic [1:0] KIND_LR = 2'd2;
-  localparam logic [1:0] KIND_LV = 2'd3;
+  // Operations in flight reach GIVENS_LATENCY + 1, counting the adapter's operation register.
+  localparam int OW = $clog2(GIVENS_LATENCY + 2);
 
   // result classes in the tag
   localparam logic [2:0] TAG_PV = 3'd0;
@@ -114,7 +109,7 @@ module dpd_rls
 
   logic [N:0] pr_busy;
   logic [N:0] ar_wait;
-  logic [5:0] outstanding;
+  logic [OW-1:0] outstanding;
 
   // column sequencer
   col_state_t col_state;
@@ -274,20 +269,19 @@ module dpd_rls
   // operation to the rotation unit
   always_comb begin
     op_valid = 1'b0;
-    op_kind = KIND_CR;
+    op_kind = ROT_CR;
     op_x = '0;
     op_y = '0;
     op_z = '0;
     op_word = 1'b0;
     op_keep = 1'b0;
-    op_scale_x = K_INV;
-    op_scale_y = K_INV;
+    op_scale_x_sel = 1'b0;
     op_tag = '0;
 
     if (ar_issue) begin
       op_valid = 1'b1;
       op_word = 1'b1;
-      op_scale_x = cfg_rls_scale;
+      op_scale_x_sel = 1'b1;
       if (ar_half) begin
         op_x = fifo_head[2*AW-1:AW];
         op_y = ar_im;
@@ -299,17 +293,17 @@ module dpd_rls
       end
     end else if (pv_issue) begin
       op_valid = 1'b1;
-      op_kind = KIND_CV;
+      op_kind = ROT_CV;
       op_x = port_re;
       op_y = port_im;
       op_tag = {TAG_PV, 5'(col_j)};
     end else if (av_issue) begin
       op_valid = 1'b1;
-      op_kind = KIND_CV;
+      op_kind = ROT_CV;
       op_keep = 1'b1;
       op_x = rjj;
       op_y = mag;
-      op_scale_x = cfg_rls_scale;
+      op_scale_x_sel = 1'b1;
       op_tag = {TAG_AV, 5'(col_j)};
     end else if (pr_issue) begin
       op_valid = 1'b1;
@@ -321,7 +315,7 @@ module dpd_rls
     case (sv_state)
       SV_LR1_RE: begin
         op_valid = 1'b1;
-        op_kind = KIND_LR;
+        op_kind = ROT_LR;
         op_x = rword[AW-1:0];
         op_y = n_re;
         op_z = -port_re;
@@ -329,7 +323,7 @@ module dpd_rls
       end
       SV_LR1_IM: begin
         op_valid = 1'b1;
-        op_kind = KIND_LR;
+        op_kind = ROT_LR;
         op_x = rword[AW-1:0];
         op_y = n_im;
         op_z = -port_im;
@@ -337,7 +331,7 @@ module dpd_rls
       end
       SV_LR2_RE: begin
         op_valid = 1'b1;
-        op_kind = KIND_LR;
+        op_kind = ROT_LR;
         op_x = rword[2*AW-1:AW];
         op_y = n_re;
         op_z = port_im;
@@ -345,7 +339,7 @@ module dpd_rls
       end
       SV_LR2_IM: begin
         op_valid = 1'b1;
-        op_kind = KIND_LR;
+        op_kind = ROT_LR;
         op_x = rword[2*AW-1:AW];
         op_y = n_im;
         op_z = -port_re;
@@ -353,14 +347,14 @@ module dpd_rls
       end
       SV_LV_RE: begin
         op_valid = !re_out_of_range;
-        op_kind = KIND_LV;
+        op_kind = ROT_LV;
         op_x = rjj;
         op_y = n_re;
         op_tag = {TAG_SOLVE_RE, 5'(sv_j)};
       end
       SV_LV_IM: begin
         op_valid = !im_out_of_range;
-        op_kind = KIND_LV;
+        op_kind = ROT_LV;
         op_x = rjj;
         op_y = n_im;
         op_tag = {TAG_SOLVE_IM, 5'(sv_j)};
@@ -368,11 +362,6 @@ module dpd_rls
       default: begin
       end
     endcase
-
-    if (op_kind == KIND_LR || op_kind == KIND_LV) begin
-      op_scale_x = SCALE_ONE;
-      op_scale_y = SCALE_ONE;
-    end
   end
 
   // SRAM port, writes first
@@ -535,7 +524,7 @@ module dpd_rls
       ar_wait <= '0;
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + {5'd0, op_valid} - {5'd0, res_valid};
+      outstanding <= outstanding + OW'(op_valid) - OW'(res_valid);
       for (int e = 0; e <= N; e++) begin
         if (pr_issue && col_k == IW'(e)) begin
           pr_busy[e] <= 1'b1;

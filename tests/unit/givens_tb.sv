@@ -6,14 +6,9 @@ module givens_tb;
   import dpd_model_pkg::dpd_model;
   import dpd_model_pkg::direction_word_t;
 
-  localparam int LATENCY = 24;
   localparam int OPERATIONS = 40000;
+  localparam int BLOCKS = 8;
   localparam logic [CW-1:0] RLS_SCALE = 18'd79438;
-
-  localparam logic [1:0] ROT_CV = 2'd0;
-  localparam logic [1:0] ROT_CR = 2'd1;
-  localparam logic [1:0] ROT_LR = 2'd2;
-  localparam logic [1:0] ROT_LV = 2'd3;
 
   logic          clk = 1'b0;
   logic          rst = 1'b1;
@@ -24,9 +19,9 @@ module givens_tb;
   logic [AW-1:0] op_z = '0;
   logic          op_word = 1'b0;
   logic          op_keep = 1'b0;
-  logic [CW-1:0] op_scale_x = '0;
-  logic [CW-1:0] op_scale_y = '0;
+  logic          op_scale_x_sel = 1'b0;
   logic [7:0]    op_tag = '0;
+  logic [CW-1:0] cfg_rls_scale = RLS_SCALE;
   logic          res_valid;
   logic [AW-1:0] res_x;
   logic [AW-1:0] res_y;
@@ -42,9 +37,9 @@ module givens_tb;
     .op_z,
     .op_word,
     .op_keep,
-    .op_scale_x,
-    .op_scale_y,
+    .op_scale_x_sel,
     .op_tag,
+    .cfg_rls_scale,
     .res_valid,
     .res_x,
     .res_y,
@@ -202,14 +197,15 @@ module givens_tb;
     endcase
   endfunction
 
-  function automatic logic [CW-1:0] pick_scale();
+  // RLS_SCALE for one block of traffic, as a host may write it between commands
+  function automatic logic [CW-1:0] pick_rls_scale();
     int choice;
-    choice = $urandom_range(0, 7);
+    choice = $urandom_range(0, 5);
     case (choice)
-      0, 1, 2: return K_INV;
-      3, 4: return RLS_SCALE;
-      5: return SCALE_ONE;
-      6: return 18'h3ffff;
+      0, 1: return RLS_SCALE;
+      2: return K_INV;
+      3: return 18'h3ffff;
+      4: return '0;
       default: return CW'($urandom);
     endcase
   endfunction
@@ -244,8 +240,8 @@ module givens_tb;
     end
     e = pending.pop_front();
     checked++;
-    if (cycle != e.cycle + LATENCY) begin
-      fail($sformatf("latency %0d, expected %0d", cycle - e.cycle, LATENCY));
+    if (cycle != e.cycle + GIVENS_LATENCY) begin
+      fail($sformatf("latency %0d, expected %0d", cycle - e.cycle, GIVENS_LATENCY));
     end
     if (res_tag != e.tag) begin
       fail($sformatf("tag %0d, expected %0d", res_tag, e.tag));
@@ -292,9 +288,14 @@ module givens_tb;
     e.model_y = longint'(out_y);
   endtask
 
+  // The x result of a circular operation takes K_INV or RLS_SCALE, its y result always K_INV.
   task automatic issue(input bit [1:0] kind, input logic [AW-1:0] x, y, z, input bit word, keep,
-                       input logic [CW-1:0] scale_x, scale_y);
+                       input bit scale_x_sel);
     expect_t e;
+    logic [CW-1:0] scale_x;
+    logic [CW-1:0] scale_y;
+    scale_x = scale_x_sel ? cfg_rls_scale : K_INV;
+    scale_y = K_INV;
     e.cycle = cycle;
     e.kind = kind;
     e.tag = next_tag;
@@ -334,8 +335,7 @@ module givens_tb;
     op_z <= z;
     op_word <= word;
     op_keep <= keep;
-    op_scale_x <= scale_x;
-    op_scale_y <= scale_y;
+    op_scale_x_sel <= scale_x_sel;
     op_tag <= next_tag;
     next_tag++;
   endtask
@@ -346,6 +346,7 @@ module givens_tb;
     op_x <= AW'($urandom);
     op_y <= AW'($urandom);
     op_z <= AW'($urandom);
+    op_scale_x_sel <= 1'($urandom);
   endtask
 
   // One cycle: check what the unit shows, then drive the next operation
@@ -375,11 +376,11 @@ module givens_tb;
         y = -y;
       end
     end
-    issue(kind, x, y, z, 1'($urandom), 1'($urandom), pick_scale(), pick_scale());
+    issue(kind, x, y, z, 1'($urandom), 1'($urandom), 1'($urandom));
   endtask
 
   task automatic drain();
-    for (int i = 0; i < LATENCY + 4; i++) begin
+    for (int i = 0; i < GIVENS_LATENCY + 4; i++) begin
       step();
       idle();
     end
@@ -407,30 +408,30 @@ module givens_tb;
     foreach (corner[a]) begin
       foreach (corner[b]) begin
         step();
-        issue(ROT_CV, corner[a], corner[b], '0, 1'b0, b[0], K_INV, RLS_SCALE);
+        issue(ROT_CV, corner[a], corner[b], '0, 1'b0, b[0], a[0]);
         step();
-        issue(ROT_CR, corner[b], corner[a], '0, b[0], 1'b0, RLS_SCALE, K_INV);
+        issue(ROT_CR, corner[b], corner[a], '0, b[0], 1'b0, a[1]);
         step();
-        issue(ROT_LR, corner[a], corner[b], corner[(a + b) % 8], 1'b0, 1'b0, K_INV, K_INV);
+        issue(ROT_LR, corner[a], corner[b], corner[(a + b) % 8], 1'b0, 1'b0, b[1]);
         step();
-        issue(ROT_LV, corner[a], corner[b], '0, 1'b0, 1'b0, K_INV, K_INV);
+        issue(ROT_LV, corner[a], corner[b], '0, 1'b0, 1'b0, b[2]);
       end
     end
     drain();
 
     // Rotation issued in the cycle its vectoring result appears, and in the cycle before
-    for (int gap = LATENCY - 2; gap <= LATENCY + 1; gap++) begin
+    for (int gap = GIVENS_LATENCY - 2; gap <= GIVENS_LATENCY + 1; gap++) begin
       step();
-      issue(ROT_CV, 24'h123456, 24'hfedcba, '0, 1'b0, 1'b1, K_INV, K_INV);
+      issue(ROT_CV, 24'h123456, 24'hfedcba, '0, 1'b0, 1'b1, 1'b0);
       for (int i = 1; i < gap; i++) begin
         step();
         idle();
       end
       step();
-      issue(ROT_CR, 24'h3a5a5a, 24'hc0ffee, '0, 1'b1, 1'b0, RLS_SCALE, K_INV);
+      issue(ROT_CR, 24'h3a5a5a, 24'hc0ffee, '0, 1'b1, 1'b0, 1'b1);
       drain();
       step();
-      issue(ROT_CV, 24'h000000, 24'h000000, '0, 1'b0, 1'b1, K_INV, K_INV);
+      issue(ROT_CV, 24'h000000, 24'h000000, '0, 1'b0, 1'b1, 1'b1);
       drain();
     end
   endtask
@@ -440,15 +441,20 @@ module givens_tb;
     apply_reset();
     directed();
 
-    for (int n = 0; n < OPERATIONS; n++) begin
-      step();
-      if ($urandom_range(0, 9) < 3) begin
-        idle();
-      end else begin
-        issue_random();
+    // Random traffic in blocks, each with its own RLS_SCALE
+    for (int block = 0; block < BLOCKS; block++) begin
+      cfg_rls_scale = pick_rls_scale();
+      for (int n = 0; n < OPERATIONS / BLOCKS; n++) begin
+        step();
+        if ($urandom_range(0, 9) < 3) begin
+          idle();
+        end else begin
+          issue_random();
+        end
       end
+      drain();
     end
-    drain();
+    cfg_rls_scale = RLS_SCALE;
 
     // Reset in mid-traffic, then an operation in the first cycle after it
     for (int n = 0; n < 10; n++) begin
@@ -457,7 +463,7 @@ module givens_tb;
     end
     count_before = checked;
     apply_reset();
-    issue(ROT_CR, 24'h234567, 24'h765432, '0, 1'b1, 1'b0, K_INV, K_INV);
+    issue(ROT_CR, 24'h234567, 24'h765432, '0, 1'b1, 1'b0, 1'b0);
     step();
     issue_random();
     drain();
