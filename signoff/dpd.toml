@@ -19,3 +19,28 @@ model = ["sim/fakeram_256x128.v"]
 workload = "test=sustained"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# layout of the flow; the placed DEF stands in until routing exists
+[files]
+synth = "build/flow/synth/dpd.v"
+def = "build/flow/orfs/results/asap7/dpd/base/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into 16 chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin into the reset unit's two-flop synchronizer"
