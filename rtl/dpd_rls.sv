@@ -202,10 +202,22 @@ module dpd_rls
     end
   end
 
-  assign port_re = row_re[port_index];
-  assign port_im = row_im[port_index];
-  assign ar_re = row_re[ar_ik];
-  assign ar_im = row_im[ar_ik];
+  // row element reads
+  // The index registers are wider than the row, so an index past the row reads zero rather than
+  // an undefined element, which keeps the RTL free of X for the equivalence proof.
+  logic port_in_row;
+  logic ar_in_row;
+  logic j_in_row;
+  logic k_in_row;
+
+  assign port_in_row = port_index <= LAST;
+  assign ar_in_row = ar_ik <= LAST;
+  assign j_in_row = col_j <= LAST;
+  assign k_in_row = col_k <= LAST;
+  assign port_re = port_in_row ? row_re[port_index] : '0;
+  assign port_im = port_in_row ? row_im[port_index] : '0;
+  assign ar_re = ar_in_row ? row_re[ar_ik] : '0;
+  assign ar_im = ar_in_row ? row_im[ar_ik] : '0;
   assign n_re = row_re[LAST];
   assign n_im = row_im[LAST];
 
@@ -220,10 +232,10 @@ module dpd_rls
   logic [2*AW-1:0] fifo_head;
 
   assign fifo_head = fifo_word[fifo_rp];
-  assign ar_issue = ar_active && angle_ready && fifo_count != 2'd0 && ar_wait[ar_ik] && !pr_busy[ar_ik];
-  assign pv_issue = !ar_issue && col_state == COL_PV && !ar_wait[col_j];
+  assign ar_issue = ar_active && angle_ready && fifo_count != 2'd0 && ar_in_row && ar_wait[ar_ik] && !pr_busy[ar_ik];
+  assign pv_issue = !ar_issue && col_state == COL_PV && j_in_row && !ar_wait[col_j];
   assign av_issue = !ar_issue && col_state == COL_AV && diag_valid && !ar_active;
-  assign pr_issue = !ar_issue && col_state == COL_PR && !ar_wait[col_k];
+  assign pr_issue = !ar_issue && col_state == COL_PR && k_in_row && !ar_wait[col_k];
 
   // range test of the quotient, registered in SV_RANGE
   logic signed [AW+1:0] pivot_twice;
