@@ -9,3 +9,4 @@ all: bench
 include tb/bench.mk
 include tools/sim.mk
 include tools/flow.mk
+include tools/checks.mk

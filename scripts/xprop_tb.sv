@@ -1,0 +1,135 @@
+// Outputs known after reset, in four states from an unknown start
+`timescale 1ns/1ps
+
+module xprop_tb;
+
+  localparam realtime PERIOD = 0.8138;
+  localparam int RELEASE = 24;
+  localparam int QUIET_FROM = 6;
+  localparam int LAST = RELEASE + 60;
+
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        smp_valid = 0;
+  logic [15:0] smp_i = 16'h1234;
+  logic [15:0] smp_q = 16'h5678;
+  logic        sts_ready = 1;
+  logic        obs_valid = 1;
+  logic [15:0] obs_i = 16'h0f0f;
+  logic [15:0] obs_q = 16'hf0f0;
+
+  logic        sts_valid;
+  logic [15:0] sts_data;
+  logic        main_valid;
+  logic [15:0] main_i;
+  logic [15:0] main_q;
+  logic        peak_valid;
+  logic [15:0] peak_i;
+  logic [15:0] peak_q;
+  logic        tx_en;
+  logic [15:0] scan_out;
+
+  dpd dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_valid(smp_valid),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .sts_ready(sts_ready),
+    .sts_valid(sts_valid),
+    .sts_data(sts_data),
+    .obs_valid(obs_valid),
+    .obs_i(obs_i),
+    .obs_q(obs_q),
+    .main_valid(main_valid),
+    .main_i(main_i),
+    .main_q(main_q),
+    .peak_valid(peak_valid),
+    .peak_i(peak_i),
+    .peak_q(peak_q),
+    .tx_en(tx_en),
+    .scan_en(1'b0),
+    .scan_in(16'h0),
+    .scan_out(scan_out)
+  );
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  int unknown_cycles = 0;
+  int loud_cycles = 0;
+  int first_unknown = -1;
+  int known_from = 0;
+  logic [15:0] replies [$];
+
+  // One loop iteration is one cycle. Outputs are sampled and inputs driven
+  // at the falling edge, so each value stands for the whole cycle.
+  initial begin
+    for (int cycle = 0; cycle <= LAST; cycle++) begin
+      if (cycle > 0)
+        @(negedge clk);
+      check_outputs(cycle);
+      drive_inputs(cycle);
+    end
+
+    $display("xprop outputs known from cycle %0d, promised %0d; cycles %0d to %0d: %0d with an unknown output (first %0d), %0d not quiet",
+             known_from, QUIET_FROM, QUIET_FROM, LAST, unknown_cycles, first_unknown, loud_cycles);
+    if (replies.size() != 3 || replies[0] !== 16'h2002 || replies[1] !== 16'h0000 || replies[2] !== 16'h4450) begin
+      $display("xprop FAIL READ of ID after release answered with %p", replies);
+    end else if (unknown_cycles != 0 || loud_cycles != 0) begin
+      $display("xprop FAIL");
+    end else begin
+      $display("xprop PASS");
+    end
+    $finish;
+  end
+
+  task automatic check_outputs(int cycle);
+    logic [15:0] controls;
+    logic [111:0] data;
+
+    controls = {sts_valid, main_valid, peak_valid, tx_en};
+    data = {sts_data, main_i, main_q, peak_i, peak_q};
+    if ($isunknown({controls, data}))
+      known_from = cycle + 1;
+    if (cycle < QUIET_FROM)
+      return;
+
+    if ($isunknown({controls, data})) begin
+      if (unknown_cycles < 5)
+        $display("cycle %0d: sts_valid %b main_valid %b peak_valid %b tx_en %b sts_data %h main %h %h peak %h %h",
+                 cycle, sts_valid, main_valid, peak_valid, tx_en, sts_data, main_i, main_q, peak_i, peak_q);
+      if (first_unknown < 0)
+        first_unknown = cycle;
+      unknown_cycles++;
+    end
+
+    // quiet from six cycles after rst_n falls until status can be shown
+    if (cycle < RELEASE + 6 && ({controls, data} !== '0))
+      loud_cycles++;
+
+    // no burst runs, so the branch outputs and tx_en stay quiet after release
+    if (cycle >= RELEASE + 6 && ({main_valid, peak_valid, tx_en, main_i, main_q, peak_i, peak_q} !== '0))
+      loud_cycles++;
+
+    if (sts_valid === 1'b1 && sts_ready)
+      replies.push_back(sts_data);
+  endtask
+
+  // rst_n low from cycle 0 until RELEASE, and a READ of ID in the first cycle in
+  // which a word can be taken after release
+  task automatic drive_inputs(int cycle);
+    rst_n = cycle >= RELEASE;
+    obs_i = 16'($urandom);
+    obs_q = 16'($urandom);
+    obs_valid = 1'($urandom);
+    smp_valid = 0;
+    smp_i = 16'($urandom);
+    smp_q = 16'($urandom);
+    if (cycle == RELEASE + 5) begin
+      smp_valid = 1;
+      smp_i = 16'h2001;
+      smp_q = 16'h0000;
+    end
+  endtask
+
+endmodule
