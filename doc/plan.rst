@@ -279,3 +279,34 @@ The outline is (synthesized cell area with scan flops, plus macro area) / 0.53, 
 - ``clk`` is at the middle of the north edge, with the scan ports on either side of it.
 
 Power uses M1 and M2 rails, M5 and M6 stripes, and a mesh on M8 and M9 whose M9 stripes are the block's power pins. Signals route on M1 to M7. The SRAMs' M4 supply pins join M5 stripes in a macro grid. The static drop limit is 3% per rail at the workload's power, with 4 mW per 64 x 28 SRAM and 6 mW per larger one. Flops and the clock tree use LVT cells, and SLVT cells are used only where a path needs them, at most 35% of the cells.
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the registers, so the clock's insertion delay is not charged against them. Every port but ``sts_ready`` has a register at the pin, which leaves most of each budget to the wire.
+
+==================================================== ============================== =====================================================================
+path                                                 budget inside the block        derivation
+==================================================== ============================== =====================================================================
+register to register                                 about 700 ps of logic and wire 813.8 less 25 uncertainty, clock to output and setup, with 5% derates
+``smp_*`` pin to F0                                  458.8 ps                       813.8 less 330 outside and 25 uncertainty
+``sts_ready`` to FIFO pop and load                   458.8 ps                       as above, through one gate level
+``obs_*`` pin to its register                        418.8 ps                       813.8 less 370 and 25
+output register to ``main_*``, ``peak_*``, ``tx_en`` 378.8 ps                       813.8 less 410 and 25
+output register to ``sts_*``                         458.8 ps                       813.8 less 330 and 25
+SRAM clock to read data register                     about 510 ps                   813.8 less 25, 240 (218 with 10% derate) and setup
+clock insertion, mean at SS                          250 ps                         from the north middle to the far corner, through a root gate
+port registers around the mean                       40.7 ps                        5% of the period
+==================================================== ============================== =====================================================================
+
+The outline at the first synthesis (``TERMS`` = 2, commit 6f98363) is worked out below. The die adds a 2.16 um margin around the core, so that only the M9 stripes reach the die edge as power pins.
+
+================================================== ===================================
+quantity                                           value
+================================================== ===================================
+standard cells with scan flops                     8,804 um2
+macros (four 64 x 28, one 256 x 64, one 256 x 128) 2,458 um2
+core at 53%                                        (8,804 + 2,458) / 0.53 = 21,249 um2
+core at 1.4 : 1                                    171.88 x 123.66 um
+die                                                176.20 x 127.98 um
+================================================== ===================================
