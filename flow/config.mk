@@ -56,7 +56,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree and repair
+# Gates are not copied, so that the four root gates stay where the floorplan
+# puts them. The trunk gets its own rule after the tree, so the builder adds
+# none. Slew and skew aims are at the slow corner.
+export PRE_CTS_TCL = $(FLOW_SETTINGS)/cts_prepare.tcl
+export CLOCK_ROOT_GATES = u_clock_gates.*
+export CTS_ARGS = -apply_ndr none -no_gate_clones -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_slew 70 -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS)/cts_done.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/final_done.tcl
