@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
   NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
+.PHONY: synth floorplan place cts route gds layout-image signoff flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its key file holds a hash of them and is rewritten only when that
@@ -189,3 +189,54 @@ ci:
 	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
+
+# Clock tree, with timing repair at both corners
+CTS_INPUTS = $(FLOW_BUILD)/place.key flow/cts_prepare.tcl flow/cts_done.tcl
+
+$(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/place.done FORCE
+	$(call content_key,$(CTS_INPUTS),$(LAYPNR) --version)
+
+$(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/cts.key
+	$(ORFS) do-cts
+	touch $@
+
+cts: $(FLOW_BUILD)/cts.done
+
+# Global and detailed routing, with filler cells
+ROUTE_INPUTS = $(FLOW_BUILD)/cts.key
+
+$(FLOW_BUILD)/route.key: $(FLOW_BUILD)/cts.done FORCE
+	$(call content_key,$(ROUTE_INPUTS),$(LAYPNR) --version)
+
+$(FLOW_BUILD)/route.done: $(FLOW_BUILD)/route.key
+	$(ORFS) do-grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -h "GRT-9038\|DRT-0199" $(ORFS_WORK)/logs/asap7/dpd/base/5_*.log | tail -2
+	touch $@
+
+route: $(FLOW_BUILD)/route.done
+
+# Final report, extracted timing at both corners, DEF and GDS
+GDS_INPUTS = $(FLOW_BUILD)/route.key flow/final_report.tcl flow/final_done.tcl
+
+$(FLOW_BUILD)/gds.key: $(FLOW_BUILD)/route.done FORCE
+	$(call content_key,$(GDS_INPUTS),$(LAYPNR) --version; klayout -v)
+
+$(FLOW_BUILD)/gds.done: $(FLOW_BUILD)/gds.key
+	$(ORFS) do-finish do-gds
+	grep -A3 "^corner" $(ORFS_WORK)/logs/asap7/dpd/base/6_report.log
+	touch $@
+
+gds: $(FLOW_BUILD)/gds.done
+
+# Picture of the routed layout
+layout-image: gds
+	DEF=$(RESULTS)/6_final.def IMAGE=doc/layout.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit scripts/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/layout_image.log; exit 1; }
+
+# Whole sign-off of the routed design, both modes and every corner
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+signoff: gds
+	$(SIGNOFF) run signoff/dpd.toml --out $(SIGNOFF_OUT) -j 4
