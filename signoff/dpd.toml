@@ -20,10 +20,11 @@ workload = "test=sustained"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# layout of the flow; the placed DEF stands in until routing exists
+# routed layout of the flow
 [files]
 synth = "build/flow/synth/dpd.v"
-def = "build/flow/orfs/results/asap7/dpd/base/3_place.def"
+def = "build/flow/orfs/results/asap7/dpd/base/6_final.def"
+gds = "build/flow/orfs/results/asap7/dpd/base/6_final.gds"
 
 [[mode]]
 name = "func"
