@@ -90,6 +90,8 @@ foreach unit $units {
   incr flops [llength [lindex $unit 2]]
 }
 
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
 # Chains
 # Units go to the chains in vertical stripes of equal flop count, west to
 # east. Each chain runs down the west half of its stripe and back up the
@@ -123,13 +125,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # The scan output, or its port buffer, leaves its tie cell for the last
-  # flop's output.
+  # flop's output. Port buffering skips most tied outputs, so a port without
+  # one gets its own buffer beside the last flop, because that flop's output
+  # also feeds logic.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set buffer [port_buffer [$port getNet] Y]
   if {$buffer eq "NULL"} {
     set tied [$port getNet]
     $port disconnect
-    $port connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
   } else {
     set tied [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect
@@ -143,4 +153,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts $report "chain $chain [llength $order] [join $order { }]"
 }
 close $report
+global_connect
 puts "Scan: $flops flops in $chains chains"
