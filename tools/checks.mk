@@ -6,8 +6,12 @@ OWN_DIR = $(BUILD)/own
 POPPY ?= poppy
 REPORTS := $(ORFS_WORK)/reports/asap7/dpd/base
 
+# The routed netlist and layout once they exist, the placed ones until then
+latest_netlist = $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.v)
+latest_layout = $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/3_place.def)
+
 .PHONY: checks checks-faults check-scan check-scan-fault check-xprop check-xprop-fault \
-  check-slvt check-slvt-fault
+  check-slvt check-slvt-fault check-idle check-idle-fault check-clock check-clock-fault
 
 checks: check-scan check-xprop check-slvt check-idle check-clock
 checks-faults: check-scan-fault check-xprop-fault check-slvt-fault check-idle-fault check-clock-fault
@@ -29,12 +33,12 @@ $(OWN_DIR)/cells/cells_%.v: $(KIT_MODELS)
 
 # Netlist from X with the kit's cell models
 define poppy_netlist
-	$(POPPY) sim --top $(1) -nospecify --threads 4 --cache $(OWN_DIR)/cache \
+	$(POPPY) sim --timescale 1ns/1ps --top $(1) -nospecify --threads 4 --cache $(OWN_DIR)/cache \
 	  $(2) $(CELL_MODELS) $(wildcard sim/fakeram*.v) $(3)
 endef
 
 # Scan shift through every chain
-SCAN_NETLIST ?= $(RESULTS)/3_place.v
+SCAN_NETLIST ?= $(latest_netlist)
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 SCAN_DIR = $(OWN_DIR)/scan
 scan_lengths = $$(awk '$$1 == "chain" { printf "+chain%s=%s ", $$2, $$3 }' $(1))
@@ -84,7 +88,7 @@ check-xprop-fault:
 	@grep -q "^xprop FAIL" $(XPROP_DIR)/fault.log && echo "xprop fault found as expected"
 
 # SLVT share of the standard cells
-SLVT_LAYOUT ?= $(RESULTS)/3_place.def
+SLVT_LAYOUT ?= $(latest_layout)
 SLVT_LIMIT = 35
 
 check-slvt:
@@ -94,3 +98,77 @@ check-slvt:
 check-slvt-fault:
 	! tclsh scripts/check_slvt.tcl tests/cases/slvt_heavy.def $(SLVT_LIMIT)
 	@echo "slvt fault found as expected"
+
+# Idle power against the sustained workload
+# The markers of each window come from a run of the bench on the RTL, which
+# takes a second. The netlist run then records activity from the window's
+# start and stops at its end.
+IDLE_NETLIST ?= $(latest_netlist)
+IDLE_LAYOUT ?= $(latest_layout)
+IDLE_DIR = $(OWN_DIR)/idle
+IDLE_LIMIT = 15
+BENCH_FILES = $(call design_list,d["bench"]["files"])
+window_ps = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { printf "%d", $$3 * 1000 }' $(1))
+
+# Activity of test $(1) on netlist $(2) into $(3), window markers $(4) and $(5)
+define idle_activity
+	$(POPPY) sim --timescale 1ns/1ps --top dpd_tb --threads 1 --cache $(IDLE_DIR)/cache_rtl \
+	  $(RTL_SOURCES) $(wildcard sim/*.v) $(BENCH_FILES) +test=$(1) > $(IDLE_DIR)/rtl_$(1).log 2>&1 \
+	  || { tail -5 $(IDLE_DIR)/rtl_$(1).log; echo "idle FAIL the $(1) run fails on the RTL"; exit 1; }
+	@grep "FIGURE $(4)\|FIGURE $(5)" $(IDLE_DIR)/rtl_$(1).log
+	start=$(call window_ps,$(IDLE_DIR)/rtl_$(1).log,$(4)); end=$(call window_ps,$(IDLE_DIR)/rtl_$(1).log,$(5)); \
+	test -n "$$start" -a -n "$$end" || { echo "idle FAIL no $(4) or $(5) in the $(1) run"; exit 1; }; \
+	$(call poppy_netlist,dpd_tb,$(2) $(BENCH_FILES),+test=$(1) --activity $(3) --activity-scope dpd_tb.dut \
+	  --activity-from $$start -timeout $$end) > $(3:.saif=.log) 2>&1; \
+	! grep -i "fail\|error" $(3:.saif=.log) || { echo "idle FAIL the $(1) run fails on the netlist"; exit 1; }; \
+	duration=$$(sed -n 's/^(DURATION \([0-9]*\))/\1/p' $(3)); \
+	test -n "$$duration" && [ $$((end - start - duration)) -lt 1000 ] \
+	  || { echo "idle FAIL $(3) covers $$duration ps of the window $$start to $$end ps"; exit 1; }
+endef
+
+define idle_power
+	PLATFORM_DIR=$(PLATFORM_DIR) LIMIT_PCT=$(IDLE_LIMIT) DEF=$(IDLE_LAYOUT) SCOPE=dpd_tb/dut \
+	  SUSTAINED_SAIF=$(1) IDLE_SAIF=$(2) $(OPENROAD) -threads 2 -no_init -exit scripts/idle_power.tcl \
+	  > $(3) 2>&1; status=$$?; grep "^activity\|^idle" $(3); exit $$status
+endef
+
+check-idle: $(CELL_MODELS)
+	@mkdir -p $(IDLE_DIR)
+	@test -f $(IDLE_NETLIST) -a -f $(IDLE_LAYOUT) || { echo "idle FAIL no netlist or layout"; exit 1; }
+	$(call idle_activity,sustained,$(IDLE_NETLIST),$(IDLE_DIR)/sustained.saif,load_start_ns,load_end_ns)
+	$(call idle_activity,idle,$(IDLE_NETLIST),$(IDLE_DIR)/idle.saif,idle_start_ns,idle_end_ns)
+	$(call idle_power,$(IDLE_DIR)/sustained.saif,$(IDLE_DIR)/idle.saif,$(IDLE_DIR)/power.log)
+
+# The idle run again with the forward clock gate held open, against the
+# sustained activity of check-idle
+check-idle-fault: $(CELL_MODELS)
+	@test -f $(IDLE_DIR)/sustained.saif || { echo "idle FAIL run check-idle first"; exit 1; }
+	tclsh tests/cases/idle_gate_open.tcl $(IDLE_NETLIST) $(IDLE_DIR)/gate_open.v
+	$(call idle_activity,idle,$(IDLE_DIR)/gate_open.v,$(IDLE_DIR)/gate_open.saif,idle_start_ns,idle_end_ns)
+	! ( $(call idle_power,$(IDLE_DIR)/sustained.saif,$(IDLE_DIR)/gate_open.saif,$(IDLE_DIR)/gate_open_power.log) )
+	@echo "idle fault found as expected"
+
+# Clock tree: insertion delay, port registers and slew
+# The latest layout with a tree is taken: routed, then after the tree alone.
+CLOCK_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/5_route.def $(RESULTS)/4_cts.def))
+CLOCK_SPEF ?= $(if $(filter %6_final.def,$(CLOCK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
+CLOCK_DIR = $(OWN_DIR)/clock
+
+clock_layout = @mkdir -p $(CLOCK_DIR); test -n "$(CLOCK_DEF)" -a -f "$(CLOCK_DEF)" \
+  || { echo "clock FAIL no layout after the clock tree (6_final, 5_route or 4_cts DEF in $(RESULTS))"; exit 1; }
+
+define clock_run
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) EXTRA_TCL=$(1) \
+	  $(OPENROAD) -threads 2 -no_init -exit scripts/check_clock.tcl > $(2) 2>&1; \
+	  status=$$?; grep "^clock" $(2); exit $$status
+endef
+
+check-clock:
+	$(clock_layout)
+	$(call clock_run,,$(CLOCK_DIR)/clock.log)
+
+# The same layout with the tx_en register's clock 100 ps late
+check-clock-fault:
+	$(clock_layout)
+	! ( $(call clock_run,tests/cases/clock_late_port.tcl,$(CLOCK_DIR)/late_port.log) )
+	grep -q "^clock port registers .* FAIL" $(CLOCK_DIR)/late_port.log && echo "clock fault found as expected"
