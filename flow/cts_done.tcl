@@ -44,6 +44,7 @@ proc register_leaves {gate} {
   return $leaves
 }
 
+set sram_leaf_cell BUFx12f_ASAP7_75t_L
 foreach pair $clock_sram_pins {
   lassign $pair pin gate
   lassign [pin_centre $pin] pin_x pin_y
@@ -61,6 +62,12 @@ foreach pair $clock_sram_pins {
     error "no register leaf under [$gate getName] for [[$pin getInst] getName]"
   }
   $pin connect $best
+
+  # The leaf was sized for its registers alone, and an SRAM clock pin some
+  # way off slowed its edge past the slew limit, so the leaf buffer is
+  # upsized to carry it.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  $leaf_buffer swapMaster [[ord::get_db] findMaster $sram_leaf_cell]
   puts [format "Clock: %s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
