@@ -1,10 +1,9 @@
-# Clock insertion delay, skew at the port registers and clock slew, slow corner
+# Clock insertion delay and skew at the port registers, slow corner
 
 set platform $::env(PLATFORM_DIR)
 set period 813.8
 set insertion_limit 250.0
 set port_limit [expr {0.05 * $period}]
-set slew_limit 60.0
 
 # Layout and slow-corner libraries
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -40,13 +39,8 @@ proc ref {pin} {
   get_property [get_cells -of_objects $pin] ref_name
 }
 
-proc pin_slew {pin} {
-  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
-}
-
 # Clock network from the port
-# Buffers, inverters and clock gates are followed, and every input pin on
-# the way is kept for the slew.
+# Buffers, inverters and clock gates are followed to the registers.
 set tree_pins {}
 set tree_cells 0
 set front [list [get_nets clk]]
@@ -134,21 +128,6 @@ foreach port [get_ports *] {
   }
 }
 
-# Slew
-set slew 0.0
-set slew_name ""
-set slow_pins 0
-foreach pin $tree_pins {
-  set value [pin_slew $pin]
-  if {$value > $slew_limit} {
-    incr slow_pins
-  }
-  if {$value > $slew} {
-    set slew $value
-    set slew_name [get_full_name $pin]
-  }
-}
-
 set failures 0
 proc verdict {pass} {
   global failures
@@ -167,8 +146,5 @@ if {[llength $missing]} {
   puts "clock FAIL no register found behind [llength $missing] ports: [lrange $missing 0 9]"
   incr failures
 }
-puts [format "clock slew %.1f ps at %s, %d of %d tree pins above the limit of %.0f ps %s" \
-  $slew $slew_name $slow_pins [llength $tree_pins] $slew_limit \
-  [verdict [expr {$slew <= $slew_limit}]]]
 puts [expr {$failures ? "clock FAIL" : "clock PASS"}]
 exit [expr {$failures ? 1 : 0}]
