@@ -148,7 +148,7 @@ check-idle-fault: $(CELL_MODELS)
 	! ( $(call idle_power,$(IDLE_DIR)/sustained.saif,$(IDLE_DIR)/gate_open.saif,$(IDLE_DIR)/gate_open_power.log) )
 	@echo "idle fault found as expected"
 
-# Clock tree: insertion delay, port registers and slew
+# Clock tree: insertion delay and port registers
 # The latest layout with a tree is taken: routed, then after the tree alone.
 CLOCK_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/5_route.def $(RESULTS)/4_cts.def))
 CLOCK_SPEF ?= $(if $(filter %6_final.def,$(CLOCK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
