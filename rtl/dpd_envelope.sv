@@ -32,13 +32,15 @@ module dpd_envelope
   // Each part is a signed high byte and an unsigned low byte, and we square it as three
   // 8 x 8 products so that no multiplier spans the whole cycle. Bit 1 of a square is always
   // zero and bit 0 equals bit 0 of its root, so we keep bits 14:2 of the high square and
-  // take bit 0 from the sample. The low square's bits 1:0 never reach the index.
+  // take bit 0 from the sample. The low square's bits 1:0 never reach the index. The kept
+  // bits are numbered from zero, so that the registers' bit names agree between the RTL and
+  // the netlist for sign-off's register-by-register comparison.
   logic               valid_1;
   logic [SW-1:0]      sample_i_1;
   logic [SW-1:0]      sample_q_1;
-  logic [14:2]        high_square [2];
+  logic [12:0]        high_square [2];
   logic signed [15:0] cross_product [2];
-  logic [15:2]        low_square [2];
+  logic [13:0]        low_square [2];
   logic [14:0]        high_square_full [2];
   logic [15:0]        low_square_full [2];
   logic signed [7:0]  high_byte [2];
