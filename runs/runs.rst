@@ -8,6 +8,11 @@ run                 commit   stage reached    WNS (ps)  TNS (ps)  hold (ps) over
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 sizing              d481176  synthesis        -49       -7,494    -         -          -     10,783 with macros
 first-placement     e3801ee  detailed place   +21.3     0         -         -          -     9,264 cells, 54.4%
+first-route         e88d49b  detailed route   +11.0     0         +8.7      0          0     12,091 design, 57%
+first-route         fc2cdcc  GDS              +16.8     0         +8.9      0          0     11,994 design, 57%
+first-signoff       fc2cdcc  whole sign-off   +25.7     0         +8.6      0          0     9,461 cells, 56.5%
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.
+
+Route slack is the flow's final report on extracted parasitics, with hold at the fast corner. Sign-off slack is sign-off's own extraction and timing, with hold at the fast corner. Its DRC column counts router violations, and the KLayout deck's 1,561 markers are in the record. Design area counts every placed cell but fill, taps included.
