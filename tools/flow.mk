@@ -186,7 +186,7 @@ check-floorplan-faults: place
 SIGNOFF ?= signoff
 
 ci:
-	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS)
 	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
 
