@@ -20,11 +20,14 @@ workload = "test=sustained"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# routed layout of the flow
+# routed layout of the flow; -D flow=FOLDER points at another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/dpd.v"
-def = "build/flow/orfs/results/asap7/dpd/base/6_final.def"
-gds = "build/flow/orfs/results/asap7/dpd/base/6_final.gds"
+synth = "$flow/synth/dpd.v"
+def = "$flow/orfs/results/asap7/dpd/base/6_final.def"
+gds = "$flow/orfs/results/asap7/dpd/base/6_final.gds"
 
 [[mode]]
 name = "func"
