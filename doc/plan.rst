@@ -5,6 +5,19 @@ Luganville-DPD is the digital predistorter of one transmit chain. It is hardened
 
 This document fixes the number formats, the arithmetic and the pipeline. What is seen at the ports and registers, packet by packet and cycle by cycle, is in the interface specification (Luganville-DPD interface specification). The reference model in ``model/`` implements both documents and is the arbiter of every bit.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. The outline is fixed with it:
+
+============================ ===================================================
+quantity                     value
+============================ ===================================================
+die                          176.688 x 127.440 um, 22,517 um2
+core                         172.368 x 123.120 um at (2.16, 2.16), 21,222 um2
+utilization at the floorplan 53.0% of the core, cells with scan flops and macros
+============================ ===================================================
+
 Sizing
 ------
 
@@ -299,14 +312,14 @@ clock insertion, mean at SS                          250 ps                     
 port registers around the mean                       40.7 ps                        5% of the period
 ==================================================== ============================== =====================================================================
 
-The outline at the first synthesis (``TERMS`` = 2, commit 6f98363) is worked out below. The die adds a 2.16 um margin around the core, so that only the M9 stripes reach the die edge as power pins.
+The outline at the frozen RTL (``TERMS`` = 2, commit e8b561b) is worked out below. The die adds a 2.16 um margin around the core, so that only the M9 stripes reach the die edge as power pins.
 
 ================================================== ===================================
 quantity                                           value
 ================================================== ===================================
-standard cells with scan flops                     8,804 um2
+standard cells with scan flops                     8,788 um2
 macros (four 64 x 28, one 256 x 64, one 256 x 128) 2,458 um2
-core at 53%                                        (8,804 + 2,458) / 0.53 = 21,249 um2
-core at 1.4 : 1                                    171.88 x 123.66 um
-die                                                176.20 x 127.98 um
+core at 53%                                        (8,788 + 2,458) / 0.53 = 21,218 um2
+core at 1.4 : 1, on the row and track grid         172.37 x 123.12 um
+die                                                176.69 x 127.44 um
 ================================================== ===================================
