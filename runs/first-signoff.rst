@@ -7,15 +7,15 @@ We ran the whole sign-off (``signoff run signoff/dpd.toml``, both modes, every c
 
 Timing, the tree and the layout checks passed. Setup and hold are met in both modes at every corner, on extracted parasitics. The port registers lie within 10 ps of the mean clock arrival, and the mean arrival at SS is under the specification's 250 ps.
 
-================================ ================= =================
-figure                           mode func         mode shift
-================================ ================= =================
-setup WNS, SS / TT / FF (ps)     +25.7 / +238 / +287   +3,672 / +3,761 / +3,811
-hold WNS, SS / TT / FF (ps)      +24.8 / +15.0 / +8.6  +24.8 / +15.0 / +8.6
-mean clock arrival, SS / TT / FF 223 / 164 / 131 ps    the same
-port register skew, SS           9.7 ps (limit 40.7)   9.7 ps (limit 250)
-clock slew at the registers, TT  62.7 ps (limit 60)    the same
-================================ ================= =================
+================================ ==================== ========================
+figure                           mode func            mode shift
+================================ ==================== ========================
+setup WNS, SS / TT / FF (ps)     +25.7 / +238 / +287  +3,672 / +3,761 / +3,811
+hold WNS, SS / TT / FF (ps)      +24.8 / +15.0 / +8.6 +24.8 / +15.0 / +8.6
+mean clock arrival, SS / TT / FF 223 / 164 / 131 ps   the same
+port register skew, SS           9.7 ps (limit 40.7)  9.7 ps (limit 250)
+clock slew at the registers, TT  62.7 ps (limit 60)   the same
+================================ ==================== ========================
 
 The layout has 60,384 placed cells with 9,461 um2 of cell area, 56.5% utilization with taps and macros, 281 mm of signal wire and no router violation. Power on the sustained workload is 75.1 mW, of which 48.6 mW is the SRAMs' own Liberty power.
 
@@ -39,14 +39,14 @@ After the fixes
 
 The scan output buffers and the SRAM leaf were rebuilt through ``make gds`` at commit fc97d64 and checked with ``signoff run --only electrical,clocks`` (its own output folder). Both checks then failed only on their stale rows in ``signoff/pending``, which are now gone. The slack figures below come from the clock check's own timing runs.
 
-================================ ============== ==============
-figure                           first run      after the fixes
-================================ ============== ==============
-scan outputs without a buffer    13             0
-clock slew at registers, TT      62.7 ps        55.7 ps
-worst slew pin                   ``u_capture.y_run``  ``g_branch[0].g_term[0].u_term.write``
-mean clock arrival, SS           223.3 ps       220.4 ps
+================================ =================== ======================================
+figure                           first run           after the fixes
+================================ =================== ======================================
+scan outputs without a buffer    13                  0
+clock slew at registers, TT      62.7 ps             55.7 ps
+worst slew pin                   ``u_capture.y_run`` ``g_branch[0].g_term[0].u_term.write``
+mean clock arrival, SS           223.3 ps            220.4 ps
 port register skew, SS / TT / FF 9.7 / 7.9 / 6.3 ps  9.0 / 7.6 / 8.1 ps
-================================ ============== ==============
+================================ =================== ======================================
 
 The grid, the drop, the register pairing and the record stay open in ``signoff/pending``. The other checks were not run again on the rebuilt layout. Its flow figures (setup +16.6 ps, hold +9.0 ps at the fast corner, no router violation) are in the first route record.
