@@ -11,8 +11,11 @@ first-placement     e3801ee  detailed place   +21.3     0         -         -   
 first-route         e88d49b  detailed route   +11.0     0         +8.7      0          0     12,091 design, 57%
 first-route         fc2cdcc  GDS              +16.8     0         +8.9      0          0     11,994 design, 57%
 first-signoff       fc2cdcc  whole sign-off   +25.7     0         +8.6      0          0     9,461 cells, 56.5%
+rebuild             e5dd59a  GDS              +14.9     0         +8.5      0          0     12,060 design, 57%
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.
 
 Route slack is the flow's final report on extracted parasitics, with hold at the fast corner. Sign-off slack is sign-off's own extraction and timing, with hold at the fast corner. Its DRC column counts router violations, and the KLayout deck's 1,561 markers are in the record. Design area counts every placed cell but fill, taps included.
+
+The rebuild at e5dd59a took the RTL freeze through ``make gds`` with both layout fixes. Its tree builder reported 246 to 261 ps of insertion at the slow corner, against 218 to 233 ps at fc2cdcc, so the mean arrival must be checked against the specification's 250 ps at the next sign-off run.
