@@ -11,6 +11,6 @@ foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
 read_def $::env(DEF)
 
 # Signal wires are left out, so that the cells and the clock tree show and
-# the picture of a routed layout stays small enough for the README.
-save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# the picture of a routed layout stays readable; make reduces it for the README.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Misc/Instances/names false} $::env(IMAGE)
