@@ -231,9 +231,10 @@ gds: $(FLOW_BUILD)/gds.done
 
 # Picture of the routed layout
 layout-image: gds
-	DEF=$(RESULTS)/6_final.def IMAGE=doc/layout.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	DEF=$(RESULTS)/6_final.def IMAGE=$(FLOW_BUILD)/layout.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/layout_image.log; exit 1; }
+	convert $(FLOW_BUILD)/layout.png -resize 560x -colors 64 doc/layout.png
 
 # Whole sign-off of the routed design, both modes and every corner
 SIGNOFF_OUT ?= $(BUILD)/signoff
