@@ -34,8 +34,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
   DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # Floorplan
-# outline.tcl writes the die and core from the synthesized area.
-include $(FLOW_BUILD)/outline.mk
+# Outline, fixed at RTL freeze
+# outline.tcl derived it from the synthesized area at 53% and 1.4 : 1, and
+# still prints that derivation at each floorplan for comparison.
+export DIE_AREA = 0 0 176.688 127.440
+export CORE_AREA = 2.160 2.160 174.528 125.280
 export FOOTPRINT_TCL = $(FLOW_SETTINGS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_SETTINGS)/taps.tcl
