@@ -12,6 +12,7 @@ first-route         e88d49b  detailed route   +11.0     0         +8.7      0   
 first-route         fc2cdcc  GDS              +16.8     0         +8.9      0          0     11,994 design, 57%
 first-signoff       fc2cdcc  whole sign-off   +25.7     0         +8.6      0          0     9,461 cells, 56.5%
 rebuild             e5dd59a  GDS              +14.9     0         +8.5      0          0     12,060 design, 57%
+frozen-rtl-check    e8b561b  selected checks  +22.0     0         +7.9      -          -     -
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.
