@@ -29,9 +29,9 @@ R6    The sample port register sits behind the TX-enable gate, so the  high     
 R7    With ``sts_ready`` registered, a word is shown twice. An ADAPT   medium   ``sts_ready`` drives the FIFO pop and the output load enable   ``status``
       that completes after reads filled the FIFO has no room, and the           through one gate level. Each reply reserves its words when
       host waits forever.                                                       its request is decoded.
-R8    The clock entered mid-west on the adapter SRAM, 110 um from the  medium   ``clk`` enters at the north middle, 58 um from the root        clock-tree trial on the first
-      centre, with no insertion budget.                                         gates. Mean insertion at most 250 ps at SS, at most one gate   placement, and the insertion and
-                                                                                level between a root gate and a port register.                 skew report on the routed design
+R8    The clock entered mid-west on the adapter SRAM, 110 um from the  medium   ``clk`` enters at the north middle, 58 um from the root        ``make check-clock`` on the
+      centre, with no insertion budget.                                         gates. Mean insertion at most 250 ps at SS, at most one gate   routed design, and the first
+                                                                                level between a root gate and a port register.                 whole sign-off run
 R9    The outline formula and its stated value disagree by 6 points    medium   The outline is (synthesized cell area with scan flops, plus    floorplan check in CI (utilization
       of utilization.                                                           macro area) / 0.53; the 15% growth is expected density.        at the floorplan against 53%)
 R10   The adapter's cycle count left out one dependent pass per        medium   Each column costs a phase vectoring, an angle vectoring and    ``sustained``
