@@ -3,7 +3,7 @@
 POPPY ?= poppy
 POPPY_DIR = $(BUILD)/poppy
 
-.PHONY: bench-poppy
+.PHONY: bench-4state
 
-bench-poppy:
+bench-4state:
 	$(call bench_runs,$(POPPY) sim --timescale 1ns/1ps --top dpd_tb --threads 1 --cache $(POPPY_DIR)/cache $(BENCH_SOURCES),$(POPPY_DIR))
