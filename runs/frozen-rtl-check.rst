@@ -18,4 +18,6 @@ setup WNS, SS           +25.7 ps                     +22.0 ps
 hold WNS, FF            +8.6 ps                      +7.9 ps
 ======================= ============================ ==============================
 
+A second run on the same layout, ``--only slack,clocks,goals,placement --record``, wrote ``runs/signoff.csv``. Its figures: 60,673 placed cells, 56.8% utilization with taps and macros, mean clock arrival 247 ps at SS (182 ps at TT, 146 ps at FF), port registers within 11.7 ps of the mean, and 55.1 ps of clock slew at TT. Its goals check failed only because that run had no bench to measure the bench figures.
+
 The three checks failed only on their own rows in ``signoff/pending``, which sign-off asks to remove once nothing fails under them, and they are gone. The rtl check still rests on random runs for 1,555 of its 32,153 compare points (the split's rebuilt partial products), as sign-off's note says. The drop, the grid's DRC markers and the record were not run again here.
