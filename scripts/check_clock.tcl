@@ -6,23 +6,8 @@ set insertion_limit 250.0
 set port_limit [expr {0.05 * $period}]
 
 # Layout and slow-corner libraries
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-  read_lef $platform/lef/$macro.lef
-}
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-}
-foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_def $::env(DEF)
+set corner SS
+source [file join [file dirname [info script]] read_layout.tcl]
 
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]

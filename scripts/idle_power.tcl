@@ -4,27 +4,11 @@ set platform $::env(PLATFORM_DIR)
 set limit_pct $::env(LIMIT_PCT)
 
 # Layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-  read_lef $platform/lef/$macro.lef
-}
-
 # Power is taken at the typical corner. Both runs use the same one, so the
 # ratio hardly depends on it.
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib.gz]
-  }
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_*.lib]
-}
-foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+set corner TT
+source [file join [file dirname [info script]] read_layout.tcl]
 
-read_def $::env(DEF)
 create_clock -name clk -period 813.8 [get_ports clk]
 source $platform/setRC.tcl
 estimate_parasitics -placement

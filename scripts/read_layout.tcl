@@ -1,0 +1,22 @@
+# Kit and SRAM views at one corner, then the layout in env(DEF)
+# Callers set platform and corner (SS, TT or FF) first.
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+  }
+  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+}
+foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+read_def $::env(DEF)
