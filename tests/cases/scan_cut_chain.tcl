@@ -1,6 +1,7 @@
 # Netlist copy with one scan chain cut: flop POSITION of chain CHAIN takes a
 # constant on its scan input instead of its predecessor
 lassign $argv netlist chains chain position output
+source [file join [file dirname [info script]] tie_pin.tcl]
 
 set report [open $chains]
 set flop ""
@@ -15,20 +16,5 @@ if {$flop eq ""} {
   exit 1
 }
 
-set file [open $netlist]
-set text [read $file]
-close $file
-
-set start [string first "\\$flop " $text]
-set si [string first ".SI(" $text $start]
-set close [string first ")" $text $si]
-if {$start < 0 || $si < 0 || [string first ";" $text $start] < $si} {
-  puts "flop $flop not found in $netlist"
-  exit 1
-}
-set text [string replace $text $si $close ".SI(1'b0)"]
-
-set file [open $output w]
-puts -nonewline $file $text
-close $file
+tie_pin $netlist $output $flop SI 1'b0
 puts "chain $chain cut before flop $position ($flop)"
