@@ -35,9 +35,9 @@ Sample input
 
 The sample input carries bursts of samples while transmit is on and packets while it is off. It has no ready, so the block takes every word it is given: a valid word (``smp_valid`` high) is a burst sample, part of a packet, or discarded.
 
-While no burst is running the input is parsed into packets. A valid word is a packet header when the parser is between packets and ``smp_valid`` was low in the cycle before. A valid word that is between packets but follows a valid word is ignored, so the host must leave at least one idle cycle before every packet. That rule restores framing after any loss: after reset, after a refused burst, or after a packet that the host cut short. Inside a packet, idle cycles may fall between words.
+While no burst is running the input is parsed into packets. A valid word is a packet header when the parser is between packets and ``smp_valid`` was low in the cycle before. A valid word that is between packets but follows a valid word is ignored, so the host must leave at least one idle cycle before every packet. That rule restores framing after a refused burst or after a packet that the host cut short. Inside a packet, idle cycles may fall between words.
 
-The cycle before a header may be a cycle in which reset was asserted. The flag that remembers it samples ``smp_valid`` in every cycle and is never reset.
+Inside a burst or a packet, ``smp_valid`` is low for at most 15 consecutive cycles (``GAP_LIMIT``). Reset can cut a burst or a packet anywhere, and the source does not know it, so after reset one idle cycle proves nothing: the next valid word could be the rest of a burst after a short gap. After reset, therefore, the first header must follow at least 16 consecutive cycles with ``smp_valid`` low, and every valid word before such a run is ignored. Cycles in which reset was asserted count towards the run, so a host that keeps the input idle during reset can send its first packet at once. The 16 flags that hold the run sample ``smp_valid`` in every cycle and are never reset. From the first run of 16 idle cycles on, the one-cycle rule above applies again until the next reset. A host that leaves longer gaps inside its bursts or packets still works normally; it only loses this protection.
 
 Packet words
 ~~~~~~~~~~~~
@@ -168,7 +168,9 @@ CLEAR        adapter busy                                           R = sqrt(del
                                                                     completion, R and z valid and c valid
 ============ ====================================================== ===============================================
 
-CLEAR, ADAPT, SOLVE and FILL share the adapter, which is busy from acceptance to completion. A WRITE packet that starts at 0x2000 with at least 12 x ``TERMS`` data words writes every coefficient part and marks c valid, as CLEAR does. Nothing else marks the tables, c, or R and z valid, so after reset TX_ON, ADAPT, SOLVE and FILL are refused until the host has run CLEAR (or written c) and FILL.
+CLEAR, ADAPT, SOLVE and FILL share the adapter, which is busy from acceptance to completion. A WRITE packet that starts at 0x2000 with at least 12 x ``TERMS`` data words writes every coefficient part and marks c valid. It leaves R and z, and their flag, as they are. Only CLEAR marks R and z valid, and SOLVE keeps them valid. Nothing else marks the tables, c, or R and z valid, so after reset TX_ON and FILL are refused until the host has run CLEAR or written c, and ADAPT and SOLVE until it has run CLEAR.
+
+For example, to restore saved coefficients after reset and go on adapting, the host sends CLEAR, then the WRITE of c, then FILL. Writing c alone allows FILL and TX_ON, but ADAPT and SOLVE stay refused, because R and z in the adapter SRAM come from before the reset.
 
 ADAPT at ``TERMS`` = 2 takes at most 2,000 cycles per captured pair. An ADAPT or SOLVE may run during a burst, since it needs neither the input nor the tables.
 
@@ -184,7 +186,9 @@ FILL against TX_ON                       TX_ON refused while FILL runs; FILL can
 capture writes against adapter reads     cannot meet: ADAPT is refused while a capture is armed, CAPTURE
                                          while ADAPT runs
 coefficient access against the adapter   write refused, READ answered BUSY while the adapter is busy
-two commands for the adapter             the second is refused while the first runs
+two commands for the adapter             the second is refused while the first runs, and is not queued
+TX_ON while CLEAR, ADAPT or SOLVE runs   accepted: the adapter uses neither the input nor the tables
+CAPTURE then ADAPT before it completes   ADAPT refused (capture armed); the host waits for the CAPTURE reply
 status FIFO full                         the request is dropped (``DROPPED``); accepted commands keep their
                                          reserved word
 completions in the same cycle            each packet whole; order between sources is free
@@ -196,7 +200,9 @@ READ followed closely by a WRITE         free for each WRITE data word that is o
 Reset
 -----
 
-``rst_n`` may change at any time and passes a synchronizer, so the cycles below hold to within one cycle when it changes close to a rising edge. If it is low at the end of cycle r, every output is quiet from cycle r + 6 until release: ``sts_valid``, ``main_valid``, ``peak_valid`` and ``tx_en`` low, data outputs zero, ``scan_out`` aside. Words on the sample input from cycle r + 5 on are not taken, and a burst in progress is abandoned: its remaining words are parsed as packets after release, subject to the idle rule. If ``rst_n`` is high at the end of cycle s after being low, the first word that can be taken is the one in cycle s + 5, and it is a header if ``smp_valid`` was low in cycle s + 4. A status word can be shown from cycle s + 6.
+``rst_n`` may change at any time and passes a synchronizer, so the cycles below hold to within one cycle when it changes close to a rising edge. If it is low at the end of cycle r, every output is quiet from cycle r + 6 until release: ``sts_valid``, ``main_valid``, ``peak_valid`` and ``tx_en`` low, data outputs zero, ``scan_out`` aside. Words on the sample input from cycle r + 5 on are not taken, and a burst or packet in progress is abandoned. Its remaining words are ignored after release, because no header is taken before a run of 16 idle cycles (see Sample input). If ``rst_n`` is high at the end of cycle s after being low, the first word that can be taken is the one in cycle s + 5, and it is a header if ``smp_valid`` was low in every cycle from s - 11 to s + 4. A status word can be shown from cycle s + 6.
+
+For example, reset is asserted in the middle of a burst whose source goes on sending, with gaps of up to 15 cycles. After release every word of the burst is ignored, whatever its bits. The first packet that is taken is the first one after the burst's last word that follows 16 idle cycles.
 
 After reset the registers, the status FIFO and every validity flag are clear. The SRAM contents are kept but are never used before they are rewritten: TX_ON needs a FILL, ADAPT needs a capture and a CLEAR, and SOLVE and FILL need c.
 

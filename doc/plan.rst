@@ -135,7 +135,9 @@ The index, the table data and the drive meet at the complex multiplier. The tabl
 Capture
 -------
 
-Capture is armed by the CAPTURE command and records L pairs (2 <= L <= 256, L even, from ``CAP_LEN``). The x window opens at burst sample ``CAP_OFFSET`` (counting from 0 at the first sample) of the first accepted burst whose TX_ON packet follows the CAPTURE packet, and takes L consecutive cycles. Pair i holds x(i), the word that entered the forward path in that cycle (zero where it was not a valid sample). The y window opens ``CAP_DELAY`` cycles (0 to 1023) after the x window and takes L consecutive cycles of the observation input, a word with ``obs_valid`` low being stored as zero. Both windows count pin cycles: y(i) is the word on ``obs_*`` ``CAP_DELAY`` cycles after the cycle in which x(i) was on ``smp_*``. If the burst ends before its sample ``CAP_OFFSET``, the capture stays armed for the next burst. Capture completes when the y window closes.
+Capture is armed by the CAPTURE command and records L pairs (2 <= L <= 256, L even, from ``CAP_LEN``). The x window opens at burst sample ``CAP_OFFSET`` (counting from 0 at the first sample) of the first accepted burst whose TX_ON packet follows the CAPTURE packet, and takes L consecutive cycles. Pair i holds x(i), the word that entered the forward path in that cycle (zero where it was not a valid sample). The y window opens ``CAP_DELAY`` cycles (0 to 1023) after the x window and takes L consecutive cycles of the observation input, a word with ``obs_valid`` low being stored as zero. Both windows count pin cycles: y(i) is the word on ``obs_*`` ``CAP_DELAY`` cycles after the cycle in which x(i) was on ``smp_*``. If the burst ends before its sample ``CAP_OFFSET``, the capture stays armed for the next burst. Once open, neither window stops or waits: a gap in the burst, or a cycle after its last sample, gives x(i) = 0 for that cycle, so pair i always holds the two words that stood ``CAP_DELAY`` cycles apart at the pins, and every later pair stays aligned. Capture completes when the y window closes.
+
+For example, with ``CAP_OFFSET`` 0 and ``CAP_DELAY`` 20, let ``smp_valid`` be low in burst cycle 100. Then x(100) = 0, y(100) is the observation word of burst cycle 120, and x(101) is the sample of burst cycle 101.
 
 The 256 x 64 SRAM holds x in words 0 to 127 and y in words 128 to 255, two samples a word: sample 2w in bits 31:0 and sample 2w + 1 in bits 63:32, each with I in the low half and Q in the high half. Each stream completes a word every second cycle, and a one-word holding register on y delays its write by one cycle when both complete in the same cycle, so the single port is enough.
 
@@ -205,7 +207,7 @@ R is upper triangular, N x N, with a real diagonal. z has N entries. The row (a_
 3. AV: CV(r_jj, m) with ``RLS_SCALE`` gives the new r_jj and the angle word A_j.
 4. AR: for every k > j, CR(re r_jk, re a_k, A_j) gives the new re r_jk (``RLS_SCALE``) and re a_k (K_INV), and CR(im r_jk, im a_k, A_j) the imaginary parts alike. z_j and e are treated as r_jN and a_N.
 
-A vector that already lies on the positive x axis gives a zero direction word, and its rotations pass their inputs unchanged. So a zero a_j (a peak branch at low drive, for example) leaves the row as it is, and the angle vectoring (r_jj, 0) that follows leaves row j of R and z exactly as they were, without the forgetting factor. Without that exact bypass the vectoring of (r_jj, 0) would turn by its residual angle, about 2^-19, and over 24 unexcited rows move an unexcited coefficient by some hundreds of LSB when ``RLS_DELTA`` is 0.25. Column j + 1 can start once its own element a_j+1 has left step 4, so one column costs a phase vectoring, an angle vectoring and one rotation, about 80 cycles. At N = 12 a row costs about 1,000 cycles when steps overlap and about 1,300 when each column drains first, against the limit of 2,000 cycles a pair.
+A vector that already lies on the positive x axis gives a zero direction word, and its rotations pass their inputs unchanged. The forgetting factor is part of the output scale, so it is skipped along with the rotation, and the pivot r_jj of a column that no row excites stays exactly sqrt(delta), however many rows and captures pass before SOLVE. So a zero a_j (a peak branch at low drive, for example) leaves the row as it is, and the angle vectoring (r_jj, 0) that follows leaves row j of R and z exactly as they were, without the forgetting factor. Without that exact bypass the vectoring of (r_jj, 0) would turn by its residual angle, about 2^-19, and over 24 unexcited rows move an unexcited coefficient by some hundreds of LSB when ``RLS_DELTA`` is 0.25. Column j + 1 can start once its own element a_j+1 has left step 4, so one column costs a phase vectoring, an angle vectoring and one rotation, about 80 cycles. At N = 12 a row costs about 1,000 cycles when steps overlap and about 1,300 when each column drains first, against the limit of 2,000 cycles a pair.
 
 Solve
 ~~~~~
