@@ -243,7 +243,7 @@ The control unit parses configuration packets from the sample input while transm
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer and a three-stage registered fan-out, so every register sees a synchronous reset five cycles after ``rst_n`` falls and leaves it five cycles after ``rst_n`` rises. Reset clears every register but the two unreset flags that sample ``smp_valid`` for framing, and the five flops that carry the reset itself. The SRAM contents survive but are stale, and validity flags in registers guard them. The interface specification gives the cycles at the ports.
+``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer and a three-stage registered fan-out, so every register sees a synchronous reset five cycles after ``rst_n`` falls and leaves it five cycles after ``rst_n`` rises. Reset clears every register but the 18 flags that sample ``smp_valid`` for framing (the idle history of the last 16 cycles), and the five flops that carry the reset itself. The SRAM contents survive but are stale, and validity flags in registers guard them. The interface specification gives the cycles at the ports.
 
 Clocking
 --------

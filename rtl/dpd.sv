@@ -81,6 +81,7 @@ module dpd
   logic [SW-1:0] word_i;
   logic [SW-1:0] word_q;
   logic          word_after_idle;
+  logic          word_after_gap;
   logic          obs_valid_r;
   logic [SW-1:0] obs_i_r;
   logic [SW-1:0] obs_q_r;
@@ -100,6 +101,7 @@ module dpd
     .word_i         (word_i),
     .word_q         (word_q),
     .word_after_idle(word_after_idle),
+    .word_after_gap (word_after_gap),
     .obs_valid_r    (obs_valid_r),
     .obs_i_r        (obs_i_r),
     .obs_q_r        (obs_q_r)
@@ -153,6 +155,7 @@ module dpd
     .word_i         (word_i),
     .word_q         (word_q),
     .word_after_idle(word_after_idle),
+    .word_after_gap (word_after_gap),
     .sts_valid      (sts_valid),
     .sts_data       (sts_data),
     .sts_ready      (sts_ready),

@@ -16,6 +16,7 @@ module dpd_control
   input  logic [SW-1:0]             word_i,
   input  logic [SW-1:0]             word_q,
   input  logic                      word_after_idle,
+  input  logic                      word_after_gap,
   output logic                      sts_valid,
   output logic [15:0]               sts_data,
   input  logic                      sts_ready,
@@ -117,7 +118,19 @@ module dpd_control
   logic       room;
   logic       dropped;
 
-  assign header = state == PARSE_IDLE && word_valid && word_after_idle;
+  // Framing after reset. Reset may have cut a burst whose source goes on sending, and one idle cycle
+  // is then no proof of a packet boundary, so the first header must follow a longer idle stretch.
+  logic framed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      framed <= 1'b0;
+    end else if (word_after_gap) begin
+      framed <= 1'b1;
+    end
+  end
+
+  assign header = state == PARSE_IDLE && word_valid && word_after_idle && (framed || word_after_gap);
   assign opcode = word_i[15:12];
   assign length = word_i[11:0];
   assign op_write = opcode == OP_WRITE;

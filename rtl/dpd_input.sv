@@ -16,6 +16,7 @@ module dpd_input
   output logic [SW-1:0] word_i,
   output logic [SW-1:0] word_q,
   output logic          word_after_idle,
+  output logic          word_after_gap,
   output logic          obs_valid_r,
   output logic [SW-1:0] obs_i_r,
   output logic [SW-1:0] obs_q_r
@@ -34,13 +35,17 @@ module dpd_input
     end
   end
 
-  // These two flags are never reset. A header may follow an idle cycle that fell inside
-  // reset, so they keep sampling smp_valid while the rest of the block is held.
-  logic valid_at_pin;
+  // Idle history of smp_valid. These flags are never reset, because the idle stretch that the first
+  // header after reset needs may begin while the block is held in reset. word_after_gap marks a word
+  // that follows GAP_LIMIT + 1 idle cycles, longer than any gap inside a burst or packet.
+  logic                 valid_at_pin;
+  logic [GAP_LIMIT-1:0] idle_history;
 
   always_ff @(posedge clk) begin
     valid_at_pin <= smp_valid;
+    idle_history <= {idle_history[GAP_LIMIT-2:0], !valid_at_pin};
     word_after_idle <= !valid_at_pin;
+    word_after_gap <= !valid_at_pin && &idle_history;
   end
 
   // observation port registers

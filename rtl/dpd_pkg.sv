@@ -6,6 +6,7 @@ package dpd_pkg;
   localparam int TABLES = 2 * TERMS;
   localparam int NCOEF = 6 * TERMS;
   localparam int FWD_LATENCY = 16;
+  localparam int GAP_LIMIT = 15;
 
   // widths
   localparam int SW = 16;
