@@ -71,6 +71,13 @@ export POST_CTS_TCL = $(FLOW_SETTINGS)/cts_done.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Routing
+# The routing stage drops the repair margins above, so the ECO after
+# detailed routing gets its own copies.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/eco.tcl
+export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/final_done.tcl
