@@ -1,0 +1,94 @@
+Luganville-DPD integration notes
+================================
+
+``dpd`` is a flat ASAP7 hard macro of 176.688 x 127.440 um with one clock, ``clk``, at 813.8 ps (1228.8 MHz). The chip carries one copy for each transmit chain. These notes give what the chip team needs to place, route and time it. What the ports carry is in the Luganville-DPD interface specification, and the floorplan and clocking in the Luganville-DPD specification (Floorplan, Clocking).
+
+The views come from the routed layout at the frozen RTL, which is not signed off yet. Its open items are listed in the project's overview (Luganville-DPD, Status).
+
+Views
+-----
+
+``make handoff`` writes the views from the flow's finished results into ``build/flow/handoff`` (``HANDOFF_DIR`` moves them). It does not rebuild the layout, and fails if the layout is not finished. ``make signoff`` builds the layout first and then writes them.
+
+==================== ===================================================================
+file                 contents
+==================== ===================================================================
+``dpd.gds``          the merged layout, standard cells included
+``dpd.lef``          abstract: pins, supply pins and blockages
+``dpd_ss.lib``       timing model at SS, 0.63 V, 100 C
+``dpd_ff.lib``       timing model at FF, 0.77 V, 0 C
+``dpd.v``            routed netlist, without taps, fill and decaps
+``dpd_ss.spef``      extracted parasitics of the routed netlist, SS
+``dpd_ff.spef``      extracted parasitics of the routed netlist, FF
+``dpd_func.sdc``     the block's constraints in mode ``func`` (813.8 ps)
+``dpd_shift.sdc``    the block's constraints in mode ``shift`` (5 ns)
+==================== ===================================================================
+
+Each timing model is written in a session that has only its own corner's libraries loaded, because a session with both corners gives the fast model the slow clock-to-output delays. ASAP7 has one set of extraction rules, so both SPEF files hold the same parasitics. They match the flow's own extraction net for net. The netlist leaves out cells without logic, as a netlist for timing and simulation usually does. The GDS holds them for LVS.
+
+``make handoff`` then reads the views back: the port list of the netlist, the LEF and both models against the interface specification (Ports), the pin edges, the supply pins and blockages of the LEF, and both SPEF files against the flow's extraction. On the frozen-RTL layout every check passed, and the whole target took 40 s.
+
+Pins
+----
+
+The 186 signal pins sit on the die edge, 24 nm wide and 84 nm deep, on M4 on the west and east edges and on M5 on the south and north edges.
+
+=========================================================== ====== ===== ==============================
+pins                                                        edge   layer span along the edge (um)
+=========================================================== ====== ===== ==============================
+``smp_valid``, ``smp_i``, ``smp_q``                         west   M4    y 102.6 to 123.3
+``sts_ready``, ``sts_valid``, ``sts_data``                  west   M4    y 91.0 to 102.0
+``rst_n``                                                   west   M4    y 90.3
+``main_valid``, ``main_i``, ``main_q``                      east   M4    y 65.2 to 123.8
+``tx_en``                                                   east   M4    y 63.7
+``peak_valid``, ``peak_i``, ``peak_q``                      east   M4    y 3.6 to 62.2
+``obs_valid``, ``obs_i``, ``obs_q``                         south  M5    x 28.0 to 61.0
+``scan_in``, ``scan_en``                                    north  M5    x 71.3 to 87.3
+``clk``                                                     north  M5    x 88.3
+``scan_out``                                                north  M5    x 89.3 to 104.4
+=========================================================== ====== ===== ==============================
+
+Every input but ``sts_ready`` and ``rst_n`` goes straight to a flop, and every output comes straight from one. ``rst_n`` is asynchronous and enters a two-flop synchronizer.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9 only. Each has 16 vertical stripes, 1.5 um wide at a pitch of 10.8 um, with ``VSS`` from x = 5.41 um and ``VDD`` from x = 8.01 um. They run from y = 2.151 to 125.289 um, inside the die, since the core keeps a margin of 2.16 um. The chip's grid joins them on M9. Inside the block the supply uses M1 and M2 rails, M5 and M6 stripes and a mesh on M8 and M9.
+
+The block's own static drop adds to that of the chip's grid. In the first whole sign-off run, on the layout before the RTL freeze, it was 3.84% on ``VDD`` and 3.44% on ``VSS`` against a limit of 3%. That figure is an estimate, since it rests on the SRAMs' power figures.
+
+Blockages and layers
+--------------------
+
+Signals inside the block use M1 to M7, and supply M8 and M9. The LEF blocks M1 to M8 over the whole outline, so the chip routes no signal across the block. M9 is left free between the supply stripes. The LEF also blocks the LVT and SLVT implant layers over the outline.
+
+Clock
+-----
+
+The models count the block's own clock tree into every arc, from an ideal edge at ``clk`` and with no driver at the ports, so the chip's timing adds its own driver. They carry the block's 5% derates (10% on the SRAMs' arcs), so the chip should not derate the ``dpd`` cell again.
+
+========================================================= ================= =================
+figure (ideal edge at ``clk``, least load)                SS                FF
+========================================================= ================= =================
+clock tree, earliest clock pin                            50.1 ps           33.4 ps
+clock tree, latest clock pin                              256.1 ps          152.2 ps
+mean clock arrival at the flops (sign-off, frozen RTL)    247 ps            146 ps
+clock to output, ``main_i[0]``                            325.2 ps          190.3 ps
+setup and hold, ``smp_i[0]``, rising data                 -80.7 and 139.7   -55.1 and 86.2
+minimum period                                            798.9 ps          461.6 ps
+========================================================= ================= =================
+
+Setup and hold are in ps, counted from the edge at ``clk``. The setup figure is negative because the block's tree delays the edge at its flops.
+
+The earliest pins are the clock-enable flops beside the four root gates at the centre of the die. The chip's tree should reach ``clk`` about one mean arrival earlier than the flops that exchange data with the block, because the port budgets in the block's constraints count from that mean (Luganville-DPD specification, Budgets).
+
+Each output has two clock-to-output arcs. The one with ``sdf_cond`` holds the early delays, for hold, and the other the late ones, for setup.
+
+The models are written from the ``func`` constraints without their driver lines and with ``scan_en`` left free, so they also hold the arcs of the scan ports. In mode ``func`` the chip holds ``scan_en`` low by case analysis. Their arcs do not depend on the period, so they serve mode ``shift`` too.
+
+The SDC files are the block's constraints for flat timing of the chip, with ``dpd.v`` and a SPEF read with ``read_spef -path``. Times are in ps and loads in fF. They source ``sdc.tcl`` of the installed sign-off command, and propagate the clock when the Tcl variable ``clock_tree_built`` is 1.
+
+Estimates
+---------
+
+The six SRAMs (four ``fakeram7_64x28``, one ``fakeram_256x64``, one ``fakeram_256x128``) have typical-only Liberty views, which serve both corners with a 10% derate. Every figure on a path through them, the models' minimum period included, is therefore an estimate. So are the power and the drop, which rest on the SRAMs' power figures. The kit has no layout for these memories, so they are empty cells in ``dpd.gds`` and the chip's merge must put real memories in their place.

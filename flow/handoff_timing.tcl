@@ -1,0 +1,55 @@
+# Parasitics and timing model of the routed design at one corner
+
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set out $::env(HANDOFF_DIR)
+set view dpd_[string tolower $corner]
+
+# Libraries of this corner only
+# With a second corner loaded, the model of the fast corner gets the slow
+# clock-to-output, which would hide hold misses at the chip's top.
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+  }
+  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+}
+foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(DB)
+
+# Extraction
+# ASAP7 has one set of extraction rules, so both corners get the same
+# parasitics, as in the flow's final report.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$view.spef
+
+# Constraints without drivers
+# The model would otherwise count the clock driver's delay into every arc, and
+# the chip's top adds its own driver again. Scan enable stays free, as in the
+# flow, so that the model also holds the scan ports' arcs.
+set sdc [open $::env(SDC)]
+set lines [split [read $sdc] "\n"]
+close $sdc
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] == [llength $lines]} {
+  error "no set_driving_cell line found in $::env(SDC)"
+}
+set model_sdc $out/logs/model_[file tail $::env(SDC)]
+set sdc [open $model_sdc w]
+puts $sdc [join $kept "\n"]
+close $sdc
+
+set ::clock_tree_built 1
+set ::env(SCAN_FREE) 1
+read_sdc $model_sdc
+
+# Parasitics after the SDC's loads
+read_spef $out/$view.spef
+
+report_checks -path_delay max -format end -group_path_count 1
+report_checks -path_delay min -format end -group_path_count 1
+
+write_timing_model -library_name $view -cell_name dpd $out/$view.lib
