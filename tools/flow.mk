@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
   NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route gds layout-image signoff flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
+.PHONY: synth floorplan place cts route gds layout-image handoff signoff signoff-only flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its key file holds a hash of them and is rewritten only when that
@@ -236,8 +236,49 @@ layout-image: gds
 	  || { tail -20 $(FLOW_BUILD)/layout_image.log; exit 1; }
 	convert $(FLOW_BUILD)/layout.png -resize 560x -colors 64 doc/layout.png
 
+# Hand-off views of the routed design
+# They are taken from the flow's results as they stand, with no dependence
+# on the stages, so that a change of the RTL never rebuilds a finished
+# layout just for its views. make signoff builds the layout first.
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+HANDOFF_RESULTS = $(addprefix $(RESULTS)/6_final.,odb gds v spef)
+
+handoff:
+	@for file in $(HANDOFF_RESULTS); do \
+	  test -f $$file || { echo "handoff FAIL no $$file, so the layout is not finished (make gds)"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF_DIR)/logs
+	rm -f $(addprefix $(HANDOFF_DIR)/,dpd.gds dpd.lef dpd.v dpd_ss.lib dpd_ff.lib dpd_ss.spef dpd_ff.spef dpd_func.sdc dpd_shift.sdc)
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/dpd.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
+	cp constraints/func.sdc $(HANDOFF_DIR)/dpd_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/dpd_shift.sdc
+	DB=$(abspath $(RESULTS))/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/handoff_abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
+	for corner in SS FF; do \
+	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) DB=$(abspath $(RESULTS))/6_final.odb SDC=constraints/func.sdc \
+	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(LAYPNR) -threads $(THREADS) -exit flow/handoff_timing.tcl \
+	    > $(HANDOFF_DIR)/logs/timing_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_$$corner.log; exit 1; }; \
+	done
+	HANDOFF_DIR=$(HANDOFF_DIR) INTERFACE=doc/interface.rst FLOW_SPEF=$(RESULTS)/6_final.spef \
+	  tclsh scripts/check_handoff.tcl > $(HANDOFF_DIR)/logs/check.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_DIR)/logs/check.log; exit $$status
+	ls -l $(HANDOFF_DIR)
+
 # Whole sign-off of the routed design, both modes and every corner
+# After the layout, the hand-off views, the own checks and the sign-off
+# command each run even where an earlier one fails, so that one run shows
+# every miss. The target fails if any of them does.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-signoff: gds
-	$(SIGNOFF) run signoff/dpd.toml --out $(SIGNOFF_OUT) -j 4
+signoff:
+	$(MAKE) --no-print-directory gds
+	status=0; \
+	for step in handoff checks signoff-only; do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-only:
+	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j 4
