@@ -86,7 +86,7 @@ Each output has two clock-to-output arcs. The one with ``sdf_cond`` holds the ea
 
 The models are written from the ``func`` constraints without their driver lines and with ``scan_en`` left free, so they also hold the arcs of the scan ports. In mode ``func`` the chip holds ``scan_en`` low by case analysis. Their arcs do not depend on the period, so they serve mode ``shift`` too.
 
-The SDC files are the block's constraints for flat timing of the chip, with ``dpd.v`` and a SPEF read with ``read_spef -path``. Times are in ps and loads in fF. They source ``sdc.tcl`` of the installed sign-off command, and propagate the clock when the Tcl variable ``clock_tree_built`` is 1.
+The SDC files are the block's constraints for flat timing of the chip, with ``dpd.v`` and a SPEF read with ``read_spef -path``. Times are in ps and loads in fF. They are written out in full from the routed design, so they need no other file. The port delays count from the clock pin of the flop whose arrival lies nearest the mean (``-reference_pin``), which is how the block's own constraints place the budgets at the mean clock arrival.
 
 Estimates
 ---------
