@@ -203,7 +203,7 @@ $(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/cts.key
 cts: $(FLOW_BUILD)/cts.done
 
 # Global and detailed routing, with filler cells
-ROUTE_INPUTS = $(FLOW_BUILD)/cts.key
+ROUTE_INPUTS = $(FLOW_BUILD)/cts.key flow/eco.tcl
 
 $(FLOW_BUILD)/route.key: $(FLOW_BUILD)/cts.done FORCE
 	$(call content_key,$(ROUTE_INPUTS),$(LAYPNR) --version)
@@ -251,8 +251,12 @@ handoff:
 	rm -f $(addprefix $(HANDOFF_DIR)/,dpd.gds dpd.lef dpd.v dpd_ss.lib dpd_ff.lib dpd_ss.spef dpd_ff.spef dpd_func.sdc dpd_shift.sdc)
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/dpd.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
-	cp constraints/func.sdc $(HANDOFF_DIR)/dpd_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/dpd_shift.sdc
+	for mode in func shift; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DB=$(abspath $(RESULTS))/6_final.odb SPEF=$(abspath $(RESULTS))/6_final.spef \
+	    SDC=constraints/$$mode.sdc OUT=$(abspath $(HANDOFF_DIR))/dpd_$$mode.sdc \
+	    $(LAYPNR) -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	done
 	DB=$(abspath $(RESULTS))/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/handoff_abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
