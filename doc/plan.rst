@@ -314,7 +314,7 @@ clock insertion, mean at SS                          250 ps                     
 port registers around the mean                       40.7 ps                        5% of the period
 ==================================================== ============================== =====================================================================
 
-The outline at the frozen RTL (``TERMS`` = 2, commit e8b561b) is worked out below. The die adds a 2.16 um margin around the core, so that only the M9 stripes reach the die edge as power pins.
+The outline at the frozen RTL (``TERMS`` = 2, commit e8b561b) is worked out below. The die adds a 2.16 um margin around the core. The supply stripes, the M9 power pins among them, end at the core's edge, so only the signal pins reach the die edge.
 
 ================================================== ===================================
 quantity                                           value
