@@ -16,6 +16,14 @@ package dpd_tb_pkg;
   // writes 256 table entries, so nothing finishes within 60 cycles of its acceptance.
   localparam int MIN_BUSY = 60;
 
+  // An ADAPT puts at least a phase and an angle vectoring per column of every row through the one
+  // rotation unit, which takes one operation a cycle.
+  localparam int MIN_ROW_CYCLES = 2 * NCOEF;
+
+  // Longest run of idle cycles inside a burst or packet. After reset the first header must follow
+  // one more than this.
+  localparam int GAP_LIMIT = 15;
+
   // status sources
   localparam int SRC_PARSER = 0;
   localparam int SRC_BURST = 1;
@@ -197,6 +205,9 @@ package dpd_tb_pkg;
     int quiet_through;
     int judge_from;
     bit prev_valid;
+    int idle_run;
+    bit framed;
+    int ignored_words;
 
     // forward path
     branch_word_t expect_out[int];
@@ -248,6 +259,7 @@ package dpd_tb_pkg;
     bit adp_busy;
     int adp_cmd;
     int adp_accept;
+    int adp_least;
     int adp_done;
     bit adp_range;
     bit range_cleared;
@@ -288,6 +300,8 @@ package dpd_tb_pkg;
       quiet_through = 0;
       judge_from = 6;
       prev_valid = 0;
+      idle_run = 0;
+      ignored_words = 0;
       tx_from = 1;
       tx_to = 0;
       bursts_accepted = 0;
@@ -323,6 +337,7 @@ package dpd_tb_pkg;
     // everything that reset clears
     function void clear_state();
       pstate = P_IDLE;
+      framed = 0;
       pk_op = 0;
       pk_len = 0;
       pk_addr = 0;
@@ -350,6 +365,7 @@ package dpd_tb_pkg;
       adp_busy = 0;
       adp_cmd = 0;
       adp_accept = 0;
+      adp_least = 0;
       adp_range = 0;
       range_cleared = 0;
       cap_state = CAP_IDLE;
@@ -388,7 +404,7 @@ package dpd_tb_pkg;
     function bit adapter_busy(int h, string what);
       if (!adp_busy)
         return 0;
-      if (h + FEW > adp_accept + MIN_BUSY)
+      if (h + FEW > adp_least)
         unsure(what, h);
       return 1;
     endfunction
@@ -507,7 +523,7 @@ package dpd_tb_pkg;
       // A running command may drop the flags that it rewrites, and raises them only on completion.
       if (adp_busy) begin
         value[5] = 1;
-        ending = h + FEW > adp_accept + MIN_BUSY;
+        ending = h + FEW > adp_least;
         if (ending)
           mask[5] = 0;
         if (adp_cmd == OP_FILL && (tables_valid || ending))
@@ -606,7 +622,7 @@ package dpd_tb_pkg;
         sticky_unknown &= ~data[4:0];
         if (data[STICKY_BADPKT] && c <= badpkt_from + FEW)
           sticky_unknown[STICKY_BADPKT] = 1;
-        if (data[STICKY_RANGE] && adp_busy && adp_cmd == OP_SOLVE && c + FEW > adp_accept + MIN_BUSY)
+        if (data[STICKY_RANGE] && adp_busy && adp_cmd == OP_SOLVE && c + FEW > adp_least)
           range_cleared = 1;
         return;
       end
@@ -750,11 +766,13 @@ package dpd_tb_pkg;
       adp_busy = 1;
       adp_cmd = op;
       adp_accept = c;
+      adp_least = c + MIN_BUSY;
       range_cleared = 0;
       case (op)
         OP_ADAPT: begin
           model.adapt(cap_xi, cap_xq, cap_yi, cap_yq, cap_from_start);
           adapt_rows = cap_from_start ? cap_xi.size() : cap_xi.size() - 2;
+          adp_least += adapt_rows * MIN_ROW_CYCLES;
         end
         OP_SOLVE:
           adp_range = model.solve_update();
@@ -910,15 +928,24 @@ package dpd_tb_pkg;
 
       if (rst_low[(c + 3) % 8]) begin
         apply_reset(c);
-        prev_valid = valid;
+        count_idle(valid);
         cycle++;
         return;
       end
 
+      // Reset may have cut a burst whose source goes on, so after it the parser waits for a run
+      // longer than any gap, and reset cycles count towards that run.
+      if (idle_run > GAP_LIMIT)
+        framed = 1;
+
       case (pstate)
         P_IDLE: begin
-          if (valid && !prev_valid)
+          if (valid && !prev_valid && framed)
             header(c, wi, wq);
+          else if (valid && !framed) begin
+            ignored_words++;
+            note("word ignored before the first idle run after reset");
+          end
         end
         P_PACKET: begin
           if (valid)
@@ -935,11 +962,16 @@ package dpd_tb_pkg;
             pstate = P_IDLE;
         end
       endcase
-      prev_valid = valid;
+      count_idle(valid);
 
       if (cap_state == CAP_WINDOW && c == cap_y_close)
         capture_close(c);
       cycle++;
+    endfunction
+
+    function void count_idle(bit valid);
+      prev_valid = valid;
+      idle_run = valid ? 0 : idle_run + 1;
     endfunction
 
     // checks of one cycle's outputs

@@ -300,10 +300,54 @@ package dpd_tests_pkg;
       rst_level = 1;
     endtask
 
+    // reset held with one valid word in its cycle at, which the block does not take
+    task reset_with_word(int length, int at);
+      for (int n = 0; n < length; n++) begin
+        rst_level = 0;
+        step(n == at, {4'(OP_READ), 12'd1}, 16'(A_ID));
+      end
+      rst_level = 1;
+    endtask
+
+    // Burst words from a source that does not know it was cut off. Gaps run up to GAP_LIMIT idle
+    // cycles, the valid words would parse as WRITE and TX_ON packets, and the last word is valid.
+    task packet_words(int length);
+      int gap;
+      int count;
+      logic [31:0] words[$];
+      int n;
+      n = 0;
+      while (n < length) begin
+        gap = (below(3) == 0) ? GAP_LIMIT : 1 + below(GAP_LIMIT);
+        repeat (gap)
+          words.push_back(32'h0);
+        if (below(3) == 0) begin
+          words.push_back({4'(OP_TX_ON), 12'd1, 16'd0});
+          words.push_back(32'(1 + below(8)));
+        end else begin
+          count = 1 + below(3);
+          words.push_back({4'(OP_WRITE), 12'(count), 16'(A_BP_GS + below(16))});
+          repeat (count)
+            words.push_back(32'h7fff_0000 | 32'(below(65536)));
+        end
+        while (words.size() > 0 && n < length) begin
+          if (words[0] == 32'h0 && n < length - 1)
+            idle(1);
+          else
+            send_data(words[0] != 32'h0 ? words[0] : 32'h7fff_0000);
+          void'(words.pop_front());
+          n++;
+        end
+        words.delete();
+      end
+    endtask
+
+    // The first header needs GAP_LIMIT + 1 idle cycles behind it, and the block has seen none
+    // before cycle 0.
     task start();
       rst_level = 0;
       ready_mode = READY_HIGH;
-      idle(10);
+      idle(GAP_LIMIT + 1);
       rst_level = 1;
       idle(5);
       read_regs(A_ID, 4);
@@ -464,21 +508,39 @@ package dpd_tests_pkg;
       clear_and_fill();
       check_tables();
 
-      // reset in mid-burst with the source still sending, and its words looking like packets
+      // Reset in mid-burst with the source still sending. The rest of the burst has gaps of up to
+      // GAP_LIMIT cycles and words that look like packets, and none of it may be taken.
       tx_on(300, 8'h00);
       samples(100, FULL_SCALE);
       pulse_reset(8, FULL_SCALE);
-      samples(240, HEADERS);
-      idle(4);
+      packet_words(192);
+      require(sb.ignored_words > 10, "burst words ignored after reset");
+
+      // A packet after GAP_LIMIT idle cycles is ignored like the burst before it. The first one
+      // after 16 idle cycles is taken.
+      idle(GAP_LIMIT);
+      write_reg(A_BP_GS + 3, 32'h7fff_7fff);
+      idle(GAP_LIMIT + 1);
+      read_regs(A_STATE, 2);
       read_regs(A_ID, 4);
       read_range(A_BP_GS, 16);
       read_range(A_CAP_LEN, 7);
       check_tables();
 
-      // a header in the first cycle after reset
-      pulse_reset(8, NOTHING);
+      // 16 idle cycles before the header in cycle s + 5, reset cycles included
+      reset_with_word(20, 20 - 12);
       idle(5);
       read_regs(A_ID, 4);
+      wait_idle(200);
+      require(sb.framed, "header 16 idle cycles after a word in reset");
+
+      // 15 idle cycles are not enough
+      reset_with_word(20, 20 - 11);
+      idle(5);
+      read_regs(A_ID, 4);
+      require(!sb.framed, "header 15 idle cycles after a word in reset");
+      idle(GAP_LIMIT + 1);
+      read_regs(A_ID, 2);
       wait_idle(200);
 
       // a word in the last reset cycle hides the header after it
@@ -486,7 +548,7 @@ package dpd_tests_pkg;
       idle(4);
       step(1, 16'h1234, 16'h5678);
       step(1, 16'h2004, 16'h0000);
-      idle(2);
+      idle(GAP_LIMIT + 1);
       read_regs(A_ID, 2);
       wait_idle(200);
 
@@ -540,7 +602,7 @@ package dpd_tests_pkg;
       for (int k = 0; k < 10; k++)
         send_data(rand32());
       pulse_reset(8, NOTHING);
-      idle(5);
+      idle(GAP_LIMIT + 1 - 8);
       command(OP_FILL);
       read_range(A_COEF, COEF_WORDS);
       read_regs(A_STATE, 2);
@@ -573,6 +635,47 @@ package dpd_tests_pkg;
       wait_idle(300);
       require(sb.cap_valid, "capture after short resets");
       run_command(OP_ADAPT, 20000);
+      run_command(OP_SOLVE, 20000);
+      check_coefficients();
+      run_command(OP_FILL, 5000);
+      check_tables();
+      burst(40, FULL_SCALE);
+
+      // After reset, c written by packet allows FILL and TX_ON. ADAPT and SOLVE stay refused
+      // until CLEAR, because R and z in the adapter SRAM are left from before the reset.
+      pulse_reset(8, NOTHING);
+      idle(GAP_LIMIT + 1);
+      configure();
+      coef.delete();
+      for (int j = 0; j < NCOEF; j++) begin
+        coef.push_back(32'((j % (3 * TERMS) == 0 ? 4194304 : 0) + below(200001) - 100000));
+        coef.push_back(32'(below(200001) - 100000));
+      end
+      write_regs(A_COEF, coef);
+      read_regs(A_STATE, 1);
+      command(OP_ADAPT);
+      command(OP_SOLVE);
+      run_command(OP_FILL, 5000);
+      require(sb.c_valid && !sb.rz_valid && sb.tables_valid, "FILL from coefficients written after reset");
+      check_tables();
+      capture_setup(16, LATENCY + PA_DELAY, 4);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(60, FULL_SCALE);
+      wait_idle(500);
+      require(sb.cap_valid, "capture after reset without CLEAR");
+      command(OP_ADAPT);
+      command(OP_SOLVE);
+      read_regs(A_STATE, 1);
+      wait_idle(300);
+      require(!sb.adp_busy && !sb.rz_valid, "ADAPT and SOLVE without R and z");
+
+      // CLEAR, the same coefficients again, and a whole adapter loop
+      run_command(OP_CLEAR, 2000);
+      write_regs(A_COEF, coef);
+      read_regs(A_STATE, 1);
+      run_command(OP_ADAPT, 30000);
+      require(sb.adapt_rows == 14, "ADAPT after CLEAR and a coefficient packet");
       run_command(OP_SOLVE, 20000);
       check_coefficients();
       run_command(OP_FILL, 5000);
@@ -701,6 +804,53 @@ package dpd_tests_pkg;
       read_range(A_BP_GS, 4);
       write_reg(A_STICKY, 32'h1f);
       read_regs(A_STICKY, 1);
+
+      // Requests in one transmit-off slot while a long ADAPT runs. Commands for the adapter and the
+      // capture are refused and not queued, the writes are refused, and the burst runs on the old
+      // tables and breakpoints.
+      run_command(OP_CLEAR, 2000);
+      capture_setup(128, LATENCY + PA_DELAY, 20);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(180, FULL_SCALE);
+      wait_idle(500);
+      require(sb.cap_valid, "capture of 128 pairs");
+      command(OP_ADAPT);
+      require(sb.adp_busy && sb.adapt_rows == 126, "long ADAPT");
+      command(OP_SOLVE);
+      command(OP_FILL);
+      command(OP_CAPTURE);
+      write_reg(A_COEF + 5, 32'h0012_3456);
+      write_reg(A_BP_GS + 2, 32'h7fff_0000);
+      require(sb.sticky[STICKY_WREFUSED], "writes while ADAPT runs");
+      tx_on(120, 8'h00);
+      samples(120, FULL_SCALE);
+      idle(DRAIN);
+      read_regs(A_STATE, 2);
+      read_range(A_BP_GS, 4);
+      read_regs(A_COEF + 4, 2);
+      require(sb.adp_busy && sb.adp_cmd == OP_ADAPT, "ADAPT still running after the slot");
+      wait_idle(300000);
+
+      // nothing left behind, and ADAPT exact through the SOLVE that follows
+      read_regs(A_STATE, 2);
+      check_coefficients();
+      burst(40, FULL_SCALE);
+      read_regs(A_STATE, 1);
+      run_command(OP_SOLVE, 20000);
+      check_coefficients();
+      write_reg(A_STICKY, 32'h1f);
+
+      // a refused TX_ON during FILL still consumes its burst words
+      command(OP_FILL);
+      tx_on(90, 8'h00);
+      packet_words(90);
+      idle(DRAIN);
+      read_range(A_BP_GS, 16);
+      read_regs(A_STATE, 2);
+      wait_idle(5000);
+      check_tables();
+      burst(40, FULL_SCALE);
       finish();
     endtask
 
@@ -829,8 +979,48 @@ package dpd_tests_pkg;
       run_command(OP_FILL, 5000);
       check_tables();
       burst(40, LOW_LEVEL);
+
+      // Forgetting at lambda = 0.96 over four captures, with the peak gains zero up to index 31 and
+      // the low-load samples below index 24. The peak pivots keep sqrt(delta) through all rows, so
+      // at MU_SHIFT 0 every peak part moves by the last quotient step alone.
+      write_regs(A_BP_GS + 8, {32'h0, 32'h0, 32'h0, 32'h0});
+      write_reg(A_RLS_SCALE, 32'(rls_scale(0.96)));
+      write_reg(A_MU_SHIFT, 32'd0);
+      run_command(OP_CLEAR, 2000);
+      for (int round = 0; round < 4; round++)
+        adapt_round(64, 8 * round, LOW_LEVEL);
+      for (int j = 3 * TERMS; j < NCOEF; j++)
+        if (sb.model.r_re[j][j] != sb.model.rls_delta)
+          sb.fail($sformatf("model pivot of peak column %0d is %0d after forgetting, not sqrt(delta)", j,
+                            sb.model.r_re[j][j]));
+      run_command(OP_SOLVE, 20000);
+      check_near_start(3 * TERMS, NCOEF - 1, 8);
+      check_coefficients();
+
+      // The pivots that the peak columns kept through a low-load capture meet the first rows that
+      // excite them, so a pivot worn down by forgetting shows in the solved coefficients.
+      run_command(OP_CLEAR, 2000);
+      adapt_round(64, 0, LOW_LEVEL);
+      adapt_round(16, 4, FULL_SCALE);
+      run_command(OP_SOLVE, 20000);
+      check_coefficients();
       finish();
     endtask
+
+    task adapt_round(int pairs, int offset, int kind);
+      capture_setup(pairs, LATENCY + PA_DELAY, offset);
+      command(OP_CAPTURE);
+      idle(FEW);
+      burst(offset + pairs + 20, kind);
+      wait_idle(500);
+      require(sb.cap_valid, "capture for an ADAPT");
+      run_command(OP_ADAPT, 2100 * pairs);
+    endtask
+
+    // RLS_SCALE for a forgetting factor, sqrt(lambda) / 1.646760 in units of 1 / 131072
+    function int rls_scale(real lambda);
+      return int'($floor($sqrt(lambda) / 1.646760 * 131072.0 + 0.5));
+    endfunction
 
     task test_history();
       logic [31:0] coef[$];
@@ -879,6 +1069,46 @@ package dpd_tests_pkg;
       tx_on(0, 8'h00, 2);
       idle(2);
       gap_noise = 0;
+      read_regs(A_STICKY, 1);
+
+      // One idle cycle in burst cycle 100 of a 256-pair capture. The windows run through it, so
+      // x(100) is zero and every later pair keeps CAP_DELAY between its two words.
+      write_reg(A_STICKY, 32'h1f);
+      capture_setup(256, LATENCY + PA_DELAY + 1, 0);
+      command(OP_CAPTURE);
+      idle(FEW);
+      gap_noise = 1;
+      tx_on(300, 8'h00);
+      samples(100, FULL_SCALE);
+      step(0, 16'h4000, 16'hc000);
+      samples(199, FULL_SCALE);
+      idle(DRAIN);
+      gap_noise = 0;
+      wait_idle(500);
+      require(sb.cap_valid && sb.cap_xi[100] == 0 && sb.cap_xq[100] == 0, "capture through a gap");
+      run_command(OP_ADAPT, 600000);
+      require(sb.adapt_rows == 256, "ADAPT of 256 pairs");
+      run_command(OP_SOLVE, 20000);
+      check_coefficients();
+
+      // A burst that ends inside the x window, with a discarded word in its drain and a READ after
+      // it, both while the x window is open. Every pair from the burst's end on has x(i) = 0.
+      capture_setup(64, LATENCY + PA_DELAY + 1, 10);
+      command(OP_CAPTURE);
+      idle(FEW);
+      tx_on(40, 8'h00);
+      samples(40, FULL_SCALE);
+      step(1, 16'h1234, 16'h5678);
+      idle(DRAIN - 1);
+      read_regs(A_ID, 1);
+      while (sb.cap_state != CAP_IDLE && sb.cycle < burst_data_cycle + 200)
+        idle(1);
+      wait_idle(500);
+      idle(FEW);
+      require(sb.cap_valid && sb.cap_xi[30] == 0 && sb.cap_xi[47] == 0, "capture past the burst's end");
+      run_command(OP_ADAPT, 100000);
+      run_command(OP_SOLVE, 20000);
+      check_coefficients();
       read_regs(A_STICKY, 1);
       finish();
     endtask
