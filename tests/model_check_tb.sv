@@ -833,6 +833,72 @@ module model_check_tb;
     check(bounded, "peak updates at the last quotient step without peak drive");
   endtask
 
+  // Forgetting at lambda = 0.96 over four captures with the peak drive zero. The peak columns are
+  // never excited, so their pivots keep sqrt(delta) exactly and their rows of R and z stay as CLEAR
+  // wrote them.
+  task automatic test_forgetting();
+    logic signed [15:0] xi[];
+    logic signed [15:0] xq[];
+    logic signed [15:0] yi[];
+    logic signed [15:0] yq[];
+    logic [17:0] scale;
+    bit kept;
+    bit excited;
+    bit out_of_range;
+
+    model.reset();
+    for (int b = 0; b < 2; b++)
+      for (int k = 0; k < 8; k++) begin
+        model.reg_write(16'h0020 + 16'(8 * b + k), 32'(8 * k));
+        model.reg_write(16'h0010 + 16'(8 * b + k), b == 0 ? 32'h8000_0000 : (k < 4 ? 32'h0 : 32'h1770_02ee));
+      end
+    scale = 18'($floor($sqrt(0.96) / 1.646760 * 131072.0 + 0.5));
+    check(scale == 18'd77986, "RLS_SCALE for lambda = 0.96");
+    model.reg_write(16'h0033, 32'd16384);
+    model.reg_write(16'h0034, 32'(scale));
+    model.reg_write(16'h0035, 32'h4000);
+    model.reg_write(16'h0036, 32'd0);
+    model.clear();
+
+    // samples below index 24, where every peak gain is zero
+    xi = new[64];
+    xq = new[64];
+    yi = new[64];
+    yq = new[64];
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 64; s++) begin
+        random_sample(14000, xi[s], xq[s]);
+        yi[s] = 16'(int'(real'(xi[s]) * 0.95));
+        yq[s] = 16'(int'(real'(xq[s]) * 0.95) + 40);
+      end
+      model.adapt(xi, xq, yi, yq, round == 0);
+    end
+
+    kept = 1'b1;
+    for (int j = 3 * TERMS; j < NCOEF; j++) begin
+      if (model.r_re[j][j] != model.rls_delta || model.r_im[j][j] != 0 || model.z_re[j] != 0 || model.z_im[j] != 0)
+        kept = 1'b0;
+      for (int k = j + 1; k < NCOEF; k++)
+        if (model.r_re[j][k] != 0 || model.r_im[j][k] != 0)
+          kept = 1'b0;
+    end
+    excited = 1'b1;
+    for (int j = 0; j < 3 * TERMS; j++)
+      if (model.r_re[j][j] == model.rls_delta)
+        excited = 1'b0;
+    check(kept, "unexcited peak rows of R and z keep their CLEAR values after four captures at lambda = 0.96");
+    check(excited, "every main pivot moves");
+
+    out_of_range = model.solve_update();
+    kept = 1'b1;
+    for (int j = 3 * TERMS; j < NCOEF; j++)
+      if (model.dc_re[j] != 8 || model.dc_im[j] != 8 || model.c_im[j] != 8 ||
+          model.c_re[j] != 24'((j == 3 * TERMS ? 4194304 : 0) + 8))
+        kept = 1'b0;
+    check(kept, "peak parts move by the last quotient step at MU_SHIFT 0");
+    check(!out_of_range, "SOLVE after forgetting without a range flag");
+  endtask
+
   // FILL against the polynomial in real arithmetic, saturation included
   task automatic test_fill();
     logic [27:0] entry;
@@ -888,6 +954,7 @@ module model_check_tb;
     test_qr();
     test_recovery();
     test_zero_pivots();
+    test_forgetting();
     test_fill();
 
     $display("%0d checks, %0d failed", checks, failures);
