@@ -37,7 +37,7 @@ The sample input carries bursts of samples while transmit is on and packets whil
 
 While no burst is running the input is parsed into packets. A valid word is a packet header when the parser is between packets and ``smp_valid`` was low in the cycle before. A valid word that is between packets but follows a valid word is ignored, so the host must leave at least one idle cycle before every packet. That rule restores framing after a refused burst or after a packet that the host cut short. Inside a packet, idle cycles may fall between words.
 
-Inside a burst or a packet, ``smp_valid`` is low for at most 15 consecutive cycles (``GAP_LIMIT``). Reset can cut a burst or a packet anywhere, and the source does not know it, so after reset one idle cycle proves nothing: the next valid word could be the rest of a burst after a short gap. After reset, therefore, the first header must follow at least 16 consecutive cycles with ``smp_valid`` low, and every valid word before such a run is ignored. Cycles in which reset was asserted count towards the run, so a host that keeps the input idle during reset can send its first packet at once. The flags that hold the run sample ``smp_valid`` in every cycle and are never reset. Only a run whose last cycle comes at or after the first cycle in which a word can be taken (s + 4 in Reset below) counts. From that run on, the one-cycle rule above applies again until the next reset. Valid words ignored before it do not set ``DISCARD``. A host that leaves longer gaps inside its bursts or packets still works normally; it only loses this protection.
+Inside a burst or a packet, ``smp_valid`` is low for at most 15 consecutive cycles (``GAP_LIMIT``). Reset can cut a burst or a packet anywhere, and the source does not know it, so after reset one idle cycle proves nothing: the next valid word could be the rest of a burst after a short gap. After reset, therefore, the first header must follow at least 16 consecutive cycles with ``smp_valid`` low, and every valid word before such a run is ignored. Cycles in which reset was asserted count towards the run, so a host that keeps the input idle during reset can send its first packet at once. The flags that hold the run sample ``smp_valid`` in every cycle and are never reset. Only a run that ends in cycle s + 4 or later counts, that is, a run that reaches at least the cycle before the first word that can be taken (see Reset below). From that run on, the one-cycle rule above applies again until the next reset. Valid words ignored before it do not set ``DISCARD``. A host that leaves longer gaps inside its bursts or packets still works normally; it only loses this protection.
 
 Packet words
 ~~~~~~~~~~~~
