@@ -36,6 +36,28 @@ R9    The outline formula and its stated value disagree by 6 points    medium   
       of utilization.                                                           macro area) / 0.53; the 15% growth is expected density.        at the floorplan against 53%)
 R10   The adapter's cycle count left out one dependent pass per        medium   Each column costs a phase vectoring, an angle vectoring and    ``sustained``
       column: a row costs about 1,000 cycles at N = 12, not 700.                one rotation, about 80 cycles. The figure is measured.         (``adapt_cycles_per_pair``)
+R11   ADAPT runs for about 256,000 cycles, and SOLVE, FILL and     high     Commands for the busy adapter are refused, never queued.       ``refuse``
+      TX_ON arrive in one off slot. Queued behind the rotation unit,            CAPTURE is refused while ADAPT runs, and ADAPT while a
+      FILL would start in the middle of the burst and write tables              capture is armed. TX_ON is refused while FILL runs, and
+      that the forward path reads, and SOLVE would read a half-updated          coefficient and breakpoint writes while the adapter is busy.
+      R. CAPTURE during ADAPT would overwrite pairs not yet read.               TX_ON during ADAPT is accepted, since ADAPT uses neither the
+                                                                                input nor the tables.
+R12   After reset the host restores c by packets without CLEAR. The   high     Separate flags for c and for R and z. A coefficient write      ``reset_burst``
+      plan lifted the refusal of ADAPT and SOLVE on that write, so              marks only c valid. ADAPT and SOLVE need R and z valid, which
+      ADAPT rotated new rows into R and z from before the reset.                only CLEAR sets. To restore c and go on adapting, the host
+                                                                                sends CLEAR and then writes c.
+R13   ``smp_valid`` low in burst cycle 100 of a capture. Storing only  medium   Both windows count pin cycles. A gap, or a cycle after the     ``history``
+      accepted samples puts x(101) in pair 100 against y(100), and              burst's last sample, stores x = 0, so every pair stays
+      the remaining 156 pairs are one cycle off.                                aligned.
+R14   With lambda = 0.99, 512 rows at low load shrink an unexcited     high     The forgetting factor is part of the output scale of a         ``pivot``, model check
+      peak pivot from sqrt(delta) to 0.006 sqrt(delta). Vectoring such          rotation, and a bypassed rotation (zero element) skips it,
+      a short vector leaks residual into z, and SOLVE moves the peak            so an unexcited pivot stays exactly sqrt(delta).
+      coefficients by up to 0.2.
+R15   Reset in mid-burst while the source keeps sending. At the first  high     Gaps inside a burst or packet are at most 15 cycles. After     ``reset_burst``
+      gap inside the rest of the burst, the next sample is parsed as a          reset the first header must follow 16 idle cycles, counted
+      header, and its bits can write registers or start a TX_ON.                by unreset flags that include the reset cycles.
 ===== ================================================================ ======== ============================================================== =====================================
+
+R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix.
 
 The kit ships LEF and typical Liberty for fakeram7_64x28; only its Verilog is an empty stub, so the project writes simulation models for all three SRAMs.
