@@ -36,13 +36,13 @@ R9    The outline formula and its stated value disagree by 6 points    medium   
       of utilization.                                                           macro area) / 0.53; the 15% growth is expected density.        at the floorplan against 53%)
 R10   The adapter's cycle count left out one dependent pass per        medium   Each column costs a phase vectoring, an angle vectoring and    ``sustained``
       column: a row costs about 1,000 cycles at N = 12, not 700.                one rotation, about 80 cycles. The figure is measured.         (``adapt_cycles_per_pair``)
-R11   ADAPT runs for about 256,000 cycles, and SOLVE, FILL and     high     Commands for the busy adapter are refused, never queued.       ``refuse``
+R11   ADAPT runs for about 256,000 cycles, and SOLVE, FILL and         high     Commands for the busy adapter are refused, never queued.       ``refuse``
       TX_ON arrive in one off slot. Queued behind the rotation unit,            CAPTURE is refused while ADAPT runs, and ADAPT while a
       FILL would start in the middle of the burst and write tables              capture is armed. TX_ON is refused while FILL runs, and
       that the forward path reads, and SOLVE would read a half-updated          coefficient and breakpoint writes while the adapter is busy.
       R. CAPTURE during ADAPT would overwrite pairs not yet read.               TX_ON during ADAPT is accepted, since ADAPT uses neither the
                                                                                 input nor the tables.
-R12   After reset the host restores c by packets without CLEAR. The   high     Separate flags for c and for R and z. A coefficient write      ``reset_burst``
+R12   After reset the host restores c by packets without CLEAR. The    high     Separate flags for c and for R and z. A coefficient write      ``reset_burst``
       plan lifted the refusal of ADAPT and SOLVE on that write, so              marks only c valid. ADAPT and SOLVE need R and z valid, which
       ADAPT rotated new rows into R and z from before the reset.                only CLEAR sets. To restore c and go on adapting, the host
                                                                                 sends CLEAR and then writes c.
