@@ -284,5 +284,6 @@ signoff:
 	done; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 signoff-only:
-	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j 4
+	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS)
