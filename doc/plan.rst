@@ -293,7 +293,7 @@ The outline is (synthesized cell area with scan flops, plus macro area) / 0.53, 
 - Branch sums, saturation and output registers lie along the east edge, with the outputs spread over its full height.
 - ``clk`` is at the middle of the north edge, with the scan ports on either side of it.
 
-Power uses M1 and M2 rails, M5 and M6 stripes, and a mesh on M8 and M9 whose M9 stripes are the block's power pins. Signals route on M1 to M7. The SRAMs' M4 supply pins join M5 stripes in a macro grid. The static drop limit is 3% per rail at the workload's power, with 4 mW per 64 x 28 SRAM and 6 mW per larger one. Flops and the clock tree use LVT cells, and SLVT cells are used only where a path needs them, at most 35% of the cells.
+Power uses M1 and M2 rails, M5 and M6 stripes, and a mesh on M8 and M9 whose M9 stripes are the block's power pins. Signals route on M1 to M7. The SRAMs' M4 supply pins join M5 stripes in a macro grid. The term tables are only 6 um tall, so the core's M6 stripes, 5.4 um apart, would cross each of them once, and all of a table's current would pass a few M5 to M6 vias. They get a grid of their own: M5 stripes at 1.08 um, four M6 pairs at 1.536 um, and a via stack from each M6 stripe to the M9 stripe above. Over the tables these stacks take the place of the M8 mesh. Every stack from M6 to M9 uses small cuts at 0.114 um in at most six columns, which keeps its M7 pad 0.602 um wide, under the 0.64 um limit of M7, and its V6 cuts 82 nm apart. The static drop limit is 3% per rail at the workload's power, with 4 mW per 64 x 28 SRAM and 6 mW per larger one. Flops and the clock tree use LVT cells, and SLVT cells are used only where a path needs them, at most 35% of the cells.
 
 Budgets
 -------
