@@ -1,7 +1,22 @@
 name,figure,value
-dpd,cell_area_um2,9526.82
+dpd,bench_adapt_cycles_per_pair,995.6
+dpd,bench_fwd_latency_cycles,16
+dpd,bench_idle_end_ns,4418.4
+dpd,bench_idle_start_ns,1162.4
+dpd,bench_load_end_ns,42976.8
+dpd,bench_load_start_ns,2602.4
+dpd,bench_samples_in_per_cycle,1
+dpd,bench_samples_out_per_cycle,2
+dpd,cell_area_um2,9402.47
 dpd,core_area_um2,21221.9
 dpd,die_area_um2,22517.1
-dpd,hold_slack_ns,0.007876
+dpd,excepted_endpoints,4
+dpd,exceptions,6
+dpd,hold_slack_ns,0.007595
+dpd,max_delays_ns,5.8138
 dpd,period_ns,0.8138
-dpd,setup_slack_ns,0.02195
+dpd,power_mw,74.6717
+dpd,setup_slack_ns,0.023951
+dpd,synth_cells,54871
+dpd,timed_endpoints,43870
+dpd,wire_length_um,278018
