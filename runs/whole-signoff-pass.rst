@@ -1,0 +1,46 @@
+Whole sign-off at b189354
+=========================
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` rebuilt the layout from synthesis at commit b189354 (the RTL with the reset framing fix of 5260dc4, the ECO stage of 6ff4b8f and the power grid of 107e2e0), wrote and checked the hand-off views, ran the own checks and then the whole sign-off. It took 79 minutes: 3 for the flow, under 1 for the views, 8 for the own checks and 67 for sign-off on four jobs. It ended::
+
+   SIGNOFF PASS dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO stage found nothing to repair (``ECO routed: setup 17.7 ps, hold 8.4 ps``), and the router ended with no violation.
+
+================================ ====================== ======================
+figure                           first whole sign-off   this run
+                                 (fc2cdcc)              (b189354)
+================================ ====================== ======================
+setup WNS, func, SS              +25.7 ps               +24.0 ps
+hold WNS, func, FF               +8.6 ps                +7.6 ps
+setup WNS, shift, SS             +3,672 ps              +3,673 ps
+mean clock arrival, SS           223 ps                 222.6 ps
+port register skew, SS           9.7 ps                 10.2 ps
+clock slew at registers, TT      62.7 ps (failed)       41.4 ps
+static drop, VDD / VSS           3.84 / 3.44% (failed)  1.83 / 1.41%
+DRC markers outside stock rules  1,561 (failed)         0
+cells (sign-off's count)         -                      54,730
+cell area                        9,461 um2              9,402 um2
+signal wire                      281 mm                 278 mm
+power on the sustained run, TT   75.1 mW                74.7 mW
+================================ ====================== ======================
+
+The own checks in the same run::
+
+   scan PASS 16 chains
+   xprop outputs known from cycle 6, promised 6; cycles 6 to 84: 0 with an unknown output (first -1), 0 not quiet
+   slvt 5168 of 60379 standard cells (LVT 55211, RVT 0), 8.6%, limit 35% PASS
+   idle 1.441 mW against sustained 25.470 mW, standard cells, 5.7%, limit 15% PASS
+   clock insertion mean 202.8 ps, limit 250 ps PASS
+   clock port registers 151 at 150 ports, farthest +7.6 ps from the mean (smp_q[8] at u_input.word_q[8]$_SDFF_PP0_/CLK), limit 40.7 ps PASS
+
+The clock check reads the flow's extraction and gives 202.8 ps, where sign-off's own timing gives a mean arrival of 222.6 ps at SS. Both are under the specification's 250 ps. The tree has 731 buffers and gates, against 849 in the layout before the grid change.
+
+What the passes leave out
+-------------------------
+
+- DRC ran on 47 of the die's 234 windows, as sign-off draws them. 22,081 markers lie in 14 rules that stock blocks break too, and were not judged.
+- The rtl check passed with a note: 1,561 of 32,204 compare points rest on 20,000 random cycles, not a proof. The equivalence proofs of ``make equiv`` (in continuous integration) prove the placed netlist equal to the RTL.
+- The SRAMs have typical-only timing views and no layout. Every path through them, the power and the drop are estimates, and the GDS holds them as empty cells.
+- Four mutants survive (the same as before). The bench's directed tests and the reasons are in the review-cases record and the README.
+- The drop check feeds the 16 M9 pin shapes of each net as ideal supplies, so the chip's own grid drop comes on top.
