@@ -5,6 +5,43 @@ Whole sign-off at b189354
 
    SIGNOFF PASS dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The check lines of the run, in the order they finished::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  grid         7 of 7 items passed, 68 s
+   PASS  structure    6 of 6 items passed, 70 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  lvs          7 of 7 items passed, 306 s
+   PASS  crossings    3 of 3 items passed, 739 s
+   PASS  equiv        6 of 6 items passed, 794 s
+   PASS  macros       15 of 15 items passed, 1222 s
+   PASS  electrical   13 of 13 items passed, 1309 s
+   PASS  parasitics   3 of 3 items passed, 1311 s
+   PASS  slack        36 of 36 items passed, 1314 s
+   PASS  corners      11 of 11 items passed, 1314 s
+   PASS  rtl          7 of 7 items passed, 1384 s
+   PASS  power        3 of 3 items passed, 1646 s
+   PASS  exceptions   3 of 3 items passed, 1979 s
+   PASS  clocks       10 of 10 items passed, 1980 s
+   PASS  constrained  19 of 19 items passed, 1980 s
+   PASS  sdc          20 of 20 items passed, 1980 s
+   PASS  routing      6 of 6 items passed, 1992 s
+   PASS  bench        15 of 15 items passed, 2020 s
+   PASS  ir           2 of 2 items passed, 2369 s
+   PASS  coverage     3 of 3 items passed, 2953 s
+   PASS  gatesim      24 of 24 items passed, 3623 s
+   PASS  drc          3 of 3 items passed, 3650 s
+   PASS  mutants      2 of 2 items passed, 4022 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+
 The ECO stage found nothing to repair (``ECO routed: setup 17.7 ps, hold 8.4 ps``), and the router ended with no violation.
 
 ================================ ====================== ======================
