@@ -48,3 +48,8 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin into the reset unit's two-flop synchronizer"
+
+# The framing fault of design review R15, which the bench must catch
+[[fault]]
+patch = "tests/cases/framing_after_reset.patch"
+fails = "bench"
