@@ -81,3 +81,4 @@ What the passes leave out
 - The SRAMs have typical-only timing views and no layout. Every path through them, the power and the drop are estimates, and the GDS holds them as empty cells.
 - Four mutants survive (the same as before). The bench's directed tests and the reasons are in the review-cases record and the README.
 - The drop check feeds the 16 M9 pin shapes of each net as ideal supplies, so the chip's own grid drop comes on top.
+- The faults check was not applicable in this run, since no project fault was listed. The framing fault of design review R15 was listed afterwards (``tests/cases/framing_after_reset.patch``), and ``signoff run --only faults`` passed on it in 3.5 minutes: the bench failed on the patched copy, as it must.
