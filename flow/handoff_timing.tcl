@@ -8,15 +8,7 @@ set view dpd_[string tolower $corner]
 # Libraries of this corner only
 # With a second corner loaded, the model of the fast corner gets the slow
 # clock-to-output, which would hide hold misses at the chip's top.
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
-  }
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-}
-foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] corner_libraries.tcl]
 read_db $::env(DB)
 
 # Extraction

@@ -9,14 +9,6 @@ foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
   read_lef $platform/lef/$macro.lef
 }
 
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
-  }
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-}
-foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] .. flow corner_libraries.tcl]
 
 read_def $::env(DEF)
