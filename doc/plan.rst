@@ -8,7 +8,7 @@ This document fixes the number formats, the arithmetic and the pipeline. What is
 RTL freeze
 ----------
 
-The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There has been one, at commit 5260dc4: the parser's framing after reset (design review R15), which added 18 unreset flags and one register. The outline is fixed with the freeze:
+The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There has been one, at commit 5260dc4: the parser's framing after reset (design review R15), which took the unreset flags from 2 to 18 and added one register. The outline is fixed with the freeze:
 
 ============================ ===================================================
 quantity                     value
