@@ -16,6 +16,7 @@ frozen-rtl-check    e8b561b  selected checks  +22.0     0         +7.9      -   
 eco-trial           6ff4b8f  detailed route   +15.0     0         +15.0     0          0     -
 power-grid          107e2e0  ir and drc       +17.6     0         +8.4      0          0     -
 whole-signoff-pass  b189354  whole sign-off   +24.0     0         +7.6      0          0     9,402 cells, 56%
+whole-signoff-pass  18f496a  whole sign-off   +24.0     0         +7.6      0          0     9,402 cells, 56%
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.

@@ -82,3 +82,14 @@ What the passes leave out
 - Four mutants survive (the same as before). The bench's directed tests and the reasons are in the review-cases record and the README.
 - The drop check feeds the 16 M9 pin shapes of each net as ideal supplies, so the chip's own grid drop comes on top.
 - The faults check was not applicable in this run, since no project fault was listed. The framing fault of design review R15 was listed afterwards (``tests/cases/framing_after_reset.patch``), and ``signoff run --only faults`` passed on it in 3.5 minutes: the bench failed on the patched copy, as it must.
+
+Repeat at 18f496a
+-----------------
+
+``make signoff THREADS=6``, without ``--record``, ran again at commit 18f496a, which adds the planted fault and shares the Liberty loading of the hand-off and the own checks, with the design unchanged. No stage was rebuilt. It took 85 minutes and ended::
+
+   PASS  faults       1 of 1 items passed, 166 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure equalled the first run's (setup +24.0 ps, hold +7.6 ps, drop 1.83%, 74.7 mW), the record check compared all 23 recorded figures, and the own and hand-off checks passed again with the same figures.
