@@ -92,3 +92,9 @@ min = 2.0
 [[goal]]
 figure = "bench_adapt_cycles_per_pair"
 max = 2000
+
+# outline fixed at RTL freeze: 176.688 x 127.440 um die, 53% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 22517.0
+max = 22517.2
