@@ -1,10 +1,6 @@
-# Die outline from the synthesized cell table
+# Die outline, frozen with the RTL, and the utilization that synthesis gives it
 # usage: tclsh flow/outline.tcl CELL_TABLE LEF... > outline.mk
 
-set utilization 0.53
-set aspect 1.4
-set row_pitch 0.54
-set site_width 0.054
 set margin 2.16
 
 lassign $argv table_file
@@ -55,12 +51,13 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Core at the starting utilization, rounded up to whole row pairs and sites
-# The die adds a margin of eight rows all round. Supply stripes stop at the
-# core, so that only the M9 stripes become pins and no rail reaches the edge.
-set target [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {ceil(sqrt($target / $aspect) / $row_pitch) * $row_pitch}]
-set width [expr {ceil($target / $height / $site_width) * $site_width}]
+# Core frozen with the RTL at commit e8b561b, where the first synthesis gave
+# 53% at 1.4 : 1 on the row and site grid. A later RTL change moves only the
+# utilization, which the floorplan check holds near 53%. The die adds a margin of
+# eight rows all round. Supply stripes stop at the core, so that only the M9
+# stripes become pins and no rail reaches the edge.
+set width 172.368
+set height 123.120
 set utilization_reached [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 set core [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set die [format "0 0 %.3f %.3f" [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
