@@ -8,7 +8,7 @@ This document fixes the number formats, the arithmetic and the pipeline. What is
 RTL freeze
 ----------
 
-The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There has been one, at commit 5260dc4: the parser's framing after reset (design review R15), which took the unreset flags from 2 to 18 and added one register. The outline is fixed with the freeze:
+The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There have been two. At commit 5260dc4 the parser's framing after reset was fixed (design review R15), which took the unreset flags from 2 to 18 and added one register. The second makes SOLVE's linear vectoring an exact division with a rounding last step, so that a zero numerator leaves its coefficient unchanged (design review R16). The outline is fixed with the freeze:
 
 ============================ ===================================================
 quantity                     value
@@ -172,8 +172,10 @@ circular rotation CR(x,y,W) with direction word W: if Z, the iterations are skip
                             Outputs x and y.
 linear rotation LR(x,y,z)   z is 24-bit Q2.22. For each i: if z >= 0, y += x >>> i and z -= 2^(22 - i); otherwise
                             y -= x >>> i and z += 2^(22 - i). Output y, which is y + x z to within 2^-19 x.
-linear vectoring LV(x,y)    q = 0. For each i: if y >= 0, y -= x >>> i and q += 2^(22 - i); otherwise y += x >>> i and
-                            q -= 2^(22 - i). Output q (24-bit Q2.22, no scaling), the quotient y / x.
+linear vectoring LV(x,y)    Defined for x > 0 and abs(y) < 2x. q = 0. For each i: if y >= 0, y = 2 (y - x) and
+                            q += 2^(22 - i); otherwise y = 2 (y + x) and q -= 2^(22 - i). Then round: if y >= 0 and
+                            y - x >= 0, q += 2^3 (q = 2^23 - 2^3 becomes 2^23 - 1); if y < 0 and y + x <= 0,
+                            q -= 2^3. Output q (24-bit Q2.22, no scaling), the quotient y / x.
 =========================== ===============================================================================
 
 Scale constants: K_INV = 79594 (1 / 1.646760, the inverse gain of 20 circular iterations), the register ``RLS_SCALE`` (sqrt(lambda) / 1.646760, 79438 for lambda = 1 - 2^-8), and ONE = 131072. A circular output that belongs to the regression row takes K_INV, one that belongs to R or z takes ``RLS_SCALE``, and a bypassed one (Z set, in vectoring or rotation) takes ONE. Linear rotation outputs take ONE.
@@ -219,7 +221,11 @@ SOLVE back-substitutes R dc = z for j = N - 1 down to 0:
 
 Then c_j = sat_24(c_j + rnd_mu(dc_j)) for every j, part by part, where mu = ``MU_SHIFT`` (0 to 7, and rnd_0 is the identity). Finally R = sqrt(delta) I (r_jj = ``RLS_DELTA``, every other entry zero) and z = 0, exactly as CLEAR writes them.
 
-Because CLEAR and SOLVE leave sqrt(delta) on the diagonal, a column that no capture excites keeps a nonzero pivot, and its update stays at rounding level. Linear vectoring of a zero numerator ends at q = 2^3 (one step of the last iteration), so an unexcited coefficient moves by at most 8 LSB per SOLVE at ``MU_SHIFT`` 0 and not at all from ``MU_SHIFT`` 5 on. The quotient's error grows as the pivot shrinks, roughly 2^22 / r_jj LSB, so ``RLS_DELTA`` should be at least 1.0 (65536).
+Because CLEAR and SOLVE leave sqrt(delta) on the diagonal, a column that no capture excites keeps a nonzero pivot. Its numerator is exactly zero, and so is its update, at every ``MU_SHIFT``: a SOLVE with nothing captured leaves c exactly as it was, however often it is repeated.
+
+Linear vectoring is a plain non-restoring division. The remainder is doubled at every step instead of shifting the divisor, so it stays exact, and after the 20 quotient digits (an odd multiple of 2^3) it tells on which side of the two neighbouring midpoints y / x lies. The last step rounds q to the nearest multiple of 2^3, and a tie to the neighbour that is a multiple of 2^4. The quotient therefore lies within 4 LSB of y / x at any pivot, its error takes either sign, and a zero numerator gives exactly zero. For example, with r_jj = 2^20, numerators of 1 and -1 give y / x = 4 and -4 LSB and both round to 0, while 3 and -3 give 16 and -16.
+
+An earlier form shifted x right by i in each step, as the rotations do. It truncated the divisor, which put the quotient up to several hundred LSB off at small pivots, always ended a zero numerator at 2^3, and so moved every unexcited coefficient by 8 LSB per SOLVE at ``MU_SHIFT`` 0 (design review R16).
 
 Table fill
 ~~~~~~~~~~

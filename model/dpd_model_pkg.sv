@@ -90,6 +90,9 @@ package dpd_model_pkg;
     logic signed [23:0] c_im[NCOEF];
     logic signed [23:0] dc_re[NCOEF];
     logic signed [23:0] dc_im[NCOEF];
+    logic signed [23:0] numerator_re[NCOEF];
+    logic signed [23:0] numerator_im[NCOEF];
+    logic signed [23:0] divisor[NCOEF];
     bit last_range;
 
     // forward history, index 0 is the newest sample
@@ -124,6 +127,9 @@ package dpd_model_pkg;
         c_im[j] = '0;
         dc_re[j] = '0;
         dc_im[j] = '0;
+        numerator_re[j] = '0;
+        numerator_im[j] = '0;
+        divisor[j] = '0;
       end
       for (int j = 0; j <= NCOEF; j++) begin
         row_re[j] = '0;
@@ -407,12 +413,22 @@ package dpd_model_pkg;
       quotient = 0;
       for (int i = 0; i < NI; i++) begin
         if (ys >= 0) begin
-          ys = ys - (xs >>> i);
+          ys = 2 * (ys - xs);
           quotient = quotient + (1 << (22 - i));
         end else begin
-          ys = ys + (xs >>> i);
+          ys = 2 * (ys + xs);
           quotient = quotient - (1 << (22 - i));
         end
+      end
+
+      // final rounding to the nearest multiple of 2^(23 - NI), ties to a multiple of 2^(24 - NI),
+      // saturated at the top
+      if (ys >= 0) begin
+        if (ys - xs >= 0)
+          quotient = (quotient == (1 << 23) - (1 << (23 - NI))) ? (1 << 23) - 1 : quotient + (1 << (23 - NI));
+      end else begin
+        if (ys + xs <= 0)
+          quotient = quotient - (1 << (23 - NI));
       end
       return 24'(quotient);
     endfunction
@@ -530,6 +546,9 @@ package dpd_model_pkg;
           n_im = linear_rotate(r_im[j][k], n_im, 24'(-int'(dc_re[k])));
         end
 
+        numerator_re[j] = n_re;
+        numerator_im[j] = n_im;
+        divisor[j] = r_re[j][j];
         pivot = longint'(r_re[j][j]);
         if (pivot <= 0 || abs_of(n_re) >= 2 * pivot) begin
           dc_re[j] = '0;

@@ -3,6 +3,8 @@
 // iteration per stage for NI stages and leaves through a scale multiply split over two stages.
 // Every stage updates x and y from the values before it and records its direction bit, so a
 // vectoring leaves its direction word at the end and a rotation carries the word it was issued with.
+// A linear vectoring is a plain non-restoring division: it doubles y at every stage rather than
+// shifting x, so its remainder stays exact and a last comparison rounds the quotient.
 module dpd_givens
   import dpd_pkg::*;
 (
@@ -184,6 +186,7 @@ module dpd_givens
   for (genvar i = 0; i < NI; i++) begin : iteration
     logic                 stored;
     logic                 circular;
+    logic                 divide;
     logic                 bypass;
     logic                 direction;
     logic                 x_subtract;
@@ -192,11 +195,13 @@ module dpd_givens
     logic signed [VW-1:0] y_shifted;
     logic signed [VW-1:0] x_step;
     logic signed [VW-1:0] y_step;
+    logic signed [VW-1:0] y_sum;
     logic [NI-1:0]        direction_next;
 
     // A zero word bypasses the iterations, so both steps are forced to zero.
     assign stored = (step_info[i].kind == ROT_CR) || (step_info[i].kind == ROT_LR);
     assign circular = !step_info[i].kind[1];
+    assign divide = (step_info[i].kind == ROT_LV);
     assign bypass = step_info[i].zero;
     assign direction = stored ? step_direction[i][i] : !step_y[i][VW-1];
     assign x_subtract = !direction;
@@ -204,7 +209,8 @@ module dpd_givens
     assign x_shifted = step_x[i] >>> i;
     assign y_shifted = step_y[i] >>> i;
     assign x_step = (circular && !bypass) ? y_shifted : '0;
-    assign y_step = bypass ? '0 : x_shifted;
+    assign y_step = bypass ? '0 : (divide ? step_x[i] : x_shifted);
+    assign y_sum = y_subtract ? step_y[i] - y_step : step_y[i] + y_step;
 
     always_comb begin
       direction_next = step_direction[i];
@@ -227,7 +233,7 @@ module dpd_givens
         step_info[i+1] <= '0;
       end else if (step_valid[i]) begin
         step_x[i+1] <= x_subtract ? step_x[i] - x_step : step_x[i] + x_step;
-        step_y[i+1] <= y_subtract ? step_y[i] - y_step : step_y[i] + y_step;
+        step_y[i+1] <= divide ? (y_sum <<< 1) : y_sum;
         step_direction[i+1] <= direction_next;
         step_info[i+1] <= step_info[i];
       end
@@ -260,9 +266,24 @@ module dpd_givens
   logic signed [PW-1:0] product_y_high;
   logic signed [PW-1:0] product_y_low;
   logic [1:0]           product_kind;
+  logic                 product_round_up;
+  logic                 product_round_down;
+  logic                 product_round_top;
   logic                 product_keep;
   word_t                product_word;
   logic [7:0]           product_tag;
+
+  // Final correction of a linear vectoring. The remainder against the divisor tells on which side
+  // of the midpoints the true quotient lies, so the result is the nearest multiple of 2^(23 - NI)
+  // (a tie goes to the neighbour that is a multiple of 2^(24 - NI)) and a zero numerator gives zero.
+  // Above the largest digit sum the result saturates.
+  logic signed [VW-1:0] remainder;
+  logic signed [VW-1:0] remainder_trial;
+  logic                 quotient_largest;
+
+  assign remainder = step_y[NI];
+  assign remainder_trial = remainder[VW-1] ? remainder + step_x[NI] : remainder - step_x[NI];
+  assign quotient_largest = &step_direction[NI];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,6 +300,9 @@ module dpd_givens
       product_y_high <= '0;
       product_y_low <= '0;
       product_kind <= '0;
+      product_round_up <= '0;
+      product_round_down <= '0;
+      product_round_top <= '0;
       product_keep <= '0;
       product_word <= '0;
       product_tag <= '0;
@@ -294,6 +318,9 @@ module dpd_givens
         product_y_low <= PW'(step_y[NI]) * $signed({1'b0, K_INV[HALF-1:0]});
       end
       product_kind <= step_info[NI].kind;
+      product_round_up <= !remainder[VW-1] && !remainder_trial[VW-1] && !quotient_largest;
+      product_round_top <= !remainder[VW-1] && !remainder_trial[VW-1] && quotient_largest;
+      product_round_down <= remainder[VW-1] && (remainder_trial[VW-1] || remainder_trial == '0);
       product_keep <= step_info[NI].keep;
       product_word <= {step_info[NI].zero, step_info[NI].quadrant, step_direction[NI]};
       product_tag <= step_info[NI].tag;
@@ -301,6 +328,12 @@ module dpd_givens
   end
 
   // Results and direction words
+  logic [AW-1:0] quotient;
+  logic [AW-1:0] quotient_step;
+
+  assign quotient_step = product_round_up ? AW'(2 ** (AW-1-NI)) : product_round_down ? -AW'(2 ** (AW-1-NI)) : '0;
+  assign quotient = product_round_top ? {1'b0, {(AW-1){1'b1}}} : linear_quotient(product_word.direction) + quotient_step;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -315,7 +348,7 @@ module dpd_givens
       res_y <= '0;
       res_tag <= '0;
     end else if (product_valid) begin
-      res_x <= (product_kind == ROT_LV) ? linear_quotient(product_word.direction) : round_saturate(product_x_high, product_x_low);
+      res_x <= (product_kind == ROT_LV) ? quotient : round_saturate(product_x_high, product_x_low);
       res_y <= round_saturate(product_y_high, product_y_low);
       res_tag <= product_tag;
     end

@@ -44,3 +44,40 @@ $(BENCH_EXE): $(BENCH_SOURCES) design.json tb/bench.mk
 
 bench: $(BENCH_EXE)
 	$(call bench_runs,$(BENCH_EXE),$(BENCH_DIR))
+
+# Unit testbenches and the model's self-check, each built on its own in Verilator. A run passes
+# when its last line of its own is BENCH PASS.
+UNIT_DIR = $(BUILD)/unit
+UNIT_TOPS = givens_tb adapter_tb capture_tb model_check_tb
+UNIT_SOURCES = $(call design_list,d["files"]) $(wildcard sim/*.v) model/dpd_model_pkg.sv
+
+$(UNIT_DIR)/%/run: $(UNIT_SOURCES) tests/unit/%.sv tb/bench.mk
+	@mkdir -p $(UNIT_DIR)/$*
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $* -Mdir $(UNIT_DIR)/$*/obj -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
+	  $(UNIT_SOURCES) tests/unit/$*.sv > $(UNIT_DIR)/$*/build.log 2>&1 || { tail -40 $(UNIT_DIR)/$*/build.log; exit 1; }
+	ln -sf obj/V$* $@
+
+$(UNIT_DIR)/model_check_tb/run: model/dpd_model_pkg.sv tests/model_check_tb.sv tb/bench.mk
+	@mkdir -p $(UNIT_DIR)/model_check_tb
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module model_check_tb -Mdir $(UNIT_DIR)/model_check_tb/obj -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
+	  -f tests/model_check.f > $(UNIT_DIR)/model_check_tb/build.log 2>&1 || { tail -40 $(UNIT_DIR)/model_check_tb/build.log; exit 1; }
+	ln -sf obj/Vmodel_check_tb $@
+
+.PHONY: unit
+
+unit: $(foreach top,$(UNIT_TOPS),$(UNIT_DIR)/$(top)/run)
+	@failed=0; \
+	for top in $(UNIT_TOPS); do \
+	  start=$$(date +%s.%N); \
+	  $(UNIT_DIR)/$$top/run > $(UNIT_DIR)/$$top/run.log 2>&1; status=$$?; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  last=$$(grep -v '^- ' $(UNIT_DIR)/$$top/run.log | grep -v '^$$' | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    printf '%-24s pass  %6.1f s\n' "$$top" "$$seconds"; \
+	  else \
+	    printf '%-24s FAIL  %6.1f s  %s\n' "$$top" "$$seconds" "$(UNIT_DIR)/$$top/run.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]

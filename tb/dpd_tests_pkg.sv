@@ -14,6 +14,10 @@ package dpd_tests_pkg;
   localparam int HEADERS = 3;
   localparam int RAMP = 4;
   localparam int NOTHING = 5;
+  localparam int TINY = 6;
+
+  // SOLVEs in a row with nothing captured
+  localparam int SOLVE_REPEATS = 20;
 
   // ready behaviour
   localparam int READY_LOW = 0;
@@ -225,6 +229,10 @@ package dpd_tests_pkg;
           valid = 0;
           word_i = '0;
           word_q = '0;
+        end
+        TINY: begin
+          word_i = 16'(below(7) - 3);
+          word_q = 16'(below(7) - 3);
         end
         RAMP: begin
           amplitude = (n * 97) % 23170;
@@ -928,17 +936,63 @@ package dpd_tests_pkg;
         sb.fail("SOLVE found a quotient out of range");
     endtask
 
+    // Every quotient of the last SOLVE lies within 4 LSB of numerator / pivot, and the case needs
+    // small numerators (16 LSB at most) of each sign.
+    task check_quotients(inout int small_above, inout int small_below);
+      real exact;
+      real error;
+      real most;
+      most = 0.0;
+      for (int j = 0; j < NCOEF; j++) begin
+        for (int part = 0; part < 2; part++) begin
+          longint numerator;
+          longint quotient;
+          numerator = (part == 0) ? longint'(sb.model.numerator_re[j]) : longint'(sb.model.numerator_im[j]);
+          quotient = (part == 0) ? longint'(sb.model.dc_re[j]) : longint'(sb.model.dc_im[j]);
+          if (sb.model.divisor[j] <= 0 || numerator >= 2 * sb.model.divisor[j] || -numerator >= 2 * sb.model.divisor[j])
+            continue;
+          exact = real'(numerator) * 4194304.0 / real'(sb.model.divisor[j]);
+          error = real'(quotient) - exact;
+          most = (error > most) ? error : (-error > most) ? -error : most;
+          if (verbose)
+            $display("  c%0d part %0d: numerator %0d, pivot %0d, quotient %0d", j, part, numerator, sb.model.divisor[j], quotient);
+          if (error > 4.0 || error < -4.0)
+            sb.fail($sformatf("coefficient %0d part %0d: quotient %0d, numerator / pivot %f", j, part, quotient, exact));
+          if (numerator > 0 && numerator <= 16)
+            small_above++;
+          if (numerator < 0 && numerator >= -16)
+            small_below++;
+        end
+      end
+      $display("quotients at most %.3f LSB from numerator / pivot, small numerators so far %0d above and %0d below zero",
+               most, small_above, small_below);
+      if (sb.adp_range)
+        sb.fail("SOLVE found a quotient out of range");
+    endtask
+
     task test_pivot();
+      longint solve_start;
+      int small_above;
+      int small_below;
+      logic [31:0] obs_gain[2] = '{32'd16384, 32'd65535};
       start();
       configure();
       run_command(OP_CLEAR, 2000);
       run_command(OP_FILL, 5000);
 
-      // no pairs at all
+      // no pairs at all, once and then many times at MU_SHIFT 0
       run_command(OP_SOLVE, 20000);
-      check_near_start(0, NCOEF - 1, 8);
+      check_near_start(0, NCOEF - 1, 0);
       check_coefficients();
       read_regs(A_STATE, 2);
+      write_reg(A_MU_SHIFT, 32'd0);
+      solve_start = sb.cycle;
+      for (int n = 0; n < SOLVE_REPEATS; n++)
+        run_command(OP_SOLVE, 20000);
+      $display("%0d SOLVEs in %0d cycles", SOLVE_REPEATS, sb.cycle - solve_start);
+      check_near_start(0, NCOEF - 1, 0);
+      check_coefficients();
+      write_reg(A_MU_SHIFT, 32'd1);
 
       // eight pairs
       capture_setup(8, LATENCY + PA_DELAY, 10);
@@ -973,7 +1027,7 @@ package dpd_tests_pkg;
       command(OP_SOLVE);
       require(sb.adp_busy, "SOLVE below the peak breakpoint");
       wait_idle(20000);
-      check_near_start(3 * TERMS, NCOEF - 1, 8);
+      check_near_start(3 * TERMS, NCOEF - 1, 0);
       check_coefficients();
       read_regs(A_STATE, 2);
       run_command(OP_FILL, 5000);
@@ -981,8 +1035,8 @@ package dpd_tests_pkg;
       burst(40, LOW_LEVEL);
 
       // Forgetting at lambda = 0.96 over four captures, with the peak gains zero up to index 31 and
-      // the low-load samples below index 24. The peak pivots keep sqrt(delta) through all rows, so
-      // at MU_SHIFT 0 every peak part moves by the last quotient step alone.
+      // the low-load samples below index 24. The peak pivots keep sqrt(delta) through all rows and
+      // their numerators stay zero, so at MU_SHIFT 0 every peak part stays exactly where it was.
       write_regs(A_BP_GS + 8, {32'h0, 32'h0, 32'h0, 32'h0});
       write_reg(A_RLS_SCALE, 32'(rls_scale(0.96)));
       write_reg(A_MU_SHIFT, 32'd0);
@@ -994,8 +1048,24 @@ package dpd_tests_pkg;
           sb.fail($sformatf("model pivot of peak column %0d is %0d after forgetting, not sqrt(delta)", j,
                             sb.model.r_re[j][j]));
       run_command(OP_SOLVE, 20000);
-      check_near_start(3 * TERMS, NCOEF - 1, 8);
+      check_near_start(3 * TERMS, NCOEF - 1, 0);
       check_coefficients();
+
+      // Captures of a few LSB give small numerators. Their signs follow the rounding of the
+      // observation, so rounds alternate two observation gains until both signs were seen.
+      write_reg(A_RLS_SCALE, 32'd79438);
+      small_above = 0;
+      small_below = 0;
+      for (int round = 0; round < 6 && (small_above == 0 || small_below == 0); round++) begin
+        write_reg(A_OBS_GAIN, obs_gain[round % 2]);
+        run_command(OP_CLEAR, 2000);
+        adapt_round(64, 0, TINY);
+        run_command(OP_SOLVE, 20000);
+        check_quotients(small_above, small_below);
+        check_coefficients();
+      end
+      require(small_above > 0 && small_below > 0, "small numerators of each sign");
+      write_reg(A_OBS_GAIN, 32'd16384);
 
       // The pivots that the peak columns kept through a low-load capture meet the first rows that
       // excite them, so a pivot worn down by forgetting shows in the solved coefficients.

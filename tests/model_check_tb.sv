@@ -1,4 +1,4 @@
-// Run from the project root: verilator --binary --timing -Wno-fatal --top model_check_tb -Mdir build/model/check -f tests/model_check.f && build/model/check/Vmodel_check_tb
+// Run from the project root: make unit
 module model_check_tb;
   import dpd_model_pkg::*;
 
@@ -347,8 +347,13 @@ module model_check_tb;
       x = 24'(random_range(1 << 10, 1 << 22));
       y = 24'(int'(real'(x) * real'(random_range(-1999, 1999)) / 1000.0));
       result = dpd_model::linear_vector(x, y);
-      check(abs_real(real'(result) - 4194304.0 * real'(y) / real'(x)) <= 16.0 + 2.1e7 / abs_real(real'(x)),
-            "linear vectoring");
+      check(abs_real(real'(result) - 4194304.0 * real'(y) / real'(x)) <= 4.0, "linear vectoring");
+
+      // a small numerator of either sign, and zero, at any pivot
+      y = 24'(random_range(-16, 16));
+      result = dpd_model::linear_vector(x, y);
+      check(abs_real(real'(result) - 4194304.0 * real'(y) / real'(x)) <= 4.0, "linear vectoring of a small numerator");
+      check(y != 0 || result == 0, "linear vectoring of zero");
     end
   endtask
 
@@ -789,21 +794,17 @@ module model_check_tb;
     model.clear();
     out_of_range = model.solve_update();
 
-    // Linear vectoring of a zero numerator ends one quotient step above zero, at 2^3.
+    // Every numerator is zero, and so is every quotient.
     bounded = 1'b1;
     for (int j = 0; j < NCOEF; j++)
-      if (model.dc_re[j] != 8 || model.dc_im[j] != 8)
+      if (model.dc_re[j] != 0 || model.dc_im[j] != 0)
         bounded = 1'b0;
     check(!out_of_range && bounded, "SOLVE after CLEAR");
     check(model.r_re[0][0] == 655 && model.z_re[0] == 0, "SOLVE leaves R = sqrt(delta) I");
     check(model.c_re[0] == 24'(4194304 + int'(model.dc_re[0])) && model.c_im[1] == model.dc_im[1],
           "c moves by dc");
 
-    // the coefficient step rounds half up
-    c_before_re = model.c_re;
     model.reg_write(16'h0036, 32'd2);
-    void'(model.solve_update());
-    check(model.c_re[2] == 24'(int'(c_before_re[2]) + (int'(model.dc_re[2]) + 2) / 4), "MU_SHIFT rounding");
 
     // a short capture below the peak breakpoint leaves the peak columns zero
     for (int b = 0; b < 2; b++)
@@ -822,15 +823,21 @@ module model_check_tb;
       yq[s] = 16'(int'(real'(xq[s]) * 0.97));
     end
     model.adapt(xi, xq, yi, yq, 1'b1);
+    c_before_re = model.c_re;
     out_of_range = model.solve_update();
 
-    // Every peak column is bypassed, so its rows of R and z stay as CLEAR left them.
+    // the coefficient step rounds half up, here at MU_SHIFT 2
+    check(model.dc_re[0] != 0 && model.c_re[0] == 24'(int'(c_before_re[0]) + ((int'(model.dc_re[0]) + 2) >>> 2)),
+          "MU_SHIFT rounding");
+
+    // Every peak column is bypassed, so its rows of R and z stay as CLEAR left them and its
+    // numerators are zero.
     bounded = 1'b1;
     for (int j = 3 * TERMS; j < NCOEF; j++)
-      if (model.dc_re[j] != 8 || model.dc_im[j] != 8)
+      if (model.dc_re[j] != 0 || model.dc_im[j] != 0)
         bounded = 1'b0;
     check(!out_of_range, "SOLVE after 8 pairs without a range flag");
-    check(bounded, "peak updates at the last quotient step without peak drive");
+    check(bounded, "no peak update without peak drive");
   endtask
 
   // Forgetting at lambda = 0.96 over four captures with the peak drive zero. The peak columns are
@@ -892,10 +899,10 @@ module model_check_tb;
     out_of_range = model.solve_update();
     kept = 1'b1;
     for (int j = 3 * TERMS; j < NCOEF; j++)
-      if (model.dc_re[j] != 8 || model.dc_im[j] != 8 || model.c_im[j] != 8 ||
-          model.c_re[j] != 24'((j == 3 * TERMS ? 4194304 : 0) + 8))
+      if (model.dc_re[j] != 0 || model.dc_im[j] != 0 || model.c_im[j] != 0 ||
+          model.c_re[j] != 24'(j == 3 * TERMS ? 4194304 : 0))
         kept = 1'b0;
-    check(kept, "peak parts move by the last quotient step at MU_SHIFT 0");
+    check(kept, "peak parts stay exactly where they were at MU_SHIFT 0");
     check(!out_of_range, "SOLVE after forgetting without a range flag");
   endtask
 

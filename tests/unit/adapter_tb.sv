@@ -9,6 +9,7 @@ module adapter_tb;
   localparam int ZBASE = N * (N + 1) / 2;
   localparam int CBASE = N * (N + 3) / 2;
   localparam int WATCHDOG_CYCLES = 3000000;
+  localparam int SOLVE_REPEATS = 1000;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -455,6 +456,7 @@ module adapter_tb;
 
   int seed;
   int cycles;
+  logic [2:0] saved_mu_shift;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -476,6 +478,23 @@ module adapter_tb;
     command(ADP_FILL, cycles);
     model.fill();
     check_tables("identity fill");
+
+    // SOLVE after SOLVE with nothing captured, at MU_SHIFT 0, leaves c exactly at identity
+    saved_mu_shift = mu_shift;
+    mu_shift = '0;
+    model.reg_write(ADDR_MU_SHIFT, 32'd0);
+    for (int n = 0; n < SOLVE_REPEATS; n++) begin
+      command(ADP_SOLVE, cycles);
+      void'(model.solve_update());
+    end
+    check_store("repeated SOLVE");
+    for (int j = 0; j < N; j++) begin
+      if (model.c_re[j] != ((j % (3 * TERMS) == 0) ? 24'sd4194304 : 24'sd0) || model.c_im[j] != '0) begin
+        fail($sformatf("c%0d is %0d %0d after %0d SOLVEs, not identity", j, model.c_re[j], model.c_im[j], SOLVE_REPEATS));
+      end
+    end
+    mu_shift = saved_mu_shift;
+    model.reg_write(ADDR_MU_SHIFT, {29'd0, mu_shift});
 
     // packet access between commands
     write_all_coefficients(4194304);

@@ -67,6 +67,8 @@ module givens_tb;
     longint model_y;
     bit keep;
     word_t word;
+    bit check_quotient;
+    real quotient;
   } expect_t;
 
   function automatic longint scale_out(longint v, longint scale);
@@ -170,14 +172,29 @@ module givens_tb;
     q = 0;
     for (int i = 0; i < NI; i++) begin
       if (y >= 0) begin
-        y = y - (x >>> i);
+        y = 2 * (y - x);
         q = q + (64'sd1 <<< (22 - i));
       end else begin
-        y = y + (x >>> i);
+        y = 2 * (y + x);
         q = q - (64'sd1 <<< (22 - i));
       end
     end
+    if (y >= 0 && y - x >= 0) begin
+      q = (q == 64'sd8388600) ? 64'sd8388607 : q + 8;
+    end
+    if (y < 0 && y + x <= 0) begin
+      q = q - 8;
+    end
     return q;
+  endfunction
+
+  // A linear vectoring is defined for x > 0 and |y| < 2x, the operands that SOLVE gives it.
+  function automatic bit divisible(logic [AW-1:0] ax, ay);
+    longint x;
+    longint y;
+    x = longint'($signed(ax));
+    y = longint'($signed(ay));
+    return x > 0 && y < 2 * x && -y < 2 * x;
   endfunction
 
   // Operand choice
@@ -221,6 +238,10 @@ module givens_tb;
   int      issued = 0;
   bit [7:0] next_tag = '0;
   int      kind_count[4] = '{0, 0, 0, 0};
+  int      quotients = 0;
+  int      quotients_above = 0;
+  int      quotients_below = 0;
+  real     quotient_error_most = 0.0;
 
   task automatic fail(input string what);
     errors++;
@@ -259,6 +280,18 @@ module givens_tb;
     if (e.check_y && longint'($signed(res_y)) != e.model_y) begin
       model_errors++;
       fail($sformatf("kind %0d tag %0d y %0d, model %0d", e.kind, e.tag, $signed(res_y), e.model_y));
+    end
+    // The quotient lies within half a step (4 LSB) of y / x, and exactly at zero for y = 0.
+    if (e.check_quotient) begin
+      real error;
+      error = real'($signed(res_x)) - e.quotient;
+      quotients++;
+      quotients_above += (error > 0.0);
+      quotients_below += (error < 0.0);
+      quotient_error_most = (error > quotient_error_most) ? error : (-error > quotient_error_most) ? -error : quotient_error_most;
+      if (error > 4.0 || error < -4.0) begin
+        fail($sformatf("quotient %0d, exact %f", $signed(res_x), e.quotient));
+      end
     end
     if (e.kind == ROT_CV) begin
       if (e.keep) begin
@@ -302,6 +335,8 @@ module givens_tb;
     e.keep = keep;
     e.check_x = 1'b0;
     e.check_y = 1'b0;
+    e.check_quotient = 1'b0;
+    e.quotient = 0.0;
     e.x = 0;
     e.y = 0;
     e.word = '{zero: 1'b0, quadrant: 1'b0, direction: '0};
@@ -321,7 +356,9 @@ module givens_tb;
       end
       default: begin
         e.x = reference_lv(x, y);
-        e.check_x = 1'b1;
+        e.check_x = divisible(x, y);
+        e.check_quotient = divisible(x, y);
+        e.quotient = real'($signed(y)) * 4194304.0 / real'($signed(x));
       end
     endcase
     model_expect(e, x, y, z, word ? angle_word : phase_word, scale_x, scale_y);
@@ -404,6 +441,8 @@ module givens_tb;
   // Directed corners for each operation
   task automatic directed();
     logic [AW-1:0] corner[8];
+    logic [AW-1:0] pivot[6];
+    pivot = '{24'd65536, 24'd98304, 24'd262144, 24'd1048576, 24'd3000001, 24'h7fffff};
     corner = '{24'h000000, 24'h000001, 24'hffffff, 24'h7fffff, 24'h800000, 24'h800001, 24'h400000, 24'hc00000};
     foreach (corner[a]) begin
       foreach (corner[b]) begin
@@ -415,6 +454,15 @@ module givens_tb;
         issue(ROT_LR, corner[a], corner[b], corner[(a + b) % 8], 1'b0, 1'b0, b[1]);
         step();
         issue(ROT_LV, corner[a], corner[b], '0, 1'b0, 1'b0, b[2]);
+      end
+    end
+    drain();
+
+    // Small numerators of each sign, and zero, over pivots at and between powers of two
+    foreach (pivot[p]) begin
+      for (int n = -40; n <= 40; n++) begin
+        step();
+        issue(ROT_LV, pivot[p], AW'(n), '0, 1'b0, 1'b0, 1'b0);
       end
     end
     drain();
@@ -476,6 +524,11 @@ module givens_tb;
     end
     $display("operations %0d (CV %0d, CR %0d, LR %0d, LV %0d), results checked %0d",
              issued, kind_count[0], kind_count[1], kind_count[2], kind_count[3], checked);
+    $display("quotients %0d, above y / x %0d, below %0d, at most %.3f LSB away", quotients, quotients_above,
+             quotients_below, quotient_error_most);
+    if (quotients_above == 0 || quotients_below == 0) begin
+      fail("the quotient's error has one sign only");
+    end
     $display("errors %0d, of which %0d against the model", errors, model_errors);
     if (errors == 0) begin
       $display("BENCH PASS");
