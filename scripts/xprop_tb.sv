@@ -9,45 +9,29 @@ module xprop_tb;
   localparam int LAST = RELEASE + 60;
 
   logic        clk = 0;
-  logic        rst_n = 0;
-  logic        smp_valid = 0;
-  logic [15:0] smp_i = 16'h1234;
-  logic [15:0] smp_q = 16'h5678;
-  logic        sts_ready = 1;
-  logic        obs_valid = 1;
-  logic [15:0] obs_i = 16'h0f0f;
-  logic [15:0] obs_q = 16'hf0f0;
-
-  logic        sts_valid;
-  logic [15:0] sts_data;
-  logic        main_valid;
-  logic [15:0] main_i;
-  logic [15:0] main_q;
-  logic        peak_valid;
-  logic [15:0] peak_i;
-  logic [15:0] peak_q;
-  logic        tx_en;
   logic [15:0] scan_out;
+
+  dpd_pins pins (.clk(clk));
 
   dpd dut (
     .clk(clk),
-    .rst_n(rst_n),
-    .smp_valid(smp_valid),
-    .smp_i(smp_i),
-    .smp_q(smp_q),
-    .sts_ready(sts_ready),
-    .sts_valid(sts_valid),
-    .sts_data(sts_data),
-    .obs_valid(obs_valid),
-    .obs_i(obs_i),
-    .obs_q(obs_q),
-    .main_valid(main_valid),
-    .main_i(main_i),
-    .main_q(main_q),
-    .peak_valid(peak_valid),
-    .peak_i(peak_i),
-    .peak_q(peak_q),
-    .tx_en(tx_en),
+    .rst_n(pins.rst_n),
+    .smp_valid(pins.smp_valid),
+    .smp_i(pins.smp_i),
+    .smp_q(pins.smp_q),
+    .sts_valid(pins.sts_valid),
+    .sts_data(pins.sts_data),
+    .sts_ready(pins.sts_ready),
+    .obs_valid(pins.obs_valid),
+    .obs_i(pins.obs_i),
+    .obs_q(pins.obs_q),
+    .main_valid(pins.main_valid),
+    .main_i(pins.main_i),
+    .main_q(pins.main_q),
+    .peak_valid(pins.peak_valid),
+    .peak_i(pins.peak_i),
+    .peak_q(pins.peak_q),
+    .tx_en(pins.tx_en),
     .scan_en(1'b0),
     .scan_in(16'h0),
     .scan_out(scan_out)
@@ -64,6 +48,7 @@ module xprop_tb;
   // One loop iteration is one cycle. Outputs are sampled and inputs driven
   // at the falling edge, so each value stands for the whole cycle.
   initial begin
+    pins.sts_ready = 1;
     for (int cycle = 0; cycle <= LAST; cycle++) begin
       if (cycle > 0)
         @(negedge clk);
@@ -87,8 +72,8 @@ module xprop_tb;
     logic [15:0] controls;
     logic [111:0] data;
 
-    controls = {sts_valid, main_valid, peak_valid, tx_en};
-    data = {sts_data, main_i, main_q, peak_i, peak_q};
+    controls = {pins.sts_valid, pins.main_valid, pins.peak_valid, pins.tx_en};
+    data = {pins.sts_data, pins.main_i, pins.main_q, pins.peak_i, pins.peak_q};
     if ($isunknown({controls, data}))
       known_from = cycle + 1;
     if (cycle < QUIET_FROM)
@@ -97,7 +82,8 @@ module xprop_tb;
     if ($isunknown({controls, data})) begin
       if (unknown_cycles < 5)
         $display("cycle %0d: sts_valid %b main_valid %b peak_valid %b tx_en %b sts_data %h main %h %h peak %h %h",
-                 cycle, sts_valid, main_valid, peak_valid, tx_en, sts_data, main_i, main_q, peak_i, peak_q);
+                 cycle, pins.sts_valid, pins.main_valid, pins.peak_valid, pins.tx_en, pins.sts_data,
+                 pins.main_i, pins.main_q, pins.peak_i, pins.peak_q);
       if (first_unknown < 0)
         first_unknown = cycle;
       unknown_cycles++;
@@ -108,27 +94,28 @@ module xprop_tb;
       loud_cycles++;
 
     // no burst runs, so the branch outputs and tx_en stay quiet after release
-    if (cycle >= RELEASE + 6 && ({main_valid, peak_valid, tx_en, main_i, main_q, peak_i, peak_q} !== '0))
+    if (cycle >= RELEASE + 6
+        && ({pins.main_valid, pins.peak_valid, pins.tx_en, pins.main_i, pins.main_q, pins.peak_i, pins.peak_q} !== '0))
       loud_cycles++;
 
-    if (sts_valid === 1'b1 && sts_ready)
-      replies.push_back(sts_data);
+    if (pins.sts_valid === 1'b1 && pins.sts_ready)
+      replies.push_back(pins.sts_data);
   endtask
 
   // rst_n low from cycle 0 until RELEASE, and a READ of ID in the first cycle in
   // which a word can be taken after release
   task automatic drive_inputs(int cycle);
-    rst_n = cycle >= RELEASE;
-    obs_i = 16'($urandom);
-    obs_q = 16'($urandom);
-    obs_valid = 1'($urandom);
-    smp_valid = 0;
-    smp_i = 16'($urandom);
-    smp_q = 16'($urandom);
+    pins.rst_n = cycle >= RELEASE;
+    pins.obs_i = 16'($urandom);
+    pins.obs_q = 16'($urandom);
+    pins.obs_valid = 1'($urandom);
+    pins.smp_valid = 0;
+    pins.smp_i = 16'($urandom);
+    pins.smp_q = 16'($urandom);
     if (cycle == RELEASE + 5) begin
-      smp_valid = 1;
-      smp_i = 16'h2001;
-      smp_q = 16'h0000;
+      pins.smp_valid = 1;
+      pins.smp_i = 16'h2001;
+      pins.smp_q = 16'h0000;
     end
   endtask
 

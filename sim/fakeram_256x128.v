@@ -1,6 +1,6 @@
 // Simulation model of the 256 x 128 single-port SRAM macro
 module fakeram_256x128 (
-  output reg [127:0] rd_out,
+  output [127:0] rd_out,
   input [7:0] addr_in,
   input we_in,
   input [127:0] wd_in,
@@ -8,15 +8,16 @@ module fakeram_256x128 (
   input ce_in
 );
 
-  reg [127:0] mem [0:255];
-
-  // The read takes the word before this cycle's write, as the macro does.
-  always @(posedge clk) begin
-    if (ce_in) begin
-      rd_out <= mem[addr_in];
-      if (we_in)
-        mem[addr_in] <= wd_in;
-    end
-  end
+  sram_single_port #(
+    .WIDTH(128),
+    .ADDRESS_BITS(8)
+  ) u_array (
+    .rd_out(rd_out),
+    .addr_in(addr_in),
+    .we_in(we_in),
+    .wd_in(wd_in),
+    .clk(clk),
+    .ce_in(ce_in)
+  );
 
 endmodule

@@ -354,15 +354,15 @@ module adapter_tb;
           address = ZBASE + j;
           expected = {model.z_im[j], model.z_re[j]};
         end
-        word = dut.u_ram.u_macro.mem[address][2*AW-1:0];
+        word = dut.u_ram.u_macro.u_array.mem[address][2*AW-1:0];
         if (word != expected) begin
           fail($sformatf("%s: word %0d (%0d, %0d) holds %h, model %h", what, address, j, k, word, expected));
         end
       end
-      if (dut.u_ram.u_macro.mem[CBASE + 2 * j][AW-1:0] != model.c_re[j]) begin
+      if (dut.u_ram.u_macro.u_array.mem[CBASE + 2 * j][AW-1:0] != model.c_re[j]) begin
         fail($sformatf("%s: re c%0d", what, j));
       end
-      if (dut.u_ram.u_macro.mem[CBASE + 2 * j + 1][AW-1:0] != model.c_im[j]) begin
+      if (dut.u_ram.u_macro.u_array.mem[CBASE + 2 * j + 1][AW-1:0] != model.c_im[j]) begin
         fail($sformatf("%s: im c%0d", what, j));
       end
     end
