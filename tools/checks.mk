@@ -10,6 +10,9 @@ REPORTS := $(ORFS_WORK)/reports/asap7/dpd/base
 latest_netlist = $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.v)
 latest_layout = $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/3_place.def)
 
+# SRAM macro models and their shared body
+SRAM_MODELS = sim/sram_single_port.v $(wildcard sim/fakeram*.v)
+
 .PHONY: checks checks-faults check-scan check-scan-fault check-xprop check-xprop-fault \
   check-slvt check-slvt-fault check-idle check-idle-fault check-clock check-clock-fault
 
@@ -34,7 +37,7 @@ $(OWN_DIR)/cells/cells_%.v: $(KIT_MODELS)
 # Netlist from X with the kit's cell models
 define poppy_netlist
 	$(POPPY) sim --timescale 1ns/1ps --top $(1) -nospecify --threads 4 --cache $(OWN_DIR)/cache \
-	  $(2) $(CELL_MODELS) $(wildcard sim/fakeram*.v) $(3)
+	  $(2) $(CELL_MODELS) $(SRAM_MODELS) $(3)
 endef
 
 # Scan shift through every chain
@@ -71,7 +74,7 @@ RTL_SOURCES = $(call design_list,d["files"])
 define xprop_run
 	@mkdir -p $(XPROP_DIR)
 	$(POPPY) sim --timescale 1ns/1ps --top xprop_tb --threads 1 --cache $(XPROP_DIR)/cache \
-	  $(1) $(wildcard sim/fakeram*.v) sim/ICGx4_ASAP7_75t_L.v scripts/xprop_tb.sv > $(2) 2>&1; echo "exit $$?" >> $(2)
+	  $(1) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.v tb/dpd_pins.sv scripts/xprop_tb.sv > $(2) 2>&1; echo "exit $$?" >> $(2)
 	@grep "^xprop\|^cycle\|rror" $(2) | head -20
 endef
 
