@@ -11,13 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stripe reaches M9 through stacked vias. M6 and M8 run the same way, so the
 # M8 stripes lie in the gaps between M6 pairs. Wider ones, or ones closer to
 # the M6 pairs, stopped two thirds of the stacks.
+set core_pitch 5.4
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.0 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.1 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.0 -pitch $core_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.1 -pitch [expr {2 * $core_pitch}] -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,7 +34,7 @@ add_pdn_connect -grid core -layers {M6 M9} {*}$stack
 
 # SRAM grids
 # Every SRAM has its supply pins on M4 across its full width, joined by denser
-# M5 stripes over it. The core's M6 pairs, 5.4 um apart, cross a macro under
+# M5 stripes over it. The core's M6 pairs, one pitch apart, cross a macro under
 # two pitches tall once at most, so such a macro gets M6 stripes of its own.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -44,7 +45,7 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     continue
   }
-  if {[$master getHeight] < 10.8 * $micron} {
+  if {[$master getHeight] < 2 * $core_pitch * $micron} {
     lappend tables [$master getName]
   } else {
     lappend memories [$master getName]
