@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
   NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route gds layout-image handoff signoff signoff-only flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
+.PHONY: synth floorplan place cts route gds layout-image handoff signoff signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its key file holds a hash of them and is rewritten only when that
@@ -187,6 +187,7 @@ SIGNOFF ?= signoff
 
 ci:
 	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS)
+	$(MAKE) --no-print-directory unit BENCH_JOBS=$(THREADS)
 	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
 
@@ -287,3 +288,15 @@ signoff:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 signoff-only:
 	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS)
+
+# Release run: make signoff with the release bars, recorded, at six threads,
+# from a checkout without changes and an empty build folder, so that the
+# release of any commit can be rebuilt exactly.
+RELEASE_THREADS = 6
+
+release:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
+	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
+	@echo "release run of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')"
+	$(MAKE) --no-print-directory signoff THREADS=$(RELEASE_THREADS) SIGNOFF_FLAGS="--release --record"
+	@echo "release run of commit $$(git rev-parse --short HEAD), ended $$(date -u '+%Y-%m-%d %H:%M UTC')"
