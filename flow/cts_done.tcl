@@ -44,7 +44,10 @@ proc register_leaves {gate} {
   return $leaves
 }
 
+# Each leaf takes one SRAM at most. Two table SRAMs on one BUFx12f leaf with
+# 36 registers slowed its edge to 69 ps at the typical corner.
 set sram_leaf_cell BUFx12f_ASAP7_75t_L
+set sram_leaves {}
 foreach pair $clock_sram_pins {
   lassign $pair pin gate
   lassign [pin_centre $pin] pin_x pin_y
@@ -52,6 +55,9 @@ foreach pair $clock_sram_pins {
   set best_distance 0
   foreach leaf [register_leaves $gate] {
     lassign $leaf net x y
+    if {[lsearch -exact $sram_leaves $net] >= 0} {
+      continue
+    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -62,6 +68,7 @@ foreach pair $clock_sram_pins {
     error "no register leaf under [$gate getName] for [[$pin getInst] getName]"
   }
   $pin connect $best
+  lappend sram_leaves $best
 
   # The leaf was sized for its registers alone, and an SRAM clock pin some
   # way off slowed its edge past the slew limit, so the leaf buffer is
