@@ -46,6 +46,7 @@
       "tb/dpd_tb_pkg.sv",
       "tb/dpd_pins.sv",
       "tb/dpd_tests_pkg.sv",
+      "tb/dpd_checks.sv",
       "tb/dpd_tb.sv"
     ],
     "inc": [],

@@ -267,6 +267,8 @@ adapter      adapter busy, a command or coefficient access pending  adapter, rot
 
 The sample port register, demultiplexer, parser, registers, status path and the ``tx_en`` port register stay on the ungated clock, because packets arrive while transmit is off. Each enable register takes its next value in the cycle before the gated edges it must pass, and each gate's enable is forced on while reset is asserted so that synchronous resets reach the gated registers. Synthesis infers fine-grained gates under these. Every gate's test enable is ``scan_en``.
 
+When transmit is off, no capture is armed, the adapter is idle (so no FILL runs) and no table or coefficient access by packet is pending, all four root gates are closed. The forward gate follows TX-enable, and the tables, capture and adapter gates close within a few cycles of the last cause in the table above, so no SRAM is clocked while the block is idle. Reset forces every gate open and clears the enable registers, so the gates are closed from the first cycle after reset until a cause opens one.
+
 The mean insertion delay target is 250 ps at the slow corner, with at most one gate level between a root gate and a port register, and the port registers within 5% of the period (40.7 ps) of the mean arrival.
 
 Test
@@ -286,6 +288,21 @@ adapter        fakeram_256x128 1       16.72 x 84.0    ``dpd_ram_adapter``
 ============== =============== ======= =============== ======================
 
 All are single-port with a one-cycle read (clock to data 218 ps typical). Their Liberty views are typical-only, so their timing figures are estimates and carry a 10% derate. The project writes their simulation models (``sim/``). Macro area at ``TERMS`` = 2 is 2,458 um^2.
+
+The capture and adapter macros have their chip enable asserted only for the accesses below, one cycle each, and low in every other cycle, including the cycles in which a capture is armed but its windows have not opened. The term tables have it tied high, so each table reads at every edge that the tables gate passes. That is every cycle of a burst and its drain, every cycle of a FILL and a few cycles around a table access by packet, and all four tables are clocked together.
+
+=========== ======== =================================================== ======================================
+operation   macro    words                                               accesses (N = 12, L pairs)
+=========== ======== =================================================== ======================================
+CAPTURE     capture  each completed x and y word                         L writes
+ADAPT       capture  the x word and the y word of every pair             2 L reads, each word read twice
+ADAPT       adapter  every word of R and z                               N (N + 3) / 2 = 90 reads and 90 writes a row
+CLEAR       adapter  R, z and c                                          N (N + 3) / 2 + 2 N = 114 writes
+SOLVE       adapter  R, z and c read, then c, R and z written            114 reads and 114 writes
+FILL        adapter  the coefficient parts                               2 N = 24 reads
+FILL        tables   every entry                                         64 writes a table
+WRITE, READ adapter  one coefficient part by packet                      one access a data word or address
+=========== ======== =================================================== ======================================
 
 Floorplan
 ---------

@@ -20,6 +20,8 @@ module dpd_tb;
 
   dpd_pins pins (.clk(clk));
 
+  dpd_checks checks (.clk(clk));
+
   dpd dut (
     .clk(clk),
     .rst_n(pins.rst_n),
@@ -74,6 +76,7 @@ module dpd_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     host = new(pins, test_name, seed);
+    checks.board = host.sb;
     host.run();
   end
 

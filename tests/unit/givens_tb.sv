@@ -423,10 +423,10 @@ module givens_tb;
     end
   endtask
 
-  task automatic apply_reset();
+  task automatic apply_reset(input int cycles);
     rst <= 1'b1;
     idle();
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < cycles; i++) begin
       step();
       if (res_valid) begin
         fail("result during reset");
@@ -486,7 +486,7 @@ module givens_tb;
 
   initial begin
     int count_before;
-    apply_reset();
+    apply_reset(3);
     directed();
 
     // Random traffic in blocks, each with its own RLS_SCALE
@@ -510,13 +510,28 @@ module givens_tb;
       issue_random();
     end
     count_before = checked;
-    apply_reset();
+    apply_reset(3);
     issue(ROT_CR, 24'h234567, 24'h765432, '0, 1'b1, 1'b0, 1'b0);
     step();
     issue_random();
     drain();
     if (checked != count_before + 2) begin
       fail($sformatf("%0d results after the reset, expected 2", checked - count_before));
+    end
+
+    // The same with a reset of one cycle, which meets an operation at every stage
+    for (int n = 0; n < GIVENS_LATENCY + 4; n++) begin
+      step();
+      issue_random();
+    end
+    count_before = checked;
+    apply_reset(1);
+    issue(ROT_CR, 24'h234567, 24'h765432, '0, 1'b1, 1'b0, 1'b0);
+    step();
+    issue_random();
+    drain();
+    if (checked != count_before + 2) begin
+      fail($sformatf("%0d results after the one-cycle reset, expected 2", checked - count_before));
     end
 
     if (pending.size() != 0) begin
