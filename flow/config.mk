@@ -35,8 +35,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 
 # Floorplan
 # Outline, fixed at RTL freeze
-# outline.tcl derived it from the synthesized area at 53% and 1.4 : 1, and
-# still prints that derivation at each floorplan for comparison.
+# It was derived from the first synthesized area at 53% and 1.4 : 1.
+# outline.tcl prints the utilization that each synthesis gives it.
 export DIE_AREA = 0 0 176.688 127.440
 export CORE_AREA = 2.160 2.160 174.528 125.280
 export FOOTPRINT_TCL = $(FLOW_SETTINGS)/floorplan.tcl

@@ -1,7 +1,5 @@
-# Die outline, frozen with the RTL, and the utilization that synthesis gives it
-# usage: tclsh flow/outline.tcl CELL_TABLE LEF... > outline.mk
-
-set margin 2.16
+# Utilization that synthesis gives the outline fixed at RTL freeze
+# usage: tclsh flow/outline.tcl CELL_TABLE LEF...
 
 lassign $argv table_file
 set lef_files [lrange $argv 1 end]
@@ -51,19 +49,21 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Core frozen with the RTL at commit e8b561b, where the first synthesis gave
-# 53% at 1.4 : 1 on the row and site grid. A later RTL change moves only the
-# utilization, which the floorplan check holds near 53%. The die adds a margin of
-# eight rows all round. Supply stripes stop at the core, so that only the M9
-# stripes become pins and no rail reaches the edge.
-set width 172.368
-set height 123.120
+# Core of the outline fixed at RTL freeze, as the flow settings give it
+set settings [open [file join [file dirname [info script]] config.mk]]
+set core ""
+while {[gets $settings line] >= 0} {
+  regexp {^export CORE_AREA = (.*)$} $line -> core
+}
+close $settings
+if {[llength $core] != 4} {
+  error "no CORE_AREA in the flow settings"
+}
+lassign $core left bottom right top
+set width [expr {$right - $left}]
+set height [expr {$top - $bottom}]
 set utilization_reached [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
-set core [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-set die [format "0 0 %.3f %.3f" [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 
 puts "# cells $cells, of them flops $flops"
 puts [format "# cell area %.1f um2 with scan flops, macro area %.1f um2" $cell_area $macro_area]
 puts [format "# core %.3f x %.3f um, utilization %.2f%%" $width $height $utilization_reached]
-puts "export DIE_AREA = $die"
-puts "export CORE_AREA = $core"
