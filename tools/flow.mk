@@ -120,7 +120,7 @@ place-timing: place
 # gates cannot make, so pulses are judged in the first step alone. The
 # checker refuses links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level below.
-EQUIV_DIR = $(realpath $(FLOW_BUILD))/equiv
+EQUIV_DIR = $(or $(realpath $(FLOW_BUILD)),$(error $(FLOW_BUILD) does not exist yet, so run make place first))/equiv
 MACRO_LIBS = $(foreach macro,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 STD_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
