@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the statement of work before design started, by reviewers who took no part in it and had only the requirements and the plan. Each finding below was shown with a failing case. The fix is now part of the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The architecture was reviewed against the statement of work before design started, by reviewers who took no part in it and had only the requirements and the plan. Each finding below was shown with a failing case. The fix is now part of the specification, and the last column names the testbench run (``+test=NAME``), unit testbench (``make unit``) or flow run that covers it. R1 to R10 came from that review, and later findings from later readings, as the note after the table says.
 
 ===== ================================================================ ======== ============================================================== =====================================
 id    failing case                                                     severity fix                                                            covered by
@@ -56,7 +56,7 @@ R14   With lambda = 0.99, 512 rows at low load shrink an unexcited     high     
 R15   Reset in mid-burst while the source keeps sending. At the first  high     Gaps inside a burst or packet are at most 15 cycles. After     ``reset_burst``
       gap inside the rest of the burst, the next sample is parsed as a          reset the first header must follow 16 idle cycles, counted
       header, and its bits can write registers or start a TX_ON.                by unreset flags that include the reset cycles.
-R16   CLEAR, then SOLVE 1,000 times at ``MU_SHIFT`` 0 with nothing  high     Linear vectoring doubles the remainder instead of shifting     ``pivot``, ``adapter_tb``,
+R16   CLEAR, then SOLVE 1,000 times at ``MU_SHIFT`` 0 with nothing     high     Linear vectoring doubles the remainder instead of shifting     ``pivot``, ``adapter_tb``,
       captured. Each zero numerator vectored to q = +2^3, so every              the divisor, and a last step rounds the quotient to the        ``givens_tb``, model check
       coefficient part grew by 8,000 LSB. At low load the peak                  nearest multiple of 2^3. A zero numerator gives zero, and the
       coefficients walk the same way in every round, unseen until               error lies within 4 LSB of y / x, of either sign.
@@ -65,4 +65,4 @@ R16   CLEAR, then SOLVE 1,000 times at ``MU_SHIFT`` 0 with nothing  high     Lin
 
 R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix. R16 came from a later reading of the specification, whose Solve section had accepted the drift as rounding. It was fixed in the specification, the model and the RTL together, and its tests failed on the RTL and model before the fix.
 
-The kit ships LEF and typical Liberty for fakeram7_64x28; only its Verilog is an empty stub, so the project writes simulation models for all three SRAMs.
+The kit ships LEF and typical Liberty for fakeram7_64x28, but its Verilog is an empty stub. The project writes simulation models for all three SRAMs, which share one body.

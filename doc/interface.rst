@@ -139,7 +139,7 @@ address             name        bits   meaning
 0x0032              CAP_OFFSET  15:0   burst sample at which the x window opens
 0x0033              OBS_GAIN    15:0   g_obs, Q2.14
 0x0034              RLS_SCALE   17:0   sqrt(lambda) / 1.646760, over 131072
-0x0035              RLS_DELTA   23:0   sqrt(delta), Q8.16, at least 1.0 for full accuracy
+0x0035              RLS_DELTA   23:0   sqrt(delta), Q8.16
 0x0036              MU_SHIFT    2:0    coefficient step 2^-MU_SHIFT
 0x1000 + 64 tb + i  TABLE       27:0   entry i of table tb (tb < 2 x ``TERMS``): real part in 27:14, imaginary
                                        part in 13:0

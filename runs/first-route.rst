@@ -6,7 +6,7 @@ These runs took the placed design through the clock tree, global and detailed ro
 Clock structure
 ---------------
 
-The clock enters at the middle of the north edge. Before the tree is built, the four root gates (forward, tables, capture, adapter) are moved into one row at the centre of the die, with the cells that make each enable in the rows below. The enable registers and the six SRAM clock pins are taken off the clock net. The tree builder then balances the register tree, gated branches included, under ``-max_skew 30`` and ``-max_slew 70`` at the slow corner. Afterwards each enable register joins the clock net of its own gate, so it is clocked at the gate's latency rather than at the leaves. Each SRAM clock pin joins the nearest leaf net of its gate's register tree that has the gate's polarity. The nets from the port down to the root gates get a non-default rule, and the constraints are read again with the tree built before setup and hold are repaired at both corners.
+The clock enters at the middle of the north edge. Before the tree is built, the four root gates (forward, tables, capture, adapter) are moved into one row at the centre of the die, with the cells that make each enable in the rows below. The enable registers and the six SRAM clock pins are taken off the clock net. The tree builder then balances the register tree, gated branches included, under ``-max_skew 30`` and ``-max_slew 70`` at the slow corner. Afterwards each enable register joins the clock net of its own gate, so it is clocked at the gate's latency rather than at the leaves. Each SRAM clock pin joins the nearest leaf net of its gate's register tree that has the gate's polarity (and, since commit c55e7b7, no other SRAM). The nets from the port down to the root gates get a non-default rule, and the constraints are read again with the tree built before setup and hold are repaired at both corners.
 
 What the runs decided
 ---------------------

@@ -25,7 +25,7 @@ R15 failed as the case said it would. After the reset the rest of the burst was 
 
 The fix (commit 5260dc4) keeps an unreset history of 16 cycles of ``smp_valid`` and takes the first header after reset only after 16 idle cycles, reset cycles included. On that RTL the same run ignored 52 burst words, took the header that followed 16 idle cycles and ignored the one after 15.
 
-The other four cases held for the plan but not for the specification, which already refused commands for the busy adapter, kept separate flags for c and for R and z, counted both capture windows in pin cycles, and skipped the forgetting factor with a bypassed rotation. For R14 the bench checks that every peak coefficient part moves by at most 8 LSB, and the model check that each unexcited pivot still equals ``RLS_DELTA`` after 256 rows at lambda = 0.96 (32,508 checks, none failed). Since a zero numerator gives 8 LSB whatever the pivot, the ``pivot`` run also follows the low-load round with a full-load round that excites the peak columns, checked exactly against the model.
+The other four cases held for the plan but not for the specification, which already refused commands for the busy adapter, kept separate flags for c and for R and z, counted both capture windows in pin cycles, and skipped the forgetting factor with a bypassed rotation. For R14 the bench checked that every peak coefficient part moves by at most 8 LSB (since design review R16 it checks that they do not move at all), and the model check that each unexcited pivot still equals ``RLS_DELTA`` after 256 rows at lambda = 0.96 (32,508 checks, none failed). Since a zero numerator then gave 8 LSB whatever the pivot, the ``pivot`` run also follows the low-load round with a full-load round that excites the peak columns, checked exactly against the model.
 
 To see that the new tests can fail, six one-line faults were made in scratch copies of the RTL, and each was caught: capture keeping an invalid word or taking drain words (``history``), the zero bypass taking the forgetting factor (``pivot``), a coefficient write marking R and z valid (``reset_burst``), coefficient and breakpoint writes allowed while the adapter runs, and CAPTURE allowed during ADAPT (``refuse``).
 

@@ -92,4 +92,4 @@ Repeat at 18f496a
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Every figure equalled the first run's (setup +24.0 ps, hold +7.6 ps, drop 1.83%, 74.7 mW), the record check compared all 23 recorded figures, and the own and hand-off checks passed again with the same figures.
+Every figure equalled the first run's (setup +24.0 ps, hold +7.6 ps, drop 1.83%, 74.7 mW), the record check passed its 23 items against the 21 recorded figures, and the own and hand-off checks passed again with the same figures.
