@@ -17,12 +17,18 @@ eco-trial           6ff4b8f  detailed route   +15.0     0         +15.0     0   
 power-grid          107e2e0  ir and drc       +17.6     0         +8.4      0          0     -
 whole-signoff-pass  b189354  whole sign-off   +24.0     0         +7.6      0          0     9,402 cells, 56%
 whole-signoff-pass  18f496a  whole sign-off   +24.0     0         +7.6      0          0     9,402 cells, 56%
+closure             33e24bb  GDS              +17.6     0         +8.4      0          0     11,936 design, 56%
+closure             04446ae  GDS              +16.5     0         +9.0      0          0     12,150 design, 57%
+closure             04446ae  selected checks  +23.1     0         +8.8      -          -     -
+closure             f7b842f  whole sign-off   +18.7     0         +7.4      0          0     9,606 cells, 57.2%
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.
 
 Route slack is the flow's final report on extracted parasitics, with hold at the fast corner. Sign-off slack is sign-off's own extraction and timing, with hold at the fast corner. Its DRC column counts router violations, and the KLayout deck's 1,561 markers are in the record. Design area counts every placed cell but fill, taps included.
 
-The rebuild at e5dd59a took the RTL freeze through ``make gds`` with both layout fixes. Its tree builder reported 246 to 261 ps of insertion at the slow corner, against 218 to 233 ps at fc2cdcc, so the mean arrival must be checked against the specification's 250 ps at the next sign-off run.
+The rebuild at e5dd59a took the RTL freeze through ``make gds`` with both layout fixes. Its tree builder reported 246 to 261 ps of insertion at the slow corner, against 218 to 233 ps at fc2cdcc, so the mean arrival had to be checked against the specification's 250 ps at the next sign-off run (222.6 ps at b189354).
+
+The closure rows are the flow before and after the solve change (the flow's own figures, on the same machine), the sign-off check that found the clock slew miss on the first layout of the new RTL, and the whole run after the clock leaf fix (see its record).
 
 The eco-trial row is a scratch run with a raised hold target, and its slack is the flow's extraction (see its record). The power-grid row has the flow's slack and sign-off's drop and DRC. The whole-signoff-pass row is sign-off's own figures, and its DRC column counts both the router's violations and the deck's markers outside stock rules.
