@@ -3,7 +3,7 @@ Luganville-DPD integration notes
 
 ``dpd`` is a flat ASAP7 hard macro of 176.688 x 127.440 um with one clock, ``clk``, at 813.8 ps (1228.8 MHz). The chip carries one copy for each transmit chain. These notes give what the chip team needs to place, route and time it. What the ports carry is in the Luganville-DPD interface specification, and the floorplan and clocking in the Luganville-DPD specification (Floorplan, Clocking).
 
-The figures below come from the routed layout built by ``make signoff`` at commit b189354, whose whole sign-off run ended SIGNOFF PASS (run record Whole sign-off at b189354).
+The figures below come from the routed layout built by ``make signoff`` at commit f7b842f, whose whole sign-off run ended SIGNOFF PASS (run record Closure at the frozen outline).
 
 Views
 -----
@@ -26,7 +26,7 @@ file                 contents
 
 Each timing model is written in a session that has only its own corner's libraries loaded, because a session with both corners gives the fast model the slow clock-to-output delays. ASAP7 has one set of extraction rules, so both SPEF files hold the same parasitics. They match the flow's own extraction net for net. The netlist leaves out cells without logic, as a netlist for timing and simulation usually does. The GDS holds them for LVS.
 
-``make handoff`` then reads the views back: the port list of the netlist, the LEF and both models against the interface specification (Ports), the pin edges, the supply pins and blockages of the LEF, and both SPEF files against the flow's extraction. On the layout of b189354 every check passed, and the whole target took under a minute.
+``make handoff`` then reads the views back: the port list of the netlist, the LEF and both models against the interface specification (Ports), the pin edges, the supply pins and blockages of the LEF, and both SPEF files against the flow's extraction. On the layout of f7b842f every check passed, and the whole target took about a minute.
 
 Pins
 ----
@@ -55,7 +55,7 @@ Power
 
 ``VDD`` and ``VSS`` are pins on M9 only. Each has 16 vertical stripes, 1.5 um wide at a pitch of 10.8 um, with ``VSS`` from x = 5.41 um and ``VDD`` from x = 8.01 um. They run from y = 2.151 to 125.289 um, inside the die, since the core keeps a margin of 2.16 um. The chip's grid joins them on M9. Inside the block the supply uses M1 and M2 rails, M5 and M6 stripes and a mesh on M8 and M9.
 
-The block's own static drop adds to that of the chip's grid. With each net fed at its 16 M9 pin shapes it is 1.83% on ``VDD`` and 1.41% on ``VSS``, worst at the main term-0 table, against the specification's 3%. That figure is an estimate, since it rests on the SRAMs' power figures. The chip's share of the limit is therefore about 1.1% per rail.
+The block's own static drop adds to that of the chip's grid. With each net fed at its 16 M9 pin shapes it is 1.83% on ``VDD`` and 1.41% on ``VSS``, worst at the main term-0 table, against the specification's 3%. That figure is an estimate, since it rests on the SRAMs' power figures. The chip's share of the limit is therefore about 1.1% on ``VDD`` and 1.5% on ``VSS``.
 
 Blockages and layers
 --------------------
@@ -70,15 +70,15 @@ The models count the block's own clock tree into every arc, from an ideal edge a
 ========================================================= ================= =================
 figure (ideal edge at ``clk``, least load)                SS                FF
 ========================================================= ================= =================
-clock tree, earliest clock pin                            30.9 ps           22.0 ps
-clock tree, latest clock pin                              218.3 ps          131.7 ps
-mean clock arrival at the flops (sign-off)                222.6 ps          131.8 ps
-clock to output, ``main_i[0]``                            306.9 ps          180.3 ps
-setup and hold, ``smp_i[0]``, rising data                 -42.3 and 103.2   -30.9 and 65.5
-minimum period                                            796.2 ps          470.5 ps
+clock tree, earliest clock pin                            28.4 ps           20.1 ps
+clock tree, latest clock pin                              223.8 ps          135.7 ps
+mean clock arrival at the flops (sign-off)                226.6 ps          133.1 ps
+clock to output, ``main_i[0]``                            305.7 ps          177.8 ps
+setup and hold, ``smp_i[0]``, rising data                 -46.8 and 107.9   -37.2 and 71.3
+minimum period                                            802.0 ps          466.8 ps
 ========================================================= ================= =================
 
-Setup and hold are in ps, counted from the edge at ``clk``. The setup figure is negative because the block's tree delays the edge at its flops.
+Setup and hold are in ps, counted from the edge at ``clk``, at the least transition of the models' tables. The setup figure is negative because the block's tree delays the edge at its flops.
 
 The earliest pins are the clock-enable flops beside the four root gates at the centre of the die. The chip's tree should reach ``clk`` about one mean arrival earlier than the flops that exchange data with the block, because the port budgets in the block's constraints count from that mean (Luganville-DPD specification, Budgets).
 
