@@ -63,6 +63,6 @@ R16   CLEAR, then SOLVE 1,000 times at ``MU_SHIFT`` 0 with nothing     high     
       the first high-load burst.
 ===== ================================================================ ======== ============================================================== =====================================
 
-R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix. R16 came from a later reading of the specification, whose Solve section had accepted the drift as rounding. It was fixed in the specification, the model and the RTL together, and its tests failed on the RTL and model before the fix.
+R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix. The figures in the failing cases of R1 to R14 were worked by hand from the plan. Those of R15 and R16 were measured by their tests on the RTL before the fix. R16 came from a later reading of the specification, whose Solve section had accepted the drift as rounding. It was fixed in the specification, the model and the RTL together, and its tests failed on the RTL and model before the fix.
 
 The kit ships LEF and typical Liberty for fakeram7_64x28, but its Verilog is an empty stub. The project writes simulation models for all three SRAMs, which share one body.

@@ -1,7 +1,7 @@
 Luganville-DPD interface specification
 ======================================
 
-This document says what is seen at every port and register of ``dpd``, cycle by cycle, fully enough to verify the block from its pins. The arithmetic behind the sample outputs and the adapter is in the Luganville-DPD specification. Cycles are counted on ``clk``; "cycle c" means the clock period whose rising edge at its end samples the inputs.
+Every port and register of ``dpd`` behaves as given below, cycle by cycle, fully enough to verify the block from its pins. The arithmetic behind the sample outputs and the adapter is in the Luganville-DPD specification. Cycles are counted on ``clk``; "cycle c" means the clock period whose rising edge at its end samples the inputs.
 
 Ports
 -----
