@@ -114,7 +114,7 @@ Mutants
 The bench gained checks of the clock gates and SRAM enables (commit 7faa85a). The reset-time clock-gate force stuck on and the capture SRAM's enable stuck on, which survived before, are now caught. Two survive:
 
 - 23, the reset value of the adapter split's ``sample_i``. The split's sample delay line has no enable, so every edge of the adapter clock overwrites it, and a drive leaves the split with its valid bit six edges after the sample that made it, with the valid pipeline reset together with the line. The regressor loads a drive only with that valid bit, so the reset value never reaches a drive that is used. A copy with the reset value 16'h0800 passed all twelve bench runs.
-- 102, a stray valid bit in the rotation unit's pipeline (``step_valid`` held at 1 through a one-cycle reset). The stray result reaches the sequencer after reset while the adapter is idle, and all twelve bench runs pass with it. The bench may not reach inside the design, so the check that every result belongs to an operation issued exactly one latency earlier is in the rotation unit's testbench (``make unit``), which now also resets for one cycle in mid-traffic and fails on this fault. Sign-off's mutant check runs only the top-level bench.
+- 102, a stray valid bit in the rotation unit's pipeline (``step_valid[4]`` kept through a one-cycle reset). The stray result leaves the sequencer's count of operations in flight one low until the next reset, so every later wait for the unit to drain ends with one result still on its way. In a scratch run of ``reset_burst`` with the fault, 258 results arrived with that count at zero, and all twelve bench runs still passed: the last result follows the one before it closely, and no test was found in which a command reaches the adapter SRAM before it lands. The bench may not reach inside the design, so the check that every result belongs to an operation issued exactly one latency earlier is in the rotation unit's testbench (``make unit``), which now also resets for one cycle in mid-traffic and fails on this fault. Sign-off's mutant check runs only the top-level bench.
 
 To see that the new bench checks can fail, faults were made by hand in scratch copies of the RTL: the clock-gate force stuck on (12 of 12 runs failed), the capture enable stuck on (9 of 12), capture reads turned into writes, extra capture writes, repeated capture reads, the adapter enable held high, adapter reads turned into writes, one CLEAR write too many, FILL reads turned into writes, and table writes that ignore the table select. Each failed at least 8 of the 12 runs with the new checks' messages. These were one-off runs and are not part of the sign-off configuration.
 
