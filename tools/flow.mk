@@ -289,14 +289,15 @@ signoff:
 signoff-only:
 	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS)
 
-# Release run: make signoff with the release bars, recorded, at six threads,
-# from a checkout without changes and an empty build folder, so that the
-# release of any commit can be rebuilt exactly.
+# Release run: make signoff with the release bars, at six threads, from a
+# checkout without changes and an empty build folder, so that the release of
+# any commit can be rebuilt exactly. The sign-off command does not record at a
+# release: it compares the run's figures with runs/signoff.csv instead.
 RELEASE_THREADS = 6
 
 release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
 	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
 	@echo "release run of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')"
-	$(MAKE) --no-print-directory signoff THREADS=$(RELEASE_THREADS) SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff THREADS=$(RELEASE_THREADS) SIGNOFF_FLAGS=--release
 	@echo "release run of commit $$(git rev-parse --short HEAD), ended $$(date -u '+%Y-%m-%d %H:%M UTC')"
