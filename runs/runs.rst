@@ -21,6 +21,8 @@ closure             33e24bb  GDS              +17.6     0         +8.4      0   
 closure             04446ae  GDS              +16.5     0         +9.0      0          0     12,150 design, 57%
 closure             04446ae  selected checks  +23.1     0         +8.8      -          -     -
 closure             f7b842f  whole sign-off   +18.7     0         +7.4      0          0     9,606 cells, 57.2%
+release-1.0         c41ddcc  own checks       -         -         -         -          -     -
+release-1.0         b769ca2  whole sign-off   +18.7     0         +7.4      0          0     9,606 cells, 57.2%
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.
@@ -29,6 +31,6 @@ Route slack is the flow's final report on extracted parasitics, with hold at the
 
 The rebuild at e5dd59a took the RTL freeze through ``make gds`` with both layout fixes. Its tree builder reported 246 to 261 ps of insertion at the slow corner, against 218 to 233 ps at fc2cdcc, so the mean arrival had to be checked against the specification's 250 ps at the next sign-off run (222.6 ps at b189354).
 
-The closure rows are the flow before and after the solve change (the flow's own figures, on the same machine), the sign-off check that found the clock slew miss on the first layout of the new RTL, and the whole run after the clock leaf fix (see its record).
+The first release-1.0 row stopped with SIGNOFF ERROR after the own checks, since ``--record`` is refused at a release (see its record). The closure rows are the flow before and after the solve change (the flow's own figures, on the same machine), the sign-off check that found the clock slew miss on the first layout of the new RTL, and the whole run after the clock leaf fix (see its record).
 
 The eco-trial row is a scratch run with a raised hold target, and its slack is the flow's extraction (see its record). The power-grid row has the flow's slack and sign-off's drop and DRC. The whole-signoff-pass row is sign-off's own figures, and its DRC column counts both the router's violations and the deck's markers outside stock rules.
