@@ -3,12 +3,12 @@ Luganville-DPD integration notes
 
 ``dpd`` is a flat ASAP7 hard macro of 176.688 x 127.440 um with one clock, ``clk``, at 813.8 ps (1228.8 MHz). The chip carries one copy for each transmit chain. These notes give what the chip team needs to place, route and time it. What the ports carry is in the Luganville-DPD interface specification, and the floorplan and clocking in the Luganville-DPD specification (Floorplan, Clocking).
 
-The figures below come from the routed layout built by ``make signoff`` at commit f7b842f, whose whole sign-off run ended SIGNOFF PASS (run record Closure at the frozen outline).
+The figures below come from the routed layout of release 1.0, built by ``make release`` at commit b769ca2, whose whole sign-off run ended SIGNOFF PASS (run record Release 1.0). The closure run at f7b842f built the same layout.
 
 Views
 -----
 
-``make handoff`` writes the views from the flow's finished results into ``build/flow/handoff`` (``HANDOFF_DIR`` moves them). It does not rebuild the layout, and fails if the layout is not finished. ``make signoff`` builds the layout first and then writes them.
+``make handoff`` writes the views from the flow's finished results into ``build/flow/handoff`` (``HANDOFF_DIR`` moves them), and ``make release`` builds the release's layout and views from a clean checkout. It does not rebuild the layout, and fails if the layout is not finished. ``make signoff`` builds the layout first and then writes them.
 
 ==================== ===================================================================
 file                 contents
@@ -26,7 +26,7 @@ file                 contents
 
 Each timing model is written in a session that has only its own corner's libraries loaded, because a session with both corners gives the fast model the slow clock-to-output delays. ASAP7 has one set of extraction rules, so both SPEF files hold the same parasitics. They match the flow's own extraction net for net. The netlist leaves out cells without logic, as a netlist for timing and simulation usually does. The GDS holds them for LVS.
 
-``make handoff`` then reads the views back: the port list of the netlist, the LEF and both models against the interface specification (Ports), the pin edges, the supply pins and blockages of the LEF, and both SPEF files against the flow's extraction. On the layout of f7b842f every check passed, and the whole target took about a minute.
+``make handoff`` then reads the views back: the port list of the netlist, the LEF and both models against the interface specification (Ports), the pin edges, the supply pins and blockages of the LEF, and both SPEF files against the flow's extraction. In the release run every check passed, and the whole target took about a minute.
 
 Pins
 ----
