@@ -11,10 +11,8 @@ module dpd_checks (
   localparam int CAPTURE_WIDTH = 64;
   localparam int ADAPTER_WIDTH = 128;
 
-  // adapter SRAM words: R and z, then the coefficient parts
+  // adapter SRAM words of R and z, ahead of the COEF_WORDS coefficient parts
   localparam int RZ_WORDS = NCOEF * (NCOEF + 3) / 2;
-  localparam int C_WORDS = 2 * NCOEF;
-  localparam int BINS = 64;
 
   dpd_scoreboard board;
 
@@ -100,7 +98,7 @@ module dpd_checks (
     case (command_op)
       OP_CLEAR: begin
         expect_count({name, ", adapter SRAM reads"}, command_adapter_reads, 0);
-        expect_count({name, ", adapter SRAM writes"}, command_adapter_writes, RZ_WORDS + C_WORDS);
+        expect_count({name, ", adapter SRAM writes"}, command_adapter_writes, RZ_WORDS + COEF_WORDS);
       end
       OP_ADAPT: begin
         expect_count({name, ", adapter SRAM reads"}, command_adapter_reads, command_rows * RZ_WORDS);
@@ -108,13 +106,13 @@ module dpd_checks (
         expect_count({name, ", capture SRAM reads"}, command_capture_reads, 2 * command_pairs);
       end
       OP_SOLVE: begin
-        expect_count({name, ", adapter SRAM reads"}, command_adapter_reads, RZ_WORDS + C_WORDS);
-        expect_count({name, ", adapter SRAM writes"}, command_adapter_writes, RZ_WORDS + C_WORDS);
+        expect_count({name, ", adapter SRAM reads"}, command_adapter_reads, RZ_WORDS + COEF_WORDS);
+        expect_count({name, ", adapter SRAM writes"}, command_adapter_writes, RZ_WORDS + COEF_WORDS);
       end
       default: begin
-        expect_count({name, ", adapter SRAM reads"}, command_adapter_reads, C_WORDS);
+        expect_count({name, ", adapter SRAM reads"}, command_adapter_reads, COEF_WORDS);
         expect_count({name, ", adapter SRAM writes"}, command_adapter_writes, 0);
-        expect_count({name, ", term table writes"}, command_table_writes, BINS * TABLES);
+        expect_count({name, ", term table writes"}, command_table_writes, TABLE_WORDS);
       end
     endcase
     if (command_op != OP_ADAPT)
