@@ -484,8 +484,25 @@ module givens_tb;
     end
   endtask
 
-  initial begin
+  // Operations, a reset of the given cycles, and two operations right after it
+  task automatic reset_in_traffic(input int operations, input int cycles);
     int count_before;
+    for (int n = 0; n < operations; n++) begin
+      step();
+      issue_random();
+    end
+    count_before = checked;
+    apply_reset(cycles);
+    issue(ROT_CR, 24'h234567, 24'h765432, '0, 1'b1, 1'b0, 1'b0);
+    step();
+    issue_random();
+    drain();
+    if (checked != count_before + 2) begin
+      fail($sformatf("%0d results after a reset of %0d cycles, expected 2", checked - count_before, cycles));
+    end
+  endtask
+
+  initial begin
     apply_reset(3);
     directed();
 
@@ -504,35 +521,10 @@ module givens_tb;
     end
     cfg_rls_scale = RLS_SCALE;
 
-    // Reset in mid-traffic, then an operation in the first cycle after it
-    for (int n = 0; n < 10; n++) begin
-      step();
-      issue_random();
-    end
-    count_before = checked;
-    apply_reset(3);
-    issue(ROT_CR, 24'h234567, 24'h765432, '0, 1'b1, 1'b0, 1'b0);
-    step();
-    issue_random();
-    drain();
-    if (checked != count_before + 2) begin
-      fail($sformatf("%0d results after the reset, expected 2", checked - count_before));
-    end
-
-    // The same with a reset of one cycle, which meets an operation at every stage
-    for (int n = 0; n < GIVENS_LATENCY + 4; n++) begin
-      step();
-      issue_random();
-    end
-    count_before = checked;
-    apply_reset(1);
-    issue(ROT_CR, 24'h234567, 24'h765432, '0, 1'b1, 1'b0, 1'b0);
-    step();
-    issue_random();
-    drain();
-    if (checked != count_before + 2) begin
-      fail($sformatf("%0d results after the one-cycle reset, expected 2", checked - count_before));
-    end
+    // Reset in mid-traffic, then an operation in the first cycle after it. A reset of one cycle
+    // meets an operation at every stage.
+    reset_in_traffic(10, 3);
+    reset_in_traffic(GIVENS_LATENCY + 4, 1);
 
     if (pending.size() != 0) begin
       fail($sformatf("%0d results missing", pending.size()));
