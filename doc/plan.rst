@@ -269,12 +269,16 @@ The sample port register, demultiplexer, parser, registers, status path and the 
 
 When transmit is off, no capture is armed, the adapter is idle (so no FILL runs) and no table or coefficient access by packet is pending, all four root gates are closed. The forward gate follows TX-enable, and the tables, capture and adapter gates close within a few cycles of the last cause in the table above, so no SRAM is clocked while the block is idle. Reset forces every gate open and clears the enable registers, so the gates are closed from the first cycle after reset until a cause opens one.
 
+Each SRAM is clocked by a buffer of its own, which stands beside the SRAM's root gate and is driven straight from it. The SRAM's edge therefore comes one or more tree levels ahead of the registers around it (for example 60 ps at SS for the capture SRAM and 100 ps for the adapter SRAM). An SRAM input needs 50 ps of hold against about 25 ps of clock to output from the register that drives it, so an SRAM on a leaf of the tree took four to five hold buffers on each input. Its inputs come from registers beside it with most of a period to spare, and its read data gains the same time.
+
 The mean insertion delay target is 250 ps at the slow corner, with at most one gate level between a root gate and a port register, and the port registers within 5% of the period (40.7 ps) of the mean arrival.
 
 Test
 ----
 
 Full scan: every flop is a scan flop, stitched by placement into 16 chains after global placement (``scan_in[15:0]``, ``scan_out[15:0]``). The scan ports stand in the RTL, with the outputs tied low until stitching.
+
+Once the clock tree is built, the chains are cut again from one path that visits the leaves of the tree in turn, in vertical stripes of about one chain each, down the west half of a stripe and up its east half. Neighbours in a chain then share a leaf wherever they can, so a scan input sees almost no skew and needs no hold buffer. At release 1.0 the chains changed leaf 2,109 times, and 1,600 scan inputs took hold buffers. The path now changes leaf 561 times among 560 leaves. The chains stay balanced (661 flops each), and each starts and ends near the scan ports on the north edge. A synchronizer's first stage is never the last flop of a chain.
 
 Memories
 --------
@@ -332,10 +336,14 @@ register to register                                 about 700 ps of logic and w
 ``obs_*`` pin to its register                        418.8 ps                       813.8 less 370 and 25
 output register to ``main_*``, ``peak_*``, ``tx_en`` 378.8 ps                       813.8 less 410 and 25
 output register to ``sts_*``                         458.8 ps                       813.8 less 330 and 25
-SRAM clock to read data register                     about 510 ps                   813.8 less 25, 240 (218 with 10% derate) and setup
+SRAM clock to read data register                     about 510 ps                   813.8 less 25, 240 (218 with 10% derate) and setup, plus the SRAM's early clock
+register to SRAM input                               about 600 ps                   813.8 less 25, 55 setup (50 with 10% derate), clock to output and the SRAM's early clock
+hold, every register and SRAM input                  8 ps and 5 ps in the flow      uncertainty, and the flow's own margin (below)
 clock insertion, mean at SS                          250 ps                         from the north middle to the far corner, through a root gate
 port registers around the mean                       40.7 ps                        5% of the period
 ==================================================== ============================== =====================================================================
+
+The flow repairs hold to 5 ps beyond the 8 ps uncertainty, after the clock tree, on the global routes and in the ECO after detailed routing. The margin comes from the flow's hold slack set against sign-off's, endpoint by endpoint at FF, on the layout of release 1.0 (43,880 endpoints in both modes, run record Hold and power of release 1.0). On the routed wires sign-off's slack was on average 0.15 ps below the flow's, with a standard deviation of 2.04 ps, and never more than 4.05 ps below it, so 5 ps leaves about 1 ps at the worst endpoint. The estimate after the tree is looser (standard deviation 3.65 ps and up to 13.4 ps below sign-off among the endpoints under 30 ps), so an endpoint that it leaves under 5 ps on the routed wires is mended by the ECO, which repairs to the same margin on extracted parasitics. Release 1.0 kept 10 ps, which no measurement supported.
 
 The outline at the frozen RTL (``TERMS`` = 2, commit e8b561b) is worked out below. The die adds a 2.16 um margin around the core. The supply stripes, the M9 power pins among them, end at the core's edge, so only the signal pins reach the die edge.
 

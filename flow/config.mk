@@ -27,10 +27,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Cells kept out
-# The platform file sets this list too, so ours overrides it. DFFHQx4 has no
-# scan twin, and sequential cells stay in LVT.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
-  DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* \
+# The platform file sets this list too, so ours overrides it. The platform
+# bars every cell of fractional drive (*xp*), and so do we, but for the hold
+# buffers HB1xp67 to HB4xp67 (the pattern skips names in H, and HAxp5 is
+# barred by name). Per area they give 1.1 to 1.75 times the delay of BUFx2
+# and BUFx4 at the fast corner, and they have Liberty at SS, TT and FF, LEF
+# and GDS like every other cell. They stay in LVT, since SLVT would only
+# shorten them. The other repairs take HB1xp67 as their smallest buffer too,
+# on ports and short nets. DFFHQx4 has no scan twin, and sequential cells
+# stay in LVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5_ASAP7* \
+  HB*_ASAP7_75t_SL DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* \
   DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # Floorplan
@@ -68,7 +75,11 @@ export CTS_ARGS = -apply_ndr none -no_gate_clones -root_buf BUFx16f_ASAP7_75t_L 
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_slew 70 -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS)/cts_done.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold margin on top of the specification's 8 ps uncertainty, from the
+# endpoint-by-endpoint comparison of the flow's routed hold slack with
+# sign-off's at the fast corner (Luganville-DPD specification, Budgets): the
+# flow was at most 4.05 ps more hopeful, so 5 ps leaves about 1 ps.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -13,71 +13,33 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Nets of a gate's tree that reach registers, with the place of their driver
-# Inverters in the tree are counted, so that only nets of the gate's own
-# polarity are offered.
-proc register_leaves {gate} {
-  set leaves {}
-  set front [list [list [[$gate findITerm GCLK] getNet] 0]]
-  while {[llength $front]} {
-    set front [lassign $front item]
-    lassign $item net inverted
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        incr registers
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        set next [[$inst findITerm Y] getNet]
-        lappend front [list $next [expr {$inverted ^ [string match *INV* $master]}]]
-      }
-    }
-    if {$registers && !$inverted} {
-      set driver [$net getFirstOutput]
-      lappend leaves [list $net {*}[pin_centre $driver]]
-    }
-  }
-  return $leaves
-}
-
-# Each leaf takes one SRAM at most. Two table SRAMs on one BUFx12f leaf with
-# 36 registers slowed its edge to 69 ps at the typical corner.
-set sram_leaf_cell BUFx12f_ASAP7_75t_L
-set sram_leaves {}
+# SRAM clocks ahead of their registers
+# An SRAM input needs 50 ps of hold, against some 25 ps of clock to output
+# from the register that drives it, so an SRAM clocked from a leaf took four
+# to five hold buffers on each input. Each SRAM gets a clock buffer of its
+# own, driven straight from its root gate, which clocks it one or more tree
+# levels ahead of its registers. Its inputs come from registers beside it
+# with most of a period to spare, and its read data gains the same time.
+# The buffer stands beside the gate and drives the long wire itself, because
+# the adapter's gate, driving the wire to its SRAM, came 10 ps later, and
+# every register behind it with it.
+set sram_clock_cell BUFx12f_ASAP7_75t_L
+set index 0
 foreach pair $clock_sram_pins {
   lassign $pair pin gate
-  lassign [pin_centre $pin] pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf [register_leaves $gate] {
-    lassign $leaf net x y
-    if {[lsearch -exact $sram_leaves $net] >= 0} {
-      continue
-    }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no register leaf under [$gate getName] for [[$pin getInst] getName]"
-  }
-  $pin connect $best
-  lappend sram_leaves $best
-
-  # The leaf was sized for its registers alone, and an SRAM clock pin some
-  # way off slowed its edge past the slew limit, so the leaf buffer is
-  # upsized to carry it.
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  $leaf_buffer swapMaster [[ord::get_db] findMaster $sram_leaf_cell]
-  puts [format "Clock: %s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set sram [$pin getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_cell] "clock_sram_buffer_$index"]
+  set net [odb::dbNet_create $block "clock_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "Clock: [$sram getName] on [$buffer getName] from [$gate getName]"
+  incr index
 }
+detailed_placement
 
 # Trunk rule
 # The nets from the clock port down to the root gates get double spacing,
@@ -101,6 +63,11 @@ foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "Clock: [llength $trunk] trunk nets on the double rule"
+
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# Tree before timing repair
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # Port budgets after the tree
 # The constraints are read again once the tree is built, so that port delays

@@ -1,7 +1,8 @@
 # Timing ECO on the routed design
-# Extracted slack at both corners decides. A setup or hold miss that the
-# tree's repair left is mended here by the resizer, and only the nets of new,
-# resized or moved cells are routed again, so the rest of the layout stays.
+# Extracted slack at both corners decides. An endpoint that the earlier
+# repairs left under its margin is mended here by the resizer, and only the
+# nets of new, resized or moved cells are routed again, so the rest of the
+# layout stays.
 
 global all_args
 set block [ord::get_db_block]
@@ -27,8 +28,8 @@ proc report_routed {label} {
 set_propagated_clock [all_clocks]
 extract_routed
 lassign [report_routed "routed"] setup hold
-if {$setup >= 0 && $hold >= 0} {
-  puts "ECO: no timing miss on the routed design, nothing changed"
+if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} {
+  puts "ECO: every endpoint within its margin on the routed design, nothing changed"
   return
 }
 

@@ -44,4 +44,24 @@ read_spef $out/$view.spef
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
 
+# Clock arrival at the flops
+# The integration notes take the earliest, latest and mean arrival from this
+# session, so that all three rest on the model's parasitics and derates.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+if {[llength $arrivals] == 0} {
+  error "no flop clock pin found"
+}
+set total 0.0
+foreach arrival $arrivals {
+  set total [expr {$total + $arrival}]
+}
+puts [format "clock arrival at %d flops, %s: earliest %.1f ps, latest %.1f ps, mean %.1f ps" \
+  [llength $arrivals] $corner [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {$total / [llength $arrivals]}]]
+
 write_timing_model -library_name $view -cell_name dpd $out/$view.lib
