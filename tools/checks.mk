@@ -1,6 +1,7 @@
 # The project's own checks beside sign-off: scan shift, reset of the outputs
-# in four states, SLVT share, idle power and the clock tree. Each has a
-# target that runs it on a known bad input and expects it to fail.
+# in four states, SLVT share, idle power, the clock tree and the hold
+# buffers. Each has a target that runs it on a known bad input and expects it
+# to fail. Power by class and hold endpoints are measurements at the end.
 
 OWN_DIR = $(BUILD)/own
 POPPY ?= poppy
@@ -14,10 +15,12 @@ latest_layout = $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/3_plac
 SRAM_MODELS = sim/sram_single_port.v $(wildcard sim/fakeram*.v)
 
 .PHONY: checks checks-faults check-scan check-scan-fault check-xprop check-xprop-fault \
-  check-slvt check-slvt-fault check-idle check-idle-fault check-clock check-clock-fault
+  check-slvt check-slvt-fault check-idle check-idle-fault check-clock check-clock-fault \
+  power-classes hold-endpoints check-hold-buffers check-hold-buffers-fault
 
-checks: check-scan check-xprop check-slvt check-idle check-clock
-checks-faults: check-scan-fault check-xprop-fault check-slvt-fault check-idle-fault check-clock-fault
+checks: check-scan check-xprop check-slvt check-idle check-clock check-hold-buffers
+checks-faults: check-scan-fault check-xprop-fault check-slvt-fault check-idle-fault check-clock-fault \
+  check-hold-buffers-fault
 
 # Kit cell models for both thresholds
 # The kit's models are written for RVT names, so we rename them for LVT and
@@ -175,3 +178,68 @@ check-clock-fault:
 	$(clock_layout)
 	! ( $(call clock_run,tests/cases/clock_late_port.tcl,$(CLOCK_DIR)/late_port.log) )
 	grep -q "^clock port registers .* FAIL" $(CLOCK_DIR)/late_port.log && echo "clock fault found as expected"
+
+# Power by class
+# The activity of check-idle, the same layout, and sign-off's table of the
+# sustained run by instance. POWER_ACTIVITY names the folder of the two SAIFs.
+POWER_LAYOUT ?= $(IDLE_LAYOUT)
+POWER_ACTIVITY ?= $(IDLE_DIR)
+POWER_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_DIR = $(OWN_DIR)/power
+
+power-classes:
+	@mkdir -p $(POWER_DIR)
+	@for file in $(POWER_LAYOUT) $(POWER_ACTIVITY)/sustained.saif $(POWER_ACTIVITY)/idle.saif $(POWER_INSTANCES); do \
+	  test -f $$file || { echo "power FAIL no $$file"; exit 1; }; \
+	done
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(POWER_LAYOUT) SCOPE=dpd_tb/dut \
+	  SUSTAINED_SAIF=$(POWER_ACTIVITY)/sustained.saif IDLE_SAIF=$(POWER_ACTIVITY)/idle.saif \
+	  INSTANCES=$(POWER_INSTANCES) LIMITS=signoff/dpd.limits.toml \
+	  $(OPENROAD) -threads 2 -no_init -exit scripts/power_classes.tcl > $(POWER_DIR)/power.log 2>&1; \
+	  status=$$?; sed -n '/^activity\|^power/,$$p' $(POWER_DIR)/power.log; exit $$status
+
+# Hold endpoints before repair and against sign-off
+# The flow's databases are laypnr's own, so laypnr reads them. Each view
+# and mode is timed in a run of its own, and a last run without a design
+# sums them up. HOLD_RESULTS and HOLD_SIGNOFF point at another build.
+HOLD_RESULTS ?= $(RESULTS)
+HOLD_SIGNOFF ?= $(SIGNOFF_OUT)/timing
+HOLD_DIR = $(OWN_DIR)/hold
+HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+
+# Hold slack of view $(1), database $(2) and SPEF $(3) in both modes
+define hold_view
+	for mode in func shift; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DB=$(HOLD_RESULTS)/$(2) SPEF=$(3) MODE=$$mode OUT=$(HOLD_DIR)/$(1)_$$mode.tsv \
+	    $(LAYPNR) -threads 4 -no_init -exit scripts/hold_endpoints.tcl > $(HOLD_DIR)/$(1)_$$mode.log 2>&1 \
+	    || { tail -5 $(HOLD_DIR)/$(1)_$$mode.log; echo "hold FAIL timing of $(2) in mode $$mode"; exit 1; }; \
+	  tail -1 $(HOLD_DIR)/$(1)_$$mode.log; \
+	done
+endef
+
+hold-endpoints:
+	@mkdir -p $(HOLD_DIR)
+	@for file in 4_1_tree.odb 4_cts.odb 6_final.odb 6_final.spef; do \
+	  test -f $(HOLD_RESULTS)/$$file || { echo "hold FAIL no $(HOLD_RESULTS)/$$file"; exit 1; }; \
+	done
+	$(call hold_view,tree,4_1_tree.odb,)
+	$(call hold_view,cts,4_cts.odb,)
+	$(call hold_view,final,6_final.odb,$(HOLD_RESULTS)/6_final.spef)
+	HOLD_DIR=$(HOLD_DIR) HOLD_MARGIN=$(HOLD_MARGIN) SIGNOFF_TIMING=$(HOLD_SIGNOFF) $(LAYPNR) -threads 1 -no_init -exit scripts/hold_endpoints.tcl \
+	  > $(HOLD_DIR)/summary.log 2>&1; status=$$?; grep -v "^generated-by\|^\[INFO" $(HOLD_DIR)/summary.log; exit $$status
+
+# Hold buffers of the netlist
+HOLD_NETLIST ?= $(latest_netlist)
+HOLD_LIMIT = 1100
+
+check-hold-buffers:
+	@test -f $(HOLD_NETLIST) || { echo "hold FAIL no netlist $(HOLD_NETLIST)"; exit 1; }
+	tclsh scripts/count_hold_buffers.tcl $(HOLD_NETLIST) $(HOLD_LIMIT)
+
+# A small netlist with four hold buffers against a limit of three
+check-hold-buffers-fault:
+	@mkdir -p $(OWN_DIR)
+	! tclsh scripts/count_hold_buffers.tcl tests/cases/hold_buffers.v 3 > $(OWN_DIR)/hold_buffers_fault.log
+	@cat $(OWN_DIR)/hold_buffers_fault.log
+	grep -q "^hold FAIL 4 hold buffers among 6 cells, limit 3" $(OWN_DIR)/hold_buffers_fault.log \
+	  && echo "hold buffers fault found as expected"

@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
   NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route gds layout-image handoff signoff signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-faults ci FORCE
+.PHONY: synth floorplan place cts route gds layout-image handoff signoff signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its key file holds a hash of them and is rewritten only when that
@@ -78,7 +78,7 @@ $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.key
 floorplan: $(FLOW_BUILD)/floorplan.done
 
 # Placement: global placement, scan stitching, repair and detailed placement
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.key flow/scan_stitch.tcl flow/place_repair.tcl flow/place_done.tcl
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.key flow/scan_units.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_done.tcl
 
 $(FLOW_BUILD)/place.key: $(FLOW_BUILD)/floorplan.done FORCE
 	$(call content_key,$(PLACE_INPUTS),$(LAYPNR) --version)
@@ -172,6 +172,13 @@ check-floorplan: place
 	STAGE=placed DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_placed.log 2>&1; \
 	  status=$$?; grep "^FAIL\|CHECK" $(FLOW_BUILD)/check_placed.log; exit $$status
 
+# The chains are cut again along the clock tree once it is built, so the
+# same check runs on the routed layout too.
+check-floorplan-routed:
+	@test -f $(RESULTS)/6_final.def || { echo "FAIL no routed layout $(RESULTS)/6_final.def"; exit 1; }
+	STAGE=placed DEF=$(RESULTS)/6_final.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_routed.log 2>&1; \
+	  status=$$?; grep "^FAIL\|chains balanced\|every scan flop on\|CHECK" $(FLOW_BUILD)/check_routed.log; exit $$status
+
 # The same check must fail on a layout with known faults, and name each one.
 check-floorplan-faults: place
 	DEF=$(PLACED_DEF) FAULTY_DEF=$(FLOW_BUILD)/faulty.def FLOW_HOME=$(FLOW_HOME) \
@@ -192,7 +199,7 @@ ci:
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
 
 # Clock tree, with timing repair at both corners
-CTS_INPUTS = $(FLOW_BUILD)/place.key flow/cts_prepare.tcl flow/cts_done.tcl
+CTS_INPUTS = $(FLOW_BUILD)/place.key flow/cts_prepare.tcl flow/scan_order.tcl flow/cts_done.tcl
 
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/place.done FORCE
 	$(call content_key,$(CTS_INPUTS),$(LAYPNR) --version)
@@ -280,7 +287,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 signoff:
 	$(MAKE) --no-print-directory gds
 	status=0; \
-	for step in handoff checks signoff-only; do \
+	for step in handoff checks check-floorplan-routed signoff-only; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
