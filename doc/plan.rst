@@ -278,7 +278,7 @@ Test
 
 Full scan: every flop is a scan flop, stitched by placement into 16 chains after global placement (``scan_in[15:0]``, ``scan_out[15:0]``). The scan ports stand in the RTL, with the outputs tied low until stitching.
 
-Once the clock tree is built, the chains are cut again from one path that visits the leaves of the tree in turn, in vertical stripes of about one chain each, down the west half of a stripe and up its east half. Neighbours in a chain then share a leaf wherever they can, so a scan input sees almost no skew and needs no hold buffer. At release 1.0 the chains changed leaf 2,109 times, and 1,600 scan inputs took hold buffers. The path now changes leaf 561 times among 560 leaves. The chains stay balanced (661 flops each), and each starts and ends near the scan ports on the north edge. A synchronizer's first stage is never the last flop of a chain.
+Once the clock tree is built, the chains are cut again from one path that visits the leaves of the tree in turn, in vertical stripes of about one chain each, down the west half of a stripe and up its east half. Neighbours in a chain then share a leaf wherever they can, so a scan input sees almost no skew and needs no hold buffer. At release 1.0 the chains changed leaf 2,109 times, and 1,600 scan inputs took hold buffers. On the tree of release 1.1 the chains as stitched would change leaf 1,630 times, and the path changes leaf 602 times among 602 leaves. The chains stay balanced (661 flops each), and each starts and ends near the scan ports on the north edge. A synchronizer's first stage is never the last flop of a chain.
 
 Memories
 --------

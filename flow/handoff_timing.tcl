@@ -44,9 +44,13 @@ read_spef $out/$view.spef
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
 
+write_timing_model -library_name $view -cell_name dpd $out/$view.lib
+
 # Clock arrival at the flops
-# The integration notes take the earliest, latest and mean arrival from this
-# session, so that all three rest on the model's parasitics and derates.
+# The model's clock tree figures carry no derate, so the earliest, latest and
+# mean arrival that the integration notes give beside them are taken here
+# the same way, from the same parasitics.
+unset_timing_derate
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -63,5 +67,3 @@ foreach arrival $arrivals {
 puts [format "clock arrival at %d flops, %s: earliest %.1f ps, latest %.1f ps, mean %.1f ps" \
   [llength $arrivals] $corner [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
   [expr {$total / [llength $arrivals]}]]
-
-write_timing_model -library_name $view -cell_name dpd $out/$view.lib

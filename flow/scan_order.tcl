@@ -39,7 +39,7 @@ proc chain_order {block chain} {
     if {$flop eq "NULL"} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {$flop eq "NULL" && [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
           set flop [chain_order_through $inst]
         }
       }
