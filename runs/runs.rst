@@ -23,7 +23,19 @@ closure             04446ae  selected checks  +23.1     0         +8.8      -   
 closure             f7b842f  whole sign-off   +18.7     0         +7.4      0          0     9,606 cells, 57.2%
 release-1.0         c41ddcc  own checks       -         -         -         -          -     -
 release-1.0         b769ca2  whole sign-off   +18.7     0         +7.4      0          0     9,606 cells, 57.2%
+hold-and-power-1.0  ed6eb23  GDS, measured    +12.0     0         +8.2      0          0     9,606 cells
+attempts, A         -        GDS              +19.7     0         +8.2      0          0     -
+attempts, B         -        GDS              +16.3     0         +10.0     0          0     9,405 cells
+attempts, C         -        GDS              +16.3     0         +9.3      0          0     9,137 cells
+attempts, C         -        selected checks  +20.1     0         +8.7      -          -     9,137 cells
+attempts, D         -        GDS              +8.9      0         +7.0      0          0     9,118 cells
+attempts, E         -        GDS              +12.6     0         +7.3      0          0     9,132 cells
+attempts, F         a6ef56d  GDS              +15.4     0         +7.6      0          0     9,149 cells
+attempts, F         a6ef56d  selected checks  +23.5     0         +6.9      -          -     9,149 cells
+release-1.1         76de6e8  whole sign-off   +23.5     0         +6.9      0          0     9,149 cells, 55.0%
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
+
+The hold-and-power-1.0 row is release 1.0's layout rebuilt with one more database, on which the measurements were made, with the flow's slack after the routing ECO. The attempts rows are flow runs from changes to the layout scripts, A to E not committed and F committed as a6ef56d, with the flow's slack after the routing ECO and sign-off's slack, clocks, electrical and placement checks on C and F (see the record Hold repair at the frozen outline, attempts). The release-1.1 row is the record run.
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.
 

@@ -7,16 +7,16 @@ dpd,bench_load_end_ns,42976.8
 dpd,bench_load_start_ns,2602.4
 dpd,bench_samples_in_per_cycle,1
 dpd,bench_samples_out_per_cycle,2
-dpd,cell_area_um2,9605.83
+dpd,cell_area_um2,9148.73
 dpd,core_area_um2,21221.9
 dpd,die_area_um2,22517.1
 dpd,excepted_endpoints,4
 dpd,exceptions,6
-dpd,hold_slack_ns,0.007361
+dpd,hold_slack_ns,0.006905
 dpd,max_delays_ns,5.8138
 dpd,period_ns,0.8138
-dpd,power_mw,75.4006
-dpd,setup_slack_ns,0.018738
+dpd,power_mw,74.7334
+dpd,setup_slack_ns,0.023536
 dpd,synth_cells,55862
 dpd,timed_endpoints,43882
-dpd,wire_length_um,285666
+dpd,wire_length_um,289216
