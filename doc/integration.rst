@@ -3,7 +3,7 @@ Luganville-DPD integration notes
 
 ``dpd`` is a flat ASAP7 hard macro of 176.688 x 127.440 um with one clock, ``clk``, at 813.8 ps (1228.8 MHz). The chip carries one copy for each transmit chain. These notes give what the chip team needs to place, route and time it. What the ports carry is in the Luganville-DPD interface specification, and the floorplan and clocking in the Luganville-DPD specification (Floorplan, Clocking).
 
-The figures below come from the routed layout of release 1.0, built by ``make release`` at commit b769ca2, whose whole sign-off run ended SIGNOFF PASS (run record Release 1.0). The closure run at f7b842f built the same layout.
+The figures below come from the routed layout of release 1.1, built by the record run at commit 76de6e8, whose whole sign-off run ended SIGNOFF PASS (run record Release 1.1). Release 1.1 has the same RTL, pins, outline and grid as release 1.0, and a new placement, clock tree and routing.
 
 Views
 -----
@@ -70,13 +70,15 @@ The models count the block's own clock tree into every arc, from an ideal edge a
 ========================================================= ================= =================
 figure (ideal edge at ``clk``, least load)                SS                FF
 ========================================================= ================= =================
-clock tree, earliest clock pin                            28.4 ps           20.1 ps
-clock tree, latest clock pin                              223.8 ps          135.7 ps
-mean clock arrival at the flops (sign-off)                226.6 ps          133.1 ps
-clock to output, ``main_i[0]``                            305.7 ps          177.8 ps
-setup and hold, ``smp_i[0]``, rising data                 -46.8 and 107.9   -37.2 and 71.3
-minimum period                                            802.0 ps          466.8 ps
+clock tree, earliest clock pin                            30.4 ps           20.3 ps
+clock tree, latest clock pin                              222.6 ps          135.1 ps
+mean clock arrival at the flops                           208.2 ps          125.6 ps
+clock to output, ``main_i[0]``                            323.1 ps          187.1 ps
+setup and hold, ``smp_i[0]``, rising data                 -36.5 and 102.7   -36.0 and 70.1
+minimum period                                            798.6 ps          464.5 ps
 ========================================================= ================= =================
+
+The first two rows come from the models, and the mean from the session that writes each model, on the same parasitics and without derates, as the models' clock tree figures are. Sign-off's clocks check gives 230.0 ps at SS for the mean, because it also applies the 5% late derate to the clock path and drives ``clk`` through the BUFx4 that the block's constraints give every input, which the models leave to the chip.
 
 Setup and hold are in ps, counted from the edge at ``clk``, at the least transition of the models' tables. The setup figure is negative because the block's tree delays the edge at its flops.
 
