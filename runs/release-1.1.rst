@@ -81,6 +81,55 @@ The own checks gave::
 
 and the floorplan check on the routed layout passed every item, the chains among them (``chains balanced, 661 to 661 flops``). The hold count includes the six SRAMs among its cells. The wire length grew by 1.2%, mostly on the scan links, which now follow the tree's leaves rather than the shortest path through each stripe.
 
+Release run
+-----------
+
+``make release`` ran in a clean clone of commit f51cf04, which holds the record run's ``runs/signoff.csv``, with ``build/`` linked to a new, empty folder. It rebuilt the layout from synthesis at six threads, wrote and read back the hand-off views, ran the own checks and the floorplan check on the routed layout, and then the whole sign-off with the release bars. It took 91 minutes, from 19:05 to 20:36 UTC, alone on the machine. It ended::
+
+   SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The check lines, in the order they finished::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 51 s
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  grid         7 of 7 items passed, 66 s
+   PASS  structure    6 of 6 items passed, 74 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  lvs          7 of 7 items passed, 299 s
+   PASS  equiv        6 of 6 items passed, 490 s
+   PASS  parasitics   3 of 3 items passed, 801 s
+   PASS  electrical   13 of 13 items passed, 801 s
+   PASS  slack        36 of 36 items passed, 804 s
+   PASS  corners      11 of 11 items passed, 804 s
+   PASS  crossings    3 of 3 items passed, 1266 s
+   PASS  routing      6 of 6 items passed, 1712 s
+   PASS  macros       15 of 15 items passed, 1719 s
+   PASS  bench        15 of 15 items passed, 1719 s
+   PASS  exceptions   3 of 3 items passed, 1787 s
+   PASS  constrained  19 of 19 items passed, 1787 s
+   PASS  clocks       10 of 10 items passed, 1787 s
+   PASS  sdc          20 of 20 items passed, 1788 s
+   PASS  coverage     3 of 3 items passed, 1933 s
+   PASS  power        3 of 3 items passed, 2098 s
+   PASS  rtl          7 of 7 items passed, 2673 s
+   PASS  ir           2 of 2 items passed, 2735 s
+   PASS  drc          3 of 3 items passed, 4027 s
+   PASS  gatesim      24 of 24 items passed, 4077 s
+   PASS  mutants      2 of 2 items passed, 4463 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 89 s
+   PASS  record       23 of 23 items passed, 0 s
+
+Between 76de6e8 and f51cf04 only the scan reorder's count of leaf changes, a print of the hand-off timing step, notes and records changed. The routed DEF of the release run is byte-identical to the record run's, and so are the hand-off LEF, netlist, Liberty models, SPEF and SDC files. The two GDS files have the same size and differ in 1,584 bytes, and KLayout's layout comparison finds their cells and shapes identical. The record check compared 23 figures with ``runs/signoff.csv`` and passed, and the two sign-off reports give the same value for every figure but the bench's simulation time. The own checks printed the same lines as in the record run. The hand-off timing step now prints the clock arrival at the flops without derates, as the models' clock tree figures are::
+
+   clock arrival at 10576 flops, SS: earliest 31.7 ps, latest 222.6 ps, mean 208.2 ps
+   clock arrival at 10576 flops, FF: earliest 21.2 ps, latest 135.1 ps, mean 125.6 ps
+
 Hold and power of the new layout
 --------------------------------
 
@@ -114,8 +163,8 @@ standard cells, idle run                     1.752     1.486     -0.266
 
 Sign-off's own table of the sustained run gives 26.768 and 26.103 mW for the standard cells. The tables' gate carries its four SRAM clock buffers now. The adapter gate's tree took 393 cells against 340 on the new placement, which the builder alone decides, and that is the one class that grew by more than a tenth of a milliwatt.
 
-What the record run leaves out
-------------------------------
+What the release leaves out
+---------------------------
 
 - The SRAMs have typical-only timing views and no layout, so every figure through them, the power and the drop are estimates.
 - DRC ran on the 47 of 234 windows that sign-off draws. 22,426 markers in 15 rules that stock blocks break too were not judged.

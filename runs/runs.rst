@@ -33,9 +33,10 @@ attempts, E         -        GDS              +12.6     0         +7.3      0   
 attempts, F         a6ef56d  GDS              +15.4     0         +7.6      0          0     9,149 cells
 attempts, F         a6ef56d  selected checks  +23.5     0         +6.9      -          -     9,149 cells
 release-1.1         76de6e8  whole sign-off   +23.5     0         +6.9      0          0     9,149 cells, 55.0%
+release-1.1         f51cf04  whole sign-off   +23.5     0         +6.9      0          0     9,149 cells, 55.0%
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 
-The hold-and-power-1.0 row is release 1.0's layout rebuilt with one more database, on which the measurements were made, with the flow's slack after the routing ECO. The attempts rows are flow runs from changes to the layout scripts, A to E not committed and F committed as a6ef56d, with the flow's slack after the routing ECO and sign-off's slack, clocks, electrical and placement checks on C and F (see the record Hold repair at the frozen outline, attempts). The release-1.1 row is the record run.
+The hold-and-power-1.0 row is release 1.0's layout rebuilt with one more database, on which the measurements were made, with the flow's slack after the routing ECO. The attempts rows are flow runs from changes to the layout scripts, A to E not committed and F committed as a6ef56d, with the flow's slack after the routing ECO and sign-off's slack, clocks, electrical and placement checks on C and F (see the record Hold repair at the frozen outline, attempts). The first release-1.1 row is the record run, which renewed ``runs/signoff.csv``, and the second the release run (``make release``), which compared its figures with it.
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.
 
