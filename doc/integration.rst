@@ -3,7 +3,7 @@ Luganville-DPD integration notes
 
 ``dpd`` is a flat ASAP7 hard macro of 176.688 x 127.440 um with one clock, ``clk``, at 813.8 ps (1228.8 MHz). The chip carries one copy for each transmit chain. These notes give what the chip team needs to place, route and time it. What the ports carry is in the Luganville-DPD interface specification, and the floorplan and clocking in the Luganville-DPD specification (Floorplan, Clocking).
 
-The figures below come from the routed layout of release 1.1, built by the record run at commit 76de6e8, whose whole sign-off run ended SIGNOFF PASS (run record Release 1.1). Release 1.1 has the same RTL, pins, outline and grid as release 1.0, and a new placement, clock tree and routing.
+The figures below come from the routed layout of release 1.1, built by ``make release`` at commit f51cf04, whose whole sign-off run ended SIGNOFF PASS (run record Release 1.1). The record run at 76de6e8 built the same layout. Release 1.1 has the same RTL, pins, outline and grid as release 1.0, and a new placement, clock tree and routing.
 
 Views
 -----
