@@ -8,11 +8,6 @@ foreach pair $clock_enable_registers {
   [$register findITerm CLK] connect [[$gate findITerm CLK] getNet]
 }
 
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # SRAM clocks ahead of their registers
 # An SRAM input needs 50 ps of hold, against some 25 ps of clock to output
 # from the register that drives it, so an SRAM clocked from a leaf took four
