@@ -192,16 +192,8 @@ if {[info exists ::env(HOLD_DIR)]} {
 # read at the fast corner.
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]
-    }
-    read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
-  }
-  foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
+foreach {library_corner corner} {slow SS fast FF} {
+  source [file join [file dirname [info script]] .. flow corner_libraries.tcl]
 }
 read_db $::env(DB)
 
