@@ -80,6 +80,12 @@ Branch outputs and TX-enable
 
 ``main_valid`` and ``peak_valid`` are high together, in exactly the cycles c + n + 16 for which the word in cycle c + n was a valid burst sample. ``main_i``, ``main_q``, ``peak_i`` and ``peak_q`` then carry y_main and y_peak of that sample, and are zero in every other cycle. The outputs depend on the tables and breakpoints as they stood when the TX_ON was accepted, since neither can change during a burst.
 
+From release 1.2, two sticky bits tell the host that a branch clipped: ``CLIP_MAIN`` (STICKY bit 5) and ``CLIP_PEAK`` (bit 6). A bit is set by a valid output sample of its branch whose I or Q result was saturated, that is, whose rounded sum lay outside -32,768 to 32,767 (see the Luganville-DPD specification, Forward path). A result that rounds to exactly 32,767 or -32,768 is not a clip. The bit reads 1 from the cycle in which that sample is on ``main_*`` or ``peak_*`` (cycle c + n + 16 for the sample of cycle c + n). A READ whose header is on the pins in cycle h reports STICKY as it stood in cycle h + 1, so it sees every clip shown up to cycle h + 1, and a READ at the first header allowed after a burst (cycle c + L + 18) sees every clip of that burst.
+
+For example, main's gains overdrive the sample of burst cycle c + 40 so that its rounded I result is 32,768, while every other result of the burst stays within range, including one of -32,768 on ``peak_q``. ``main_i`` shows 32,767 in cycle c + 56, ``CLIP_MAIN`` reads 1 from that cycle on, and ``CLIP_PEAK`` stays 0.
+
+The clipping bits are cleared like the others, by a WRITE of 1 to their bit of STICKY or by reset. A clear and a clip never fall in one cycle, because a WRITE is taken only while the input is open and every output of a burst comes before the input reopens. If they did, the clip would win, as for the other bits.
+
 Observation input
 -----------------
 
@@ -129,9 +135,11 @@ address             name        bits   meaning
 0x0001              PARAMS      15:0   ``FWD_LATENCY`` in 15:8, ``TERMS`` in 7:0, read only
 0x0002              STATE       6:0    read only: 0 tables valid, 1 R and z valid, 2 c valid, 3 capture valid,
                                        4 capture armed, 5 adapter busy, 6 TX-enable
-0x0003              STICKY      4:0    write 1 to clear (an event in the same cycle wins): 0 ``DROPPED``,
+0x0003              STICKY      6:0    write 1 to clear (an event in the same cycle wins): 0 ``DROPPED``,
                                        1 ``DISCARD``, 2 ``BADPKT`` (a BAD reply written),
-                                       3 ``RANGE`` (a solve's quotient out of range), 4 ``WREFUSED``
+                                       3 ``RANGE`` (a solve's quotient out of range), 4 ``WREFUSED``,
+                                       5 ``CLIP_MAIN``, 6 ``CLIP_PEAK`` (a branch output clipped; release
+                                       1.2 on, bits 6:5 read zero before)
 0x0010 + 8b + k     BP_GS       31:0   breakpoint k of branch b: gain G_k in 31:16, slope S_k in 15:0
 0x0020 + 8b + k     BP_IDX      5:0    breakpoint k of branch b: index I_k
 0x0030              CAP_LEN     8:0    pairs to capture, even, 2 to 256

@@ -65,6 +65,8 @@ Branch b (0 main, 1 peak) computes, for burst sample n,
 
 where the products are complex and exact (16 x 14 bits, 31-bit sum of two products) and the sum over terms is exact.
 
+A branch clips in sample n when the rounded sum r = rnd_12(...) of its I or Q part lies outside [-32768, 32767], so that sat_16 changes it. From release 1.2 the clip of every valid sample sets the sticky bit of its branch (``CLIP_MAIN`` or ``CLIP_PEAK``, interface specification, Registers). A sum that rounds to exactly 32767 or -32768 passes sat_16 unchanged and is not a clip. With ``TERMS`` = 2 the sum has 32 bits and r has 20, so r clips exactly when its bits 19 to 15 are not all equal.
+
 Every word of the sample input that is not a burst sample, and every burst word with ``smp_valid`` low, enters the forward path as the sample 0 + 0j. Samples before the first of a burst are therefore zero, which fixes the history that the delayed terms see at the start of each burst, and the output in a cycle without a valid sample is forced to zero.
 
 Term delays
@@ -126,7 +128,7 @@ F10    complex multiply: twelve 16 x 5 partial products
 F11    compression to sum and carry
 F12    final add
 F13    sum of terms
-F14    rounding and saturation
+F14    rounding and saturation; clip flag (release 1.2)
 F15    output register (nothing between flop and pin)
 ====== =====================================================================
 
