@@ -177,7 +177,7 @@ check-floorplan: place
 check-floorplan-routed:
 	@test -f $(RESULTS)/6_final.def || { echo "FAIL no routed layout $(RESULTS)/6_final.def"; exit 1; }
 	STAGE=placed DEF=$(RESULTS)/6_final.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_routed.log 2>&1; \
-	  status=$$?; grep "^FAIL\|chains balanced\|every scan flop on\|CHECK" $(FLOW_BUILD)/check_routed.log; exit $$status
+	  status=$$?; grep "^FAIL\|chains balanced\|chains as long\|every scan flop on\|CHECK" $(FLOW_BUILD)/check_routed.log; exit $$status
 
 # The same check must fail on a layout with known faults, and name each one.
 check-floorplan-faults: place
@@ -286,8 +286,9 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 
 signoff:
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-gds
 	status=0; \
-	for step in handoff checks check-floorplan-routed signoff-only; do \
+	for step in eco-handoff eco-checks eco-check-floorplan-routed signoff-eco; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
