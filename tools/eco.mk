@@ -12,8 +12,8 @@ BASE_DEF_SUM = runs/release-1.1.sha256
 ECO_RTL = $(ECO_SOURCES)/rtl/dpd_pkg.sv $(filter-out $(ECO_SOURCES)/rtl/dpd_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
 ECO_PATCHED = rtl model tb sim tests design.json
 
-.PHONY: eco-source eco-synth eco-route eco-gds eco-layout-image eco-handoff eco-checks eco-checks-faults \
-  eco-check-floorplan-routed signoff-eco signoff-1.1
+.PHONY: eco-source eco-unit eco-synth eco-route eco-gds eco-layout-image eco-handoff eco-checks eco-checks-faults \
+  eco-check-floorplan-routed eco-check-floorplan-fault signoff-eco signoff-1.1
 
 # Patched copy of the frozen sources
 # design.json of the copy names its files from the project's root, as the
@@ -34,6 +34,11 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.key
 	touch $@
 
 eco-source: $(ECO_DIR)/source.done
+
+# Unit testbenches of the patched copy, the STICKY register's among them
+eco-unit: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCES) -f tb/bench.mk unit BUILD=$(abspath $(ECO_DIR))/bench \
+	  BENCH_JOBS=$(THREADS)
 
 # Synthesis of the patched RTL with the project's script, the reference of
 # the equivalence check
@@ -72,15 +77,27 @@ $(ECO_DIR)/route.done: $(ECO_DIR)/route.key
 eco-route: $(ECO_DIR)/route.done
 
 # Final report, extracted timing at both corners, DEF and GDS of the ECO
+# No more slew, capacitance or fanout violations than release 1.1 has
 $(ECO_DIR)/gds.done: $(ECO_DIR)/route.done
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	grep -A3 "^corner" $(ORFS_WORK)/logs/asap7/dpd/eco/6_report.log
+	for kind in slew fanout cap; do \
+	  base=$$(sed -n "s/^max $$kind violation count //p" $(REPORTS)/6_finish.rpt); \
+	  eco=$$(sed -n "s/^max $$kind violation count //p" $(ECO_REPORTS)/6_finish.rpt); \
+	  echo "max $$kind violations: release 1.1 $$base, ECO $$eco"; \
+	  test -n "$$base" -a -n "$$eco" && [ $$eco -le $$base ] || { echo "eco: FAIL max $$kind violations"; exit 1; }; \
+	done
 	touch $@
 
 eco-gds: $(ECO_DIR)/gds.done
 
+# Picture of the ECO'd layout with its new cells marked
 eco-layout-image: eco-gds
-	$(MAKE) --no-print-directory layout-image RESULTS=$(ECO_RESULTS) FLOW_BUILD=$(ECO_DIR)
+	DEF=$(ECO_RESULTS)/6_final.def CELLS=$(ECO_RESULTS)/eco_cells.txt IMAGE=$(ECO_DIR)/eco_cells.png \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/eco_image.tcl \
+	  > $(ECO_DIR)/logs/image.log 2>&1 || { tail -20 $(ECO_DIR)/logs/image.log; exit 1; }
+	grep "^image" $(ECO_DIR)/logs/image.log
+	convert $(ECO_DIR)/eco_cells.png -resize 560x -colors 64 doc/eco_cells.png
 
 # Views, own checks and the floorplan check of the ECO's layout, on the
 # patched sources
@@ -96,10 +113,22 @@ eco-checks: eco-gds
 
 eco-checks-faults: eco-gds
 	$(MAKE) --no-print-directory checks-faults $(ECO_VARIABLES)
+	$(MAKE) --no-print-directory eco-check-floorplan-fault
+
+# The ECO's chains are release 1.1's chains with the new flops inserted. The
+# same check must fail against a start report with two flops swapped.
+BASE_CHAINS = $(ORFS_WORK)/reports/asap7/dpd/base/scan_chains.txt
 
 eco-check-floorplan-routed: eco-gds
 	$(MAKE) --no-print-directory check-floorplan-routed $(ECO_VARIABLES) FLOW_BUILD=$(ECO_DIR) \
-	  SCAN_CHAIN_LENGTHS="$$(awk '{ printf "%s ", $$3 }' $(ECO_REPORTS)/scan_chains.txt)"
+	  SCAN_CHAINS_BASE=$(BASE_CHAINS)
+
+eco-check-floorplan-fault: eco-gds
+	tclsh tests/cases/chain_swap.tcl $(BASE_CHAINS) 6 100 $(ECO_DIR)/swapped_chains.txt
+	! STAGE=placed DEF=$(ECO_RESULTS)/6_final.def SCAN_CHAINS_BASE=$(ECO_DIR)/swapped_chains.txt \
+	  $(CHECK_FLOORPLAN) > $(ECO_DIR)/check_swapped.log 2>&1
+	grep "^FAIL" $(ECO_DIR)/check_swapped.log
+	grep -q "^FAIL  chain 6 is the start's chain 6" $(ECO_DIR)/check_swapped.log && echo "chain fault found as expected"
 
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
 

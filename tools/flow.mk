@@ -177,7 +177,7 @@ check-floorplan: place
 check-floorplan-routed:
 	@test -f $(RESULTS)/6_final.def || { echo "FAIL no routed layout $(RESULTS)/6_final.def"; exit 1; }
 	STAGE=placed DEF=$(RESULTS)/6_final.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_routed.log 2>&1; \
-	  status=$$?; grep "^FAIL\|chains balanced\|chains as long\|every scan flop on\|CHECK" $(FLOW_BUILD)/check_routed.log; exit $$status
+	  status=$$?; grep "^FAIL\|chains balanced\|start's chain\|chains hold\|every scan flop on\|CHECK" $(FLOW_BUILD)/check_routed.log; exit $$status
 
 # The same check must fail on a layout with known faults, and name each one.
 check-floorplan-faults: place
@@ -192,8 +192,15 @@ check-floorplan-faults: place
 # Continuous integration
 SIGNOFF ?= signoff
 
+# The patched copy of the clipping ECO gets its design and bench checks
+# beside those of the frozen design, on three jobs of its own.
 ci:
-	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS)
+	$(MAKE) --no-print-directory eco-source
+	{ $(SIGNOFF) run signoff/dpd_eco.toml --only design,bench --out $(BUILD)/signoff-ci-eco -j 3 \
+	  > $(BUILD)/signoff-ci-eco.log 2>&1; echo $$? > $(BUILD)/signoff-ci-eco.status; } & \
+	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS); \
+	status=$$?; wait; cat $(BUILD)/signoff-ci-eco.log; \
+	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/signoff-ci-eco.status)" = 0 ]
 	$(MAKE) --no-print-directory unit BENCH_JOBS=$(THREADS)
 	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
