@@ -61,8 +61,26 @@ R16   CLEAR, then SOLVE 1,000 times at ``MU_SHIFT`` 0 with nothing     high     
       coefficient part grew by 8,000 LSB. At low load the peak                  nearest multiple of 2^3. A zero numerator gives zero, and the
       coefficients walk the same way in every round, unseen until               error lies within 4 LSB of y / x, of either sign.
       the first high-load burst.
+R17   Clipping ECO: the patch changed only the RTL, and the bench      high     The model predicts each branch's clip and the STICKY bits. The ``limits``, ``reset_burst``,
+      compared STICKY bits 4:0 only, so a clip in the spec's example            bench compares all seven bits of every STICKY read and has     ``sustained``, ``random``,
+      (I rounds to 32,768 at c + 40) passed with the flag tied low, a           directed cases at exactly full scale and one LSB beyond, in I  ``registers_tb``, model check
+      cycle early or from the other branch.                                     and Q, both signs and both branches, clears, a READ ahead of a (patched copy)
+                                                                                clear, reset in mid-burst and long clipping bursts.
+R18   Clipping ECO: the gate that merges the clip into STICKY took     high     The clip flag is registered with its valid bit, so one new     sign-off's electrical check, ``make
+      signals from both ends of the die and was placed mid-die. A               flop drives each wire across the die. New gates are placed     eco-gds`` (violations against release
+      start cell's net grew a 48 um branch to it: 7 pins at 384 ps              beside the register they feed, the new nets are repaired for   1.1)
+      against the 320 ps slew limit, and the ECO may not resize that            slew and capacitance, and make stops on more violations than
+      cell.                                                                     release 1.1 has.
+R19   Clipping ECO: chain 6 grows by 7 flops against the flow's        medium   The ECO only inserts, so the floorplan check holds its chains  ``make eco-check-floorplan-routed``
+      balance of 2, and the check that replaced the balance item                to release 1.1's chain report (each chain the start's with     and its fault target, scan shift on
+      compared the chains with the ECO's own report and was never seen          only new flops added). It fails on a report with two flops     the ECO's netlist
+      to fail.                                                                  swapped. The growth (8 flops, 40 ns of shift) is stated.
+R20   Clipping ECO: CI did not run the patched copy, so a change of    low      CI applies the patch and runs sign-off's design and bench      ``make ci``
+      ``tb/`` or ``model/`` that breaks the patch stays green.                  checks and the unit testbenches on the patched copy.
 ===== ================================================================ ======== ============================================================== =====================================
 
 R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix. The figures in the failing cases of R1 to R14 were worked by hand from the plan. Those of R15 and R16 were measured by their tests on the RTL before the fix. R16 came from a later reading of the specification, whose Solve section had accepted the drift as rounding. It was fixed in the specification, the model and the RTL together, and its tests failed on the RTL and model before the fix.
+
+R17 to R20 came from a review of the clipping-flag ECO plan (Clipping-flag ECO) against the requirements and the interface specification's new text, by a reviewer who took no part in the plan. R18's figures were measured on a first trial of the ECO, and R17's case was worked from the patch as it then stood. Each was fixed before the ECO's record run (run record Clipping-flag ECO, plan review and attempts).
 
 The kit ships LEF and typical Liberty for fakeram7_64x28, but its Verilog is an empty stub. The project writes simulation models for all three SRAMs, which share one body.

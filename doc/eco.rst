@@ -11,9 +11,8 @@ The patch
 ============== ==================================================================================
 module         change
 ============== ==================================================================================
-dpd_branch     register ``result_clip`` at F14, set when the rounded I or Q sum lies outside
-               -32,768 to 32,767; output ``clip`` = ``valid_pipe[4]`` and ``result_clip``, in the
-               cycle before the sample reaches the output registers
+dpd_branch     register ``result_clip`` at F14, set by a valid sample (``valid_pipe[3]``) whose
+               rounded I or Q sum lies outside -32,768 to 32,767; output ``clip`` straight from it
 dpd            ``branch_clip[1:0]`` from both branches to the control unit
 dpd_control    STICKY set bits 5 and 6 from ``branch_clip``
 dpd_registers  STICKY widened to 7 bits, write 1 to clear on bits 6:0
@@ -22,17 +21,17 @@ dpd_reader     the READ engine's copy of STICKY, taken at the header, widened to
 
 So a clip sets its bit at the clock edge that puts the clipped sample into the output registers, and the bit reads 1 from the cycle in which the sample is on the pins. The patched RTL is synthesized with the project's own synthesis script, and that netlist is the reference of sign-off's equivalence check. It has exactly ten registers that release 1.1 lacks, and every register of release 1.1 under the same name:
 
-=============================================== ============= ==================================
-registers                                       clock         data from
-=============================================== ============= ==================================
-``g_branch[b].u_branch.result_clip`` (2)        forward gate  ``sum_re``, ``sum_im`` of the
-                                                              branch, ``rst_fwd``
-``u_control.u_registers.sticky[5]``, ``[6]``    ungated       ``result_clip`` and ``valid_pipe[4]``
-                                                              of the branch, the STICKY write
-                                                              decode, ``rst_ctrl``
-``u_control.u_reader.job_sticky[j][5]``, ``[6]`` READ engine's job j's queue update, ``sticky``
-(6)                                             gates         and the next job's copy
-=============================================== ============= ==================================
+============================================= ============= ========================================
+registers                                     clock         data from
+============================================= ============= ========================================
+``g_branch[b].u_branch.result_clip`` (2)      forward gate  ``sum_re``, ``sum_im`` and
+                                                            ``valid_pipe[3]`` of the branch,
+                                                            ``rst_fwd``
+``u_control.u_registers.sticky[5:6]`` (2)     ungated       ``result_clip`` of the branch, the
+                                                            STICKY write decode, ``rst_ctrl``
+``u_control.u_reader.job_sticky[j][5:6]`` (6) READ engine's job j's queue update, ``sticky`` and
+                                              gates         the next job's copy
+============================================= ============= ========================================
 
 Two registers of release 1.1 change their function: bits 5 and 6 of the READ engine's register return, ``u_control.u_reader.reg_word``, which now carry ``job_sticky[0]`` at address 0x0003 instead of zero.
 
@@ -45,7 +44,9 @@ Netlist step
 - the fan-in cone of each new register copied from the patched netlist, gate by gate, with its inputs joined to the routed netlist's registers of the same names;
 - for ``reg_word[5]`` and ``[6]``, an OR of the old data input with the new term (address 0x0003, not in reset, and the job's copied bit). The new function only adds to the old one, so every gate of the old data path stays in service and no cell of the start goes.
 
-The router's netlist step then takes the layout to the target netlist. It proves which nets of the copied cones equal nets that the layout already has, and adds only the gates that differ. On the layout of release 1.1 it proves about 200 nets equal and adds 48 gates and the 10 flops. The plan's estimate is 60 cells added, about 130 nets routed again, no cell moved or removed, and no start cell resized.
+The router's netlist step then takes the layout to the target netlist. It proves which nets of the copied cones equal nets that the layout already has, and adds only the gates that differ. On the layout of release 1.1 it proves about 200 nets equal and adds about 50 gates and the 10 flops. The plan's estimate is 60 cells added, about 130 nets routed again, no cell moved or removed, and no start cell resized.
+
+The clip flag is registered together with its valid bit, so a single new flop drives each wire that crosses the die. If the valid bit were ANDed in after the register, as in a first draft, the gate that merges the flag into the STICKY update would take signals from both ends of the die, the placer would put it in the middle, and the start's control nets would grow long branches to it that their drivers, which the ECO may not resize, cannot drive (seven pins at 384 ps against the 320 ps slew limit in a trial).
 
 Placement, clock and scan
 -------------------------
@@ -55,16 +56,15 @@ A new flop is clocked from the leaf of its own clock gate (as the patched RTL gi
 ================================ ================================= =========== =======
 flop                             leaf                              chain       length
 ================================ ================================= =========== =======
-``result_clip`` (main)           forward gate, leaf 49             15          662
-``result_clip`` (peak)           forward gate, leaf 39             14          662
-``sticky[5]``                    ungated, leaf 27                  6           668
-``sticky[6]``                    ungated, leaf 32                  8           662
-``job_sticky`` (6)               READ engine's gates, no tree      6           668
+``result_clip`` (main)           forward gate, leaf 49             15          663
+``result_clip`` (peak)           forward gate, leaf 43             15          663
+``sticky[5]``, ``[6]``           ungated, leaf 27                  6           669
+``job_sticky`` (6)               READ engine's gates, no tree      6           669
 ================================ ================================= =========== =======
 
-The other twelve chains keep 661 flops, since the READ engine's registers all lie in chain 6. The longest chain grows from 661 to 668 flops, so a full shift takes 7 more cycles of the 5 ns shift clock (35 ns).
+The other fourteen chains keep 661 flops. The READ engine and the STICKY register lie in the region of chain 6, so it takes eight of the ten flops, and the longest chain grows from 661 to 669 flops: a full shift takes 8 more cycles of the 5 ns shift clock (40 ns, 1.2%). The flow stitches chains to within 2 flops of one another, but the ECO keeps release 1.1's chains and only inserts, so the floorplan check holds the ECO's chains to release 1.1's chain report instead: every chain must be the start's chain of the same number with only new flops added, and every new flop must be on a chain. That check is seen to fail against a start report with two flops of chain 6 swapped.
 
-The gates of the cones are placed by the router near their pins, and every new cell is then legalized into free sites with the start's cells held in place. Fillers are taken out for this and laid again afterwards. Only the nets of new cells are routed again: they lose their wires, global routing runs incrementally, and the detailed router connects them.
+Each new gate is placed beside the register that it feeds, new or old, so that the only long new wires are driven by new flops. Every new cell is then legalized into free sites with the start's cells held in place, and the nets of new cells are repaired for slew and capacitance, where only those nets may take buffers and no start cell is resized. Fillers are taken out for this and laid again afterwards. Only the nets of new cells are routed again: they lose their wires, global routing runs incrementally, and the detailed router connects them. make stops the ECO if its final report has more slew, capacitance or fanout violations than release 1.1's, which has none.
 
 Timing of the new paths
 -----------------------
@@ -73,16 +73,16 @@ Timing of the new paths
 path                                        length       budget
 =========================================== ============ =======================================================
 ``sum_re``/``sum_im`` to ``result_clip``    in the east  the saturation logic of release 1.1 (about 480 ps at
-                                                         SS) plus about four gates, inside the 813.8 ps period
-``result_clip``, ``valid_pipe[4]`` to       about 80 um  clock to output, two gates and a buffered wire, about
-``sticky[5]``/``[6]``                       east to west 250 ps at SS, so several hundred ps to spare
-STICKY and the READ engine to ``job_sticky``  local        as bits 0 to 4 of the same registers
-and ``reg_word``
+                                                         SS) plus about five gates, inside the 813.8 ps period
+``result_clip`` to ``sticky[5]``/``[6]``    105 and      clock to output, a buffered wire and the STICKY update
+                                            130 um       gate, about 250 ps at SS, so several hundred ps to spare
+STICKY and READ engine to ``job_sticky``,    local        as bits 0 to 4 of the same registers
+``reg_word``
 new scan links                              on one leaf  hold of flop to flop on one leaf, about 15 ps at FF
                                                          before repair, against the 8 ps uncertainty
 =========================================== ============ =======================================================
 
-The path across the die runs from a flop on the forward gate's tree to a flop on the ungated tree. Both trees are balanced to the same insertion (230 ps mean at SS), so their difference stays well under the setup budget, and at the fast corner the 80 um of wire alone is longer than the hold requirement.
+The path across the die runs from a flop on the forward gate's tree to a flop on the ungated tree. Both trees are balanced to the same insertion (230 ps mean at SS), so their difference stays well under the setup budget, and at the fast corner the 105 um of wire alone is longer than the hold requirement.
 
 After routing, the flow's own ECO stage (flow/eco.tcl, unchanged) extracts the layout and repairs setup and hold to the flow's margins, 0 ps and 5 ps beyond the uncertainties, with the start's cells held in place and at their sizes, so it can only add buffers or size new cells.
 

@@ -50,6 +50,50 @@ foreach inst $new_cells {
   puts "ECO: [$inst getName] beside [$neighbour getName] on [[[$inst findITerm CLK] getNet] getName]"
 }
 
+# New gates beside the register that they feed, so that the only long new
+# wires start at new flops, whose nets may take buffers
+proc fed_register {inst new_cells} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[string match SDFH* [[$sink getMaster] getName]]} {
+        return $sink
+      }
+      if {$sink in $new_cells} {
+        foreach output [$sink getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
+foreach inst $new_cells {
+  if {[$inst findITerm SI] ne "NULL"} {
+    continue
+  }
+  set register [fed_register $inst $new_cells]
+  if {$register eq "NULL"} {
+    error "new cell [$inst getName] feeds no register"
+  }
+  $inst setLocation {*}[$register getLocation]
+  $inst setPlacementStatus PLACED
+}
+
 # Legalization with the start's cells held
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && ![$inst isFixed]} {
@@ -60,16 +104,41 @@ remove_fillers
 detailed_placement
 check_placement
 
-# Routing of the touched nets
-set touched [dict create]
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Slew and capacitance of the new nets
+# Only nets that touch a new cell may take buffers, and no start cell is
+# resized.
+set held_cells [get_cells -quiet [lmap inst [$block getInsts] {
+  expr {[dict exists $start_cells [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+proc touched_nets {block start_cells} {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
+  return $touched
 }
+set touched [touched_nets $block $start_cells]
+set held_nets [get_nets -quiet [lmap net [$block getNets] {
+  expr {[dict exists $touched [$net getName]] || [$net isSpecial] ? [continue] : [$net getName]}
+}]]
+set_dont_touch $held_cells
+set_dont_touch $held_nets
+estimate_parasitics -placement
+repair_design
+unset_dont_touch $held_nets
+detailed_placement
+check_placement
+
+# Routing of the touched nets
+set touched [touched_nets $block $start_cells]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -83,12 +152,8 @@ detailed_route {*}$::all_args
 
 # Timing repair of the new paths with the flow's margins
 # The start's cells stay where they are and keep their sizes.
-set held [get_cells -quiet [lmap inst [$block getInsts] {
-  expr {[dict exists $start_cells [$inst getName]] ? [$inst getName] : [continue]}
-}]]
-set_dont_touch $held
 source $::env(FLOW_DIR)/eco.tcl
-unset_dont_touch $held
+unset_dont_touch $held_cells
 
 # Fillers back, start's placement status back
 filler_placement $::env(FILL_CELLS)
@@ -127,5 +192,18 @@ dict for {name value} $start_cells {
   }
 }
 puts "ECO: start cells moved $moved, resized $resized, removed $removed (fillers aside, which are laid again)"
+
+# Cells that the ECO added, with their places in um
+set report [open $::env(RESULTS_DIR)/eco_cells.txt w]
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] && ![string match FILLER* $name]} {
+    lassign [$inst getLocation] x y
+    puts $report [format "%s %s %.3f %.3f" $name [[$inst getMaster] getName] \
+      [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  }
+}
+close $report
 
 write_db $::env(RESULTS_DIR)/5_route.odb

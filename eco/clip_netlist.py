@@ -150,7 +150,11 @@ inserted = {}
 for register in added:
     clock = synth[register][1]['CLK']
     siblings = [n for n, (m, p) in synth.items() if m.startswith('DFF') and p.get('CLK') == clock and n in routed]
-    points = leaf_places[register] or [place[s] for s in siblings if s in place]
+    # Near the other bits of the same register where it has some, else
+    # near the registers that feed it
+    base = re.sub(r'(\[\d+\])?\$.*$', '', register)
+    points = [place[n] for n in routed if n in place and re.sub(r'(\[\d+\])?\$.*$', '', n) == base]
+    points = points or leaf_places[register] or [place[s] for s in siblings if s in place]
     cx = sum(x for x, _ in points) / len(points)
     cy = sum(y for _, y in points) / len(points)
     best = None

@@ -369,6 +369,7 @@ if {$stage eq "placed"} {
     check {$odd == 0} "chain $chain has no inversion beside its flops"
     check {[llength $next] == 1 && [lindex $next 0 0] eq "scan_out\[$chain\]"} "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through [llength $order] flops"
     lappend lengths [llength $order]
+    dict set traced $chain $order
     foreach flop $order {
       dict incr on_chain $flop
     }
@@ -385,10 +386,30 @@ if {$stage eq "placed"} {
   }
   set twice [llength [lsearch -all -inline -not [dict values $on_chain] 1]]
   check {[dict size $on_chain] == [llength $scan_flops] && $twice == 0} "every scan flop on one chain: [dict size $on_chain] of [llength $scan_flops]"
-  # An ECO adds flops to the chains beside their neighbours, so its chains
-  # are held to the lengths that it reports instead.
-  if {[info exists ::env(SCAN_CHAIN_LENGTHS)] && $::env(SCAN_CHAIN_LENGTHS) ne ""} {
-    check {$lengths eq [string trim $::env(SCAN_CHAIN_LENGTHS)]} "chains as long as the ECO reports: $lengths"
+  # An ECO inserts its flops beside neighbours on their clock leaves, so its
+  # chains are held to the start's chains instead: each must be the start's
+  # chain of the same number with only new flops added.
+  if {[info exists ::env(SCAN_CHAINS_BASE)]} {
+    set base_flops {}
+    set report [open $::env(SCAN_CHAINS_BASE)]
+    foreach line [split [read $report] "\n"] {
+      if {[lindex $line 0] eq "chain"} {
+        dict set base_chains [lindex $line 1] [lmap flop [lrange $line 3 end] {plain $flop}]
+      }
+    }
+    close $report
+    foreach flop [concat {*}[dict values $base_chains]] {
+      dict set base_flops $flop 1
+    }
+    set added 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set order [lmap flop [dict get $traced $chain] {plain [$flop getName]}]
+      set kept [lmap flop $order {expr {[dict exists $base_flops $flop] ? $flop : [continue]}}]
+      set new [expr {[llength $order] - [llength $kept]}]
+      incr added $new
+      check {$kept eq [dict get $base_chains $chain]} "chain $chain is the start's chain $chain with $new flops added, [llength $order] flops"
+    }
+    check {$added == [llength $scan_flops] - [dict size $base_flops]} "chains hold every flop that the start lacks: $added"
   } else {
     check {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2} "chains balanced, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
   }

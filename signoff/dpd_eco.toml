@@ -81,3 +81,13 @@ max = 260
 patch = "tests/cases/framing_after_reset.patch"
 build = "make eco-source"
 fails = "bench"
+
+# The ECO's netlist step joining each STICKY clip bit to the other branch's
+# flag, which equivalence with the patched RTL's netlist must catch
+[[fault]]
+patch = "tests/cases/eco_wrong_branch.patch"
+build = "make eco-gds THREADS=4"
+fails = "equiv"
+needs = ["build/flow/synth/dpd.v", "build/flow/synth/area.tsv", "build/eco/flow/synth/dpd.v",
+  "build/eco/flow/synth/area.tsv", "build/flow/orfs/results/asap7/dpd/base/6_final.odb",
+  "build/flow/orfs/results/asap7/dpd/base/6_final.v", "build/flow/orfs/results/asap7/dpd/base/6_final.def"]

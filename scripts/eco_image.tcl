@@ -1,0 +1,37 @@
+# Picture of the ECO'd layout, with a red ring on each cell that the ECO
+# added (larger for flops)
+# usage: DEF=... CELLS=eco_cells.txt IMAGE=... QT_QPA_PLATFORM=offscreen openroad -exit scripts/eco_image.tcl
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+# The die fills the picture, so a place in um maps to a pixel by one scale.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] xMax] / double($micron)}]
+set height [expr {[[$block getDieArea] yMax] / double($micron)}]
+set pixels 800
+save_image -width $pixels -area [list 0 0 $width $height] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Misc/Instances/names false} $::env(IMAGE)
+
+set scale [expr {$pixels / $width}]
+set rows [expr {round($height * $scale)}]
+set marks {}
+set cells [open $::env(CELLS)]
+foreach line [split [string trim [read $cells]] "\n"] {
+  lassign $line name master x y
+  set column [expr {round($x * $scale)}]
+  set row [expr {$rows - round($y * $scale)}]
+  set radius [expr {[string match SDFH* $master] ? 6 : 4}]
+  lappend marks -draw "circle $column,$row [expr {$column + $radius}],$row"
+}
+close $cells
+exec convert $::env(IMAGE) -fill none -stroke red -strokewidth 2 {*}$marks $::env(IMAGE)
+puts "image: [llength $marks] cells marked in $::env(IMAGE)"
