@@ -295,7 +295,7 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-gds
 	status=0; \
-	for step in eco-handoff eco-checks eco-check-floorplan-routed signoff-eco; do \
+	for step in eco-handoff eco-unit eco-checks eco-check-floorplan-routed signoff-eco; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
