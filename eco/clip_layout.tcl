@@ -155,6 +155,18 @@ detailed_route {*}$::all_args
 source $::env(FLOW_DIR)/eco.tcl
 unset_dont_touch $held_cells
 
+# New paths on the extracted layout: into the new flops, and out of them
+set new_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[dict exists $start_cells [$inst getName]] ? [continue] : "[[$inst getMaster] getName] [$inst getName]"}
+}] SDFH*]
+set inputs [get_pins [concat {*}[lmap flop $new_flops {list "[lindex $flop 1]/D" "[lindex $flop 1]/SI"}]]]
+set outputs [get_pins [lmap flop $new_flops {list "[lindex $flop 1]/QN"}]]
+foreach {corner delay} {slow max fast min} {
+  puts "ECO new paths, $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}]:"
+  report_checks -path_delay $delay -corner $corner -to $inputs -group_path_count 12 -format end -digits 1
+  report_checks -path_delay $delay -corner $corner -through $outputs -group_path_count 12 -format end -digits 1
+}
+
 # Fillers back, start's placement status back
 filler_placement $::env(FILL_CELLS)
 foreach inst [$block getInsts] {

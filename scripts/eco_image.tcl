@@ -34,4 +34,4 @@ foreach line [split [string trim [read $cells]] "\n"] {
 }
 close $cells
 exec convert $::env(IMAGE) -fill none -stroke red -strokewidth 2 {*}$marks $::env(IMAGE)
-puts "image: [llength $marks] cells marked in $::env(IMAGE)"
+puts "image: [expr {[llength $marks] / 2}] cells marked in $::env(IMAGE)"
