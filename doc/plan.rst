@@ -8,7 +8,7 @@ This document fixes the number formats, the arithmetic and the pipeline. What is
 RTL freeze
 ----------
 
-The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There have been two. At commit 5260dc4 the parser's framing after reset was fixed (design review R15), which took the unreset flags from 2 to 18 and added one register. The second, at commit 04446ae, makes SOLVE's linear vectoring an exact division with a rounding last step, so that a zero numerator leaves its coefficient unchanged (design review R16). The outline is fixed with the freeze:
+The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There have been two. At commit 5260dc4 the parser's framing after reset was fixed (design review R15), which took the unreset flags from 2 to 18 and added one register. The second, at commit 04446ae, makes SOLVE's linear vectoring an exact division with a rounding last step, so that a zero numerator leaves its coefficient unchanged (design review R16). Release 1.2 adds the clipping flags as an ECO on the routed layout of release 1.1: ``rtl/`` stays as it is, and the change is a patch that the build applies to a copy (Clipping-flag ECO). The outline is fixed with the freeze:
 
 ============================ ===================================================
 quantity                     value
