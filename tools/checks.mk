@@ -86,10 +86,12 @@ check-xprop:
 	@grep -q "^exit 0" $(XPROP_DIR)/xprop.log && grep -q "^xprop PASS" $(XPROP_DIR)/xprop.log
 
 # A copy of the RTL in which the status FIFO's read pointer has no reset
+# RTL_ROOT is the folder that holds rtl/, as the patch names it.
+RTL_ROOT ?= .
 check-xprop-fault:
 	rm -rf $(XPROP_DIR)/fault && mkdir -p $(XPROP_DIR)/fault
 	cp --parents $(RTL_SOURCES) $(XPROP_DIR)/fault/
-	patch -d $(XPROP_DIR)/fault -p1 < tests/cases/xprop_no_reset.patch
+	patch -d $(XPROP_DIR)/fault/$(RTL_ROOT) -p1 < tests/cases/xprop_no_reset.patch
 	$(call xprop_run,$(addprefix $(XPROP_DIR)/fault/,$(RTL_SOURCES)),$(XPROP_DIR)/fault.log)
 	@grep -q "^xprop FAIL" $(XPROP_DIR)/fault.log && echo "xprop fault found as expected"
 

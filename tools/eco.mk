@@ -102,7 +102,7 @@ eco-layout-image: eco-gds
 # Views, own checks and the floorplan check of the ECO's layout, on the
 # patched sources
 ECO_VARIABLES = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) OWN_DIR=$(ECO_DIR)/own \
-  HANDOFF_DIR=$(ECO_DIR)/handoff RTL_SOURCES="$(ECO_RTL)" \
+  HANDOFF_DIR=$(ECO_DIR)/handoff RTL_SOURCES="$(ECO_RTL)" RTL_ROOT=$(ECO_SOURCES) \
   BENCH_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["bench"]["files"]))' 2>/dev/null)"
 
 eco-handoff: eco-gds
