@@ -125,7 +125,7 @@ The check lines, in the order they finished::
    PASS  faults       1 of 1 items passed, 89 s
    PASS  record       23 of 23 items passed, 0 s
 
-Between 76de6e8 and f51cf04 only the scan reorder's count of leaf changes, a print of the hand-off timing step, notes and records changed. The routed DEF of the release run is byte-identical to the record run's, and so are the hand-off LEF, netlist, Liberty models, SPEF and SDC files. The two GDS files have the same size and differ in 1,584 bytes, and KLayout's layout comparison finds their cells and shapes identical. The record check compared 23 figures with ``runs/signoff.csv`` and passed, and the two sign-off reports give the same value for every figure but the bench's simulation time. The own checks printed the same lines as in the record run. The hand-off timing step now prints the clock arrival at the flops without derates, as the models' clock tree figures are::
+Between 76de6e8 and f51cf04 only the scan reorder's count of leaf changes, a print of the hand-off timing step, notes and records changed. The routed DEF of the release run (sha256 c1a606b3...f7320, kept in full in ``runs/release-1.1.sha256``, which the clipping ECO of release 1.2 checks before it starts) is byte-identical to the record run's, and so are the hand-off LEF, netlist, Liberty models, SPEF and SDC files. The two GDS files have the same size and differ in 1,584 bytes, and KLayout's layout comparison finds their cells and shapes identical. The record check compared 23 figures with ``runs/signoff.csv`` and passed, and the two sign-off reports give the same value for every figure but the bench's simulation time. The own checks printed the same lines as in the record run. The hand-off timing step now prints the clock arrival at the flops without derates, as the models' clock tree figures are::
 
    clock arrival at 10576 flops, SS: earliest 31.7 ps, latest 222.6 ps, mean 208.2 ps
    clock arrival at 10576 flops, FF: earliest 21.2 ps, latest 135.1 ps, mean 125.6 ps
