@@ -100,7 +100,7 @@ def mapped(net, register):
 
 for register in added:
     mapped(synth[register][1]['D'], register)
-    mapped(synth[register][1]['QN'], register) if synth[register][1]['QN'] in drivers else None
+    mapped(synth[register][1]['QN'], register)
 
 # READ of STICKY
 # The register return of the READ engine gets bits 5 and 6 of the job's own
