@@ -3,12 +3,34 @@ Luganville-DPD integration notes
 
 ``dpd`` is a flat ASAP7 hard macro of 176.688 x 127.440 um with one clock, ``clk``, at 813.8 ps (1228.8 MHz). The chip carries one copy for each transmit chain. These notes give what the chip team needs to place, route and time it. What the ports carry is in the Luganville-DPD interface specification, and the floorplan and clocking in the Luganville-DPD specification (Floorplan, Clocking).
 
-The figures below come from the routed layout of release 1.1, built by ``make release`` at commit f51cf04, whose whole sign-off run ended SIGNOFF PASS (run record Release 1.1). The record run at 76de6e8 built the same layout. Release 1.1 has the same RTL, pins, outline and grid as release 1.0, and a new placement, clock tree and routing.
+The figures below come from the routed layout of release 1.2, built by ``make release`` at commit cdb5679 (run record Release 1.2). Release 1.2 is release 1.1 with the clipping flags added by an ECO on its routed layout: no cell of release 1.1 moved or went, and 63 cells were added. Release 1.1 has the same RTL, pins, outline and grid as release 1.0, and a new placement, clock tree and routing.
+
+What changes for the chip from release 1.1 to 1.2
+--------------------------------------------------
+
+===================================== ================================================================================
+view or property                      change
+===================================== ================================================================================
+pins, outline, supply pins, grid      none
+``dpd.lef``                           none, byte for byte
+``dpd_ss.lib``, ``dpd_ff.lib``        the same pins and arcs; no value moved by more than 2.8 ps (a setup arc of
+                                      ``scan_en`` at SS), and ``main_i[0]``'s clock to output by 0.2 ps
+``dpd_func.sdc``, ``dpd_shift.sdc``   the same budgets, counted from another register's clock pin, the one nearest the
+                                      mean arrival now
+``dpd.v``, SPEF, ``dpd.gds``          63 more cells (10 flops) and their nets; 151 nets routed again
+scan chains                           chain 6 has 669 flops and chain 15 has 663, the others 661, so the chip's scan
+                                      patterns must be generated again from the chain report
+                                      (``build/flow/orfs/reports/asap7/dpd/eco/scan_chains.txt``)
+registers                             STICKY bits 5 and 6 (``CLIP_MAIN``, ``CLIP_PEAK``); see the interface
+                                      specification
+===================================== ================================================================================
+
+The Liberty comparison is of the release 1.1 run's models against those of the record run of release 1.2, which built the same layout as the release run.
 
 Views
 -----
 
-``make handoff`` writes the views from the flow's finished results into ``build/flow/handoff`` (``HANDOFF_DIR`` moves them), and ``make release`` builds the release's layout and views from a clean checkout. It does not rebuild the layout, and fails if the layout is not finished. ``make signoff`` builds the layout first and then writes them.
+``make eco-handoff`` writes the views of release 1.2 from the ECO's finished results into ``build/eco/handoff``, and ``make handoff`` those of release 1.1 into ``build/flow/handoff`` (``HANDOFF_DIR`` moves them). Neither rebuilds the layout, and each fails if its layout is not finished. ``make signoff`` builds release 1.1's layout and the ECO first and then writes the views of release 1.2, and ``make release`` does so from a clean checkout.
 
 ==================== ===================================================================
 file                 contents
@@ -72,13 +94,13 @@ figure (ideal edge at ``clk``, least load)                SS                FF
 ========================================================= ================= =================
 clock tree, earliest clock pin                            30.4 ps           20.3 ps
 clock tree, latest clock pin                              222.6 ps          135.1 ps
-mean clock arrival at the flops                           208.2 ps          125.6 ps
-clock to output, ``main_i[0]``                            323.1 ps          187.1 ps
-setup and hold, ``smp_i[0]``, rising data                 -36.5 and 102.7   -36.0 and 70.1
+mean clock arrival at the flops                           208.3 ps          125.6 ps
+clock to output, ``main_i[0]``                            323.3 ps          187.2 ps
+setup and hold, ``smp_i[0]``, rising data                 -36.6 and 102.9   -36.1 and 70.1
 minimum period                                            798.6 ps          464.5 ps
 ========================================================= ================= =================
 
-The first two rows come from the models, and the mean from the session that writes each model, on the same parasitics and without derates, as the models' clock tree figures are. Sign-off's clocks check gives 230.0 ps at SS for the mean, because it also applies the 5% late derate to the clock path and drives ``clk`` through the BUFx4 that the block's constraints give every input, which the models leave to the chip.
+The first two rows come from the models, and the mean from the session that writes each model, on the same parasitics and without derates, as the models' clock tree figures are. Sign-off's clocks check gives 230.1 ps at SS for the mean, because it also applies the 5% late derate to the clock path and drives ``clk`` through the BUFx4 that the block's constraints give every input, which the models leave to the chip.
 
 Setup and hold are in ps, counted from the edge at ``clk``, at the least transition of the models' tables. The setup figure is negative because the block's tree delays the edge at its flops.
 

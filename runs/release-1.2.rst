@@ -67,3 +67,17 @@ longest scan chain                               661              669
 ================================================ ================ ================
 
 Release 1.1's figures are those of its release run at f51cf04 (run record Release 1.1). The wire length grew by 1,391 um (0.5%), of which the two flags' wires across the die take about 235 um; the rest is the 151 nets that the router connected again, the clock leaves and scan enable nets among them. Line and branch coverage of the patched RTL were 99.5% and 99.0%, and the bench caught 29 of 30 general mutants and 19 of 20 in control logic; the two survivors are release 1.1's.
+
+Release run
+-----------
+
+``make release`` ran in a clean clone of cdb5679, the record run's commit with the new rows of ``runs/signoff.csv``, from 00:19 to 01:49 UTC (89 minutes: 5 for release 1.1's flow and the ECO, 15 for the views, the unit testbenches, the own checks and the floorplan check, and 69 for sign-off on four jobs; a run of continuous integration shared the machine for its first 19 minutes). It ended::
+
+   PASS  frozen       5 of 5 items passed, 261 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 330 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dpd_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   release run of commit cdb5679, ended 2026-12-21 01:49 UTC
+
+Release 1.1's routed DEF came out with the checksum of its own release run (c1a606b3...), and the ECO'd DEF with that of the record run (046a2137...). The hand-off LEF, netlist, Liberty models, SPEF and SDC files are byte-identical to the record run's. The two GDS files have the same size and differ in 2,120 bytes, and KLayout's layout comparison finds their cells and shapes identical. The two sign-off reports give the same value for every figure but the bench's simulation time, and the own checks printed the same lines as in the record run. Release 1.2 is commit cdb5679.
