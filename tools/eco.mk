@@ -57,10 +57,15 @@ $(ECO_DIR)/route.key: eco-synth gds FORCE
 $(ECO_DIR)/route.done: $(ECO_DIR)/route.key
 	@cd $(RESULTS) && sha256sum --quiet -c $(CURDIR)/$(BASE_DEF_SUM) \
 	  || { echo "eco: $(RESULTS)/6_final.def is not the routed layout of release 1.1"; exit 1; }
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/logs
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/target.v && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)/logs
 	python3 eco/clip_netlist.py $(ECO_FLOW)/synth/dpd.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def \
 	  $(REPORTS)/scan_chains.txt $(ECO_DIR)/target.v $(ECO_REPORTS)/scan_chains.txt \
-	  $(LEF_FILES) | tee $(ECO_DIR)/logs/netlist.log
+	  $(LEF_FILES) > $(ECO_DIR)/logs/netlist.log 2>&1 || { cat $(ECO_DIR)/logs/netlist.log; exit 1; }
+	cat $(ECO_DIR)/logs/netlist.log
+	@for name in DONT_USE_CELLS FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN; do \
+	  test -n "$$($(ORFS) print-$$name 2>/dev/null | sed -n "s/^$$name: //p")" \
+	    || { echo "eco: the flow gives no $$name"; exit 1; }; \
+	done
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow BASE_DB=$(abspath $(RESULTS))/6_final.odb \
 	  SDC_FILE=$(CURDIR)/constraints/func.sdc SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	  DONT_USE_CELLS="$(call flow_variable,DONT_USE_CELLS)" FILL_CELLS="$(call flow_variable,FILL_CELLS)" \
