@@ -192,17 +192,18 @@ check-floorplan-faults: place
 # Continuous integration
 SIGNOFF ?= signoff
 
-# The patched copy of the clipping ECO gets its design and bench checks
-# beside those of the frozen design, on three jobs of its own, and its unit
-# testbenches after them.
+# The patched copy of the clipping ECO gets its design and bench checks and
+# its unit testbenches beside the frozen design's checks, on three jobs of
+# its own.
 ci:
 	$(MAKE) --no-print-directory eco-source
 	{ $(SIGNOFF) run signoff/dpd_eco.toml --only design,bench --out $(BUILD)/signoff-ci-eco -j 3 \
-	  > $(BUILD)/signoff-ci-eco.log 2>&1; echo $$? > $(BUILD)/signoff-ci-eco.status; } & \
+	  && $(MAKE) --no-print-directory eco-unit THREADS=3; echo $$? > $(BUILD)/signoff-ci-eco.status; } \
+	  > $(BUILD)/signoff-ci-eco.log 2>&1 & \
 	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS); \
-	status=$$?; wait; cat $(BUILD)/signoff-ci-eco.log; \
+	status=$$?; wait; grep -v "^  \|^verilator\|^ln " $(BUILD)/signoff-ci-eco.log; \
 	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/signoff-ci-eco.status)" = 0 ]
-	$(MAKE) --no-print-directory unit eco-unit BENCH_JOBS=$(THREADS)
+	$(MAKE) --no-print-directory unit BENCH_JOBS=$(THREADS)
 	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
 
