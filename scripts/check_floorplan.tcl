@@ -139,12 +139,7 @@ proc second_stage_of {flop} {
   return ""
 }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [info script]] read_lef.tcl]
 read_def $::env(DEF)
 set block [ord::get_db_block]
 lassign [corners [$block getDieArea]] die_left die_bottom die_right die_top

@@ -3,12 +3,7 @@
 # usage: DEF=... CELLS=eco_cells.txt IMAGE=... QT_QPA_PLATFORM=offscreen openroad -exit scripts/eco_image.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [info script]] read_lef.tcl]
 read_def $::env(DEF)
 
 # The die fills the picture, so a place in um maps to a pixel by one scale.

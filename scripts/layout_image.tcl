@@ -2,12 +2,7 @@
 # usage: DEF=... IMAGE=... QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [info script]] read_lef.tcl]
 read_def $::env(DEF)
 
 # Signal wires are left out, so that the cells and the clock tree show and
