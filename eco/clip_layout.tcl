@@ -2,6 +2,13 @@
 # No cell of the start moves or goes. New cells are legalized into free
 # sites beside their nets, and only the nets that they touch are routed again.
 
+# The flow's settings that make passes on
+foreach name {DONT_USE_CELLS FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "the flow gives no $name"
+  }
+}
+
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
 foreach {library_corner corner} {slow SS fast FF} {
@@ -156,11 +163,11 @@ source $::env(FLOW_DIR)/eco.tcl
 unset_dont_touch $held_cells
 
 # New paths on the extracted layout: into the new flops, and out of them
-set new_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {
-  expr {[dict exists $start_cells [$inst getName]] ? [continue] : "[[$inst getMaster] getName] [$inst getName]"}
-}] SDFH*]
-set inputs [get_pins [concat {*}[lmap flop $new_flops {list "[lindex $flop 1]/D" "[lindex $flop 1]/SI"}]]]
-set outputs [get_pins [lmap flop $new_flops {list "[lindex $flop 1]/QN"}]]
+set new_flops [lmap inst [$block getInsts] {
+  expr {![dict exists $start_cells [$inst getName]] && [$inst findITerm SI] ne "NULL" ? [$inst getName] : [continue]}
+}]
+set inputs [get_pins [concat {*}[lmap flop $new_flops {list $flop/D $flop/SI}]]]
+set outputs [get_pins [lmap flop $new_flops {string cat $flop /QN}]]
 foreach {corner delay} {slow max fast min} {
   puts "ECO new paths, $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}]:"
   report_checks -path_delay $delay -corner $corner -to $inputs -group_path_count 12 -format end -digits 1
