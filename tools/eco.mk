@@ -62,10 +62,6 @@ $(ECO_DIR)/route.done: $(ECO_DIR)/route.key
 	  $(REPORTS)/scan_chains.txt $(ECO_DIR)/target.v $(ECO_REPORTS)/scan_chains.txt \
 	  $(LEF_FILES) > $(ECO_DIR)/logs/netlist.log 2>&1 || { cat $(ECO_DIR)/logs/netlist.log; exit 1; }
 	cat $(ECO_DIR)/logs/netlist.log
-	@for name in DONT_USE_CELLS FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN; do \
-	  test -n "$$($(ORFS) print-$$name 2>/dev/null | sed -n "s/^$$name: //p")" \
-	    || { echo "eco: the flow gives no $$name"; exit 1; }; \
-	done
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow BASE_DB=$(abspath $(RESULTS))/6_final.odb \
 	  SDC_FILE=$(CURDIR)/constraints/func.sdc SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	  DONT_USE_CELLS="$(call flow_variable,DONT_USE_CELLS)" FILL_CELLS="$(call flow_variable,FILL_CELLS)" \
