@@ -56,6 +56,7 @@ package dpd_model_pkg;
     // register map
     localparam logic [15:0] ADDR_ID = 16'h0000;
     localparam logic [15:0] ADDR_PARAMS = 16'h0001;
+    localparam logic [15:0] ADDR_STICKY = 16'h0003;
     localparam logic [15:0] ADDR_BP_GS = 16'h0010;
     localparam logic [15:0] ADDR_BP_IDX = 16'h0020;
     localparam logic [15:0] ADDR_CAP_LEN = 16'h0030;
@@ -94,6 +95,11 @@ package dpd_model_pkg;
     logic signed [23:0] numerator_im[NCOEF];
     logic signed [23:0] divisor[NCOEF];
     bit last_range;
+
+    // clip of each branch in the last forward step, valid samples only, and the STICKY bits that
+    // collect them (CLIP_PEAK, CLIP_MAIN)
+    bit clip[2];
+    logic [1:0] clipped;
 
     // forward history, index 0 is the newest sample
     int drive_i_history[2][2];
@@ -153,6 +159,7 @@ package dpd_model_pkg;
       rls_delta = '0;
       mu_shift = '0;
       last_range = 1'b0;
+      clipped = '0;
       burst_start();
     endfunction
 
@@ -176,6 +183,8 @@ package dpd_model_pkg;
         rls_delta = data[23:0];
       else if (addr == ADDR_MU_SHIFT)
         mu_shift = data[2:0];
+      else if (addr == ADDR_STICKY)
+        clipped &= ~data[6:5];
       else if (addr >= ADDR_TABLE && int'(addr) < int'(ADDR_TABLE) + 64 * TABLES)
         table_entry[(addr - ADDR_TABLE) / 64][addr[5:0]] = data[27:0];
       else if (addr >= ADDR_COEF && int'(addr) < int'(ADDR_COEF) + 2 * NCOEF) begin
@@ -210,6 +219,8 @@ package dpd_model_pkg;
         return {8'h0, rls_delta};
       if (addr == ADDR_MU_SHIFT)
         return {29'h0, mu_shift};
+      if (addr == ADDR_STICKY)
+        return {25'h0, clipped, 5'h0};
       if (addr >= ADDR_TABLE && int'(addr) < int'(ADDR_TABLE) + 64 * TABLES)
         return {4'h0, table_entry[(addr - ADDR_TABLE) / 64][addr[5:0]]};
       if (addr >= ADDR_COEF && int'(addr) < int'(ADDR_COEF) + 2 * NCOEF) begin
@@ -256,6 +267,15 @@ package dpd_model_pkg;
         end
       for (int k = 0; k < 3; k++)
         index_history[k] = 0;
+      clip[0] = 0;
+      clip[1] = 0;
+    endfunction
+
+    // A rounded sum that sat_16 would change. Exactly 32767 or -32768 passes unchanged.
+    static function bit clips(input longint sum);
+      longint rounded;
+      rounded = round_half_up(sum, 12);
+      return rounded != saturate(rounded, 16);
     endfunction
 
     function void fwd_step(input bit valid, input logic signed [15:0] xi, xq,
@@ -305,6 +325,8 @@ package dpd_model_pkg;
         end
         out_i[b] = 16'(saturate(round_half_up(sum_re, 12), 16));
         out_q[b] = 16'(saturate(round_half_up(sum_im, 12), 16));
+        clip[b] = valid && (clips(sum_re) || clips(sum_im));
+        clipped[b] |= clip[b];
       end
 
       out_valid = valid;

@@ -147,6 +147,7 @@ module dpd
   logic [2*TW-1:0]     fill_data;
   logic                fill_running;
   logic                cap_rd_active;
+  logic [1:0]          branch_clip;
 
   dpd_control u_control (
     .clk            (clk),
@@ -193,6 +194,7 @@ module dpd
     .adp_done       (adp_done),
     .adp_done_cmd   (adp_done_cmd),
     .adp_range      (adp_range),
+    .branch_clip    (branch_clip),
     .coef_req       (coef_req),
     .coef_we        (coef_we),
     .coef_addr      (coef_addr),
@@ -284,7 +286,8 @@ module dpd
       .product_im (product_im),
       .out_valid  (out_valid[b]),
       .out_i      (out_i[b]),
-      .out_q      (out_q[b])
+      .out_q      (out_q[b]),
+      .clip       (branch_clip[b])
     );
   end
 

@@ -9,7 +9,8 @@ module dpd_branch
   input  logic [30:0]   product_im [TERMS],
   output logic          out_valid,
   output logic [SW-1:0] out_i,
-  output logic [SW-1:0] out_q
+  output logic [SW-1:0] out_q,
+  output logic          clip
 );
 
   // Three terms of at most 2^29 each stay inside this width, and so does the rounding.
@@ -65,18 +66,32 @@ module dpd_branch
     end
   endfunction
 
+  // A result that rounds to exactly full scale is not a clip.
+  function automatic logic clips(input logic signed [SUM_WIDTH-1:11] sum);
+    logic signed [SUM_WIDTH-13:0] rounded;
+    rounded = (SUM_WIDTH-12)'((sum + (SUM_WIDTH-11)'(1)) >>> 1);
+    return rounded > (SUM_WIDTH-12)'(32767) || rounded < -(SUM_WIDTH-12)'(32768);
+  endfunction
+
   logic [SW-1:0] result_i;
   logic [SW-1:0] result_q;
+  logic          result_clip;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_i <= '0;
       result_q <= '0;
+      result_clip <= 1'b0;
     end else begin
       result_i <= round_output(sum_re);
       result_q <= round_output(sum_im);
+      result_clip <= valid_pipe[3] && (clips(sum_re) || clips(sum_im));
     end
   end
+
+  // Clip of a valid sample, in the cycle before the sample reaches the output
+  // registers. It comes straight from a register, because it crosses the die.
+  assign clip = result_clip;
 
   // F15 output registers
   always_ff @(posedge clk) begin

@@ -54,6 +54,7 @@ module dpd_control
   input  logic                      adp_done,
   input  logic [1:0]                adp_done_cmd,
   input  logic                      adp_range,
+  input  logic [1:0]                branch_clip,
   output logic                      coef_req,
   output logic                      coef_we,
   output logic [5:0]                coef_addr,
@@ -536,7 +537,7 @@ module dpd_control
 
   // READ engine
   logic [6:0]          state_flags;
-  logic [4:0]          sticky;
+  logic [6:0]          sticky;
   logic                reader_table_read;
   logic [SEL_BITS-1:0] reader_table_sel;
   logic [5:0]          reader_table_addr;
@@ -602,13 +603,15 @@ module dpd_control
   );
 
   // registers
-  logic [4:0] sticky_set;
+  logic [6:0] sticky_set;
 
   assign sticky_set[0] = dropped;
   assign sticky_set[1] = state == PARSE_DRAIN && word_valid;
   assign sticky_set[2] = (header_reply && header_bad && !read_good) || skip_reply || length_reply;
   assign sticky_set[3] = adp_range;
   assign sticky_set[4] = write_word && write_refused;
+  assign sticky_set[5] = branch_clip[0];
+  assign sticky_set[6] = branch_clip[1];
   assign state_flags = {tx_en, adapter_busy, capture_armed, capture_valid, c_valid, rz_valid, tables_valid};
 
   dpd_registers u_registers (

@@ -19,7 +19,7 @@ module dpd_reader
   input  logic                      start_table_busy,
   input  logic                      start_coef_busy,
   input  logic [6:0]                start_state,
-  input  logic [4:0]                start_sticky,
+  input  logic [6:0]                start_sticky,
   input  logic                      table_held,
   input  logic                      coef_held,
   output logic [15:0]               reg_addr,
@@ -70,7 +70,7 @@ module dpd_reader
   logic        job_coef_busy [JOBS];
   logic [1:0]  job_class [JOBS];
   logic [6:0]  job_state [JOBS];
-  logic [4:0]  job_sticky [JOBS];
+  logic [6:0]  job_sticky [JOBS];
   logic [1:0]  job_count;
 
   // head of the queue
@@ -101,7 +101,7 @@ module dpd_reader
   logic        next_coef_busy [JOBS];
   logic [1:0]  next_class [JOBS];
   logic [6:0]  next_state [JOBS];
-  logic [4:0]  next_sticky [JOBS];
+  logic [6:0]  next_sticky [JOBS];
   logic [1:0]  next_count;
   logic [15:0] step_addr;
   logic        pop;
@@ -196,7 +196,7 @@ module dpd_reader
   always_comb begin
     case (job_addr[0])
       ADDR_STATE: reg_value = {25'h0, job_state[0]};
-      ADDR_STICKY: reg_value = {27'h0, job_sticky[0]};
+      ADDR_STICKY: reg_value = {25'h0, job_sticky[0]};
       default: reg_value = reg_data;
     endcase
   end

@@ -8,8 +8,8 @@ module dpd_registers
   input  logic          write_en,
   input  logic [15:0]   write_addr,
   input  logic [31:0]   write_data,
-  input  logic [4:0]    sticky_set,
-  output logic [4:0]    sticky,
+  input  logic [6:0]    sticky_set,
+  output logic [6:0]    sticky,
   input  logic [15:0]   read_addr,
   output logic [31:0]   read_data,
   output logic [15:0]   bp_gain [2][8],
@@ -86,9 +86,9 @@ module dpd_registers
 
   // sticky bits
   // An event in the same cycle as a clear wins, so no event is lost.
-  logic [4:0] sticky_clear;
+  logic [6:0] sticky_clear;
 
-  assign sticky_clear = write_sticky ? write_data[4:0] : 5'b0;
+  assign sticky_clear = write_sticky ? write_data[6:0] : 7'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -48,7 +48,7 @@ bench: $(BENCH_EXE)
 # Unit testbenches and the model's self-check, each built on its own in Verilator. A run passes
 # when its last line of its own is BENCH PASS.
 UNIT_DIR = $(BUILD)/unit
-UNIT_TOPS = givens_tb adapter_tb capture_tb model_check_tb
+UNIT_TOPS = givens_tb adapter_tb capture_tb registers_tb model_check_tb
 UNIT_SOURCES = $(call design_list,d["files"]) $(wildcard sim/*.v) model/dpd_model_pkg.sv
 
 $(UNIT_DIR)/%/run: $(UNIT_SOURCES) tests/unit/%.sv tb/bench.mk

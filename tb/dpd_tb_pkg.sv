@@ -51,6 +51,9 @@ package dpd_tb_pkg;
   localparam int STICKY_BADPKT = 2;
   localparam int STICKY_RANGE = 3;
   localparam int STICKY_WREFUSED = 4;
+  localparam int STICKY_CLIP_MAIN = 5;
+  localparam int STICKY_CLIP_PEAK = 6;
+  localparam int STICKY_BITS = 7;
 
   // addresses
   localparam int A_ID = 'h0000;
@@ -212,6 +215,8 @@ package dpd_tb_pkg;
     // forward path
     branch_word_t expect_out[int];
     branch_word_t out_history[64];
+    bit [1:0] expect_clip[int];
+    int clipped_samples[2];
     int tx_from;
     int tx_to;
     int bursts_accepted;
@@ -252,8 +257,8 @@ package dpd_tb_pkg;
     bit rz_valid;
     bit c_valid;
     bit cap_valid;
-    logic [4:0] sticky;
-    logic [4:0] sticky_unknown;
+    logic [STICKY_BITS-1:0] sticky;
+    logic [STICKY_BITS-1:0] sticky_unknown;
 
     // adapter
     bit adp_busy;
@@ -317,6 +322,7 @@ package dpd_tb_pkg;
       status_words = 0;
       foreach (out_history[k])
         out_history[k] = '0;
+      clipped_samples = '{0, 0};
       foreach (fwd_history[k]) begin
         fwd_history[k] = '0;
         obs_history[k] = '0;
@@ -548,9 +554,14 @@ package dpd_tb_pkg;
       endcase
     endfunction
 
+    // The READ sees STICKY as it stands in cycle h + 1, with the clip of the output shown then.
     function void sticky_word(int h, output logic [31:0] value, output logic [31:0] mask);
-      value = {27'd0, sticky};
-      mask = {27'd0, ~sticky_unknown};
+      value = {25'd0, sticky};
+      mask = {25'd0, ~sticky_unknown};
+      if (expect_clip.exists(h + 1))
+        value[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] |= expect_clip[h + 1];
+      if (value[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] != model.clipped)
+        fail($sformatf("clip bits %b at a READ, the model's %b", value[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN], model.clipped));
       if (h <= badpkt_from + FEW)
         mask[STICKY_BADPKT] = 0;
       if (adp_busy && adp_cmd == OP_SOLVE)
@@ -618,8 +629,9 @@ package dpd_tb_pkg;
       if (addr == A_STATE)
         return;
       if (addr == A_STICKY) begin
-        sticky &= ~data[4:0];
-        sticky_unknown &= ~data[4:0];
+        sticky &= ~data[STICKY_BITS-1:0];
+        sticky_unknown &= ~data[STICKY_BITS-1:0];
+        model.reg_write(16'(addr), data);
         if (data[STICKY_BADPKT] && c <= badpkt_from + FEW)
           sticky_unknown[STICKY_BADPKT] = 1;
         if (data[STICKY_RANGE] && adp_busy && adp_cmd == OP_SOLVE && c + FEW > adp_least)
@@ -848,6 +860,8 @@ package dpd_tb_pkg;
         end else
           out = '0;
         expect_out[c + LATENCY] = out;
+        if (model.clip[0] || model.clip[1])
+          expect_clip[c + LATENCY] = {model.clip[1], model.clip[0]};
         if (cap_state == CAP_ARMED && burst_n == cap_offset) begin
           cap_state = CAP_WINDOW;
           cap_x0 = c;
@@ -897,6 +911,12 @@ package dpd_tb_pkg;
           later.push_back(k);
       foreach (later[k])
         expect_out.delete(later[k]);
+      later.delete();
+      foreach (expect_clip[k])
+        if (k > c)
+          later.push_back(k);
+      foreach (later[k])
+        expect_clip.delete(later[k]);
       if (tx_to > c)
         tx_to = c;
       if (adp_busy && (adp_cmd == OP_CLEAR || adp_cmd == OP_SOLVE))
@@ -986,6 +1006,17 @@ package dpd_tb_pkg;
         expect_out.delete(cycle);
       end
       out_history[cycle % 64] = want;
+
+      // A clipped sample sets its branch's bit in the cycle it is shown.
+      if (expect_clip.exists(cycle)) begin
+        for (int b = 0; b < 2; b++)
+          if (expect_clip[cycle][b]) begin
+            sticky[STICKY_CLIP_MAIN + b] = 1;
+            clipped_samples[b]++;
+          end
+        expect_clip.delete(cycle);
+      end
+
       if (cycle < judge_from)
         return;
       if ($isunknown({main_valid, main_i, main_q, peak_valid, peak_i, peak_q, tx_en})) begin

@@ -15,9 +15,17 @@ package dpd_tests_pkg;
   localparam int RAMP = 4;
   localparam int NOTHING = 5;
   localparam int TINY = 6;
+  localparam int EXTREME = 7;
+
+  // term tables of each branch's aligned term
+  localparam int MAIN_TABLE = 0;
+  localparam int PEAK_TABLE = TERMS;
 
   // SOLVEs in a row with nothing captured
   localparam int SOLVE_REPEATS = 20;
+
+  // samples in each burst of the clipping run
+  localparam int CLIP_RUN_LENGTH = 2000;
 
   // ready behaviour
   localparam int READY_LOW = 0;
@@ -239,6 +247,10 @@ package dpd_tests_pkg;
           word_i = 16'(below(2) != 0 ? amplitude : -amplitude);
           word_q = 16'(below(2) != 0 ? amplitude : -amplitude);
         end
+        EXTREME: begin
+          word_i = (below(4) == 0) ? 16'h7fff : (below(3) == 0) ? 16'h8000 : 16'(rand32());
+          word_q = (below(4) == 0) ? 16'h7fff : (below(3) == 0) ? 16'h8000 : 16'(rand32());
+        end
         default: begin
           word_i = 16'(rand32());
           word_q = 16'(rand32());
@@ -436,6 +448,167 @@ package dpd_tests_pkg;
       measure_out = 0;
     endtask
 
+    // clipping
+
+    // split gain 1.0 at every index in the branches that are on, zero in the others
+    task clip_gains(bit main_on, bit peak_on);
+      logic [31:0] gs[$];
+      for (int k = 0; k < 8; k++)
+        gs.push_back(main_on ? 32'h8000_0000 : 32'h0);
+      for (int k = 0; k < 8; k++)
+        gs.push_back(peak_on ? 32'h8000_0000 : 32'h0);
+      write_regs(A_BP_GS, gs);
+    endtask
+
+    task table_entry(int table_number, int index, int entry_re, int entry_im);
+      write_reg(A_TABLE + 64 * table_number + index, {4'h0, 14'(entry_re), 14'(entry_im)});
+    endtask
+
+    // An aligned table of real entries 4096 + boost from index first on and 1.0 below it, and a
+    // lagging table of zeros behind it.
+    task boost_table(int table_number, int first, int boost);
+      logic [31:0] entries[$];
+      for (int i = 0; i < 64; i++)
+        entries.push_back({4'h0, 14'(4096 + (i >= first ? boost : 0)), 14'd0});
+      for (int i = 0; i < 64; i++)
+        entries.push_back(32'h0);
+      write_regs(A_TABLE + 64 * table_number, entries);
+    endtask
+
+    // Low-level samples around the given words, then STICKY read after the drain. The bits that
+    // the model predicts must be those of the case, and the bench compares the reply with them.
+    task clip_burst(logic [31:0] words[$], logic [1:0] flags, string what);
+      tx_on(words.size() + 6, 8'h00);
+      samples(3, LOW_LEVEL);
+      foreach (words[k])
+        step(1, words[k][31:16], words[k][15:0]);
+      samples(3, LOW_LEVEL);
+      idle(DRAIN);
+      read_regs(A_STICKY, 1);
+      require(sb.sticky[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] == flags, what);
+    endtask
+
+    // the same, then the bits of the case cleared and read again
+    task clip_case(logic [31:0] words[$], logic [1:0] flags, string what);
+      clip_burst(words, flags, what);
+      write_reg(A_STICKY, {25'd0, flags, 5'd0});
+      read_regs(A_STICKY, 1);
+      require(sb.sticky[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] == 2'b00, {what, ", cleared"});
+    endtask
+
+    // With a gain of 1.0 the drive is the sample. An entry of 4096 + d at index 63 then gives
+    // x + rnd_12(x d), so x = 32759 and -32760 reach exactly 32767 and -32768 at d = 1, and
+    // one LSB beyond them at x = 32760 and -32761.
+    task clip_cases();
+      string name[2] = '{"main", "peak"};
+      int own;
+      int other;
+      logic [1:0] flag;
+
+      clear_and_fill();
+      clip_gains(1, 1);
+      write_reg(A_STICKY, 32'h7f);
+
+      // exactly full scale in both branches is no clip
+      table_entry(MAIN_TABLE, 63, 4097, 0);
+      table_entry(PEAK_TABLE, 63, 4097, 0);
+      clip_case({{16'sd32759, 16'sd0}}, 2'b00, "32767 on I");
+      clip_case({{-16'sd32760, 16'sd0}}, 2'b00, "-32768 on I");
+      clip_case({{16'sd0, 16'sd32759}}, 2'b00, "32767 on Q");
+      clip_case({{16'sd0, -16'sd32760}}, 2'b00, "-32768 on Q");
+      clip_case({{16'sd32759, -16'sd32760}, {-16'sd32760, 16'sd32759}}, 2'b00,
+                "full scale on both parts");
+
+      for (int b = 0; b < 2; b++) begin
+        own = b == 0 ? MAIN_TABLE : PEAK_TABLE;
+        other = b == 0 ? PEAK_TABLE : MAIN_TABLE;
+        flag = 2'b01 << b;
+
+        // one LSB beyond full scale, the other branch at 1.0
+        table_entry(own, 63, 4097, 0);
+        table_entry(other, 63, 4096, 0);
+        clip_case({{16'sd32760, 16'sd0}}, flag, {name[b], " at 32768 on I"});
+        clip_case({{-16'sd32761, 16'sd0}}, flag, {name[b], " at -32769 on I"});
+        clip_case({{16'sd0, 16'sd32760}}, flag, {name[b], " at 32768 on Q"});
+        clip_case({{16'sd0, -16'sd32761}}, flag, {name[b], " at -32769 on Q"});
+
+        // further beyond, with the other branch exactly at full scale in the same sample
+        table_entry(own, 63, 4098, 0);
+        table_entry(other, 63, 4097, 0);
+        clip_case({{16'sd32759, 16'sd0}}, flag, {name[b], " at 32775 on I"});
+        clip_case({{-16'sd32760, 16'sd0}}, flag, {name[b], " at -32776 on I"});
+        clip_case({{16'sd0, 16'sd32759}}, flag, {name[b], " at 32775 on Q"});
+        clip_case({{16'sd0, -16'sd32760}}, flag, {name[b], " at -32776 on Q"});
+      end
+
+      // Write 1 to clear: a 0, or the other bits, leave them set.
+      table_entry(MAIN_TABLE, 63, 4098, 0);
+      table_entry(PEAK_TABLE, 63, 4098, 0);
+      for (int first = 0; first < 2; first++) begin
+        clip_burst({{16'sd32759, 16'sd0}}, 2'b11, "both branches clipped");
+        write_reg(A_STICKY, 32'h0);
+        read_regs(A_STICKY, 1);
+        write_reg(A_STICKY, 32'hffff_ff9f);
+        read_regs(A_STICKY, 1);
+        require(sb.sticky[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] == 2'b11, "clip bits kept by other writes");
+        write_reg(A_STICKY, 32'h1 << (STICKY_CLIP_MAIN + first));
+        read_regs(A_STICKY, 1);
+        require(sb.sticky[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] == 2'b10 >> first, "one clip bit cleared");
+        write_reg(A_STICKY, 32'h1 << (STICKY_CLIP_PEAK - first));
+        read_regs(A_STICKY, 1);
+      end
+
+      // A READ reports STICKY as at its header, so a clear right behind it is not seen.
+      clip_burst({{-16'sd32760, 16'sd0}}, 2'b11, "both branches clipped before a READ");
+      read_then_write(A_STICKY, 1, 0, A_STICKY, {32'h60});
+      require(sb.sticky[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] == 2'b00, "clip bits cleared behind a READ");
+
+      // STICKY as the last of seven addresses, wrapping from the top of the map, is read after the
+      // clear has taken effect.
+      clip_burst({{16'sd0, 16'sd32759}}, 2'b11, "both branches clipped before a long READ");
+      read_then_write(16'hfffd, 7, 0, A_STICKY, {32'h60});
+
+      // The lagging term clips in a cycle without a sample, where nothing counts. The same drive
+      // followed by a valid zero sample clips.
+      table_entry(MAIN_TABLE, 63, 4096, 0);
+      table_entry(PEAK_TABLE, 63, 4096, 0);
+      table_entry(MAIN_TABLE + 1, 0, 8191, 0);
+      table_entry(PEAK_TABLE + 1, 0, 0, -8192);
+      tx_on(16, 8'h00);
+      for (int k = 0; k < 4; k++) begin
+        idle(1);
+        step(1, k % 2 == 0 ? 16'sd30000 : 16'sd0, k % 2 == 0 ? 16'sd0 : -16'sd30000);
+        idle(2);
+      end
+      idle(DRAIN);
+      read_regs(A_STICKY, 1);
+      require(sb.sticky[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] == 2'b00, "lagging term beyond full scale without a sample");
+      clip_case({{16'sd0, 16'sd0}, {16'sd30000, 16'sd0}, {16'sd0, 16'sd0}}, 2'b11,
+                "lagging term beyond full scale with a sample");
+      table_entry(MAIN_TABLE + 1, 0, 0, 0);
+      table_entry(PEAK_TABLE + 1, 0, 0, 0);
+    endtask
+
+    // Long bursts at full scale on tables that lift the upper indices, read, cleared and read again
+    // after each burst. Every sample's clip comes from the model.
+    task clip_run(int main_boost, int peak_boost, int kind, logic [1:0] flags);
+      int counted[2];
+      boost_table(MAIN_TABLE, 40, main_boost);
+      boost_table(PEAK_TABLE, 20, peak_boost);
+      counted = sb.clipped_samples;
+      burst(CLIP_RUN_LENGTH, kind);
+      read_regs(A_STICKY, 1);
+      $display("burst of %0d with boosts %0d and %0d: main clipped %0d samples, peak %0d", CLIP_RUN_LENGTH,
+               main_boost, peak_boost, sb.clipped_samples[0] - counted[0], sb.clipped_samples[1] - counted[1]);
+      require(sb.sticky[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] == flags, "clip bits of a long burst");
+      for (int b = 0; b < 2; b++)
+        if (flags[b])
+          require(sb.clipped_samples[b] - counted[b] > CLIP_RUN_LENGTH / 10 &&
+                  sb.clipped_samples[b] - counted[b] < CLIP_RUN_LENGTH * 9 / 10, "clipped and unclipped samples");
+      write_reg(A_STICKY, 32'h60);
+      read_regs(A_STICKY, 1);
+    endtask
+
     // tests
     task test_sustained();
       int length;
@@ -493,6 +666,15 @@ package dpd_tests_pkg;
       run_command(OP_FILL, 5000);
       check_tables();
       burst(300, FULL_SCALE);
+
+      // clipping in one branch, the other, both and neither
+      write_reg(A_STICKY, 32'h7f);
+      clip_gains(1, 1);
+      clip_run(1000, 0, FULL_SCALE, 2'b01);
+      clip_run(0, 1000, FULL_SCALE, 2'b10);
+      clip_run(600, 1500, FULL_SCALE, 2'b11);
+      clip_run(0, 0, EXTREME, 2'b00);
+      clip_run(1, 0, EXTREME, 2'b01);
       finish();
     endtask
 
@@ -689,6 +871,36 @@ package dpd_tests_pkg;
       run_command(OP_FILL, 5000);
       check_tables();
       burst(40, FULL_SCALE);
+
+      // Reset in mid-burst while both branches clip, with bits already set by the burst before.
+      // The source stops at reset, so a READ can follow in the first cycle that takes a word.
+      clip_gains(1, 1);
+      boost_table(MAIN_TABLE, 40, 1000);
+      boost_table(PEAK_TABLE, 20, 1000);
+      burst(100, FULL_SCALE);
+      read_regs(A_STICKY, 1);
+      require(sb.sticky[STICKY_CLIP_PEAK:STICKY_CLIP_MAIN] == 2'b11, "clip bits before reset");
+      tx_on(300, 8'h00);
+      samples(100, FULL_SCALE);
+      pulse_reset(GAP_LIMIT - 4, NOTHING);
+      idle(5);
+      read_regs(A_STICKY, 1);
+      require(sb.framed && sb.sticky == 0, "STICKY read right after reset");
+      wait_idle(300);
+
+      // the same with the source going on through reset and after it
+      configure();
+      clear_and_fill();
+      clip_gains(1, 1);
+      boost_table(MAIN_TABLE, 40, 1000);
+      boost_table(PEAK_TABLE, 20, 1000);
+      tx_on(300, 8'h00);
+      samples(100, FULL_SCALE);
+      pulse_reset(8, FULL_SCALE);
+      samples(40, FULL_SCALE);
+      idle(GAP_LIMIT + 1);
+      read_regs(A_STICKY, 1);
+      require(sb.framed && sb.sticky == 0, "STICKY read after reset in a clipping burst");
       finish();
     endtask
 
@@ -1523,6 +1735,7 @@ package dpd_tests_pkg;
       require(high > 0 && low > 0, "FILL at both table limits");
       check_tables();
       burst(80, FULL_SCALE);
+      clip_cases();
       finish();
     endtask
 
@@ -1615,6 +1828,7 @@ package dpd_tests_pkg;
         noise = rand32();
         step(below(4) == 0, noise[31:16], noise[15:0]);
       end
+      read_regs(A_STICKY, 1);
     endtask
 
     task capture_random();

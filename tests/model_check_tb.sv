@@ -255,6 +255,51 @@ module model_check_tb;
     end
   endtask
 
+  // clip flags at full scale and one LSB beyond it, with T0[63] = 4097 / 4096 in the clipping branch
+  task automatic test_clip();
+    bit out_valid;
+    logic signed [15:0] out[4];
+    int sample_i[8] = '{32759, 32760, -32760, -32761, 0, 0, 0, 0};
+    int sample_q[8] = '{0, 0, 0, 0, 32759, 32760, -32760, -32761};
+    int result[8] = '{32767, 32768, -32768, -32769, 32767, 32768, -32768, -32769};
+
+    for (int b = 0; b < 2; b++) begin
+      model.reset();
+      model.reg_write(16'h0017 + 16'(8 * b), 32'h8000_0000);
+      for (int tb = 0; tb < TABLES; tb++)
+        for (int i = 0; i < 64; i++)
+          model.reg_write(16'h1000 + 16'(64 * tb + i), (tb % TERMS == 0) ? {4'h0, 14'd4096, 14'd0} : 32'h0);
+      model.reg_write(16'h1000 + 16'(64 * b * TERMS + 63), {4'h0, 14'd4097, 14'd0});
+      model.burst_start();
+      for (int n = 0; n < 8; n++) begin
+        model.fwd_step(1'b1, 16'(sample_i[n]), 16'(sample_q[n]), out_valid, out[0], out[1], out[2], out[3]);
+        check(model.clip[b] == (result[n] > 32767 || result[n] < -32768) && !model.clip[1 - b],
+              $sformatf("clip of branch %0d for rounded result %0d", b, result[n]));
+        check(out[2 * b + (n / 4)] == 16'(result[n] > 32767 ? 32767 : result[n] < -32768 ? -32768 : result[n]),
+              $sformatf("saturated output of branch %0d for rounded result %0d", b, result[n]));
+        model.fwd_step(1'b0, 16'sd0, 16'sd0, out_valid, out[0], out[1], out[2], out[3]);
+      end
+      check(model.reg_read(16'h0003) == 32'h20 << b, "STICKY holds the clip of its own branch");
+      model.reg_write(16'h0003, 32'hffff_ff9f);
+      check(model.reg_read(16'h0003) == 32'h20 << b, "STICKY clip bit kept by a write of 0");
+      model.reg_write(16'h0003, 32'h20 << b);
+      check(model.reg_read(16'h0003) == 0, "STICKY clip bit cleared by a write of 1");
+
+      // A lagging term can clip in a cycle without a sample, which never counts.
+      model.reg_write(16'h1000 + 16'(64 * (b * TERMS + 1)), {4'h0, 14'd8191, 14'd0});
+      model.burst_start();
+      model.fwd_step(1'b1, 16'sd30000, 16'sd0, out_valid, out[0], out[1], out[2], out[3]);
+      check(!model.clip[b], "no clip below full scale");
+      model.fwd_step(1'b0, 16'sd0, 16'sd0, out_valid, out[0], out[1], out[2], out[3]);
+      check(!model.clip[b], "no clip without a sample");
+      model.fwd_step(1'b1, 16'sd0, 16'sd0, out_valid, out[0], out[1], out[2], out[3]);
+      model.burst_start();
+      model.fwd_step(1'b1, 16'sd30000, 16'sd0, out_valid, out[0], out[1], out[2], out[3]);
+      model.fwd_step(1'b1, 16'sd0, 16'sd0, out_valid, out[0], out[1], out[2], out[3]);
+      check(model.clip[b] && out[2 * b] == 16'sd32767, "clip of the lagging term with a sample");
+    end
+  endtask
+
   // rotation unit against real arithmetic
   task automatic test_rotation();
     logic signed [23:0] x;
@@ -956,6 +1001,7 @@ module model_check_tb;
 
     test_registers();
     test_forward();
+    test_clip();
     test_rotation();
     test_rows();
     test_qr();
