@@ -27,18 +27,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Cells kept out
-# The platform file sets this list too, so ours overrides it. The platform
-# bars every cell of fractional drive (*xp*), and so do we, but for the hold
-# buffers HB1xp67 to HB4xp67 (the pattern skips names in H, and HAxp5 is
-# barred by name). Per area they give 1.1 to 1.75 times the delay of BUFx2
-# and BUFx4 at the fast corner, and they have Liberty at SS, TT and FF, LEF
-# and GDS like every other cell. They stay in LVT, since SLVT would only
-# shorten them. The other repairs take HB1xp67 as their smallest buffer too,
-# on ports and short nets. DFFHQx4 has no scan twin, and sequential cells
-# stay in LVT.
-override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5_ASAP7* \
-  HB*_ASAP7_75t_SL DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* \
-  DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+# The platform file sets this list too, so ours overrides it.
+include $(FLOW_SETTINGS)/cell_list.mk
+override export DONT_USE_CELLS = $(FRACTIONAL_CELLS) $(SEQUENTIAL_CELLS)
 
 # Floorplan
 # Outline, fixed at RTL freeze
@@ -57,7 +48,10 @@ export SYNC_FIRST_STAGES = *u_sync.first_stage*
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_done.tcl
+# Spare cells, in clusters on a grid of 10 by 6 points over the core
+export SPARE_COLUMNS = 10
+export SPARE_ROWS = 6
 export POST_RESIZE_TCL = $(FLOW_SETTINGS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)/place_done.tcl
 

@@ -1,0 +1,3 @@
+# Spare cells, then the scan chains, which take the spare flops too
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
