@@ -36,7 +36,8 @@ define content_key
 endef
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl /opt/signoff/sdc.tcl
+include flow/cell_list.mk
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/cell_list.mk /opt/signoff/sdc.tcl
 
 $(FLOW_BUILD)/synth.key: FORCE
 	$(call content_key,$(SYNTH_INPUTS),$(GATESYN) --version; echo $(RTL_FILES))
@@ -49,6 +50,7 @@ $(FLOW_BUILD)/synth.done: $(FLOW_BUILD)/synth.key
 	rm -rf $(SYNTH_OUT) && mkdir -p $(SYNTH_OUT)/rtl
 	cp $(RTL_FILES) $(SYNTH_OUT)/rtl/
 	SYNTH_DIR=$(SYNTH_OUT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_FILES="$(SYNTH_RTL)" \
+	  DONT_USE_CELLS="$(FRACTIONAL_CELLS) $(SEQUENTIAL_CELLS)" \
 	  $(GATESYN) tools/synth.tcl > $(SYNTH_OUT)/synth.log 2>&1 || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_OUT)/synth.log
 	touch $@
@@ -56,7 +58,7 @@ $(FLOW_BUILD)/synth.done: $(FLOW_BUILD)/synth.key
 synth: $(FLOW_BUILD)/synth.done
 
 # Floorplan: outline, pins, macros, scan flops, taps and power grid
-FLOORPLAN_INPUTS = $(SYNTH_OUT)/dpd.v $(SYNTH_OUT)/area.tsv flow/config.mk flow/outline.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_OUT)/dpd.v $(SYNTH_OUT)/area.tsv flow/config.mk flow/cell_list.mk flow/outline.tcl \
   flow/floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/grid.tcl flow/floorplan_done.tcl \
   constraints/func.sdc
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -78,7 +80,8 @@ $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.key
 floorplan: $(FLOW_BUILD)/floorplan.done
 
 # Placement: global placement, scan stitching, repair and detailed placement
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.key flow/scan_units.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_done.tcl
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.key flow/global_place_done.tcl flow/spares.tcl flow/scan_units.tcl \
+  flow/scan_stitch.tcl flow/place_repair.tcl flow/place_done.tcl
 
 $(FLOW_BUILD)/place.key: $(FLOW_BUILD)/floorplan.done FORCE
 	$(call content_key,$(PLACE_INPUTS),$(LAYPNR) --version)
@@ -112,7 +115,7 @@ place-timing: place
 # RTL, guided by the synthesis hints, then the placed netlist against the
 # synthesized one, register by register. Scan is compared in functional mode,
 # with scan_en held low and the scan outputs taken off both sides of the
-# second step.
+# second step. The spare cells are taken off the placed side.
 #
 # The RTL reads past the end of some arrays and leaves the result unknown, so
 # an unknown of the RTL may take any value. Repair rebuilds logic ahead of
@@ -152,7 +155,8 @@ equiv-only:
 	cp $(SYNTH_OUT)/dpd.v $(EQUIV_DIR)/in/synth.v
 	cp -r $(SYNTH_OUT)/hints $(EQUIV_DIR)/in/hints
 	tclsh tools/drop_port.tcl scan_out $(SYNTH_OUT)/dpd.v $(EQUIV_DIR)/in/synth_functional.v
-	tclsh tools/drop_port.tcl scan_out $(RESULTS)/3_place.v $(EQUIV_DIR)/in/placed_functional.v
+	tclsh tools/drop_port.tcl scan_out $(RESULTS)/3_place.v $(EQUIV_DIR)/in/placed_ports.v
+	tclsh tools/drop_spares.tcl $(EQUIV_DIR)/in/placed_ports.v $(EQUIV_DIR)/in/placed_functional.v
 	$(call equiv_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/synth.v'$(comma) 'in/ref.v.boxes'],\
 	  echo "mode: replace"; echo "golden_x: dont_care"; echo "coarse_cells: true"; \
 	  echo "reset: {rst_n: 0}"; echo "reset_cycles: 8"; echo "hints: ['in/hints']";,rtl_synth.yaml)
@@ -192,17 +196,8 @@ check-floorplan-faults: place
 # Continuous integration
 SIGNOFF ?= signoff
 
-# The patched copy of the clipping ECO gets its design and bench checks and
-# its unit testbenches beside the frozen design's checks, on three jobs of
-# its own.
 ci:
-	$(MAKE) --no-print-directory eco-source
-	{ $(SIGNOFF) run signoff/dpd_eco.toml --only design,bench --out $(BUILD)/signoff-ci-eco -j 3 \
-	  && $(MAKE) --no-print-directory eco-unit THREADS=3; echo $$? > $(BUILD)/signoff-ci-eco.status; } \
-	  > $(BUILD)/signoff-ci-eco.log 2>&1 & \
-	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS); \
-	status=$$?; wait; grep -v "^  \|^verilator\|^ln " $(BUILD)/signoff-ci-eco.log; \
-	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/signoff-ci-eco.status)" = 0 ]
+	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS)
 	$(MAKE) --no-print-directory unit BENCH_JOBS=$(THREADS)
 	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
@@ -295,9 +290,8 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 
 signoff:
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco-gds
 	status=0; \
-	for step in eco-handoff eco-unit eco-checks eco-check-floorplan-routed signoff-eco; do \
+	for step in handoff checks check-floorplan-routed signoff-only; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -26,14 +26,13 @@ foreach macro {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
 }
 
 # Cells kept out
-# DFFHQx4 has no scan twin, so every flop maps to DFFHQN and becomes SDFH
-# after the floorplan. Falling-edge flops, latches and the asynchronous
-# set-reset flop have no scan twin either. Scan flops come later.
-set_dont_use {
-  DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
-  ICGx1_* ICGx2p67DC_* ICGx3_* ICGx4DC_* ICGx5* ICGx6p67DC_* ICGx8DC_*
-  *x1p*_ASAP7* *xp*_ASAP7*
-}
+# The layout settings' list (flow/cell_list.mk) comes first. Synthesis also
+# leaves out scan flops, which come after the floorplan, hold buffers and
+# every clock gate but ICGx2, and DFFHQx4 and the cells without a scan twin
+# are in the list already.
+set_dont_use [concat $::env(DONT_USE_CELLS) {
+  SDF* HB* ICGx1_* ICGx3_* ICGx4DC_* ICGx5_* ICGx8DC_*
+}]
 
 # Design
 read_rtl -top dpd {*}$::env(RTL_FILES)
