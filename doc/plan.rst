@@ -8,7 +8,7 @@ This document fixes the number formats, the arithmetic and the pipeline. What is
 RTL freeze
 ----------
 
-The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There have been two. At commit 5260dc4 the parser's framing after reset was fixed (design review R15), which took the unreset flags from 2 to 18 and added one register. The second, at commit 04446ae, makes SOLVE's linear vectoring an exact division with a rounding last step, so that a zero numerator leaves its coefficient unchanged (design review R16). Release 1.2 adds the clipping flags as an ECO on the routed layout of release 1.1: ``rtl/`` stays as it is, and the change is a patch that the build applies to a copy (Clipping-flag ECO). The outline is fixed with the freeze:
+The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There have been two. At commit 5260dc4 the parser's framing after reset was fixed (design review R15), which took the unreset flags from 2 to 18 and added one register. The second, at commit 04446ae, makes SOLVE's linear vectoring an exact division with a rounding last step, so that a zero numerator leaves its coefficient unchanged (design review R16). Release 1.2 added the clipping flags as an ECO on the routed layout of release 1.1, with the change as a patch that the build applied to a copy (Clipping-flag ECO). Release 2.0 takes that patch into ``rtl/``, ``model/`` and ``tb/`` exactly as it stood and lays the block out afresh, with the cell list in force, spare cells and balanced chains (Cells kept out, Spare cells). The outline is fixed with the freeze:
 
 ============================ ===================================================
 quantity                     value
@@ -280,7 +280,7 @@ Test
 
 Full scan: every flop is a scan flop, stitched by placement into 16 chains after global placement (``scan_in[15:0]``, ``scan_out[15:0]``). The scan ports stand in the RTL, with the outputs tied low until stitching.
 
-Once the clock tree is built, the chains are cut again from one path that visits the leaves of the tree in turn, in vertical stripes of about one chain each, down the west half of a stripe and up its east half. Neighbours in a chain then share a leaf wherever they can, so a scan input sees almost no skew and needs no hold buffer. At release 1.0 the chains changed leaf 2,109 times, and 1,600 scan inputs took hold buffers. On the tree of release 1.1 the chains as stitched would change leaf 1,630 times, and the path changes leaf 602 times among 602 leaves. The chains stay balanced (661 flops each), and each starts and ends near the scan ports on the north edge. A synchronizer's first stage is never the last flop of a chain.
+Once the clock tree is built, the chains are cut again from one path that visits the leaves of the tree in turn, in vertical stripes of about one chain each, down the west half of a stripe and up its east half. Neighbours in a chain then share a leaf wherever they can, so a scan input sees almost no skew and needs no hold buffer. At release 1.0 the chains changed leaf 2,109 times, and 1,600 scan inputs took hold buffers. On the tree of release 1.1 the chains as stitched would change leaf 1,630 times, and the path changes leaf 602 times among 602 leaves. The chains stay balanced, and each starts and ends near the scan ports on the north edge. A synchronizer's first stage is never the last flop of a chain. From release 2.0 the spare flops (Spare cells) are stitched and cut with the others: 10,586 flops of the design and 108 spares make 16 chains of 668 or 669 flops.
 
 Memories
 --------
@@ -323,6 +323,65 @@ The outline is (synthesized cell area with scan flops, plus macro area) / 0.53, 
 - ``clk`` is at the middle of the north edge, with the scan ports on either side of it.
 
 Power uses M1 and M2 rails, M5 and M6 stripes, and a mesh on M8 and M9 whose M9 stripes are the block's power pins. Signals route on M1 to M7. The SRAMs' M4 supply pins join M5 stripes in a macro grid. The term tables are only 6 um tall, so the core's M6 stripes, 5.4 um apart, would cross each of them once, and all of a table's current would pass a few M5 to M6 vias. They get a grid of their own: M5 stripes at 1.08 um, four M6 pairs at 1.536 um, and a via stack from each M6 stripe to the M9 stripe above. Over the tables these stacks take the place of the M8 mesh. Every stack from M6 to M9 uses small cuts at 0.114 um in at most six columns, which keeps its M7 pad 0.602 um wide, under the 0.64 um limit of M7, and its V6 cuts 82 nm apart. The static drop limit is 3% per rail at the workload's power, with 4 mW per 64 x 28 SRAM and 6 mW per larger one. Flops and the clock tree use LVT cells, and SLVT cells are used only where a path needs them, at most 35% of the cells.
+
+Cells kept out
+--------------
+
+Synthesis, the sizer, the timing engine and the clock tree builder all take one list of barred cells. It bars every cell of fractional drive in every threshold flavour (drive names xp2 to xp75, x1p5, and the clock gates and clock inverters of x2p67 to x9p33) except the hold buffers HB1xp67 to HB4xp67. It also bars the flops and latches without a scan twin, and SLVT flops, clock gates and hold buffers. The hold buffers are allowed by name because per area they give 1.1 to 1.75 times the delay of BUFx2 and BUFx4 at the fast corner, so hold repair needs fewer cells with them. Filler cells are not logic and are not barred.
+
+The list names cells by patterns that use ``*`` alone, because the timing engine matches no bracket class. Up to release 1.2 the list held ``[A-GI-Z]*xp*_ASAP7*``, which matched nothing there, and 15,068 of the 59,030 cells of release 1.1 were of fractional drive. None came from synthesis, whose own list was in force. The resizing inside timing-driven global placement and the later repairs chose them, mostly INVxp33 (5,040) and NOR2xp33 (3,481). A check counts the cells of each barred class in the synthesized and the routed netlist and fails on any, and fails as well when a log of the flow says that a pattern of the list matches no cell.
+
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells for metal-only changes after tape-out. Their clusters stand on a grid of 10 by 6 points over the core, 17.2 um apart in x and 20.5 um in y. A cluster must stay 4.32 um (twice the macro halo) from every macro, which keeps it off the macros, their halos and the channels between the term tables. A grid point whose cluster would break that moves to the nearest clear place within half a pitch, and is left out where there is none. Six points move (beside the capture SRAM and at the west end of the term tables) and six are left out (four over the adapter SRAM and two over the term tables), which leaves 54 clusters. In open rows every point of the core is within 13.4 um of a cluster centre. On the first trial's placement the farthest register was 20.1 um from its nearest cluster, and 99% of them lay within 13.0 um.
+
+=========== ===== ====================================================================
+cell        count use
+=========== ===== ====================================================================
+SDFHx1      2     a new register or pipeline stage
+INVx1       1     inversion and polarity
+INVx2       1     inversion with more drive
+BUFx2       1     a short new wire
+BUFx4       1     a long new wire or a larger load
+NAND2x1     1     two-input functions, with the inverters
+NOR2x1      1     two-input functions, with the inverters
+AOI22x1     1     and-or terms
+OAI22x1     1     or-and terms
+XOR2x1      1     comparison and parity
+AO22x1      1     a two-way multiplexer, with an inverter on the select
+TIELOx1     2     ties every input low, at most 12 loads each
+=========== ===== ====================================================================
+
+The mix follows the clipping-flag ECO of release 1.2, which took 10 flops, 11 NAND2 and NOR2 gates, 9 and-or gates (AO21, AO32, AO331, OAI22), 5 AND and OR gates, 2 buffers and 19 inverters, and the gates that such fixes usually need. The kit's 7.5-track library has no two-input multiplexer, so AO22x1 stands in for it. Only cells of whole drive are used, because the fractional ones are barred (Cells kept out). A cluster holds 12 spares and two tie cells, so the block carries 648 spares and 108 tie cells, 756 cells in all (about 1.3% of the placed cells) and 104 um^2.
+
+The spares are placed after global placement, before the chains are stitched, and legalized with the other cells. Their instances are named ``spare_N_KIND_I`` (``spare_17_nand2_0``, say) and the tie cells ``spare_N_tie_I``, whose nets are ``spare_N_tied_I``. Every input is tied low and every gate output is left open. Gates, tie cells and tie nets are held from sizing and removal. The flops are not held, because the tree builder stops on a held flop, and the spare-cell check holds their cell and place instead.
+
+A spare flop has its D tied low, its SE on ``scan_en`` and its SI and QN in a scan chain. Its clock is that of the 16 registers nearest to its cluster, taken above any fine-grained clock gate: the output of the root gate that clocks most of them, or the ungated clock. A flop that a fix takes then runs whenever the registers around it can, and the fix adds its own enable where it needs one. Putting a spare flop to use changes only metal, its D and the gates in front of it. A spare flop on a root gate is clocked only while that gate is open, so it adds clock power to the sustained run and almost none to the idle one.
+
+The spares take no part in the function. The testbench on the netlists, the equivalence check and the comparison with the RTL run with them in place. The spare-cell check counts each cluster's cells, checks that every spare input is tied, that no spare gate output is on a net and that each spare flop's output reaches only scan inputs, and measures the distance from every register to its nearest cluster. A report of every spare (name, cell, place, clock net, chain and position) goes with the hand-off views.
+
+Costs of release 2.0
+--------------------
+
+The list and the spares cost area and power. The table gives release 1.2 against a first trial of the new layout (run record Release 2.0 attempts), before any change that the trial suggested.
+
+===================================== ============== ================
+figure                                release 1.2    first trial
+===================================== ============== ================
+placed cells                          59,093         59,658
+spare cells and their tie cells       0              756
+cells of fractional drive             15,271         0
+hold buffers                          796            808
+cell and macro area, routed           11,690 um^2    12,008 um^2
+wire length                           290,607 um     294,293 um
+standard-cell power, sustained, TT    25.513 mW      26.094 mW
+idle against sustained power          5.8%           6.0%
+setup slack in the flow, SS           +15.2 ps       +12.1 ps
+longest scan chain                    669            669
+===================================== ============== ================
+
+The spares add 756 cells, 104 um^2 and the clock power of 108 flops on root gates. The list costs more than the spares. Where the repairs took INVxp33 and NOR2xp33 they now take INVx1 and NOR2x1, whose inputs load their drivers 2.3 and 3.0 times as much (0.64 against 0.28 fF and 1.04 against 0.35 fF at TT), and NOR2x1 is 1.5 times as wide. The target for standard-cell power in the sustained run is release 1.2's 25.51 mW plus 5%, 26.8 mW.
 
 Budgets
 -------
