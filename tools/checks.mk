@@ -1,7 +1,8 @@
 # The project's own checks beside sign-off: scan shift, reset of the outputs
-# in four states, SLVT share, idle power, the clock tree and the hold
-# buffers. Each has a target that runs it on a known bad input and expects it
-# to fail. Power by class and hold endpoints are measurements at the end.
+# in four states, SLVT share, idle power, the clock tree, the hold buffers,
+# barred cells and spare cells. Each has a target that runs it on a known bad
+# input and expects it to fail. Power by class and hold endpoints are
+# measurements at the end.
 
 OWN_DIR = $(BUILD)/own
 POPPY ?= poppy
@@ -16,11 +17,12 @@ SRAM_MODELS = sim/sram_single_port.v $(wildcard sim/fakeram*.v)
 
 .PHONY: checks checks-faults check-scan check-scan-fault check-xprop check-xprop-fault \
   check-slvt check-slvt-fault check-idle check-idle-fault check-clock check-clock-fault \
-  power-classes hold-endpoints check-hold-buffers check-hold-buffers-fault
+  power-classes hold-endpoints check-hold-buffers check-hold-buffers-fault \
+  check-cells check-cells-fault check-spares check-spares-fault
 
-checks: check-scan check-xprop check-slvt check-idle check-clock check-hold-buffers
+checks: check-scan check-xprop check-slvt check-idle check-clock check-hold-buffers check-cells check-spares
 checks-faults: check-scan-fault check-xprop-fault check-slvt-fault check-idle-fault check-clock-fault \
-  check-hold-buffers-fault
+  check-hold-buffers-fault check-cells-fault check-spares-fault
 
 # Kit cell models for both thresholds
 # The kit's models are written for RVT names, so we rename them for LVT and
@@ -245,3 +247,59 @@ check-hold-buffers-fault:
 	@cat $(OWN_DIR)/hold_buffers_fault.log
 	grep -q "^hold FAIL 4 hold buffers among 6 cells, limit 3" $(OWN_DIR)/hold_buffers_fault.log \
 	  && echo "hold buffers fault found as expected"
+
+# Barred cells in the synthesized netlist and the latest layout's, and
+# patterns of the cell list that the router's logs say match no cell
+CELLS_NETLISTS ?= $(SYNTH_OUT)/dpd.v $(latest_netlist)
+CELLS_LOGS ?= $(SYNTH_OUT)/synth.log $(ORFS_WORK)/logs/asap7/dpd/base
+CELLS_DIR = $(OWN_DIR)/cells
+
+check-cells:
+	tclsh scripts/check_cells.tcl $(addprefix -logs ,$(CELLS_LOGS)) $(CELLS_NETLISTS)
+
+# A small netlist with three barred cells and a hold buffer, and a log with
+# one pattern that matched nothing. The same netlist without the three must
+# pass, since the hold buffer is allowed.
+check-cells-fault:
+	@mkdir -p $(CELLS_DIR)
+	! tclsh scripts/check_cells.tcl -logs tests/cases/dont_use_miss.txt tests/cases/barred_cells.v \
+	  > $(CELLS_DIR)/barred_cells.log
+	@cat $(CELLS_DIR)/barred_cells.log
+	grep -q "^cells FAIL tests/cases/barred_cells.v: 3 barred cells among 5" $(CELLS_DIR)/barred_cells.log
+	grep -q "^cells FAIL tests/cases/dont_use_miss.txt: 1 dont-use pattern matching no cell" $(CELLS_DIR)/barred_cells.log
+	grep -v "INVxp33\|NAND2x1p5\|ICGx5p33DC" tests/cases/barred_cells.v > $(CELLS_DIR)/hold_buffer.v
+	tclsh scripts/check_cells.tcl $(CELLS_DIR)/hold_buffer.v
+	@echo "barred cells found as expected"
+
+# Spare cells of the latest layout
+# The bar on the distance from a register to its nearest cluster is the
+# plan's, in um.
+SPARES_LAYOUT ?= $(latest_layout)
+SPARE_DISTANCE = 20
+SPARES_DIR = $(OWN_DIR)/spares
+
+define spares_run
+	SPARE_DISTANCE=$(SPARE_DISTANCE) DEF=$(1) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 2 -exit \
+	  scripts/check_spares.tcl > $(2) 2>&1; status=$$?; grep "^spares \(pass\|FAIL\|clusters\)" $(2); exit $$status
+endef
+
+check-spares:
+	@mkdir -p $(SPARES_DIR)
+	@test -f $(SPARES_LAYOUT) || { echo "spares FAIL no layout $(SPARES_LAYOUT)"; exit 1; }
+	$(call spares_run,$(SPARES_LAYOUT),$(SPARES_DIR)/spares.log)
+
+# The same layout with six faults in the spares, each of which must be named
+check-spares-fault:
+	@mkdir -p $(SPARES_DIR)
+	@test -f $(SPARES_LAYOUT) || { echo "spares FAIL no layout $(SPARES_LAYOUT)"; exit 1; }
+	DEF=$(SPARES_LAYOUT) FAULTY_DEF=$(SPARES_DIR)/faulty.def FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -threads 2 -exit tests/cases/spare_faults.tcl > $(SPARES_DIR)/faulty_def.log 2>&1 \
+	  || { tail -5 $(SPARES_DIR)/faulty_def.log; exit 1; }
+	! ( $(call spares_run,$(SPARES_DIR)/faulty.def,$(SPARES_DIR)/faulty.log) )
+	grep -q "^spares FAIL tied inputs: .*spare_3_nand2_0/B is open" $(SPARES_DIR)/faulty.log
+	grep -q "^spares FAIL open outputs: .*spare_5_inv1_0/Y drives" $(SPARES_DIR)/faulty.log
+	grep -q "^spares FAIL cluster mix: .*spare_7_xor2_0 is missing" $(SPARES_DIR)/faulty.log
+	grep -q "^spares FAIL cluster mix: .*spare_9_flop_1 is SDFHx2_" $(SPARES_DIR)/faulty.log
+	grep -q "^spares FAIL flop clocks: .*spare_11_flop_0/CLK is open" $(SPARES_DIR)/faulty.log
+	grep -q "^spares FAIL flops on chains: .*spare_13_flop_0/SI is open" $(SPARES_DIR)/faulty.log
+	@echo "spare faults found as expected"

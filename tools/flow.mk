@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
   NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route gds layout-image handoff signoff signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
+.PHONY: synth floorplan place cts route gds layout-image spare-image handoff compare-views compare-views-fault signoff signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its key file holds a hash of them and is rewritten only when that
@@ -199,7 +199,7 @@ SIGNOFF ?= signoff
 ci:
 	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS)
 	$(MAKE) --no-print-directory unit BENCH_JOBS=$(THREADS)
-	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults
+	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults check-cells check-spares
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
 
 # Clock tree, with timing repair at both corners
@@ -248,6 +248,18 @@ layout-image: gds
 	  || { tail -20 $(FLOW_BUILD)/layout_image.log; exit 1; }
 	convert $(FLOW_BUILD)/layout.png -resize 560x -colors 64 doc/layout.png
 
+# Picture of the spare clusters, from the spare-cell report of the hand-off
+spare-image:
+	@test -f $(HANDOFF_DIR)/spare_cells.tsv || { echo "spare-image: no $(HANDOFF_DIR)/spare_cells.tsv (make handoff)"; exit 1; }
+	awk -F'\t' 'NR > 1 { x[$$5] += $$3; y[$$5] += $$4; n[$$5]++ } \
+	  END { for (c in n) printf "%s cluster %.2f %.2f\n", c, x[c] / n[c], y[c] / n[c] }' \
+	  $(HANDOFF_DIR)/spare_cells.tsv | sort -V > $(FLOW_BUILD)/spare_clusters.txt
+	DEF=$(RESULTS)/6_final.def CELLS=$(FLOW_BUILD)/spare_clusters.txt IMAGE=$(FLOW_BUILD)/spare_clusters.png \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/marked_image.tcl \
+	  > $(FLOW_BUILD)/spare_image.log 2>&1 || { tail -20 $(FLOW_BUILD)/spare_image.log; exit 1; }
+	grep "^image" $(FLOW_BUILD)/spare_image.log
+	convert $(FLOW_BUILD)/spare_clusters.png -resize 560x -colors 64 runs/spare_clusters.png
+
 # Hand-off views of the routed design
 # They are taken from the flow's results as they stand, with no dependence
 # on the stages, so that a change of the RTL never rebuilds a finished
@@ -260,7 +272,8 @@ handoff:
 	  test -f $$file || { echo "handoff FAIL no $$file, so the layout is not finished (make gds)"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF_DIR)/logs
-	rm -f $(addprefix $(HANDOFF_DIR)/,dpd.gds dpd.lef dpd.v dpd_ss.lib dpd_ff.lib dpd_ss.spef dpd_ff.spef dpd_func.sdc dpd_shift.sdc)
+	rm -f $(addprefix $(HANDOFF_DIR)/,dpd.gds dpd.lef dpd.v dpd_ss.lib dpd_ff.lib dpd_ss.spef dpd_ff.spef dpd_func.sdc dpd_shift.sdc \
+	  spare_cells.tsv)
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/dpd.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
 	for mode in func shift; do \
@@ -277,10 +290,32 @@ handoff:
 	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(LAYPNR) -threads $(THREADS) -exit flow/handoff_timing.tcl \
 	    > $(HANDOFF_DIR)/logs/timing_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_$$corner.log; exit 1; }; \
 	done
+	DEF=$(RESULTS)/6_final.def SPARE_REPORT=$(HANDOFF_DIR)/spare_cells.tsv FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/spare_report.tcl > $(HANDOFF_DIR)/logs/spares.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/spares.log; exit 1; }
 	HANDOFF_DIR=$(HANDOFF_DIR) INTERFACE=doc/interface.rst FLOW_SPEF=$(RESULTS)/6_final.spef \
 	  tclsh scripts/check_handoff.tcl > $(HANDOFF_DIR)/logs/check.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_DIR)/logs/check.log; exit $$status
 	ls -l $(HANDOFF_DIR)
+
+# Floorplan and integrator's views against an earlier release
+# BASE_VIEWS and BASE_DEF name the earlier release's hand-off folder and
+# routed DEF, from a release build of its commit in a clone.
+compare-views:
+	@test -n "$(BASE_VIEWS)" -a -n "$(BASE_DEF)" || { echo "views FAIL give BASE_VIEWS and BASE_DEF"; exit 1; }
+	tclsh scripts/compare_views.tcl $(BASE_VIEWS) $(BASE_DEF) $(HANDOFF_DIR) $(RESULTS)/6_final.def \
+	  > $(FLOW_BUILD)/compare_views.log 2>&1; status=$$?; cat $(FLOW_BUILD)/compare_views.log; exit $$status
+
+# The same comparison with one pin moved and one SRAM turned in the new DEF
+compare-views-fault:
+	@test -n "$(BASE_VIEWS)" -a -n "$(BASE_DEF)" || { echo "views FAIL give BASE_VIEWS and BASE_DEF"; exit 1; }
+	tclsh tests/cases/views_moved_pin.tcl $(RESULTS)/6_final.def $(FLOW_BUILD)/moved_pin.def
+	! tclsh scripts/compare_views.tcl $(BASE_VIEWS) $(BASE_DEF) $(HANDOFF_DIR) $(FLOW_BUILD)/moved_pin.def \
+	  > $(FLOW_BUILD)/compare_views_fault.log 2>&1
+	grep "FAIL" $(FLOW_BUILD)/compare_views_fault.log
+	grep -q "^views FAIL def pins: .*clk place" $(FLOW_BUILD)/compare_views_fault.log
+	grep -q "^views FAIL def macros: .*moved or turned" $(FLOW_BUILD)/compare_views_fault.log
+	@echo "moved pin and turned SRAM found as expected"
 
 # Whole sign-off of the routed design, both modes and every corner
 # After the layout, the hand-off views, the own checks and the sign-off
