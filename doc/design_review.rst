@@ -71,16 +71,32 @@ R18   Clipping ECO: the gate that merges the clip into STICKY took     high     
       start cell's net grew a 48 um branch to it: 7 pins at 384 ps              beside the register they feed, the new nets are repaired for   1.1)
       against the 320 ps slew limit, and the ECO may not resize that            slew and capacitance, and make stops on more violations than
       cell.                                                                     release 1.1 has.
-R19   Clipping ECO: chain 6 grows by 7 flops against the flow's        medium   The ECO only inserts, so the floorplan check holds its chains  ``make eco-check-floorplan-routed``
-      balance of 2, and the check that replaced the balance item                to release 1.1's chain report (each chain the start's with     and its fault target, scan shift on
-      compared the chains with the ECO's own report and was never seen          only new flops added). It fails on a report with two flops     the ECO's netlist
+R19   Clipping ECO: chain 6 grows by 7 flops against the flow's        medium   The ECO only inserts, so the floorplan check holds its chains  release 1.2's record and release
+      balance of 2, and the check that replaced the balance item                to release 1.1's chain report (each chain the start's with     runs (the ECO's targets retired in
+      compared the chains with the ECO's own report and was never seen          only new flops added). It fails on a report with two flops     release 2.0)
       to fail.                                                                  swapped. The growth (8 flops, 40 ns of shift) is stated.
-R20   Clipping ECO: CI did not run the patched copy, so a change of    low      CI applies the patch and runs sign-off's design and bench      ``make ci``
-      ``tb/`` or ``model/`` that breaks the patch stays green.                  checks and the unit testbenches on the patched copy.
+R20   Clipping ECO: CI did not run the patched copy, so a change of    low      CI applies the patch and runs sign-off's design and bench      ``make ci`` at release 1.2 (retired
+      ``tb/`` or ``model/`` that breaks the patch stays green.                  checks and the unit testbenches on the patched copy.           with the patch in release 2.0)
+R21   Spare flops: a cluster beside the control unit voted 9 to 7 for  medium   Where the second domain among the 16 nearest registers has at  ``make check-spares``, the spare-cell
+      the forward gate, so a parser fix taken from it gets no clock             most three fewer, each of the cluster's two flops takes one of report, run record Release 2.0
+      edge while transmit is off, when packets are parsed.                      the two domains. The spare report gives each flop's clock net. attempts (trial C)
+R22   Spare mix: an enabled register bit with a synchronous reset      medium   Two more INVx1, a second AOI22x1 and a TIEHIx1 in every        ``make check-spares`` (mix per
+      takes two inverters, an AOI22 and a NOR2, which used up a                 cluster (16 spares and 3 tie cells). The specification states  cluster)
+      cluster of 12, and there was no constant one.                             the cost, 1.4% of the cells.
+R23   The specification said every spare flop sits on a root gate and  low      Stated with the estimate: about 9 uW in idle (0.03 points of   ``make check-idle``, run record
+      adds no idle power, but 8 of them are on the ungated clock.               15%) and 0.12 mW in the sustained run.                         Release 2.0
+R24   The project's equivalence step removed every spare_* cell by     low      Only unused spares go (open output, or D on a tie net), the    ``make equiv``, sign-off's equiv and
+      name and tied the spare flops' outputs to 0 (they hold 1), so a           flops' outputs read 1, and a spare in use stays and is         rtl
+      spare put to use would leave the check unseen.                            compared. Sign-off compares with every spare in place.
+R25   Distances and counts in the specification did not reproduce: 84  low      Distances given in a straight line and along x and y, with the ``make check-spares`` (distance),
+      registers lie beyond 13.4 um, 68 beyond 20 um along x and y, and          registers beyond 20 um and where they lie; the count includes  ``make check-cells``
+      release 1.1 had 15,252 fractional cells, not 15,068.                      the 184 fractional clock gates.
 ===== ================================================================ ======== ============================================================== =====================================
 
 R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix. The figures in the failing cases of R1 to R14 were worked by hand from the plan. Those of R15 and R16 were measured by their tests on the RTL before the fix. R16 came from a later reading of the specification, whose Solve section had accepted the drift as rounding. It was fixed in the specification, the model and the RTL together, and its tests failed on the RTL and model before the fix.
 
 R17 to R20 came from a review of the clipping-flag ECO plan (Clipping-flag ECO) against the requirements and the interface specification's new text, by a reviewer who took no part in the plan. R18's figures were measured on a first trial of the ECO, and R17's case was worked from the patch as it then stood. Each was fixed before the ECO's record run (run record Clipping-flag ECO, plan review and attempts).
+
+R21 to R25 came from a review of the layout plan of release 2.0 (Cells kept out, Spare cells), against the requirements and the plan, by a reviewer who took no part in it. The reviewer worked the cases through the first placement with spares (trial B), and each was fixed before trial C.
 
 The kit ships LEF and typical Liberty for fakeram7_64x28, but its Verilog is an empty stub. The project writes simulation models for all three SRAMs, which share one body.

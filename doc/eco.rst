@@ -22,22 +22,24 @@ What release 1.2 left to reuse
 
 The clipping-flag ECO of release 1.2 added cells rather than taking spares, because release 1.1 had none. Its scripts stay for a change that needs more cells than the clusters hold:
 
-======================== ======================================================================
-script                   what it does
-======================== ======================================================================
-``eco/clip_netlist.py``  target netlist: the routed netlist with the new registers' cones copied
-                         from the changed RTL's netlist by register name, new scan links behind a
-                         neighbour on the same clock leaf, and a chain report of the result
-``tools/eco_netlist.tcl`` the router's own netlist step, which takes the routed database to the
-                         target netlist and proves which copied nets it already has
-``eco/clip_layout.tcl``  new flops beside their chain neighbour, new gates beside the register
-                         that they feed, legalization with every start cell held, slew repair on
-                         new nets only, incremental routing of touched nets, the flow's ECO
-                         stage, and a report of the new paths and of any start cell moved
-``scripts/check_floorplan.tcl`` with ``SCAN_CHAINS_BASE``: every chain equals the start's with
-                         only new flops inserted (``tests/cases/chain_swap.tcl`` writes a start
-                         report with two flops swapped, which the check must refuse)
-======================== ======================================================================
+================================ ==================================================================
+script                           what it does
+================================ ==================================================================
+``eco/clip_netlist.py``          target netlist: the routed netlist with the new registers' cones
+                                 copied from the changed RTL's netlist by register name, new scan
+                                 links behind a neighbour on the same clock leaf, and a chain
+                                 report of the result
+``tools/eco_netlist.tcl``        the router's own netlist step, which takes the routed database to
+                                 the target netlist and proves which copied nets it already has
+``eco/clip_layout.tcl``          new flops beside their chain neighbour, new gates beside the
+                                 register that they feed, legalization with every start cell held,
+                                 slew repair on new nets only, incremental routing of touched nets,
+                                 the flow's ECO stage, and a report of the new paths and of any
+                                 start cell moved
+``scripts/check_floorplan.tcl``  with ``SCAN_CHAINS_BASE``, every chain must equal the start's with
+                                 only new flops inserted (``tests/cases/chain_swap.tcl`` writes a
+                                 start report with two flops swapped, which the check must refuse)
+================================ ==================================================================
 
 Release 1.2's run record (Release 1.2) and its ECO record (Clipping-flag ECO, plan review and attempts) give the figures. Two behaviours of the router's netlist step were met there and are worked round in these scripts: it moves new flops' clock pins to other leaves, and it turns an OR of an old input with a copied cone into the cone alone.
 

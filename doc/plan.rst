@@ -329,37 +329,40 @@ Cells kept out
 
 Synthesis, the sizer, the timing engine and the clock tree builder all take one list of barred cells. It bars every cell of fractional drive in every threshold flavour (drive names xp2 to xp75, x1p5, and the clock gates and clock inverters of x2p67 to x9p33) except the hold buffers HB1xp67 to HB4xp67. It also bars the flops and latches without a scan twin, and SLVT flops, clock gates and hold buffers. The hold buffers are allowed by name because per area they give 1.1 to 1.75 times the delay of BUFx2 and BUFx4 at the fast corner, so hold repair needs fewer cells with them. Filler cells are not logic and are not barred.
 
-The list names cells by patterns that use ``*`` alone, because the timing engine matches no bracket class. Up to release 1.2 the list held ``[A-GI-Z]*xp*_ASAP7*``, which matched nothing there, and 15,068 of the 59,030 cells of release 1.1 were of fractional drive. None came from synthesis, whose own list was in force. The resizing inside timing-driven global placement and the later repairs chose them, mostly INVxp33 (5,040) and NOR2xp33 (3,481). A check counts the cells of each barred class in the synthesized and the routed netlist and fails on any, and fails as well when a log of the flow says that a pattern of the list matches no cell.
+The list names cells by patterns that use ``*`` alone, because the timing engine matches no bracket class. Up to release 1.2 the list held ``[A-GI-Z]*xp*_ASAP7*``, which matched nothing there, and 15,252 of the 59,030 cells of release 1.1 were of fractional drive (15,068 of drive below one and 184 clock gates of x2p67 to x6p67). None came from synthesis, whose own list was in force. The resizing inside timing-driven global placement and the later repairs chose them, mostly INVxp33 (5,040) and NOR2xp33 (3,481). A check counts the cells of each barred class in the synthesized and the routed netlist and fails on any, and fails as well when a log of the flow says that a pattern of the list matches no cell.
 
 Spare cells
 -----------
 
-From release 2.0 the block carries spare cells for metal-only changes after tape-out. Their clusters stand on a grid of 10 by 6 points over the core, 17.2 um apart in x and 20.5 um in y. A cluster must stay 4.32 um (twice the macro halo) from every macro, which keeps it off the macros, their halos and the channels between the term tables. A grid point whose cluster would break that moves to the nearest clear place within half a pitch, and is left out where there is none. Six points move (beside the capture SRAM and at the west end of the term tables) and six are left out (four over the adapter SRAM and two over the term tables), which leaves 54 clusters. In open rows every point of the core is within 13.4 um of a cluster centre. On the first trial's placement the farthest register was 20.1 um from its nearest cluster, and 99% of them lay within 13.0 um.
+From release 2.0 the block carries spare cells for metal-only changes after tape-out. Their clusters stand on a grid of 10 by 6 points over the core, 17.2 um apart in x and 20.5 um in y. A cluster must stay 4.32 um (twice the macro halo) from every macro, which keeps it off the macros, their halos and the channels between the term tables. A grid point whose cluster would break that moves to the nearest clear place within half a pitch, and is left out where there is none. Six points move (beside the capture SRAM and at the west end of the term tables) and six are left out (four over the adapter SRAM and two over the term tables), which leaves 54 clusters. Away from the macros every point of the core is within 13.4 um of a cluster centre, half the diagonal of a grid cell. Beside the macros it is farther: on the routed layout of trial C (run record Release 2.0 attempts) the farthest register lay 19.6 um from the centre of its nearest cluster in a straight line and 27.5 um along x and y, and 99% of the registers lay within 13.0 um and 18.3 um. The 73 registers beyond 20 um along x and y sit beside the term tables and the channel between them, which no cluster may enter.
 
 =========== ===== ====================================================================
 cell        count use
 =========== ===== ====================================================================
 SDFHx1      2     a new register or pipeline stage
-INVx1       1     inversion and polarity
+INVx1       3     inversion, the Q of a flop (SDFHx1 has only QN) and a select's inverse
 INVx2       1     inversion with more drive
 BUFx2       1     a short new wire
 BUFx4       1     a long new wire or a larger load
 NAND2x1     1     two-input functions, with the inverters
-NOR2x1      1     two-input functions, with the inverters
-AOI22x1     1     and-or terms
+NOR2x1      1     two-input functions, and a synchronous reset
+AOI22x1     2     and-or terms, and the hold multiplexer of a register with an enable
 OAI22x1     1     or-and terms
 XOR2x1      1     comparison and parity
 AO22x1      1     a two-way multiplexer, with an inverter on the select
-TIELOx1     2     ties every input low, at most 12 loads each
+TIEHIx1     1     a constant one
+TIELOx1     3     ties every input low, ten loads each
 =========== ===== ====================================================================
 
-The mix follows the clipping-flag ECO of release 1.2, which took 10 flops, 11 NAND2 and NOR2 gates, 9 and-or gates (AO21, AO32, AO331, OAI22), 5 AND and OR gates, 2 buffers and 19 inverters, and the gates that such fixes usually need. The kit's 7.5-track library has no two-input multiplexer, so AO22x1 stands in for it. Only cells of whole drive are used, because the fractional ones are barred (Cells kept out). A cluster holds 12 spares and two tie cells, so the block carries 648 spares and 108 tie cells, 756 cells in all (about 1.3% of the placed cells) and 104 um^2.
+The mix follows the clipping-flag ECO of release 1.2, which took 10 flops, 11 NAND2 and NOR2 gates, 9 and-or gates (AO21, AO32, AO331, OAI22), 5 AND and OR gates, 2 buffers and 19 inverters, and the gates that such fixes usually need. Most registers of the design have a synchronous reset and an enable, and one such bit takes a spare flop, two inverters (Q from QN, and the enable's inverse), an AOI22 as the hold multiplexer and a NOR2 with the reset. A cluster can therefore build one such bit and a plain register beside it, or two such bits with gates from a neighbouring cluster. The kit's 7.5-track library has no two-input multiplexer, so AO22x1 and AOI22x1 stand in for it. Only cells of whole drive are used, because the fractional ones are barred (Cells kept out). A cluster holds 16 spares and three tie cells, so the block carries 864 spares (1.4% of the placed cells, more than the 1% first aimed at, for the enabled register bit) and 162 tie cells, 1,026 cells in all and 118 um^2.
 
 The spares are placed after global placement, before the chains are stitched, and legalized with the other cells. Their instances are named ``spare_N_KIND_I`` (``spare_17_nand2_0``, say) and the tie cells ``spare_N_tie_I``, whose nets are ``spare_N_tied_I``. Every input is tied low and every gate output is left open. Gates, tie cells and tie nets are held from sizing and removal. The flops are not held, because the tree builder stops on a held flop, and the spare-cell check holds their cell and place instead.
 
-A spare flop has its D tied low, its SE on ``scan_en`` and its SI and QN in a scan chain. Its clock is that of the 16 registers nearest to its cluster, taken above any fine-grained clock gate: the output of the root gate that clocks most of them, or the ungated clock. A flop that a fix takes then runs whenever the registers around it can, and the fix adds its own enable where it needs one. Putting a spare flop to use changes only metal, its D and the gates in front of it. A spare flop on a root gate is clocked only while that gate is open, so it adds clock power to the sustained run and almost none to the idle one.
+A spare flop has its D tied low, its SE on ``scan_en`` and its SI and QN in a scan chain. Its clock comes from the 16 registers nearest to its cluster, taken above any fine-grained clock gate: the output of a root gate, or the ungated clock. Both flops of a cluster take the domain that most of those registers are in, unless the next domain has at most three fewer, in which case each flop takes one of the two. A cluster beside both the control unit (ungated) and the forward path (forward gate) then offers a flop on each, because a fix of the parser needs edges while transmit is off, when the forward gate is closed. A flop that a fix takes runs whenever the registers around it can, and the fix adds its own enable where it needs one. Putting a spare flop to use changes only metal, its D and the gates in front of it.
 
-The spares take no part in the function. The testbench on the netlists, the equivalence check and the comparison with the RTL run with them in place. The spare-cell check counts each cluster's cells, checks that every spare input is tied, that no spare gate output is on a net and that each spare flop's output reaches only scan inputs, and measures the distance from every register to its nearest cluster. A report of every spare (name, cell, place, clock net, chain and position) goes with the hand-off views.
+On trial C the 108 spare flops hang on the adapter gate (49), the forward gate (47), the ungated clock (8) and the capture gate (4). A spare flop with D low costs about 0.9 fJ a cycle at TT (clock pin and its share of the leaf wire), about 1.1 uW at 1228.8 MHz. In the sustained run, with every gate open, the 108 flops cost about 0.12 mW. In the idle run only the 8 on the ungated clock run, about 9 uW, 0.03 points of the 15% limit.
+
+The spares take no part in the function. Sign-off's testbench on the netlists, its equivalence check and its comparison with the RTL run with them in place. The project's own equivalence step in continuous integration pairs registers one to one, which a spare flop cannot be, so it leaves the unused spares out of the placed netlist (a gate whose output is open, a flop whose D is still on a tie net) and gives each spare flop's scan output its value, 1. A spare in use stays and is compared. The spare-cell check counts each cluster's cells, checks that every spare input is tied, that no spare gate output is on a net and that each spare flop's output reaches only scan inputs, and measures the distance from every register to its nearest cluster. A report of every spare (name, cell, place, clock net, chain and position) goes with the hand-off views.
 
 Costs of release 2.0
 --------------------
@@ -381,7 +384,7 @@ setup slack in the flow, SS           +15.2 ps       +12.1 ps
 longest scan chain                    669            669
 ===================================== ============== ================
 
-The spares add 756 cells, 104 um^2 and the clock power of 108 flops on root gates. The list costs more than the spares. Where the repairs took INVxp33 and NOR2xp33 they now take INVx1 and NOR2x1, whose inputs load their drivers 2.3 and 3.0 times as much (0.64 against 0.28 fF and 1.04 against 0.35 fF at TT), and NOR2x1 is 1.5 times as wide. The target for standard-cell power in the sustained run is release 1.2's 25.51 mW plus 5%, 26.8 mW.
+The spares add 1,026 cells, 118 um^2 and the clock power of 108 flops, 100 on root gates and 8 on the ungated clock. The list costs more than the spares. Where the repairs took INVxp33 and NOR2xp33 they now take INVx1 and NOR2x1, whose inputs load their drivers 2.3 and 3.0 times as much (0.64 against 0.28 fF and 1.04 against 0.35 fF at TT), and NOR2x1 is 1.5 times as wide. The target for standard-cell power in the sustained run is release 1.2's 25.51 mW plus 5%, 26.8 mW.
 
 Budgets
 -------

@@ -11,7 +11,9 @@
 FRACTIONAL_CELLS = A*xp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
   X*xp*_ASAP7* HAxp5_ASAP7* *x1p*_ASAP7* CKINVDCx*p*_ASAP7* ICGx*p*DC_ASAP7*
 
-# Sequential cells without a scan twin, and SLVT for flops, clock gates and
-# hold buffers
-SEQUENTIAL_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* \
-  DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL HB*_ASAP7_75t_SL
+# Flops and latches without a scan twin
+SEQUENTIAL_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+
+# SLVT for flops, clock gates and hold buffers
+# Synthesis reads no SLVT sequential library, so only the layout takes these.
+SLVT_CELLS = DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL HB*_ASAP7_75t_SL

@@ -29,7 +29,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Cells kept out
 # The platform file sets this list too, so ours overrides it.
 include $(FLOW_SETTINGS)/cell_list.mk
-override export DONT_USE_CELLS = $(FRACTIONAL_CELLS) $(SEQUENTIAL_CELLS)
+override export DONT_USE_CELLS = $(FRACTIONAL_CELLS) $(SEQUENTIAL_CELLS) $(SLVT_CELLS)
 
 # Floorplan
 # Outline, fixed at RTL freeze

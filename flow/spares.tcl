@@ -16,16 +16,17 @@ set spare_columns $::env(SPARE_COLUMNS)
 set spare_rows $::env(SPARE_ROWS)
 set spare_cells {
   flop {SDFHx1 2}
-  inv1 {INVx1 1}
+  inv1 {INVx1 3}
   inv2 {INVx2 1}
   buf2 {BUFx2 1}
   buf4 {BUFx4 1}
   nand2 {NAND2x1 1}
   nor2 {NOR2x1 1}
-  aoi22 {AOI22x1 1}
+  aoi22 {AOI22x1 2}
   oai22 {OAI22x1 1}
   xor2 {XOR2x1 1}
   ao22 {AO22x1 1}
+  tiehi {TIEHIx1 1}
 }
 set tie_master TIELOx1_ASAP7_75t_L
 set tie_fanout 12
@@ -108,7 +109,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc nearby_domain {registers x y count} {
+# Clocks of a cluster's two flops
+# Both take the domain that most of the nearest registers are in, unless the
+# next domain has nearly as many, in which case each flop takes one of them.
+proc nearby_domains {registers x y count} {
   set distances {}
   foreach register $registers {
     lassign $register rx ry net
@@ -118,15 +122,13 @@ proc nearby_domain {registers x y count} {
   foreach entry [lrange [lsort -real -index 0 $distances] 0 [expr {$count - 1}]] {
     dict incr votes [domain_net [lindex $entry 1]]
   }
-  set best ""
-  set most 0
-  dict for {net votes_for} $votes {
-    if {$votes_for > $most} {
-      set best $net
-      set most $votes_for
-    }
+  set ranked [lsort -integer -decreasing -index 1 [lmap {net votes_for} $votes {list $net $votes_for}]]
+  lassign [lindex $ranked 0] first most
+  lassign [lindex $ranked 1] second next
+  if {$second ne "" && $most - $next <= 3} {
+    return [list $first $second]
   }
-  return $best
+  return [list $first $first]
 }
 
 # Cluster shape
@@ -139,7 +141,7 @@ dict for {kind entry} $spare_cells {
   set master [$db findMaster ${cell}_ASAP7_75t_L]
   incr width [expr {$count * [$master getWidth]}]
 }
-set ties_per_cluster 2
+set ties_per_cluster 3
 incr width [expr {$ties_per_cluster * [[$db findMaster $tie_master] getWidth]}]
 set row_width [expr {$width / 4 + int(1.4 * $micron)}]
 set cluster_height [expr {4 * $row_height}]
@@ -167,7 +169,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
       incr moved
     }
     set name "spare_$clusters"
-    set clock [nearby_domain $registers [expr {$x0 + $row_width / 2}] [expr {$y0 + $cluster_height / 2}] 16]
+    set clocks [nearby_domains $registers [expr {$x0 + $row_width / 2}] [expr {$y0 + $cluster_height / 2}] 16]
 
     set ties {}
     for {set tie 0} {$tie < $ties_per_cluster} {incr tie} {
@@ -199,12 +201,12 @@ for {set row 0} {$row < $spare_rows} {incr row} {
             } elseif {$kind eq "flop" && $pin eq "SI"} {
               continue
             } else {
-              $iterm connect [lindex $ties [expr {$inputs / $tie_fanout}] 1]
+              $iterm connect [lindex $ties [expr {$inputs % $ties_per_cluster}] 1]
               incr inputs
             }
           }
           if {$kind eq "flop"} {
-            [$inst findITerm CLK] connect $clock
+            [$inst findITerm CLK] connect [lindex $clocks $index]
           }
         }
       }

@@ -1,6 +1,7 @@
-# Picture of the ECO'd layout, with a red ring on each cell that the ECO
-# added (larger for flops)
-# usage: DEF=... CELLS=eco_cells.txt IMAGE=... QT_QPA_PLATFORM=offscreen openroad -exit scripts/eco_image.tcl
+# Picture of a layout with a red ring on each listed cell or cluster, larger
+# for flops and clusters
+# usage: DEF=... CELLS=list IMAGE=... QT_QPA_PLATFORM=offscreen openroad -exit scripts/marked_image.tcl
+# Each line of the list gives a name, a cell (or "cluster") and x and y in um.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 source [file join [file dirname [info script]] read_lef.tcl]
@@ -24,7 +25,7 @@ foreach line [split [string trim [read $cells]] "\n"] {
   lassign $line name master x y
   set column [expr {round($x * $scale)}]
   set row [expr {$rows - round($y * $scale)}]
-  set radius [expr {[string match SDFH* $master] ? 6 : 4}]
+  set radius [expr {[string match SDFH* $master] || $master eq "cluster" ? 6 : 4}]
   lappend marks -draw "circle $column,$row [expr {$column + $radius}],$row"
 }
 close $cells
