@@ -18,7 +18,7 @@ SRAM_MODELS = sim/sram_single_port.v $(wildcard sim/fakeram*.v)
 .PHONY: checks checks-faults check-scan check-scan-fault check-xprop check-xprop-fault \
   check-slvt check-slvt-fault check-idle check-idle-fault check-clock check-clock-fault \
   power-classes hold-endpoints check-hold-buffers check-hold-buffers-fault \
-  check-cells check-cells-fault check-spares check-spares-fault
+  check-cells check-cells-fault check-spares check-spares-fault area-classes
 
 checks: check-scan check-xprop check-slvt check-idle check-clock check-hold-buffers check-cells check-spares
 checks-faults: check-scan-fault check-xprop-fault check-slvt-fault check-idle-fault check-clock-fault \
@@ -231,6 +231,13 @@ hold-endpoints:
 	$(call hold_view,final,6_final.odb,$(HOLD_RESULTS)/6_final.spef)
 	HOLD_DIR=$(HOLD_DIR) HOLD_MARGIN=$(HOLD_MARGIN) SIGNOFF_TIMING=$(HOLD_SIGNOFF) $(LAYPNR) -threads 1 -no_init -exit scripts/hold_endpoints.tcl \
 	  > $(HOLD_DIR)/summary.log 2>&1; status=$$?; grep -v "^generated-by\|^\[INFO" $(HOLD_DIR)/summary.log; exit $$status
+
+# Standard-cell count and area by class of cell, of the latest netlist or
+# AREA_NETLIST
+AREA_NETLIST ?= $(latest_netlist)
+
+area-classes:
+	tclsh scripts/area_classes.tcl $(AREA_NETLIST) $(filter-out %/fakeram%,$(LEF_FILES))
 
 # Hold buffers of the netlist
 HOLD_NETLIST ?= $(latest_netlist)
