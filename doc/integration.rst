@@ -3,34 +3,35 @@ Luganville-DPD integration notes
 
 ``dpd`` is a flat ASAP7 hard macro of 176.688 x 127.440 um with one clock, ``clk``, at 813.8 ps (1228.8 MHz). The chip carries one copy for each transmit chain. These notes give what the chip team needs to place, route and time it. What the ports carry is in the Luganville-DPD interface specification, and the floorplan and clocking in the Luganville-DPD specification (Floorplan, Clocking).
 
-The figures below come from the routed layout of release 1.2, built by ``make release`` at commit cdb5679 (run record Release 1.2). Release 1.2 is release 1.1 with the clipping flags added by an ECO on its routed layout: no cell of release 1.1 moved or went, and 63 cells were added. Release 1.1 has the same RTL, pins, outline and grid as release 1.0, and a new placement, clock tree and routing.
+The figures below come from the routed layout of release 2.0, built by ``make release`` (run record Release 2.0). Release 2.0 has release 1.2's function, pins, outline, macro places and grid, laid out afresh: the list of barred cells is in force, 54 clusters of spare cells are built in for metal-only changes, and the scan chains are balanced again with the spare flops in them.
 
-What changes for the chip from release 1.1 to 1.2
+What changes for the chip from release 1.2 to 2.0
 --------------------------------------------------
 
 ===================================== ================================================================================
 view or property                      change
 ===================================== ================================================================================
-pins, outline, supply pins, grid      none
+pins, outline, supply pins, grid      none (``make compare-views`` against release 1.2's views and routed DEF: every
+                                      pin, the pin order, the SRAMs' places and every wire and via of the grid equal)
 ``dpd.lef``                           none, byte for byte
-``dpd_ss.lib``, ``dpd_ff.lib``        the same pins and arcs; no value moved by more than 2.8 ps (a setup arc of
-                                      ``scan_en`` at SS), and ``main_i[0]``'s clock to output by 0.2 ps
-``dpd_func.sdc``, ``dpd_shift.sdc``   the same budgets, counted from another register's clock pin, the one nearest the
-                                      mean arrival now
-``dpd.v``, SPEF, ``dpd.gds``          63 more cells (10 flops) and their nets; 151 nets routed again
-scan chains                           chain 6 has 669 flops and chain 15 has 663, the others 661, so the chip's scan
-                                      patterns must be generated again from the chain report
-                                      (``build/flow/orfs/reports/asap7/dpd/eco/scan_chains.txt``)
-registers                             STICKY bits 5 and 6 (``CLIP_MAIN``, ``CLIP_PEAK``); see the interface
-                                      specification
+``dpd_ss.lib``, ``dpd_ff.lib``        the same pins and arcs, new values: ``main_i[0]``'s clock to output 303.2 ps at
+                                      SS (323.3 before) and 175.0 ps at FF (187.2), the latest clock pin 223.6 ps at SS
+                                      (222.6), the minimum period 793.7 ps at SS (798.6)
+``dpd_func.sdc``, ``dpd_shift.sdc``   the same budgets, counted from another register's clock pin
+``dpd.v``, SPEF, ``dpd.gds``          a new placement and routing, 59,993 cells (59,093 before), 1,026 of them spare
+                                      cells and their ties, and no cell of fractional drive but the hold buffers
+scan chains                           16 chains of 668 or 669 flops (the longest 669, as before), the 108 spare flops
+                                      among them, in a new order; the chip's scan patterns must be generated again
+                                      from the chain report
+spare cells                           new: ``spare_cells.tsv`` with the views (Spare cells below)
 ===================================== ================================================================================
 
-The Liberty comparison is of the release 1.1 run's models against those of the record run of release 1.2, which built the same layout as the release run.
+The Liberty figures compare the models of release 1.2's release run with those of release 2.0's record run. Their tables have eight by eight points at slightly different index values, so values were compared only at shared points. Up to 6 fF of load (the specification's 5 fF), no clock to output moved by more than 32 ps at SS and 15 ps at FF (``peak_q[6]``, faster in release 2.0). At the largest loads of the tables the outputs differ by up to 106 ps at SS (``scan_out[14]`` at 184 fF, faster), and the functional outputs by up to 77 ps (``sts_data[9]`` at 92 fF).
 
 Views
 -----
 
-``make eco-handoff`` writes the views of release 1.2 from the ECO's finished results into ``build/eco/handoff``, and ``make handoff`` those of release 1.1 into ``build/flow/handoff`` (``HANDOFF_DIR`` moves them). Neither rebuilds the layout, and each fails if its layout is not finished. ``make signoff`` builds release 1.1's layout and the ECO first and then writes the views of release 1.2, and ``make release`` does so from a clean checkout.
+``make handoff`` writes the views into ``build/flow/handoff`` (``HANDOFF_DIR`` moves them). It does not rebuild the layout, and it fails if the layout is not finished. ``make signoff`` builds the layout first and then writes the views, and ``make release`` does so from a clean checkout.
 
 ==================== ===================================================================
 file                 contents
@@ -44,6 +45,8 @@ file                 contents
 ``dpd_ff.spef``      extracted parasitics of the routed netlist, FF
 ``dpd_func.sdc``     the block's constraints in mode ``func`` (813.8 ps)
 ``dpd_shift.sdc``    the block's constraints in mode ``shift`` (5 ns)
+``spare_cells.tsv``  every spare cell: name, cell, place, cluster, clock net, scan chain
+                     and position
 ==================== ===================================================================
 
 Each timing model is written in a session that has only its own corner's libraries loaded, because a session with both corners gives the fast model the slow clock-to-output delays. ASAP7 has one set of extraction rules, so both SPEF files hold the same parasitics. They match the flow's own extraction net for net. The netlist leaves out cells without logic, as a netlist for timing and simulation usually does. The GDS holds them for LVS.
@@ -92,15 +95,15 @@ The models count the block's own clock tree into every arc, from an ideal edge a
 ========================================================= ================= =================
 figure (ideal edge at ``clk``, least load)                SS                FF
 ========================================================= ================= =================
-clock tree, earliest clock pin                            30.4 ps           20.3 ps
-clock tree, latest clock pin                              222.6 ps          135.1 ps
-mean clock arrival at the flops                           208.3 ps          125.6 ps
-clock to output, ``main_i[0]``                            323.3 ps          187.2 ps
-setup and hold, ``smp_i[0]``, rising data                 -36.6 and 102.9   -36.1 and 70.1
-minimum period                                            798.6 ps          464.5 ps
+clock tree, earliest clock pin                            28.1 ps           19.8 ps
+clock tree, latest clock pin                              223.6 ps          133.4 ps
+mean clock arrival at the flops                           199.9 ps          120.7 ps
+clock to output, ``main_i[0]``                            303.2 ps          175.0 ps
+setup and hold, ``smp_i[0]``, rising data                 -43.9 and 101.8   -36.0 and 66.2
+minimum period                                            793.7 ps          458.4 ps
 ========================================================= ================= =================
 
-The first two rows come from the models, and the mean from the session that writes each model, on the same parasitics and without derates, as the models' clock tree figures are. Sign-off's clocks check gives 230.1 ps at SS for the mean, because it also applies the 5% late derate to the clock path and drives ``clk`` through the BUFx4 that the block's constraints give every input, which the models leave to the chip.
+The first two rows come from the models, and the mean from the session that writes each model, on the same parasitics and without derates, as the models' clock tree figures are. Sign-off's clocks check gives 220.9 ps at SS for the mean, because it also applies the 5% late derate to the clock path and drives ``clk`` through the BUFx4 that the block's constraints give every input, which the models leave to the chip.
 
 Setup and hold are in ps, counted from the edge at ``clk``, at the least transition of the models' tables. The setup figure is negative because the block's tree delays the edge at its flops.
 
@@ -111,6 +114,13 @@ Each output has two clock-to-output arcs. The one with ``sdf_cond`` holds the ea
 The models are written from the ``func`` constraints without their driver lines and with ``scan_en`` left free, so they also hold the arcs of the scan ports. In mode ``func`` the chip holds ``scan_en`` low by case analysis. Their arcs do not depend on the period, so they serve mode ``shift`` too.
 
 The SDC files are the block's constraints for flat timing of the chip, with ``dpd.v`` and a SPEF read with ``read_spef -path``. Times are in ps and loads in fF. They are written out in full from the routed design, so they need no other file. The port delays count from the clock pin of the flop whose arrival lies nearest the mean (``-reference_pin``), which is how the block's own constraints place the budgets at the mean clock arrival.
+
+Spare cells
+-----------
+
+The block carries 864 spare cells in 54 clusters on a grid over the core (Luganville-DPD specification, Spare cells): in each, two SDFHx1 scan flops, three INVx1, an INVx2, a BUFx2, a BUFx4, a NAND2x1, a NOR2x1, two AOI22x1, an OAI22x1, an XOR2x1, an AO22x1 and a TIEHIx1, with three TIELOx1 that tie every spare input low. Every spare gate's output is open. A spare flop has its D tied low, is clocked from the tree under a root gate (or the ungated clock) of the registers around it, and stands in a scan chain, so the chain lengths and the scan patterns already count it.
+
+``spare_cells.tsv`` lists each spare with its cell, place in um, cluster, clock net and, for a flop, its chain and position. A metal-only change after tape-out takes spares from this report: a new register takes a spare flop whose clock net lies under the right gate, and keeps its place in its chain; each gate takes the nearest spare of its cell, whose inputs are cut from the tie net. Only metal changes, so the base layers of the GDS, the pins, the LEF and the chain lengths stay as they are. The steps are in Changes after tape-out.
 
 Estimates
 ---------

@@ -8,7 +8,7 @@ This document fixes the number formats, the arithmetic and the pipeline. What is
 RTL freeze
 ----------
 
-The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There have been two. At commit 5260dc4 the parser's framing after reset was fixed (design review R15), which took the unreset flags from 2 to 18 and added one register. The second, at commit 04446ae, makes SOLVE's linear vectoring an exact division with a rounding last step, so that a zero numerator leaves its coefficient unchanged (design review R16). Release 1.2 added the clipping flags as an ECO on the routed layout of release 1.1, with the change as a patch that the build applied to a copy (Clipping-flag ECO). Release 2.0 takes that patch into ``rtl/``, ``model/`` and ``tb/`` exactly as it stood and lays the block out afresh, with the cell list in force, spare cells and balanced chains (Cells kept out, Spare cells). The outline is fixed with the freeze:
+The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There have been three. At commit 5260dc4 the parser's framing after reset was fixed (design review R15), which took the unreset flags from 2 to 18 and added one register. The second, at commit 04446ae, makes SOLVE's linear vectoring an exact division with a rounding last step, so that a zero numerator leaves its coefficient unchanged (design review R16). Release 1.2 added the clipping flags as an ECO on the routed layout of release 1.1, with the change as a patch that the build applied to a copy (Clipping-flag ECO). Release 2.0 takes that patch into ``rtl/``, ``model/`` and ``tb/`` exactly as it stood (commit 5ab32cc) and lays the block out afresh, with the cell list in force, spare cells and balanced chains (Cells kept out, Spare cells). The outline is fixed with the freeze:
 
 ============================ ===================================================
 quantity                     value
@@ -367,20 +367,20 @@ The spares take no part in the function. Sign-off's testbench on the netlists, i
 Costs of release 2.0
 --------------------
 
-The list and the spares cost area and power. The table gives release 1.2 against a first trial of the new layout (run record Release 2.0 attempts), before any change that the trial suggested.
+The list and the spares cost area and power. The table gives release 1.2 against release 2.0's record run (run record Release 2.0); the trials before it are in the run record Release 2.0 attempts.
 
 ===================================== ============== ================
-figure                                release 1.2    first trial
+figure                                release 1.2    release 2.0
 ===================================== ============== ================
-placed cells                          59,093         59,658
-spare cells and their tie cells       0              756
+placed cells                          59,093         59,993
+spare cells and their tie cells       0              1,026
 cells of fractional drive             15,271         0
-hold buffers                          796            808
-cell and macro area, routed           11,690 um^2    12,008 um^2
-wire length                           290,607 um     294,293 um
-standard-cell power, sustained, TT    25.513 mW      26.094 mW
-idle against sustained power          5.8%           6.0%
-setup slack in the flow, SS           +15.2 ps       +12.1 ps
+hold buffers                          796            847
+standard-cell area                    9,157 um^2     9,519 um^2
+wire length                           290,607 um     296,688 um
+standard-cell power, sustained, TT    25.513 mW      26.173 mW
+idle against sustained power          5.8%           5.8%
+setup slack at sign-off, SS           +23.5 ps       +23.9 ps
 longest scan chain                    669            669
 ===================================== ============== ================
 
