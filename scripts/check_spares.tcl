@@ -69,55 +69,7 @@ proc pin_name {iterm} {
   return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
-# The repair rebuilds a long scan link with inverter pairs as well as
-# buffers, so both are followed.
-proc is_repeater {inst} {
-  regexp {^(BUF|HB|INV|CKINV)} [master_of $inst]
-}
-
-# Scan inputs and scan_out ports behind a net, through repeaters, and every
-# other load on the way
-proc scan_loads {net} {
-  set ends {}
-  set others {}
-  set nets [list $net]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      set name [plain [$bterm getName]]
-      if {[$bterm getIoType] eq "INPUT"} {
-        continue
-      }
-      if {[string match scan_out* $name]} {
-        lappend ends $name
-      } else {
-        lappend others "port $name"
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[string match SDFH* [master_of $inst]] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend ends $inst
-      } else {
-        lappend others [pin_name $iterm]
-      }
-    }
-  }
-  list $ends $others
-}
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # The cell or input port that drives a net, and its pin
 proc driver_of {net} {
@@ -410,25 +362,7 @@ result "flop places" $faults [format "farthest %.1f um from its cluster's centre
 # Chains
 # Every chain is walked from its scan input, and every spare flop must be on
 # one of them.
-set on_chain [dict create]
-set chains 0
-set most [llength [$block getInsts]]
-while {[set port [$block findBTerm "scan_in\[$chains\]"]] ne "NULL"} {
-  set net [$port getNet]
-  set length 0
-  while {$net ne "NULL" && $length <= $most} {
-    lassign [scan_loads $net] ends
-    set next [lsearch -all -inline -not -glob $ends scan_out*]
-    if {[llength $next] != 1} {
-      break
-    }
-    set flop [lindex $next 0]
-    dict set on_chain [$flop getName] $chains
-    incr length
-    set net [[$flop findITerm QN] getNet]
-  }
-  incr chains
-}
+lassign [chain_places $block] chains on_chain
 # A flop whose own scan input is open comes first, ahead of the flops that
 # its break leaves behind.
 set cut {}

@@ -11,56 +11,13 @@ proc plain {name} {
   string map {\\ ""} $name
 }
 
-# The flop whose scan input a net reaches, directly or through repeaters
-# Besides the buffers that flow/scan_order.tcl follows, the repair after the
-# tree can put inverter pairs on a scan link.
-proc next_flop {net} {
-  set nets [list $net]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return $inst
-      }
-      if {[regexp {^(BUF|HB|INV|CKINV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return "NULL"
-}
-
+source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] read_lef.tcl]
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
 # Chains
-# Positions count from 1 at the flop next to scan_in.
-set places [dict create]
-set most [llength [$block getInsts]]
-for {set chains 0} {[set port [$block findBTerm "scan_in\[$chains\]"]] ne "NULL"} {incr chains} {
-  set net [$port getNet]
-  set position 0
-  while {$net ne "NULL" && $position < $most} {
-    set flop [next_flop $net]
-    if {$flop eq "NULL"} {
-      break
-    }
-    incr position
-    dict set places [$flop getName] [list $chains $position]
-    set net [[$flop findITerm QN] getNet]
-  }
-}
+lassign [chain_places $block] chains places
 
 # Spares
 set rows {}
