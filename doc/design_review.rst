@@ -91,6 +91,25 @@ R24   The project's equivalence step removed every spare_* cell by     low      
 R25   Distances and counts in the specification did not reproduce: 84  low      Distances given in a straight line and along x and y, with the ``make check-spares`` (distance),
       registers lie beyond 13.4 um, 68 beyond 20 um along x and y, and          registers beyond 20 um and where they lie; the count includes  ``make check-cells``
       release 1.1 had 15,252 fractional cells, not 15,068.                      the 184 fractional clock gates.
+R26   Metal-only change: four reused nets (the STICKY write strobe, a  high     A net whose wiring reaches above M4 is never reused: the       ``make eco-layers`` (GDS compared
+      reset copy and two copies' clock gate enables) had wiring on M5           decode is built from its terms, the reset comes from a copy on layer by layer), sign-off's frozen
+      and M6. Routed again on M2 to M4 they lost it, and with their             M1 and M2, and the two enables are rebuilt from their OR2      layers; the check failed on the first
+      wiring kept the new branches went up to M7, so masks V4 to V6             inputs. A net that only gains pins keeps its wiring, and every trial (M5, M6, V4, V5 changed)
+      and M5 to M7 changed.                                                     changed net is kept to M2 to M4.
+R27   Metal-only change: the project's equivalence step pairs          high     The netlist step writes a map of spare flop to register, and   ``make eco-equiv`` (and its fault
+      registers by name, and the new registers sit in spare flops with          the step renames the four flops from it before the proof,      with two copies swapped in the map),
+      other names, on the ungated clock with a hold multiplexer where           which takes clock gates as enables. Each flop holds the        sign-off's equiv and rtl
+      synthesis puts them under the copies' clock gates.                        register's true value, as every flop of the design does.
+R28   Metal-only change: the plan did not say that the change is a     medium   Stated in the specification (Metal-only change of release      ``make eco-bench``, ``eco-unit``;
+      patch applied to a copy with release 2.0's sources kept, nor              2.1): the patch, the model, and the tests with reset alone and release 2.0's DEF checksum in ``make
+      name the model change and the tests.                                      in mid-traffic, WRITEs to 0x0000 to 0x0004 and from 0xFFFF,    eco-route``
+                                                                                and a queued READ.
+R29   Metal-only change: rerouted existing nets change the timing of   medium   The whole block is timed after extraction at both corners in   ``make eco-paths``, sign-off's slack
+      existing paths too (a select net gains about 30 um of branch),            the final report and in sign-off, besides the report of the    and electrical checks
+      and the plan read only the new paths.                                     paths into the changed registers.
+R30   Metal-only change: the plan said the new flops' D paths start 10 low      Corrected, with the hold figures of the own loop and of the    ``make eco-paths`` at FF, sign-off's
+      to 40 um away, but every hold multiplexer takes its own flop's            worst path between leaves, and release 2.0's 5 ps hold margin  hold slack
+      QN, and no hold target was stated.                                        as the target.
 ===== ================================================================ ======== ============================================================== =====================================
 
 R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix. The figures in the failing cases of R1 to R14 were worked by hand from the plan. Those of R15 and R16 were measured by their tests on the RTL before the fix. R16 came from a later reading of the specification, whose Solve section had accepted the drift as rounding. It was fixed in the specification, the model and the RTL together, and its tests failed on the RTL and model before the fix.
@@ -98,5 +117,7 @@ R11 to R15 came from a second reading of the plan, made later against the same r
 R17 to R20 came from a review of the clipping-flag ECO plan (Clipping-flag ECO) against the requirements and the interface specification's new text, by a reviewer who took no part in the plan. R18's figures were measured on a first trial of the ECO, and R17's case was worked from the patch as it then stood. Each was fixed before the ECO's record run (run record Clipping-flag ECO, plan review and attempts).
 
 R21 to R25 came from a review of the layout plan of release 2.0 (Cells kept out, Spare cells), against the requirements and the plan, by a reviewer who took no part in it. The reviewer worked the cases through the first placement with spares (trial B), and each was fixed before trial C.
+
+R26 to R30 came from a review of the plan of release 2.1's metal-only change (Metal-only change of release 2.1), against the requirements and the interface specification's new text, by a reviewer who took no part in it. The reviewer worked seven given cases and others of its own through the plan and release 2.0's routed netlist and DEF, and timed the hold cases on release 2.0's parasitics. R26 was also seen on a first routing trial of the change. Each was fixed before the change's record run.
 
 The kit ships LEF and typical Liberty for fakeram7_64x28, but its Verilog is an empty stub. The project writes simulation models for all three SRAMs, which share one body.

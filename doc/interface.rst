@@ -126,20 +126,22 @@ Replies from the same source (the parser's READ, BAD and REFUSED replies; bursts
 Registers
 ---------
 
-Addresses are 16 bits. Registers hold up to 32 bits, and unused bits read zero. A WRITE to an address that is not writable is ignored. A READ of an address that is not listed returns zero.
+Addresses are 16 bits, and the addresses of a WRITE or READ run on from 0xFFFF to 0x0000. Registers hold up to 32 bits, and unused bits read zero. A WRITE to an address that is not writable is ignored. A READ of an address that is not listed returns zero.
 
 =================== =========== ====== ========================================================================
 address             name        bits   meaning
 =================== =========== ====== ========================================================================
-0x0000              ID          15:0   0x4450, read only
+0x0000              ID          31:0   read only: 0x4450 in 15:0, the metal revision in 31:16 (0x0001 from
+                                       release 2.1, zero before), so release 2.1 reads 0x0001_4450
 0x0001              PARAMS      15:0   ``FWD_LATENCY`` in 15:8, ``TERMS`` in 7:0, read only
 0x0002              STATE       6:0    read only: 0 tables valid, 1 R and z valid, 2 c valid, 3 capture valid,
                                        4 capture armed, 5 adapter busy, 6 TX-enable
-0x0003              STICKY      6:0    write 1 to clear (an event in the same cycle wins): 0 ``DROPPED``,
+0x0003              STICKY      7:0    write 1 to clear (an event in the same cycle wins): 0 ``DROPPED``,
                                        1 ``DISCARD``, 2 ``BADPKT`` (a BAD reply written),
                                        3 ``RANGE`` (a solve's quotient out of range), 4 ``WREFUSED``,
                                        5 ``CLIP_MAIN``, 6 ``CLIP_PEAK`` (a branch output clipped; release
-                                       1.2 on, bits 6:5 read zero before)
+                                       1.2 on, bits 6:5 read zero before), 7 ``WRO`` (a write to a read-only
+                                       register; release 2.1 on, bit 7 reads zero before)
 0x0010 + 8b + k     BP_GS       31:0   breakpoint k of branch b: gain G_k in 31:16, slope S_k in 15:0
 0x0020 + 8b + k     BP_IDX      5:0    breakpoint k of branch b: index I_k
 0x0030              CAP_LEN     8:0    pairs to capture, even, 2 to 256
@@ -156,6 +158,10 @@ address             name        bits   meaning
 =================== =========== ====== ========================================================================
 
 Reset clears every register. Until they are written, the breakpoint gains are zero and so are both branch outputs.
+
+From release 2.1, ``WRO`` (STICKY bit 7) tells the host that it wrote to a read-only register. Every data word of a WRITE whose address is ID, PARAMS or STATE (0x0000 to 0x0002) sets it, and the word itself is still ignored. A word to any other address does not set it, whether the address is listed or not, so a write to an address that is not listed stays silent. A data word on the pins in cycle w sets the bit from cycle w + 2, the same cycle in which a word to a writable register takes effect. It is cleared like the other bits, by a WRITE of 1 to bit 7 of STICKY (a word to 0x0003 never sets it, so a clear there always takes effect) or by reset, and a READ reports it as it stood at the header, like bits 6:0.
+
+For example, one WRITE from 0x0000 of length 4 with data 0x0, 0x0, 0x0 and 0x80 sets ``WRO`` with each of its first three words and clears it with the fourth, so a READ of STICKY after it reads bit 7 as 0. The same WRITE with 0x0 as its fourth word leaves bit 7 at 1.
 
 A write is refused, and sets ``WREFUSED``, where it would change what a running unit uses: a table entry while a FILL runs; a coefficient, a breakpoint, ``OBS_GAIN``, ``RLS_SCALE``, ``RLS_DELTA`` or ``MU_SHIFT`` while the adapter is busy; ``CAP_LEN``, ``CAP_DELAY`` or ``CAP_OFFSET`` while a capture is armed. A READ that includes a table entry while a FILL runs, or a coefficient while the adapter is busy, is answered BUSY with zero in those words and the other words read as usual.
 
