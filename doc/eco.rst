@@ -1,7 +1,7 @@
 Changes after tape-out
 ======================
 
-A change that comes after the layout is closed is made on the routed database, so that every cell that does not take part in it keeps its place. From release 2.0 the block carries spare cells for this (Luganville-DPD specification, Spare cells), so that most small fixes change only metal. Release 1.2 made the last change of the other kind: it added new cells to the routed layout of release 1.1.
+A change that comes after the layout is closed is made on the routed database, so that every cell that does not take part in it keeps its place. From release 2.0 the block carries spare cells for this (Luganville-DPD specification, Spare cells), so that most small fixes change only metal. Release 2.1 is the first such change: the WRO sticky bit and the metal revision in ID, on 25 spare gates and four spare flops (Luganville-DPD specification, Metal-only change of release 2.1). Release 1.2 made the last change of the other kind: it added new cells to the routed layout of release 1.1.
 
 Metal-only change with spare cells
 ----------------------------------
@@ -14,6 +14,30 @@ The spare-cell report that comes with the hand-off views (``spare_cells.tsv``) l
 4. Each gate takes the nearest spare of its cell. Its inputs are cut from the cluster's tie net and joined to the cone's nets, and its output joins the load's net. Cells are neither added, moved nor resized.
 5. Only the nets whose pins changed are routed again: their wires are removed, global routing runs incrementally and the detailed router connects them, with every other net's wiring kept. Timing, slew and capacitance of the new paths are then reported at both corners, and the spare check and the equivalence check must pass.
 6. Sign-off runs with a configuration of its own, whose ``[frozen]`` table starts from the release's routed DEF and keeps the ports, the pins, the pin order, the outline and the base layers (the same cells in the same places), so that only metal differs.
+
+Release 2.1 scripts these steps for its change. ``make eco-route`` checks release 2.0's routed DEF against ``runs/release-2.0.sha256`` and runs them in order:
+
+================================ ==================================================================
+script                           what it does
+================================ ==================================================================
+``eco/wro.patch``                the change of the RTL, the model, the testbench and the unit
+                                 testbenches, which make applies to a copy (``make eco-source``)
+``eco/wro_netlist.py``           finds the nets of release 2.0 that the new logic reuses (the bit-6
+                                 twins of the new registers, and decodes found by simulating the
+                                 routed netlist), leaves out any net with wiring above M4, takes
+                                 the nearest free spares, simulates the result against the
+                                 changed RTL's netlist and writes the list of connections and the
+                                 map of spare flops to registers
+``eco/wro_route.tcl``            makes the connections, holds every other net as fixed special
+                                 wiring, and routes the changed nets on M2 to M4 (a net that loses
+                                 a pin whole, a net that only gains pins by a branch)
+``eco/wro_splice.py``            puts the changed nets' wiring into release 2.0's DEF, every other
+                                 line unchanged, and checks that each held net kept its pins
+``eco/wro_readback.tcl``         reads the DEF back, holds the spares again and checks the whole
+                                 layout's routing
+================================ ==================================================================
+
+``make eco-gds`` then runs the flow's final report and GDS. ``make eco-equiv`` proves the routed netlist equal to the changed RTL's netlist register by register, ``make eco-layers`` compares the two GDS files layer by layer, and ``make eco-paths`` times the paths into the changed registers at both corners. A later change takes the same steps with its own patch, netlist step and map; the routing, splice and read-back scripts serve as they are.
 
 Example: a fix that needs a new register in the control unit, on the ungated clock in the north-west, takes a spare flop of one of the clusters there, whose clock net in the report is the ungated tree's. A gate beside the branch outputs on the east edge takes a cell of the nearest cluster in the two east columns, which lie about 9 um inside the east edge of the core.
 
@@ -54,6 +78,8 @@ release      commit   what ``make release`` builds there
 1.0          b769ca2  the first signed-off layout
 1.1          f51cf04  the layout with the scan chains along the clock tree
 1.2          cdb5679  release 1.1 rebuilt from synthesis, then the clipping-flag ECO on it
+2.0          f41cb86  release 1.2's function laid out afresh with spare cells and the list
+                      of barred cells
 ============ ======== ===================================================================
 
-For example, ``git clone`` the repository, ``git checkout cdb5679``, link ``build`` to an empty folder and run ``make release``. It takes about 90 minutes at six threads. ``runs/release-1.1.sha256`` holds the checksum of release 1.1's routed DEF, which the release 1.2 build compares before it applies the ECO.
+For example, ``git clone`` the repository, ``git checkout cdb5679``, link ``build`` to an empty folder and run ``make release``. It takes about 90 minutes at six threads. ``runs/release-1.1.sha256`` holds the checksum of release 1.1's routed DEF, which the release 1.2 build compares before it applies the ECO. ``runs/release-2.0.sha256`` does the same for release 2.0's, which ``make release`` of release 2.1 rebuilds from synthesis before it applies the change.
