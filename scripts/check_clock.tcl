@@ -123,7 +123,7 @@ proc verdict {pass} {
   return FAIL
 }
 puts [format "clock tree: %d registers, %d buffers and gates" [llength $sinks] $tree_cells]
-puts [format "clock insertion mean %.1f ps, limit %.0f ps %s" $mean $insertion_limit \
+puts [format "clock insertion mean %.1f ps over all %d flops, limit %.0f ps %s" $mean [llength $sinks] $insertion_limit \
   [verdict [expr {$mean <= $insertion_limit}]]]
 puts [format "clock port registers %d at %d ports, farthest %+.1f ps from the mean (%s), limit %.1f ps %s" \
   $register_count $port_count $worst $worst_name $port_limit [verdict [expr {abs($worst) <= $port_limit}]]]

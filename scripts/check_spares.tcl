@@ -209,34 +209,99 @@ foreach cluster $numbers {
   puts [format "spares centre spare_%d %.2f %.2f" $cluster {*}[dict get $centres $cluster]]
 }
 
+# Spares in use
+# A gate is in use once its output drives a load or an input is on a driven
+# net other than a tie net. A flop is in use once its D leaves the tie nets.
+proc tie_net_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  lassign [driver_of $net] source
+  if {$source eq "" || $source eq "port" || ![regexp {^TIE(LO|HI)} [master_of $source]]
+      || ![regexp {^spare_(\d+)_tie_\d+$} [plain [$source getName]] -> cluster]} {
+    return ""
+  }
+  return $cluster
+}
+
+proc load_count {net} {
+  expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}
+}
+
+proc spare_inputs {key inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [string match flop_* $key] && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    lappend inputs $iterm
+  }
+  return $inputs
+}
+
+proc in_use {key inst} {
+  foreach iterm [spare_inputs $key $inst] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [tie_net_of $net] eq "" && ([string match flop_* $key] || [llength [driver_of $net]])} {
+      return 1
+    }
+  }
+  if {[string match flop_* $key]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [load_count [$iterm getNet]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set used [dict create]
+dict for {cluster members} $clusters {
+  dict for {key inst} $members {
+    if {![string match tie_* $key] && [in_use $key $inst]} {
+      dict set used [$inst getName] $inst
+    }
+  }
+}
+set used_cells [dict create]
+dict for {name inst} $used {
+  dict incr used_cells [master_of $inst]
+}
+set counts [lmap cell [lsort [dict keys $used_cells]] {expr {"[dict get $used_cells $cell] $cell"}}]
+set spares 0
+dict for {cluster members} $clusters {
+  incr spares [llength [lsearch -all -not [dict keys $members] tie_*]]
+}
+puts "spares used [dict size $used] of $spares[expr {[llength $counts] ? ": [join $counts {, }]" : ""}]"
+foreach name [lsort -dictionary [lmap inst [dict values $used] {plain [$inst getName]}]] {
+  puts "spares used $name [master_of [$block findInst $name]]"
+}
+
 # Ties
-# Each tie net is driven by a tie cell of its own cluster and carries at most
-# twelve loads. Every gate input and every flop's D is on such a net.
+# Each input of an unused spare is on a tie net of its own cluster. Every
+# tie net keeps between one and twelve loads, because a tie cell with no load
+# fails LVS and is lost to the cluster's later changes.
 set faults {}
 set tie_nets 0
 set tied 0
 dict for {cluster members} $clusters {
   dict for {key inst} $members {
-    if {[string match tie_* $key]} {
+    if {[string match tie_* $key] || [dict exists $used [$inst getName]]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {![$iterm isInputSignal] || [string match flop_* $key] && $pin ne "D"} {
-        continue
-      }
+    foreach iterm [spare_inputs $key $inst] {
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         lappend faults "[pin_name $iterm] is open"
-        continue
-      }
-      lassign [driver_of $net] source
-      if {$source eq "" || $source eq "port" || ![regexp {^TIE(LO|HI)} [master_of $source]]
-          || ![regexp "^spare_${cluster}_tie_\\d+\$" [plain [$source getName]]]} {
+      } elseif {[driver_of $net] eq ""} {
+        lappend faults "[pin_name $iterm] is on [plain [$net getName]], which has no driver"
+      } elseif {[tie_net_of $net] ne $cluster} {
         lappend faults "[pin_name $iterm] is on [plain [$net getName]], not a tie of spare_$cluster"
-        continue
+      } else {
+        incr tied
       }
-      incr tied
     }
   }
   dict for {key inst} $members {
@@ -253,21 +318,23 @@ dict for {cluster members} $clusters {
         continue
       }
       incr tie_nets
-      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-      if {$loads > $tie_fanout} {
+      set loads [load_count $net]
+      if {$loads == 0} {
+        lappend faults "[plain [$net getName]] has no load"
+      } elseif {$loads > $tie_fanout} {
         lappend faults "[plain [$net getName]] has [plural $loads load]"
       }
     }
   }
 }
-result "tied inputs" $faults "$tied inputs on $tie_nets tie nets of at most $tie_fanout loads"
+result "tied inputs" $faults "$tied inputs of unused spares on $tie_nets tie nets of 1 to $tie_fanout loads"
 
 # Open outputs
 set faults {}
 set outputs 0
 dict for {cluster members} $clusters {
   dict for {key inst} $members {
-    if {[string match tie_* $key] || [string match flop_* $key]} {
+    if {[string match tie_* $key] || [string match flop_* $key] || [dict exists $used [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -277,13 +344,43 @@ dict for {cluster members} $clusters {
       incr outputs
       set net [$iterm getNet]
       if {$net ne "NULL"} {
-        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        lappend faults "[pin_name $iterm] drives [plain [$net getName]] with [plural $loads load]"
+        lappend faults "[pin_name $iterm] drives [plain [$net getName]] with [plural [load_count $net] load]"
       }
     }
   }
 }
-result "open outputs" $faults "$outputs gate outputs on no net"
+result "open outputs" $faults "$outputs outputs of unused gates on no net"
+
+# Gates in use
+# Every input is on a driven net and off the tie nets, and the output has a
+# load.
+set faults {}
+set gates 0
+dict for {name inst} $used {
+  if {[string match SDFH* [master_of $inst]]} {
+    continue
+  }
+  incr gates
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend faults "[pin_name $iterm] is open"
+      } elseif {[driver_of $net] eq ""} {
+        lappend faults "[pin_name $iterm] is on [plain [$net getName]], which has no driver"
+      } elseif {[tie_net_of $net] ne ""} {
+        lappend faults "[pin_name $iterm] is still on tie net [plain [$net getName]]"
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net eq "NULL"} {
+        lappend faults "[pin_name $iterm] is open"
+      } elseif {[load_count $net] == 0} {
+        lappend faults "[pin_name $iterm] drives [plain [$net getName]], which has no load"
+      }
+    }
+  }
+}
+result "gates in use" $faults "[plural $gates gate], every input driven and off the ties, every output loaded"
 
 # Flops
 set flops {}
@@ -304,13 +401,29 @@ foreach entry $flops {
     continue
   }
   lassign [scan_loads $net] ends others
-  if {[llength $others]} {
+  if {[llength $others] && ![dict exists $used [$flop getName]]} {
     lappend faults "[plain [$flop getName]]/QN reaches [join [lrange $others 0 2] { and }]"
   } elseif {[llength $ends] != 1} {
     lappend faults "[plain [$flop getName]]/QN reaches [plural [llength $ends] scan input]"
   }
 }
-result "flop outputs" $faults "each of [llength $flops] flops reaches one scan input or scan_out and nothing else"
+result "flop outputs" $faults "each of [llength $flops] flops reaches one scan input or scan_out, and only a flop in use reaches logic as well"
+
+# Flops in use
+set faults {}
+set used_flops 0
+foreach entry $flops {
+  lassign $entry cluster flop
+  if {![dict exists $used [$flop getName]]} {
+    continue
+  }
+  incr used_flops
+  set net [[$flop findITerm D] getNet]
+  if {[driver_of $net] eq ""} {
+    lappend faults "[plain [$flop getName]]/D is on [plain [$net getName]], which has no driver"
+  }
+}
+result "flops in use" $faults "[plural $used_flops flop] with D on a driven net off the ties"
 
 set faults {}
 foreach entry $flops {

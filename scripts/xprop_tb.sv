@@ -44,6 +44,8 @@ module xprop_tb;
   int first_unknown = -1;
   int known_from = 0;
   logic [15:0] replies [$];
+  // ID's bits 31:16, the metal revision: 0 up to release 2.0
+  logic [15:0] id_high;
 
   // One loop iteration is one cycle. Outputs are sampled and inputs driven
   // at the falling edge, so each value stands for the whole cycle.
@@ -58,7 +60,9 @@ module xprop_tb;
 
     $display("xprop outputs known from cycle %0d, promised %0d; cycles %0d to %0d: %0d with an unknown output (first %0d), %0d not quiet",
              known_from, QUIET_FROM, QUIET_FROM, LAST, unknown_cycles, first_unknown, loud_cycles);
-    if (replies.size() != 3 || replies[0] !== 16'h2002 || replies[1] !== 16'h0000 || replies[2] !== 16'h4450) begin
+    if (!$value$plusargs("id_high=%h", id_high))
+      id_high = 16'h0000;
+    if (replies.size() != 3 || replies[0] !== 16'h2002 || replies[1] !== id_high || replies[2] !== 16'h4450) begin
       $display("xprop FAIL READ of ID after release answered with %p", replies);
     end else if (unknown_cycles != 0 || loud_cycles != 0) begin
       $display("xprop FAIL");
