@@ -10,3 +10,4 @@ include tb/bench.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk

@@ -74,12 +74,13 @@ check-scan-fault: $(CELL_MODELS)
 
 # Outputs known after reset, RTL in four states
 XPROP_DIR = $(OWN_DIR)/xprop
+XPROP_ARGS ?=
 RTL_SOURCES = $(call design_list,d["files"])
 
 define xprop_run
 	@mkdir -p $(XPROP_DIR)
 	$(POPPY) sim --timescale 1ns/1ps --top xprop_tb --threads 1 --cache $(XPROP_DIR)/cache \
-	  $(1) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.v tb/dpd_pins.sv scripts/xprop_tb.sv > $(2) 2>&1; echo "exit $$?" >> $(2)
+	  $(1) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.v tb/dpd_pins.sv scripts/xprop_tb.sv $(XPROP_ARGS) > $(2) 2>&1; echo "exit $$?" >> $(2)
 	@grep "^xprop\|^cycle\|rror" $(2) | head -20
 endef
 
@@ -287,7 +288,7 @@ SPARES_DIR = $(OWN_DIR)/spares
 
 define spares_run
 	SPARE_DISTANCE=$(SPARE_DISTANCE) DEF=$(1) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 2 -exit \
-	  scripts/check_spares.tcl > $(2) 2>&1; status=$$?; grep "^spares \(pass\|FAIL\|clusters\)" $(2); exit $$status
+	  scripts/check_spares.tcl > $(2) 2>&1; status=$$?; grep "^spares \(pass\|FAIL\|clusters\|used\)" $(2); exit $$status
 endef
 
 check-spares:
@@ -295,7 +296,8 @@ check-spares:
 	@test -f $(SPARES_LAYOUT) || { echo "spares FAIL no layout $(SPARES_LAYOUT)"; exit 1; }
 	$(call spares_run,$(SPARES_LAYOUT),$(SPARES_DIR)/spares.log)
 
-# The same layout with six faults in the spares, each of which must be named
+# The same layout with ten faults in the spares, each of which must be named,
+# and a copy with one spare gate and one spare flop put to use, which must pass
 check-spares-fault:
 	@mkdir -p $(SPARES_DIR)
 	@test -f $(SPARES_LAYOUT) || { echo "spares FAIL no layout $(SPARES_LAYOUT)"; exit 1; }
@@ -309,4 +311,13 @@ check-spares-fault:
 	grep -q "^spares FAIL cluster mix: .*spare_9_flop_1 is SDFHx2_" $(SPARES_DIR)/faulty.log
 	grep -q "^spares FAIL flop clocks: .*spare_11_flop_0/CLK is open" $(SPARES_DIR)/faulty.log
 	grep -q "^spares FAIL flops on chains: .*spare_13_flop_0/SI is open" $(SPARES_DIR)/faulty.log
+	grep -q "^spares FAIL tied inputs: .*spare_15_nor2_0/A is on fault_floating, which has no driver" $(SPARES_DIR)/faulty.log
+	grep -q "^spares FAIL gates in use: .*spare_17_nand2_0/B is still on tie net" $(SPARES_DIR)/faulty.log
+	grep -q "^spares FAIL flops in use: .*spare_19_flop_0/D is on fault_eco_19, which has no driver" $(SPARES_DIR)/faulty.log
+	grep -q "^spares FAIL tied inputs: .*spare_21_tied_2 has no load" $(SPARES_DIR)/faulty.log
 	@echo "spare faults found as expected"
+	DEF=$(SPARES_LAYOUT) USED_DEF=$(SPARES_DIR)/used.def FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -threads 2 -exit tests/cases/spare_used.tcl > $(SPARES_DIR)/used_def.log 2>&1 \
+	  || { tail -5 $(SPARES_DIR)/used_def.log; exit 1; }
+	$(call spares_run,$(SPARES_DIR)/used.def,$(SPARES_DIR)/used.log)
+	grep -q "^spares used 2 of" $(SPARES_DIR)/used.log

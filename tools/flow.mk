@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
   NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route gds layout-image spare-image handoff compare-views compare-views-fault signoff signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
+.PHONY: synth floorplan place cts route gds layout-image spare-image handoff compare-views compare-views-fault signoff signoff-2.0 signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its key file holds a hash of them and is rewritten only when that
@@ -142,7 +142,7 @@ define equiv_job
 	  echo "ignored_cells: [TAPCELL_ASAP7_75t_L]"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
-	  $(3) } > $(EQUIV_DIR)/$(4)
+	  $(3) } > $(or $(5),$(EQUIV_DIR))/$(4)
 endef
 
 equiv: place
@@ -196,9 +196,17 @@ check-floorplan-faults: place
 # Continuous integration
 SIGNOFF ?= signoff
 
+# The patched copy of the WRO change gets its design and bench checks beside
+# those of release 2.0, on three jobs of its own, and its unit testbenches
+# after them.
 ci:
-	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS)
-	$(MAKE) --no-print-directory unit BENCH_JOBS=$(THREADS)
+	$(MAKE) --no-print-directory eco-source
+	{ $(SIGNOFF) run signoff/dpd_wro.toml --only design,bench --out $(BUILD)/signoff-ci-eco -j 3 \
+	  > $(BUILD)/signoff-ci-eco.log 2>&1; echo $$? > $(BUILD)/signoff-ci-eco.status; } & \
+	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS); \
+	status=$$?; wait; cat $(BUILD)/signoff-ci-eco.log; \
+	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/signoff-ci-eco.status)" = 0 ]
+	$(MAKE) --no-print-directory unit eco-unit BENCH_JOBS=$(THREADS)
 	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults check-cells check-spares
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
 
@@ -323,15 +331,30 @@ compare-views-fault:
 # every miss. The target fails if any of them does.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
+# Release 2.1 is release 2.0's layout with the WRO change in metal. Release
+# 2.0 is built first and checked against its routed DEF, the change goes on
+# it, and the change is signed off.
 signoff:
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-gds
 	status=0; \
-	for step in handoff checks check-floorplan-routed signoff-only; do \
+	for step in handoff eco-handoff eco-compare-views eco-bench eco-unit eco-checks eco-check-floorplan-routed \
+	  eco-equiv eco-layers eco-paths signoff-eco; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
+# Release 2.0 alone, with its own configuration
+signoff-2.0:
+	$(MAKE) --no-print-directory gds
+	status=0; \
+	for step in handoff checks check-floorplan-routed signoff-only; do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff-2.0: make $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+# signoff-eco does the same for the change's configuration.
 signoff-only:
 	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS)
 
