@@ -3,7 +3,36 @@ Luganville-DPD integration notes
 
 ``dpd`` is a flat ASAP7 hard macro of 176.688 x 127.440 um with one clock, ``clk``, at 813.8 ps (1228.8 MHz). The chip carries one copy for each transmit chain. These notes give what the chip team needs to place, route and time it. What the ports carry is in the Luganville-DPD interface specification, and the floorplan and clocking in the Luganville-DPD specification (Floorplan, Clocking).
 
-The figures below come from the routed layout of release 2.0, built by ``make release`` (run record Release 2.0). Release 2.0 has release 1.2's function, pins, outline, macro places and grid, laid out afresh: the list of barred cells is in force, 54 clusters of spare cells are built in for metal-only changes, and the scan chains are balanced again with the spare flops in them.
+The figures below come from the routed layout of release 2.0, built by ``make release`` (run record Release 2.0), unless they name release 2.1. Release 2.0 has release 1.2's function, pins, outline, macro places and grid, laid out afresh: the list of barred cells is in force, 54 clusters of spare cells are built in for metal-only changes, and the scan chains are balanced again with the spare flops in them. Release 2.1 is release 2.0 with one metal-only change, made through 29 of those spares.
+
+What changes for the chip from release 2.0 to 2.1
+--------------------------------------------------
+
+Release 2.1 changes only metal: every cell of release 2.0, fill included, keeps its master, place and orientation, and the masks M1 to M4 and V1 to V3 are the only ones that differ (runs record Release 2.1). The driver software sees two register changes (Luganville-DPD interface specification, Registers): ID reads 0x0001_4450, whose high word 0x0001 is the metal revision and reads 0 in earlier releases, and STICKY bit 7 (``WRO``) records a WRITE to ID, PARAMS or STATE. Software that checks the ID should compare bits 15:0 with 0x4450 and read the revision from bits 31:16.
+
+===================================== ================================================================================
+view or property                      change
+===================================== ================================================================================
+pins, outline, supply pins, grid      none (``make compare-views`` against release 2.0's views and routed DEF: every
+                                      pin, the pin order, the SRAMs' places and all 58,531 wires and vias of the grid
+                                      equal)
+``dpd.lef``                           the same lines; the two supply pins, ``VDD`` and ``VSS``, are written in the other
+                                      order
+``dpd_ss.lib``, ``dpd_ff.lib``        the same pins and arcs; no value moved by more than 2.62 ps at SS (the setup of
+                                      ``scan_en``) or 0.57 ps at FF (the hold of ``smp_i[12]``), and ``main_i[0]``'s
+                                      clock to output stays 303.2 ps at SS and 175.0 ps at FF
+``dpd_func.sdc``, ``dpd_shift.sdc``   the same budgets; 370 commands name another register as their reference pin
+``dpd.v``, SPEF, ``dpd.gds``          the same 59,999 cells; 29 spare cells are in use and 63 nets are routed again,
+                                      so the netlist has 25 new nets and the parasitics 0.19 pF more wire
+                                      capacitance (48.43 pF)
+scan chains                           unchanged: the same 16 chains of 668 or 669 flops in the same order, so release
+                                      2.0's scan patterns still serve, save for the bits that the four reused flops
+                                      capture
+spare cells                           ``spare_cells.tsv`` gives each used spare's nets, and ``spare_left.tsv`` what is
+                                      left in each cluster
+===================================== ================================================================================
+
+The four spare flops that the change uses stay where they were in their chains, so shifting is unchanged. In capture, their D now comes from the new logic instead of a tie, so the expected capture values of those four bits differ from release 2.0's patterns. Patterns generated again from release 2.1's netlist take that in.
 
 What changes for the chip from release 1.2 to 2.0
 --------------------------------------------------
@@ -118,9 +147,9 @@ The SDC files are the block's constraints for flat timing of the chip, with ``dp
 Spare cells
 -----------
 
-The block carries 864 spare cells in 54 clusters on a grid over the core (Luganville-DPD specification, Spare cells): in each, two SDFHx1 scan flops, three INVx1, an INVx2, a BUFx2, a BUFx4, a NAND2x1, a NOR2x1, two AOI22x1, an OAI22x1, an XOR2x1, an AO22x1 and a TIEHIx1, with three TIELOx1 that tie every spare input low. Every spare gate's output is open. A spare flop has its D tied low, is clocked from the tree under a root gate (or the ungated clock) of the registers around it, and stands in a scan chain, so the chain lengths and the scan patterns already count it.
+The block carries 864 spare cells in 54 clusters on a grid over the core (Luganville-DPD specification, Spare cells): in each, two SDFHx1 scan flops, three INVx1, an INVx2, a BUFx2, a BUFx4, a NAND2x1, a NOR2x1, two AOI22x1, an OAI22x1, an XOR2x1, an AO22x1 and a TIEHIx1, with three TIELOx1 that tie every spare input low. Every unused spare gate's output is open. An unused spare flop has its D tied low, is clocked from the tree under a root gate (or the ungated clock) of the registers around it, and stands in a scan chain, so the chain lengths and the scan patterns already count it. Release 2.1 uses 25 gates and four flops of clusters 21, 26, 27, 28 and 29, in the middle of the die west of the term tables, and leaves 835.
 
-``spare_cells.tsv`` lists each spare with its cell, place in um, cluster, clock net and, for a flop, its chain and position. A metal-only change after tape-out takes spares from this report: a new register takes a spare flop whose clock net lies under the right gate, and keeps its place in its chain; each gate takes the nearest spare of its cell, whose inputs are cut from the tie net. Only metal changes, so the base layers of the GDS, the pins, the LEF and the chain lengths stay as they are. The steps are in Changes after tape-out.
+``spare_cells.tsv`` lists each spare with its cell, place in um, cluster, clock net and, for a flop, its chain and position, and for a spare in use the net on each pin and a flop's loads besides its scan link. ``spare_left.tsv`` counts the unused spares of each cluster by kind. A metal-only change after tape-out takes spares from this report: a new register takes a spare flop whose clock net lies under the right gate, and keeps its place in its chain; each gate takes the nearest spare of its cell, whose inputs are cut from the tie net. Only metal changes, so the base layers of the GDS, the pins, the LEF and the chain lengths stay as they are. The steps are in Changes after tape-out.
 
 Estimates
 ---------
