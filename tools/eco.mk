@@ -19,10 +19,11 @@ ECO_PATCHED = rtl model tb sim tests design.json
   eco-compare-views signoff-eco
 
 # Patched copy of the release 2.0 sources
-# design.json of the copy names its files from the project's root, as the
-# sign-off command reads them.
+# design.json of the copy names its files by relative paths from the project's
+# root, as the sign-off command reads them. An absolute path would lead the
+# command's copy of the project for a fault back to this build's sources.
 $(ECO_DIR)/source.key: FORCE
-	$(call content_key,$(ECO_PATCH) $(shell find $(ECO_PATCHED) -type f | sort),true)
+	$(call content_key,tools/eco.mk $(ECO_PATCH) $(shell find $(ECO_PATCHED) -type f | sort),true)
 
 $(ECO_DIR)/source.done: $(ECO_DIR)/source.key
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
@@ -33,7 +34,7 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.key
 	  d["bench"]["files"] = [root + "/" + f for f in d["bench"]["files"]]; \
 	  d["model"] = root + "/" + d["model"]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO_SOURCES)/design.json $(abspath $(ECO_SOURCES)) $(ECO_DIR)/design.json
+	  $(ECO_SOURCES)/design.json $(ECO_SOURCES) $(ECO_DIR)/design.json
 	touch $@
 
 eco-source: $(ECO_DIR)/source.done
