@@ -196,18 +196,19 @@ check-floorplan-faults: place
 # Continuous integration
 SIGNOFF ?= signoff
 
-# The patched copy of the WRO change gets its design and bench checks beside
-# those of release 2.0, on three jobs of its own, and its unit testbenches
-# after them.
+# The two sign-off runs go in the background while the unit testbenches and
+# the flow through placement run, on 6 + 3 + THREADS jobs in all; the early
+# sign-off needs the placed layout, so it comes last.
 ci:
 	$(MAKE) --no-print-directory eco-source
 	{ $(SIGNOFF) run signoff/dpd_wro.toml --only design,bench --out $(BUILD)/signoff-ci-eco -j 3 \
 	  > $(BUILD)/signoff-ci-eco.log 2>&1; echo $$? > $(BUILD)/signoff-ci-eco.status; } & \
-	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(THREADS); \
-	status=$$?; wait; cat $(BUILD)/signoff-ci-eco.log; \
-	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/signoff-ci-eco.status)" = 0 ]
-	$(MAKE) --no-print-directory unit eco-unit BENCH_JOBS=$(THREADS)
-	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults check-cells check-spares
+	{ $(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j 6 \
+	  > $(BUILD)/signoff-ci.log 2>&1; echo $$? > $(BUILD)/signoff-ci.status; } & \
+	$(MAKE) --no-print-directory unit eco-unit BENCH_JOBS=$(THREADS) && \
+	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults check-cells check-spares; \
+	status=$$?; wait; cat $(BUILD)/signoff-ci.log $(BUILD)/signoff-ci-eco.log; \
+	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/signoff-ci.status)" = 0 ] && [ "$$(cat $(BUILD)/signoff-ci-eco.status)" = 0 ]
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
 
 # Clock tree, with timing repair at both corners
