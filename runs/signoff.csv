@@ -20,3 +20,24 @@ dpd,setup_slack_ns,0.023938
 dpd,synth_cells,55847
 dpd,timed_endpoints,44138
 dpd,wire_length_um,296689
+dpd_wro,bench_adapt_cycles_per_pair,995.6
+dpd_wro,bench_fwd_latency_cycles,16
+dpd_wro,bench_idle_end_ns,4418.4
+dpd_wro,bench_idle_start_ns,1162.4
+dpd_wro,bench_load_end_ns,42976.8
+dpd_wro,bench_load_start_ns,2602.4
+dpd_wro,bench_samples_in_per_cycle,1
+dpd_wro,bench_samples_out_per_cycle,2
+dpd_wro,cell_area_um2,9519.31
+dpd_wro,core_area_um2,21221.9
+dpd_wro,die_area_um2,22517.1
+dpd_wro,excepted_endpoints,4
+dpd_wro,exceptions,6
+dpd_wro,hold_slack_ns,0.008812
+dpd_wro,max_delays_ns,5.8138
+dpd_wro,period_ns,0.8138
+dpd_wro,power_mw,75.4144
+dpd_wro,setup_slack_ns,0.023938
+dpd_wro,synth_cells,56559
+dpd_wro,timed_endpoints,44146
+dpd_wro,wire_length_um,297451
