@@ -1,6 +1,7 @@
-# A small change on spares that check_spares.tcl must pass: spare_28_nand2_0
+# A small change on spares that check_spares.tcl must pass: spare_40_nand2_0
 # takes the QN of the two registers nearest to it, and its output drives the
-# D of spare_28_flop_0 in place of the tie.
+# D of spare_40_flop_0 in place of the tie. Cluster 40 is unused in release
+# 2.0 and in release 2.1's change, so the case serves both layouts.
 # usage: DEF=... USED_DEF=... FLOW_HOME=... openroad -exit tests/cases/spare_used.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -34,16 +35,16 @@ proc nearest_outputs {inst count} {
   lmap entry [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $entry 1}
 }
 
-set gate [spare spare_28_nand2_0]
-set flop [spare spare_28_flop_0]
+set gate [spare spare_40_nand2_0]
+set flop [spare spare_40_flop_0]
 lassign [nearest_outputs $gate 2] first second
 foreach pin {A B} net [list $first $second] {
   [$gate findITerm $pin] disconnect
   [$gate findITerm $pin] connect $net
-  puts "spare_28_nand2_0/$pin on [$net getName]"
+  puts "spare_40_nand2_0/$pin on [$net getName]"
 }
 
-set net [odb::dbNet_create $block eco_spare_28_d]
+set net [odb::dbNet_create $block eco_spare_40_d]
 [$gate findITerm Y] connect $net
 [$flop findITerm D] disconnect
 [$flop findITerm D] connect $net
