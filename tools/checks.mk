@@ -320,4 +320,5 @@ check-spares-fault:
 	  $(OPENROAD) -threads 2 -exit tests/cases/spare_used.tcl > $(SPARES_DIR)/used_def.log 2>&1 \
 	  || { tail -5 $(SPARES_DIR)/used_def.log; exit 1; }
 	$(call spares_run,$(SPARES_DIR)/used.def,$(SPARES_DIR)/used.log)
-	grep -q "^spares used 2 of" $(SPARES_DIR)/used.log
+	grep -q "^spares used spare_40_flop_0 " $(SPARES_DIR)/used.log
+	grep -q "^spares used spare_40_nand2_0 " $(SPARES_DIR)/used.log
