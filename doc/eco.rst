@@ -80,6 +80,8 @@ release      commit   what ``make release`` builds there
 1.2          cdb5679  release 1.1 rebuilt from synthesis, then the clipping-flag ECO on it
 2.0          f41cb86  release 1.2's function laid out afresh with spare cells and the list
                       of barred cells
+2.1          4571d44  release 2.0 rebuilt from synthesis, then the metal-only WRO change
+                      on its spares
 ============ ======== ===================================================================
 
 For example, ``git clone`` the repository, ``git checkout cdb5679``, link ``build`` to an empty folder and run ``make release``. It takes about 90 minutes at six threads. ``runs/release-1.1.sha256`` holds the checksum of release 1.1's routed DEF, which the release 1.2 build compares before it applies the ECO. ``runs/release-2.0.sha256`` does the same for release 2.0's, which ``make release`` of release 2.1 rebuilds from synthesis before it applies the change.

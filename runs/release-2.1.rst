@@ -6,7 +6,7 @@ Release 2.1 is release 2.0 with the WRO sticky bit and the metal revision in ID,
 First record run
 ----------------
 
-``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` in a clean clone of 5f77c8a with an empty build folder passed every step before sign-off, and sign-off passed 29 checks and failed one:
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` in a clean clone of 5f77c8a with an empty build folder, from 09:33 to 11:20 UTC, passed every step before sign-off, and sign-off passed 29 checks and failed one:
 
 .. code-block:: text
 
@@ -15,7 +15,7 @@ First record run
            fail wro_counts_sticky: no item of bench went from pass to fail
    SIGNOFF FAIL dpd_wro (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record
 
-The fault's build patched the copy of the change's RTL in the sign-off command's own copy of the project, and the bench still passed. The patched copy's ``design.json`` named its files by absolute paths into the build folder, so the command's copy ran the bench on the build's unpatched sources. The framing fault passed only because its patch changes the sources, which makes ``make eco-source`` write the copy again with the copy's own paths. The file now names its files by relative paths from the project's root (commit bf8f4e1). On the same build, ``signoff run --only faults`` then passed all three, and the decode fault failed seven of the twelve bench runs, for example:
+The fault's build patched the copy of the change's RTL in the sign-off command's own copy of the project, and the bench still passed. The patched copy's ``design.json`` named its files by absolute paths into the build folder, so the command's copy ran the bench on the build's unpatched sources. The framing fault passed only because its patch changes the sources, which makes ``make eco-source`` write the copy again with the copy's own paths. The file now names its files by relative paths from the project's root (commit bf8f4e1). On the same build, ``signoff run --only faults`` then passed all three, and the decode fault failed nine of the twelve bench runs, for example:
 
 .. code-block:: text
 
@@ -187,7 +187,22 @@ The picture ``runs/wro_change.png`` was made by ``make eco-image`` in the workin
 Release run
 -----------
 
-``make release`` of commit 4571d44, the record run's commit with the new rows of ``runs/signoff.csv``, started at 13:07 UTC in a clean clone with an empty build folder. It had not ended when this record was written.
+``make release`` ran in a clean clone of 4571d44, the record run's commit with the new rows of ``runs/signoff.csv``, with an empty build folder, from 13:07 to 14:51 UTC (104 minutes). It ended:
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 259 s
+   PASS  rtl          7 of 7 items passed, 3390 s
+   PASS  drc          3 of 3 items passed, 3960 s
+   PASS  gatesim      24 of 24 items passed, 4016 s
+   PASS  mutants      2 of 2 items passed, 4345 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 321 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dpd_wro: 31 passed; not applicable: antenna, rebuilt, levels
+   release run of commit 4571d44, ended 2026-12-21 14:51 UTC
+
+Release 2.0's routed DEF came out with the committed checksum (d85acb93...), and the change's with the record run's (6ffa1843...). The change's hand-off LEF, netlist, Liberty models, SPEF, SDC files and spare-cell reports are byte-identical to the record run's. The two GDS files have the same size (74,359,656 bytes) and differ in 1,206 bytes, and KLayout's layout comparison finds their cells and shapes identical. The own checks, the mask comparison, the equivalence proof, the views comparison and the patched copy's testbenches printed the same lines as in the record run. Release 2.1 is commit 4571d44.
 
 What was not run
 ----------------
