@@ -11,3 +11,4 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/t3.mk

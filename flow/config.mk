@@ -4,12 +4,16 @@ FLOW_SETTINGS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_SETTINGS)/..)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 
+# The macro, dpd or its derivative dpd_t3 at three terms per branch
+TOP ?= dpd
+TERMS ?= 2
+
 export PLATFORM = asap7
-export DESIGN_NAME = dpd
-export DESIGN_NICKNAME = dpd
+export DESIGN_NAME = $(TOP)
+export DESIGN_NICKNAME = $(TOP)
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/dpd.v
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(TOP).v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FLOW_SDC = $(SDC_FILE)
 export SCAN_FREE = 1
@@ -32,11 +36,17 @@ include $(FLOW_SETTINGS)/cell_list.mk
 override export DONT_USE_CELLS = $(FRACTIONAL_CELLS) $(SEQUENTIAL_CELLS) $(SLVT_CELLS)
 
 # Floorplan
-# Outline, fixed at RTL freeze
-# It was derived from the first synthesized area at 53% and 1.4 : 1.
-# outline.tcl prints the utilization that each synthesis gives it.
+# Outline of each macro, derived by outline.tcl from its first synthesized
+# area at 53% and 1.4 : 1, and fixed before its first placement. outline.tcl
+# prints the utilization that each later synthesis gives it.
+ifeq ($(TOP),dpd)
 export DIE_AREA = 0 0 176.688 127.440
 export CORE_AREA = 2.160 2.160 174.528 125.280
+endif
+ifeq ($(TOP),dpd_t3)
+export DIE_AREA = 0 0 191.808 138.240
+export CORE_AREA = 2.160 2.160 189.648 136.080
+endif
 export FOOTPRINT_TCL = $(FLOW_SETTINGS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_SETTINGS)/taps.tcl

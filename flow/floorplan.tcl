@@ -89,17 +89,19 @@ set capture_right [expr {$capture_x + [[$capture getMaster] getWidth] / double($
 
 # Term tables
 # One column at the middle of the die, east of the capture SRAM and clear of
-# its halo, main pair above peak pair. Each table is mirrored so that its pins
-# face east to its multiplier, while the index broadcast comes from the west.
+# its halo, the main branch's tables above the peak branch's. Each table is
+# mirrored so that its pins face east to its multiplier, while the index
+# broadcast comes from the west.
 set tables [macros_of $block fakeram7_64x28]
+set terms [expr {[llength $tables] / 2}]
 set table_height [expr {[[[lindex $tables 0] getMaster] getHeight] / double($micron)}]
 set pair_gap 8.64
 set table_gap 4.32
-set stack [expr {4 * $table_height + 2 * $table_gap + $pair_gap}]
+set stack [expr {2 * $terms * $table_height + 2 * ($terms - 1) * $table_gap + $pair_gap}]
 set column [expr {$capture_right + 2 * $halo}]
 set y [snap [expr {($bottom + $top + $stack) / 2 - $table_height}] 2.16]
 foreach branch {0 1} {
-  foreach term {0 1} {
+  for {set term 0} {$term < $terms} {incr term} {
     set table [table_of $tables $branch $term]
     place_fixed $table $column $y MY
     set y [snap [expr {$y - $table_height - $table_gap}] 2.16]

@@ -1,7 +1,7 @@
 # Abstract LEF of the routed design
 
 read_db $::env(DB)
-set lef $::env(HANDOFF_DIR)/dpd.lef
+set lef $::env(HANDOFF_DIR)/[[ord::get_db_block] getName].lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # M9 holds only the supply stripes, which are the block's power pins. The

@@ -3,13 +3,14 @@
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 set out $::env(HANDOFF_DIR)
-set view dpd_[string tolower $corner]
 
 # Libraries of this corner only
 # With a second corner loaded, the model of the fast corner gets the slow
 # clock-to-output, which would hide hold misses at the chip's top.
 source [file join [file dirname [info script]] corner_libraries.tcl]
 read_db $::env(DB)
+set top [[ord::get_db_block] getName]
+set view ${top}_[string tolower $corner]
 
 # Extraction
 # ASAP7 has one set of extraction rules, so both corners get the same
@@ -44,7 +45,7 @@ read_spef $out/$view.spef
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
 
-write_timing_model -library_name $view -cell_name dpd $out/$view.lib
+write_timing_model -library_name $view -cell_name $top $out/$view.lib
 
 # Clock arrival at the flops
 # The model's clock tree figures carry no derate, so the earliest, latest and

@@ -1,8 +1,9 @@
-# Utilization that synthesis gives the outline fixed at RTL freeze
-# usage: tclsh flow/outline.tcl CELL_TABLE LEF...
+# Outline of a macro from its synthesized area, and the utilization that
+# synthesis gives the outline fixed for it
+# usage: tclsh flow/outline.tcl TOP CELL_TABLE LEF...
 
-lassign $argv table_file
-set lef_files [lrange $argv 1 end]
+lassign $argv top table_file
+set lef_files [lrange $argv 2 end]
 
 # Cell sizes from the LEF views
 set sizes [dict create]
@@ -49,21 +50,43 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Core of the outline fixed at RTL freeze, as the flow settings give it
+puts "# cells $cells, of them flops $flops"
+puts [format "# cell area %.1f um2 with scan flops, macro area %.1f um2" $cell_area $macro_area]
+
+# Outline at 53% and 1.4 : 1
+# The core's height is a whole number of 2.16 um steps (eight rows, and the
+# macros' grid), its width a whole number of 0.216 um steps, and the core
+# sits 2.16 um inside the die.
+set utilization 0.53
+set aspect 1.4
+set margin 2.16
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {round(sqrt($core_area / $aspect) / 2.16) * 2.16}]
+set width [expr {round($aspect * $height / 0.216) * 0.216}]
+puts [format "# outline at 53%% and 1.4 : 1: core %.3f x %.3f um" $width $height]
+puts [format "export DIE_AREA = 0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
+puts [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
+
+# Core of the outline fixed for this macro, as the flow settings give it
 set settings [open [file join [file dirname [info script]] config.mk]]
 set core ""
+set macro ""
 while {[gets $settings line] >= 0} {
-  regexp {^export CORE_AREA = (.*)$} $line -> core
+  if {[regexp {^ifeq \(\$\(TOP\),(\w+)\)$} $line -> name]} {
+    set macro $name
+  } elseif {$line eq "endif"} {
+    set macro ""
+  } elseif {$macro eq $top} {
+    regexp {^export CORE_AREA = (.*)$} $line -> core
+  }
 }
 close $settings
 if {[llength $core] != 4} {
-  error "no CORE_AREA in the flow settings"
+  puts "# no outline is fixed for $top in the flow settings yet"
+  exit 0
 }
-lassign $core left bottom right top
+lassign $core left bottom right top_edge
 set width [expr {$right - $left}]
-set height [expr {$top - $bottom}]
+set height [expr {$top_edge - $bottom}]
 set utilization_reached [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
-
-puts "# cells $cells, of them flops $flops"
-puts [format "# cell area %.1f um2 with scan flops, macro area %.1f um2" $cell_area $macro_area]
-puts [format "# core %.3f x %.3f um, utilization %.2f%%" $width $height $utilization_reached]
+puts [format "# fixed core %.3f x %.3f um, utilization %.2f%%" $width $height $utilization_reached]

@@ -176,7 +176,9 @@ foreach inst [$block getInsts] {
     fakeram7_64x28 { lappend tables $inst }
   }
 }
-check {[llength $adapter] == 1 && [llength $capture] == 1 && [llength $tables] == 4} "one adapter SRAM, one capture SRAM and four tables"
+set terms $::env(TERMS)
+check {[llength $adapter] == 1 && [llength $capture] == 1 && [llength $tables] == 2 * $terms} \
+  "one adapter SRAM, one capture SRAM and [expr {2 * $terms}] tables"
 set macros [concat $adapter $capture $tables]
 foreach inst $macros {
   set name [plain [$inst getName]]

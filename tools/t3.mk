@@ -1,0 +1,63 @@
+# Derivative dpd_t3 at three terms per branch: its sources, a copy of release
+# 2.1's, and the flow, checks and sign-off of its own layout
+
+T3_DIR = $(BUILD)/t3
+T3_SOURCES = $(T3_DIR)/src
+T3_PATCH = derivative/dpd_t3.patch
+paren := (
+T3_RTL = $(T3_SOURCES)/rtl/dpd_pkg.sv $(filter-out $(T3_SOURCES)/rtl/dpd_pkg.sv,$(sort $(wildcard $(T3_SOURCES)/rtl/*.sv)))
+
+.PHONY: t3-source t3-bench t3-unit
+
+# Copy of the release 2.0 sources with release 2.1's patch, the sizing
+# parameter, the top module's name, the metal revision of the derivative's own
+# layout (none yet) and then the derivative's patch. Each edit must match
+# exactly as often as written, or the copy stops.
+define t3_edit
+	@count=$$(grep -c -- '$(2)' $(T3_SOURCES)/$(1) || true); \
+	  [ "$$count" = "$(4)" ] || { echo "t3-source: $(1) has '$(2)' $$count times, not $(4)"; exit 1; }
+	sed -i -e 's/$(2)/$(3)/g' $(T3_SOURCES)/$(1)
+endef
+
+$(T3_DIR)/source.key: FORCE
+	$(call content_key,tools/t3.mk $(ECO_PATCH) $(T3_PATCH) \
+	  $(shell find $(ECO_PATCHED) -type f | sort),true)
+
+$(T3_DIR)/source.done: $(T3_DIR)/source.key
+	rm -rf $(T3_SOURCES) && mkdir -p $(T3_SOURCES)
+	cp -r $(ECO_PATCHED) $(T3_SOURCES)/
+	patch -d $(T3_SOURCES) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	$(call t3_edit,rtl/dpd_pkg.sv,localparam int TERMS = 2;,localparam int TERMS = 3;,1)
+	$(call t3_edit,model/dpd_model_pkg.sv,localparam int TERMS = 2;,localparam int TERMS = 3;,1)
+	$(call t3_edit,rtl/dpd_pkg.sv,\(ID_REVISION = 16.h\)0001,\10000,1)
+	$(call t3_edit,model/dpd_model_pkg.sv,\(ID_REVISION = 16.h\)0001,\10000,1)
+	$(call t3_edit,tb/dpd_tests_pkg.sv,0001_4450,0000_4450,1)
+	$(call t3_edit,tb/dpd_tests_pkg.sv,expected 00014450,expected 00004450,1)
+	$(call t3_edit,tests/unit/registers_tb.sv,0001_4450,0000_4450,1)
+	$(call t3_edit,tests/unit/registers_tb.sv,expected 00014450,expected 00004450,1)
+	$(call t3_edit,tests/model_check_tb.sv,0001_4450,0000_4450,2)
+	$(call t3_edit,tests/model_check_tb.sv,ID with metal revision 1,ID with metal revision 0,1)
+	$(call t3_edit,rtl/dpd.sv,^module dpd$$,module dpd_t3,1)
+	$(call t3_edit,tb/dpd_tb.sv,^  dpd dut $(paren)$$,  dpd_t3 dut $(paren),1)
+	mv $(T3_SOURCES)/rtl/dpd.sv $(T3_SOURCES)/rtl/dpd_t3.sv
+	sed -i -e 's|"top": "dpd"|"top": "dpd_t3"|' -e 's|"rtl/dpd.sv"|"rtl/dpd_t3.sv"|' $(T3_SOURCES)/design.json
+	grep -q '"top": "dpd_t3"' $(T3_SOURCES)/design.json && grep -q '"rtl/dpd_t3.sv"' $(T3_SOURCES)/design.json
+	patch -d $(T3_SOURCES) -p1 --no-backup-if-mismatch < $(T3_PATCH)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); root = sys.argv[2]; \
+	  d["files"] = [root + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [root + "/" + f for f in d["bench"]["files"]]; \
+	  d["model"] = root + "/" + d["model"]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  $(T3_SOURCES)/design.json $(T3_SOURCES) $(T3_DIR)/design.json
+	touch $@
+
+t3-source: $(T3_DIR)/source.done
+
+# Testbench and unit testbenches of the copy
+t3-bench: t3-source
+	$(MAKE) --no-print-directory -C $(T3_SOURCES) -f tb/bench.mk bench BUILD=$(abspath $(T3_DIR))/bench \
+	  BENCH_JOBS=$(THREADS)
+
+t3-unit: t3-source
+	$(MAKE) --no-print-directory -C $(T3_SOURCES) -f tb/bench.mk unit BUILD=$(abspath $(T3_DIR))/bench \
+	  BENCH_JOBS=$(THREADS)
