@@ -6,6 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(BUILD)/flow
 THREADS ?= 6
 
+# The macro: dpd, or its derivative dpd_t3 at three terms per branch
+TOP ?= dpd
+TERMS ?= 2
+
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
@@ -18,11 +22,11 @@ RTL_FILES ?= rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.
 SYNTH_OUT := $(FLOW_BUILD)/synth
 comma := ,
 ORFS_WORK := $(FLOW_BUILD)/orfs
-RESULTS := $(ORFS_WORK)/results/asap7/dpd/base
+RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
-  NUM_CORES=$(THREADS)
+  NUM_CORES=$(THREADS) TOP=$(TOP) TERMS=$(TERMS)
 
 .PHONY: synth floorplan place cts route gds layout-image spare-image handoff compare-views compare-views-fault signoff signoff-2.0 signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
 
@@ -40,7 +44,7 @@ include flow/cell_list.mk
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/cell_list.mk /opt/signoff/sdc.tcl
 
 $(FLOW_BUILD)/synth.key: FORCE
-	$(call content_key,$(SYNTH_INPUTS),$(GATESYN) --version; echo $(RTL_FILES))
+	$(call content_key,$(SYNTH_INPUTS),$(GATESYN) --version; echo $(TOP) $(RTL_FILES))
 
 # The RTL is copied first, so that the equivalence check later reads exactly
 # the text that was synthesized.
@@ -49,7 +53,7 @@ SYNTH_RTL = $(addprefix $(SYNTH_OUT)/rtl/,$(notdir $(RTL_FILES)))
 $(FLOW_BUILD)/synth.done: $(FLOW_BUILD)/synth.key
 	rm -rf $(SYNTH_OUT) && mkdir -p $(SYNTH_OUT)/rtl
 	cp $(RTL_FILES) $(SYNTH_OUT)/rtl/
-	SYNTH_DIR=$(SYNTH_OUT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_FILES="$(SYNTH_RTL)" \
+	TOP=$(TOP) SYNTH_DIR=$(SYNTH_OUT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_FILES="$(SYNTH_RTL)" \
 	  DONT_USE_CELLS="$(FRACTIONAL_CELLS) $(SEQUENTIAL_CELLS)" \
 	  $(GATESYN) tools/synth.tcl > $(SYNTH_OUT)/synth.log 2>&1 || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_OUT)/synth.log
@@ -58,7 +62,7 @@ $(FLOW_BUILD)/synth.done: $(FLOW_BUILD)/synth.key
 synth: $(FLOW_BUILD)/synth.done
 
 # Floorplan: outline, pins, macros, scan flops, taps and power grid
-FLOORPLAN_INPUTS = $(SYNTH_OUT)/dpd.v $(SYNTH_OUT)/area.tsv flow/config.mk flow/cell_list.mk flow/outline.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_OUT)/$(TOP).v $(SYNTH_OUT)/area.tsv flow/config.mk flow/cell_list.mk flow/outline.tcl \
   flow/floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/grid.tcl flow/floorplan_done.tcl \
   constraints/func.sdc
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -69,10 +73,12 @@ $(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/synth.done FORCE
 	$(call content_key,$(FLOORPLAN_INPUTS),$(LAYPNR) --version; echo $(FLOW_HOME))
 
 $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.key
-	tclsh flow/outline.tcl $(SYNTH_OUT)/area.tsv $(LEF_FILES) > $(FLOW_BUILD)/outline.mk
-	head -3 $(FLOW_BUILD)/outline.mk
+	tclsh flow/outline.tcl $(TOP) $(SYNTH_OUT)/area.tsv $(LEF_FILES) > $(FLOW_BUILD)/outline.mk
+	cat $(FLOW_BUILD)/outline.mk
+	@grep -q "^# fixed core" $(FLOW_BUILD)/outline.mk \
+	  || { echo "floorplan: no outline is fixed for $(TOP) in flow/config.mk"; exit 1; }
 	rm -rf $(ORFS_WORK) && mkdir -p $(RESULTS)
-	cp $(SYNTH_OUT)/dpd.v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_OUT)/$(TOP).v $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	touch $@
@@ -133,8 +139,8 @@ define equiv_job
 	{ echo "input_paths:"; \
 	  echo "  - $(1)"; \
 	  echo "  - $(2)"; \
-	  echo "verilog_design1_top: 'dpd'"; \
-	  echo "verilog_design2_top: 'dpd'"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$$(echo $(STD_LIBS) $(MACRO_LIBS) | sed "s/ /, /g")]"; \
 	  echo "clock: ['clk']"; \
 	  echo "clock_gates: as_enables"; \
@@ -150,11 +156,11 @@ equiv: place
 
 equiv-only:
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top dpd $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) \
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) \
 	  -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	cp $(SYNTH_OUT)/dpd.v $(EQUIV_DIR)/in/synth.v
+	cp $(SYNTH_OUT)/$(TOP).v $(EQUIV_DIR)/in/synth.v
 	cp -r $(SYNTH_OUT)/hints $(EQUIV_DIR)/in/hints
-	tclsh tools/drop_port.tcl scan_out $(SYNTH_OUT)/dpd.v $(EQUIV_DIR)/in/synth_functional.v
+	tclsh tools/drop_port.tcl scan_out $(SYNTH_OUT)/$(TOP).v $(EQUIV_DIR)/in/synth_functional.v
 	tclsh tools/drop_port.tcl scan_out $(RESULTS)/3_place.v $(EQUIV_DIR)/in/placed_ports.v
 	tclsh tools/drop_spares.tcl $(EQUIV_DIR)/in/placed_ports.v $(EQUIV_DIR)/in/placed_functional.v
 	$(call equiv_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/synth.v'$(comma) 'in/ref.v.boxes'],\
@@ -168,7 +174,7 @@ equiv-only:
 
 # Floorplan and scan targets
 FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
-CHECK_FLOORPLAN = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads $(THREADS) -exit scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = TERMS=$(TERMS) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 check-floorplan: place
 	STAGE=floorplan DEF=$(FLOORPLAN_DEF) $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
@@ -232,7 +238,7 @@ $(FLOW_BUILD)/route.key: $(FLOW_BUILD)/cts.done FORCE
 $(FLOW_BUILD)/route.done: $(FLOW_BUILD)/route.key
 	$(ORFS) do-grt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	grep -h "GRT-9038\|DRT-0199" $(ORFS_WORK)/logs/asap7/dpd/base/5_*.log | tail -2
+	grep -h "GRT-9038\|DRT-0199" $(ORFS_WORK)/logs/asap7/$(TOP)/base/5_*.log | tail -2
 	touch $@
 
 route: $(FLOW_BUILD)/route.done
@@ -245,7 +251,7 @@ $(FLOW_BUILD)/gds.key: $(FLOW_BUILD)/route.done FORCE
 
 $(FLOW_BUILD)/gds.done: $(FLOW_BUILD)/gds.key
 	$(ORFS) do-finish do-gds
-	grep -A3 "^corner" $(ORFS_WORK)/logs/asap7/dpd/base/6_report.log
+	grep -A3 "^corner" $(ORFS_WORK)/logs/asap7/$(TOP)/base/6_report.log
 	touch $@
 
 gds: $(FLOW_BUILD)/gds.done
@@ -281,13 +287,13 @@ handoff:
 	  test -f $$file || { echo "handoff FAIL no $$file, so the layout is not finished (make gds)"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF_DIR)/logs
-	rm -f $(addprefix $(HANDOFF_DIR)/,dpd.gds dpd.lef dpd.v dpd_ss.lib dpd_ff.lib dpd_ss.spef dpd_ff.spef dpd_func.sdc dpd_shift.sdc \
-	  spare_cells.tsv)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/dpd.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/dpd.v
+	rm -f $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc) \
+	  $(HANDOFF_DIR)/spare_cells.tsv
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	for mode in func shift; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DB=$(abspath $(RESULTS))/6_final.odb SPEF=$(abspath $(RESULTS))/6_final.spef \
-	    SDC=constraints/$$mode.sdc OUT=$(abspath $(HANDOFF_DIR))/dpd_$$mode.sdc \
+	    SDC=constraints/$$mode.sdc OUT=$(abspath $(HANDOFF_DIR))/$(TOP)_$$mode.sdc \
 	    $(LAYPNR) -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/logs/sdc_$$mode.log; exit 1; }; \
 	done
@@ -302,7 +308,7 @@ handoff:
 	DEF=$(RESULTS)/6_final.def SPARE_REPORT=$(HANDOFF_DIR)/spare_cells.tsv FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -threads $(THREADS) -exit scripts/spare_report.tcl > $(HANDOFF_DIR)/logs/spares.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/spares.log; exit 1; }
-	HANDOFF_DIR=$(HANDOFF_DIR) INTERFACE=doc/interface.rst FLOW_SPEF=$(RESULTS)/6_final.spef \
+	TOP=$(TOP) TERMS=$(TERMS) HANDOFF_DIR=$(HANDOFF_DIR) INTERFACE=doc/interface.rst FLOW_SPEF=$(RESULTS)/6_final.spef \
 	  tclsh scripts/check_handoff.tcl > $(HANDOFF_DIR)/logs/check.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_DIR)/logs/check.log; exit $$status
 	ls -l $(HANDOFF_DIR)

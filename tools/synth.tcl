@@ -1,6 +1,7 @@
-# Synthesis of dpd at the slow corner (SS, 0.63 V, 100 C)
+# Synthesis of the macro at the slow corner (SS, 0.63 V, 100 C)
 
 set out $::env(SYNTH_DIR)
+set top $::env(TOP)
 set platform $::env(PLATFORM_DIR)
 set libraries $platform/lib/NLDM
 set_thread_count $::env(THREADS)
@@ -35,7 +36,7 @@ set_dont_use [concat $::env(DONT_USE_CELLS) {
 }]
 
 # Design
-read_rtl -top dpd {*}$::env(RTL_FILES)
+read_rtl -top $top {*}$::env(RTL_FILES)
 set_design_rules -same_polarity
 
 # Registers as written
@@ -59,7 +60,7 @@ synthesize -stages $out/stages
 write_hints $out/hints
 
 # Results
-write_netlist $out/dpd.v
+write_netlist $out/$top.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate > $out/estimate.txt

@@ -61,3 +61,11 @@ t3-bench: t3-source
 t3-unit: t3-source
 	$(MAKE) --no-print-directory -C $(T3_SOURCES) -f tb/bench.mk unit BUILD=$(abspath $(T3_DIR))/bench \
 	  BENCH_JOBS=$(THREADS)
+
+# The flow's and the checks' targets on the derivative: make t3-synth,
+# t3-place, t3-gds and so on run synth, place, gds on the copy's RTL, with the
+# derivative's own build folder
+T3_VARIABLES = TOP=dpd_t3 TERMS=3 FLOW_BUILD=$(T3_DIR)/flow RTL_FILES="$(T3_RTL)"
+
+t3-%: t3-source
+	$(MAKE) --no-print-directory $* $(T3_VARIABLES)
