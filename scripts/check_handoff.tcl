@@ -1,6 +1,8 @@
 # Hand-off views against the interface specification and each other
 
 set views $::env(HANDOFF_DIR)
+set top $::env(TOP)
+set terms $::env(TERMS)
 set failures 0
 
 proc verdict {ok text} {
@@ -101,7 +103,7 @@ proc compare_ports {view found} {
 }
 
 # Netlist
-set text [read_text $views/dpd.v]
+set text [read_text $views/$top.v]
 set declarations [string range $text 0 [string first "\n wire " $text]]
 set found [dict create]
 foreach {- direction msb name} [regexp -all -inline -line {^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?(\w+);} $declarations] {
@@ -109,13 +111,13 @@ foreach {- direction msb name} [regexp -all -inline -line {^\s*(input|output)\s+
     dict set found $bit $dir
   }
 }
-compare_ports "netlist dpd.v" $found
+compare_ports "netlist $top.v" $found
 set physical [regexp -all {\n\s*(TAPCELL|FILLER|DECAP)\w*\s} $text]
 set srams [regexp -all {\n\s*fakeram\w*\s} $text]
-verdict [expr {$physical == 0 && $srams == 6}] "netlist dpd.v: $physical tap, fill or decap instances, $srams SRAMs"
+verdict [expr {$physical == 0 && $srams == 2 * $terms + 2}] "netlist $top.v: $physical tap, fill or decap instances, $srams SRAMs"
 
 # Abstract LEF
-set text [read_text $views/dpd.lef]
+set text [read_text $views/$top.lef]
 regexp {SIZE ([\d.]+) BY ([\d.]+) ;} $text -> width height
 set found [dict create]
 set wrong_edge {}
@@ -143,32 +145,32 @@ foreach line [split $text "\n"] {
     set use OBS
   }
 }
-puts "handoff dpd.lef: $width x $height um"
-compare_ports "abstract dpd.lef" $found
-verdict [expr {![llength $wrong_edge]}] "abstract dpd.lef: signal pins on the edges of the specification,\
+puts "handoff $top.lef: $width x $height um"
+compare_ports "abstract $top.lef" $found
+verdict [expr {![llength $wrong_edge]}] "abstract $top.lef: signal pins on the edges of the specification,\
  [llength $wrong_edge] elsewhere {[lrange $wrong_edge 0 4]}"
 set power [regexp -all {\n  PIN (VDD|VSS)\n} $text]
 set stripes [regexp -all {\n\s+RECT[^\n]*} [lindex [regexp -inline {PIN VDD\n.*?END VDD} $text] 0]]
 set layers [lsort -unique [concat {*}[lmap pin [dict keys $supply_layers] { dict keys [dict get $supply_layers $pin] }]]]
-verdict [expr {$power == 2 && $layers eq "M9"}] "abstract dpd.lef: VDD and VSS pins on {$layers}, $stripes VDD stripes"
+verdict [expr {$power == 2 && $layers eq "M9"}] "abstract $top.lef: VDD and VSS pins on {$layers}, $stripes VDD stripes"
 set obstruction [lindex [regexp -inline {\n  OBS\n.*?\n  END\n} $text] 0]
 set blocked [lmap {- layer} [regexp -all -inline {LAYER (M\d) ;} $obstruction] { set layer }]
-verdict [expr {$blocked eq {M1 M2 M3 M4 M5 M6 M7 M8}}] "abstract dpd.lef: obstructions on {$blocked}"
+verdict [expr {$blocked eq {M1 M2 M3 M4 M5 M6 M7 M8}}] "abstract $top.lef: obstructions on {$blocked}"
 
 # Timing models
 foreach corner {ss ff} {
-  set text [read_text $views/dpd_$corner.lib]
-  set cell [group_at $text [string first "cell (\"dpd\")" $text]]
+  set text [read_text $views/${top}_$corner.lib]
+  set cell [group_at $text [string first "cell (\"$top\")" $text]]
   set found [dict create]
   foreach {- pin direction} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : (\w+);} $cell] {
     dict set found $pin $direction
   }
-  compare_ports "timing model dpd_$corner.lib" $found
+  compare_ports "timing model ${top}_$corner.lib" $found
 
   # Clock latency and clock to output of main_i[0]
   # The first table entries are taken, for an ideal edge and the least load.
   set clock [group_at $cell [string first "pin(\"clk\")" $cell]]
-  verdict [regexp {clock : true;} $clock] "timing model dpd_$corner.lib: clk is the clock pin"
+  verdict [regexp {clock : true;} $clock] "timing model ${top}_$corner.lib: clk is the clock pin"
   foreach kind {min max} {
     set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([\d.]+)} $kind]
     regexp $pattern $clock -> latency($corner,$kind)
@@ -180,7 +182,7 @@ foreach corner {ss ff} {
       regexp {cell_rise\(\w+\) \{\s*values\("([\d.]+)} $group -> clock_to_output($corner)
     }
   }
-  puts [format "handoff dpd_%s.lib: clock tree %s to %s ps, minimum period %s ps, main_i\[0\] clock to output %s ps" \
+  puts [format "handoff ${top}_%s.lib: clock tree %s to %s ps, minimum period %s ps, main_i\[0\] clock to output %s ps" \
     $corner $latency($corner,min) $latency($corner,max) $period($corner) $clock_to_output($corner)]
 }
 verdict [expr {$clock_to_output(ff) < $clock_to_output(ss)}] \
@@ -202,9 +204,9 @@ proc spef_nets {path} {
 }
 lassign [spef_nets $::env(FLOW_SPEF)] flow_nets flow_total
 foreach corner {ss ff} {
-  lassign [spef_nets $views/dpd_$corner.spef] nets total
+  lassign [spef_nets $views/${top}_$corner.spef] nets total
   verdict [expr {$nets == $flow_nets && abs($total - $flow_total) <= 1e-6 * $flow_total}] \
-    [format "parasitics dpd_%s.spef: %d nets, %.4f pF, flow %d nets, %.4f pF" $corner $nets $total $flow_nets $flow_total]
+    [format "parasitics ${top}_%s.spef: %d nets, %.4f pF, flow %d nets, %.4f pF" $corner $nets $total $flow_nets $flow_total]
 }
 
 exit [expr {$failures ? 1 : 0}]

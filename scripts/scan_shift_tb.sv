@@ -1,6 +1,11 @@
 // Scan shift through every chain of the netlist
 `timescale 1ns/1ps
 
+// The macro under test, dpd unless the command line names another
+`ifndef DUT
+`define DUT dpd
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -17,7 +22,7 @@ module scan_shift_tb;
   int cycles;
   int failures = 0;
 
-  dpd dut (
+  `DUT dut (
     .clk(clk),
     .rst_n(1'b1),
     .smp_valid(1'b0),

@@ -1,6 +1,11 @@
 // Outputs known after reset, in four states from an unknown start
 `timescale 1ns/1ps
 
+// The macro under test, dpd unless the command line names another
+`ifndef DUT
+`define DUT dpd
+`endif
+
 module xprop_tb;
 
   localparam realtime PERIOD = 0.8138;
@@ -13,7 +18,7 @@ module xprop_tb;
 
   dpd_pins pins (.clk(clk));
 
-  dpd dut (
+  `DUT dut (
     .clk(clk),
     .rst_n(pins.rst_n),
     .smp_valid(pins.smp_valid),
