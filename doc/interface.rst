@@ -1,7 +1,7 @@
 Luganville-DPD interface specification
 ======================================
 
-Every port and register of ``dpd`` behaves as given below, cycle by cycle, fully enough to verify the block from its pins. The arithmetic behind the sample outputs and the adapter is in the Luganville-DPD specification. Cycles are counted on ``clk``; "cycle c" means the clock period whose rising edge at its end samples the inputs.
+Every port and register of ``dpd`` and of its derivative ``dpd_t3`` (three terms per branch) behaves as given below, cycle by cycle, fully enough to verify the block from its pins. The arithmetic behind the sample outputs and the adapter is in the Luganville-DPD specification. Cycles are counted on ``clk``; "cycle c" means the clock period whose rising edge at its end samples the inputs.
 
 Ports
 -----
@@ -131,9 +131,11 @@ Addresses are 16 bits, and the addresses of a WRITE or READ run on from 0xFFFF t
 =================== =========== ====== ========================================================================
 address             name        bits   meaning
 =================== =========== ====== ========================================================================
-0x0000              ID          31:0   read only: 0x4450 in 15:0, the metal revision in 31:16 (0x0001 from
-                                       release 2.1, zero before), so release 2.1 reads 0x0001_4450
-0x0001              PARAMS      15:0   ``FWD_LATENCY`` in 15:8, ``TERMS`` in 7:0, read only
+0x0000              ID          31:0   read only: 0x4450 in 15:0, the metal revision of the macro's own layout
+                                       in 31:16, so ``dpd`` of release 2.1 reads 0x0001_4450 and ``dpd_t3``
+                                       0x0000_4450
+0x0001              PARAMS      15:0   ``FWD_LATENCY`` in 15:8, ``TERMS`` in 7:0, read only: 0x1002 on ``dpd``,
+                                       0x1003 on ``dpd_t3``
 0x0002              STATE       6:0    read only: 0 tables valid, 1 R and z valid, 2 c valid, 3 capture valid,
                                        4 capture armed, 5 adapter busy, 6 TX-enable
 0x0003              STICKY      7:0    write 1 to clear (an event in the same cycle wins): 0 ``DROPPED``,
@@ -158,6 +160,8 @@ address             name        bits   meaning
 =================== =========== ====== ========================================================================
 
 Reset clears every register. Until they are written, the breakpoint gains are zero and so are both branch outputs.
+
+Driver software tells ``dpd`` and ``dpd_t3`` apart by PARAMS bits 7:0 (2 or 3 terms), which also give the number of tables (2 x ``TERMS``) and coefficients (6 x ``TERMS``) that the TABLE and COEF addresses hold. ID's bits 15:0 are the same on both, and bits 31:16 count each macro's own metal revisions, so ID alone cannot tell them apart.
 
 From release 2.1, ``WRO`` (STICKY bit 7) tells the host that it wrote to a read-only register. Every data word of a WRITE whose address is ID, PARAMS or STATE (0x0000 to 0x0002) sets it, and the word itself is still ignored. A word to any other address does not set it, whether the address is listed or not, so a write to an address that is not listed stays silent. A data word on the pins in cycle w sets the bit from cycle w + 2, the same cycle in which a word to a writable register takes effect. It is cleared like the other bits, by a WRITE of 1 to bit 7 of STICKY (a word to 0x0003 never sets it, so a clear there always takes effect) or by reset, and a READ reports it as it stood at the header, like bits 6:0.
 
@@ -186,7 +190,7 @@ CLEAR, ADAPT, SOLVE and FILL share the adapter, which is busy from acceptance to
 
 For example, to restore saved coefficients after reset and go on adapting, the host sends CLEAR, then the WRITE of c, then FILL. Writing c alone allows FILL and TX_ON, but ADAPT and SOLVE stay refused, because R and z in the adapter SRAM come from before the reset.
 
-ADAPT at ``TERMS`` = 2 takes at most 2,000 cycles per captured pair, and at least 2 N cycles per row, since the rotation unit takes one operation a cycle. An ADAPT or SOLVE may run during a burst, since it needs neither the input nor the tables.
+ADAPT at ``TERMS`` = 2 takes at most 2,000 cycles per captured pair (about 1,000), and at ``TERMS`` = 3 about 1,500. It takes at least 2 N cycles per row, since the rotation unit takes one operation a cycle. An ADAPT or SOLVE may run during a burst, since it needs neither the input nor the tables.
 
 Where requests meet
 -------------------

@@ -430,6 +430,64 @@ The rerouted nets also change the timing of existing paths, so the whole block i
 
 Sign-off of the change has a configuration of its own, whose frozen table starts from release 2.0's routed DEF and keeps its ports, base layers, pins, pin order, outline and the layers from V4 up. Its goals are no cell added, removed, moved or resized and at most 80 nets routed again. Sign-off's equivalence check compares the layout with the synthesized netlist of the changed RTL, and its RTL comparison with the changed RTL. The project's own equivalence step pairs registers by name, so it gives each spare flop in use the name of the register that it holds, from a map that the netlist step writes. The scan chains keep their flops, order and lengths.
 
+Derivative at three terms
+-------------------------
+
+Release 3.0 adds a second macro, ``dpd_t3``, for a radio that needs a stronger predistorter. It is release 2.1's function at ``TERMS`` = 3: six 64 x 28 term tables, the capture and adapter SRAMs (eight SRAMs in all), and N = 18 complex coefficients in the adapter. The block ``dpd`` stays exactly as released in 2.1, and both macros have the same ports, pin edges, clock, modes, corners, budgets, layers and supply limits.
+
+Sources
+~~~~~~~
+
+The derivative has no sources of its own in ``rtl/``. Make builds them as a copy (``make t3-source``): release 2.0's RTL, model, testbench and unit testbenches, release 2.1's patch ``eco/wro.patch``, then ``TERMS`` = 3 in the RTL and model packages, the top module renamed ``dpd_t3`` (``rtl/dpd_t3.sv``), the metal revision set to zero, and last the derivative's own patch ``derivative/dpd_t3.patch``. Every edit must match as often as written or the copy stops. The patch holds each change at three terms beyond the sizing parameter, the name and the revision, and each change in it names the failing test or report that called for it (Luganville-DPD design review, Derivative at three terms).
+
+Function at three terms
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything in the sections above holds with ``TERMS`` = 3. The main consequences:
+
+- The leading term t2 (m 1, k 0) reads its table at the current index, as t0 does, and multiplies the previous drive, as t1 does. Both already exist in the pipeline, so the forward latency stays 16 cycles. Every burst starts from zero history for every term, t2 included, because the drive delay line loads zero where the sample-valid bit is clear.
+- The branch sum has three 31-bit products, so it needs 33 bits, and the rounded sum r has 21 bits. r clips exactly when its bits 20 to 15 are not all equal.
+- The index register F3 keeps one copy per table and per split, now eight copies, so no copy drives more than one table's address register.
+- The adapter solves for 18 coefficients. Coefficient j = (b x 3 + t) x 3 + p, and table tb is filled from coefficients 3 tb to 3 tb + 2.
+
+The adapter SRAM map of the section above gives, at N = 18, R in words 0 to 170, z in words 171 to 188 and the 36 coefficient parts in words 189 to 224, 225 of the 256 words. The rotation sequence is unchanged. Each row is rotated into R column by column, and a column costs a phase vectoring, an angle vectoring and one rotation before the next can start, about 83 cycles. A row therefore costs about 83 N cycles, which is 996 at N = 12 (995.6 measured at release 2.1) and about 1,500 at N = 18. The architecture plan meant to interleave two rows at three terms, but at 1,500 cycles a pair the adapter already keeps within the 2,000 cycles that the statement of work sets at plan size, so no interleaving is built. The sustained run measures the rate (``adapt_cycles_per_pair``), and the sign-off limits record it without a bound.
+
+The regressor, R and z keep their 24-bit Q8.16 format. A row at three terms has six more elements, each bounded as before (a drive of magnitude at most 1.0 times v^p with v below 1.0), so every element of a row keeps its range. The diagonal of R grows with the energy of its own column only, not with N. The off-diagonal entries and z are bounded by the same Cauchy-Schwarz argument, so six more columns add no growth to any one entry.
+
+FILL evaluates two Horner steps for each part of each bin, table by table, so its time grows with the number of tables. A FILL must fit into the shortest transmit-off slot in which the host refills the tables, which we take as one OFDM symbol at 30 kHz subcarrier spacing with the normal cyclic prefix: 35.68 us, or 43,840 cycles at 1228.8 MHz. TX_ON is refused while a FILL runs, as at two terms, so the host sends FILL, waits for its completion and then TX_ON.
+
+Identification
+~~~~~~~~~~~~~~
+
+ID's bits 31:16 count the metal revisions of each macro's own layout, so ``dpd`` of release 2.1 reads 0x0001_4450 and ``dpd_t3`` reads 0x0000_4450. PARAMS gives ``TERMS`` in bits 7:0 and ``FWD_LATENCY`` in 15:8, 0x1003 on ``dpd_t3`` and 0x1002 on ``dpd``. Driver software tells the two macros apart by PARAMS, never by ID, because a later metal revision of ``dpd_t3`` could read the same ID as ``dpd`` (Luganville-DPD interface specification, Registers). A WRITE to PARAMS sets ``WRO`` on both.
+
+Outline
+~~~~~~~
+
+The outline of ``dpd_t3`` comes from its own first synthesis, by the same rule as ``dpd``'s: (synthesized cell area with scan flops, plus macro area) / 0.53, at 1.4 : 1, with the core's height a whole number of 2.16 um steps and its width of 0.216 um steps. The committed outline script (``flow/outline.tcl``) computes it, and the flow settings fix it. It was fixed before the first placement and is never changed.
+
+================================================== ===================================
+quantity                                           value
+================================================== ===================================
+synthesized cells                                  66,057, of them 12,175 registers
+standard cells with scan flops                     10,528 um2
+macros (six 64 x 28, one 256 x 64, one 256 x 128)  2,633 um2
+core at 53%                                        (10,528 + 2,633) / 0.53 = 24,832 um2
+core at 1.4 : 1, on the row and track grid         187.488 x 133.920 um, 52.4% used
+die                                                191.808 x 138.240 um, 26,516 um2
+================================================== ===================================
+
+The cell count was estimated at about 70,000 placed cells, 10,000 more than ``dpd``'s 60,000. Synthesis gives 66,057 against ``dpd``'s 55,853, 10,200 more, and the placed count follows once the flow has run.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script is ``dpd``'s, which finds the tables by query and stacks as many as the netlist holds. The six tables form one column at the middle of the die, east of the capture SRAM, with main's three above peak's three, each mirrored so that its pins face east to its multiplier. The adapter and capture SRAMs, the pins and the clock entry are placed as in ``dpd``, scaled to the larger outline.
+
+The known risk grows with the term count. Every sample and its index fan out to six tables and six complex multipliers, and FILL's write data reaches all six tables. A single column keeps these fan-outs short. The column is 62 um tall (six tables of 6 um, 4.32 um between the tables of a branch and 8.64 um between the branches), so the farthest table lies about 31 um from the column's middle, where the index copies arrive from the envelope in the west. Two columns side by side would halve that distance but put the western column's multipliers between the two, in the path of the other column's index and drive. The fixed latency leaves no stage to pipeline the broadcast away, so the index copies must reach every table's address register within one cycle. F3 already keeps one index copy per table, and placement puts each copy near its table.
+
+The power grid, the tables' own grid, the spare-cell grid of 10 x 6 clusters and the 16 scan chains come from the same scripts as ``dpd``'s and scale with the core. Over the larger core a spare cluster stands about every 19 um across and 22 um up, so every register stays within about 20 um of one.
+
 Budgets
 -------
 
