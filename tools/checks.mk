@@ -6,7 +6,7 @@
 
 OWN_DIR = $(BUILD)/own
 POPPY ?= poppy
-REPORTS := $(ORFS_WORK)/reports/asap7/dpd/base
+REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 
 # The routed netlist and layout once they exist, the placed ones until then
 latest_netlist = $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.v)
@@ -41,7 +41,7 @@ $(OWN_DIR)/cells/cells_%.v: $(KIT_MODELS)
 
 # Netlist from X with the kit's cell models
 define poppy_netlist
-	$(POPPY) sim --timescale 1ns/1ps --top $(1) -nospecify --threads 4 --cache $(OWN_DIR)/cache \
+	$(POPPY) sim --timescale 1ns/1ps --top $(1) -nospecify --threads 4 --cache $(OWN_DIR)/cache -D DUT=$(TOP) \
 	  $(2) $(CELL_MODELS) $(SRAM_MODELS) $(3)
 endef
 
@@ -79,7 +79,7 @@ RTL_SOURCES = $(call design_list,d["files"])
 
 define xprop_run
 	@mkdir -p $(XPROP_DIR)
-	$(POPPY) sim --timescale 1ns/1ps --top xprop_tb --threads 1 --cache $(XPROP_DIR)/cache \
+	$(POPPY) sim --timescale 1ns/1ps --top xprop_tb --threads 1 --cache $(XPROP_DIR)/cache -D DUT=$(TOP) \
 	  $(1) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.v tb/dpd_pins.sv scripts/xprop_tb.sv $(XPROP_ARGS) > $(2) 2>&1; echo "exit $$?" >> $(2)
 	@grep "^xprop\|^cycle\|rror" $(2) | head -20
 endef
@@ -199,7 +199,7 @@ power-classes:
 	done
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(POWER_LAYOUT) SCOPE=dpd_tb/dut \
 	  SUSTAINED_SAIF=$(POWER_ACTIVITY)/sustained.saif IDLE_SAIF=$(POWER_ACTIVITY)/idle.saif \
-	  INSTANCES=$(POWER_INSTANCES) LIMITS=signoff/dpd.limits.toml \
+	  INSTANCES=$(POWER_INSTANCES) LIMITS=signoff/$(TOP).limits.toml \
 	  $(OPENROAD) -threads 2 -no_init -exit scripts/power_classes.tcl > $(POWER_DIR)/power.log 2>&1; \
 	  status=$$?; sed -n '/^activity\|^power/,$$p' $(POWER_DIR)/power.log; exit $$status
 
@@ -258,8 +258,8 @@ check-hold-buffers-fault:
 
 # Barred cells in the synthesized netlist and the latest layout's, and
 # patterns of the cell list that the router's logs say match no cell
-CELLS_NETLISTS ?= $(SYNTH_OUT)/dpd.v $(latest_netlist)
-CELLS_LOGS ?= $(SYNTH_OUT)/synth.log $(ORFS_WORK)/logs/asap7/dpd/base
+CELLS_NETLISTS ?= $(SYNTH_OUT)/$(TOP).v $(latest_netlist)
+CELLS_LOGS ?= $(SYNTH_OUT)/synth.log $(ORFS_WORK)/logs/asap7/$(TOP)/base
 CELLS_DIR = $(OWN_DIR)/cells
 
 check-cells:

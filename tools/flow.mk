@@ -202,20 +202,28 @@ check-floorplan-faults: place
 # Continuous integration
 SIGNOFF ?= signoff
 
-# The two sign-off runs go in the background while the unit testbenches and
-# the flow through placement run, on 6 + 3 + THREADS jobs in all; the early
-# sign-off needs the placed layout, so it comes last.
+# The sign-off runs go in the background while the unit testbenches and the
+# flow through placement run: dpd's with mutants and coverage on 6 jobs, and
+# release 2.1's copy and then the derivative's copy on 3, beside THREADS of
+# the flow. The early sign-off needs the placed layout, so it comes last, and
+# the derivative, which CI does not place, has it on its synthesized netlist.
+T3_SYNTH_NETLIST = $(BUILD)/t3/flow/synth/dpd_t3.v
+
 ci:
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source t3-source
 	{ $(SIGNOFF) run signoff/dpd_wro.toml --only design,bench --out $(BUILD)/signoff-ci-eco -j 3 \
-	  > $(BUILD)/signoff-ci-eco.log 2>&1; echo $$? > $(BUILD)/signoff-ci-eco.status; } & \
+	  > $(BUILD)/signoff-ci-eco.log 2>&1; echo $$? > $(BUILD)/signoff-ci-eco.status; \
+	  $(SIGNOFF) run signoff/dpd_t3.toml --only design,bench --out $(BUILD)/signoff-ci-t3 -j 3 \
+	  > $(BUILD)/signoff-ci-t3.log 2>&1; echo $$? > $(BUILD)/signoff-ci-t3.status; } & \
 	{ $(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j 6 \
 	  > $(BUILD)/signoff-ci.log 2>&1; echo $$? > $(BUILD)/signoff-ci.status; } & \
-	$(MAKE) --no-print-directory unit eco-unit BENCH_JOBS=$(THREADS) && \
-	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults check-cells check-spares; \
-	status=$$?; wait; cat $(BUILD)/signoff-ci.log $(BUILD)/signoff-ci-eco.log; \
-	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/signoff-ci.status)" = 0 ] && [ "$$(cat $(BUILD)/signoff-ci-eco.status)" = 0 ]
+	$(MAKE) --no-print-directory unit eco-unit t3-unit BENCH_JOBS=$(THREADS) && \
+	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults check-cells check-spares t3-synth; \
+	status=$$?; wait; cat $(BUILD)/signoff-ci.log $(BUILD)/signoff-ci-eco.log $(BUILD)/signoff-ci-t3.log; \
+	[ $$status -eq 0 ] && for run in signoff-ci signoff-ci-eco signoff-ci-t3; do \
+	  [ "$$(cat $(BUILD)/$$run.status)" = 0 ] || exit 1; done
 	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
+	$(SIGNOFF) run signoff/dpd_t3.toml --early $(T3_SYNTH_NETLIST) --out $(BUILD)/signoff-early-t3 -j $(THREADS)
 
 # Clock tree, with timing repair at both corners
 CTS_INPUTS = $(FLOW_BUILD)/place.key flow/cts_prepare.tcl flow/scan_order.tcl flow/cts_done.tcl
@@ -257,13 +265,17 @@ $(FLOW_BUILD)/gds.done: $(FLOW_BUILD)/gds.key
 gds: $(FLOW_BUILD)/gds.done
 
 # Picture of the routed layout
+LAYOUT_IMAGE ?= doc/layout.png
+
 layout-image: gds
 	DEF=$(RESULTS)/6_final.def IMAGE=$(FLOW_BUILD)/layout.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit scripts/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/layout_image.log; exit 1; }
-	convert $(FLOW_BUILD)/layout.png -resize 560x -colors 64 doc/layout.png
+	convert $(FLOW_BUILD)/layout.png -resize 560x -colors 64 $(LAYOUT_IMAGE)
 
 # Picture of the spare clusters, from the spare-cell report of the hand-off
+SPARE_IMAGE ?= runs/spare_clusters.png
+
 spare-image:
 	@test -f $(HANDOFF_DIR)/spare_cells.tsv || { echo "spare-image: no $(HANDOFF_DIR)/spare_cells.tsv (make handoff)"; exit 1; }
 	awk -F'\t' 'NR > 1 { x[$$5] += $$3; y[$$5] += $$4; n[$$5]++ } \
@@ -273,7 +285,7 @@ spare-image:
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/marked_image.tcl \
 	  > $(FLOW_BUILD)/spare_image.log 2>&1 || { tail -20 $(FLOW_BUILD)/spare_image.log; exit 1; }
 	grep "^image" $(FLOW_BUILD)/spare_image.log
-	convert $(FLOW_BUILD)/spare_clusters.png -resize 560x -colors 64 runs/spare_clusters.png
+	convert $(FLOW_BUILD)/spare_clusters.png -resize 560x -colors 64 $(SPARE_IMAGE)
 
 # Hand-off views of the routed design
 # They are taken from the flow's results as they stand, with no dependence

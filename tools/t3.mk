@@ -7,7 +7,7 @@ T3_PATCH = derivative/dpd_t3.patch
 paren := (
 T3_RTL = $(T3_SOURCES)/rtl/dpd_pkg.sv $(filter-out $(T3_SOURCES)/rtl/dpd_pkg.sv,$(sort $(wildcard $(T3_SOURCES)/rtl/*.sv)))
 
-.PHONY: t3-source t3-bench t3-unit
+.PHONY: t3-source t3-bench t3-unit t3-signoff t3-signoff-only
 
 # Copy of the release 2.0 sources with release 2.1's patch, the sizing
 # parameter, the top module's name, the metal revision of the derivative's own
@@ -65,7 +65,28 @@ t3-unit: t3-source
 # The flow's and the checks' targets on the derivative: make t3-synth,
 # t3-place, t3-gds and so on run synth, place, gds on the copy's RTL, with the
 # derivative's own build folder
-T3_VARIABLES = TOP=dpd_t3 TERMS=3 FLOW_BUILD=$(T3_DIR)/flow RTL_FILES="$(T3_RTL)"
+T3_VARIABLES = TOP=dpd_t3 TERMS=3 FLOW_BUILD=$(T3_DIR)/flow RTL_FILES="$(T3_RTL)" \
+  OWN_DIR=$(T3_DIR)/own HANDOFF_DIR=$(T3_DIR)/flow/handoff SIGNOFF_OUT=$(BUILD)/signoff-t3 \
+  RTL_SOURCES="$(T3_RTL)" RTL_ROOT=$(T3_SOURCES) LAYOUT_IMAGE=doc/layout_t3.png \
+  SPARE_IMAGE=runs/spare_clusters_t3.png \
+  BENCH_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("$(T3_DIR)/design.json"))["bench"]["files"]))' 2>/dev/null)"
 
 t3-%: t3-source
 	$(MAKE) --no-print-directory $* $(T3_VARIABLES)
+
+# Whole sign-off of the derivative's routed layout: the layout, its hand-off
+# views, the own checks, the floorplan check and the sign-off command, each
+# run even where an earlier one fails. SIGNOFF_FLAGS=--record renews the
+# dpd_t3 rows of runs/signoff.csv.
+T3_SIGNOFF_OUT ?= $(BUILD)/signoff-t3
+
+t3-signoff-only:
+	$(SIGNOFF) run signoff/dpd_t3.toml -D t3=$(T3_DIR) --out $(T3_SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS)
+
+t3-signoff:
+	$(MAKE) --no-print-directory t3-gds
+	status=0; \
+	for step in t3-handoff t3-checks t3-check-floorplan-routed t3-signoff-only; do \
+	  $(MAKE) --no-print-directory $$step || { echo "t3-signoff: make $$step failed"; status=1; }; \
+	done; \
+	exit $$status
