@@ -110,6 +110,25 @@ R29   Metal-only change: rerouted existing nets change the timing of   medium   
 R30   Metal-only change: the plan said the new flops' D paths start 10 low      Corrected, with the hold figures of the own loop and of the    ``make eco-paths`` at FF, sign-off's
       to 40 um away, but every hold multiplexer takes its own flop's            worst path between leaves, and release 2.0's 5 ps hold margin  hold slack
       QN, and no hold target was stated.                                        as the target.
+R31   Derivative at three terms: t1 and t2 both take the previous      high     The regressor gives t2's order-0 element as exactly zero, in   ``make t3-unit`` (model check:
+      drive, so their order-0 columns are equal in every row. In the            the RTL and the model (derivative patch). The exact bypass     recovery of all 18 coefficients, no
+      model, 160 rounds of ADAPT and SOLVE moved c_b,1,0 and c_b,2,0            keeps its pivot at sqrt(delta) and its update at zero, so      two equal columns, repeated ADAPT and
+      apart by about 0.017 a part a round until both saturated at 2.0,          c_b,2,0 keeps what CLEAR or a packet wrote. dpd has no such    SOLVE without drift), ``t3-bench``
+      and the model self-check failed 3 of 38,954 checks.                       pair, since t0 and t1 take different drives.
+R32   Derivative at three terms: ``sustained`` failed four times (clip high     The clip runs zero every other term table of the branch        ``make t3-bench`` (``sustained``),
+      bits of a long burst), because the clip runs zeroed only the              (derivative patch). dpd passes with the same code, since its   sign-off's bench on ``dpd_t3``
+      table after the aligned one and the leading table kept the                only other table is the one zeroed, and the patch's form is
+      entries of the FILL before.                                               right for any term count.
+R33   Derivative at three terms: the plan gave 4.32 and 8.64 um        low      The specification gives the snapped figures. Timing is not     ``make t3-check-floorplan``
+      between tables and a 62 um column, but the floorplan snaps each           affected (the farthest table 32 um from the column's middle).
+      table to the 2.16 um grid (4.80 and 9.12 um gaps, 64.32 um).
+R34   Derivative at three terms: the plan said the drive delay line    low      The specification states the real rule. The behaviour was      ``make t3-bench`` (``history``)
+      loads zero where the sample-valid bit is clear, but the RTL has           right, and the ``history`` run passes at three terms.
+      no such gate. Zero history comes from non-samples entering F1 as
+      zero and the drain.
+R35   Derivative at three terms: ``dpd_t3`` reads ID revision 0 like   low      The interface specification says that ``dpd_t3`` has STICKY    ``make t3-unit`` (registers testbench
+      dpd before release 2.1, so a driver that keys WRO on the                  bits 5 to 7 at every revision, and that the driver tells the   reads WRO at revision 0),
+      revision would think it has none.                                         macros apart by PARAMS.                                        ``t3-bench``
 ===== ================================================================ ======== ============================================================== =====================================
 
 R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix. The figures in the failing cases of R1 to R14 were worked by hand from the plan. Those of R15 and R16 were measured by their tests on the RTL before the fix. R16 came from a later reading of the specification, whose Solve section had accepted the drift as rounding. It was fixed in the specification, the model and the RTL together, and its tests failed on the RTL and model before the fix.
@@ -119,5 +138,7 @@ R17 to R20 came from a review of the clipping-flag ECO plan (Clipping-flag ECO) 
 R21 to R25 came from a review of the layout plan of release 2.0 (Cells kept out, Spare cells), against the requirements and the plan, by a reviewer who took no part in it. The reviewer worked the cases through the first placement with spares (trial B), and each was fixed before trial C.
 
 R26 to R30 came from a review of the plan of release 2.1's metal-only change (Metal-only change of release 2.1), against the requirements and the interface specification's new text, by a reviewer who took no part in it. The reviewer worked seven given cases and others of its own through the plan and release 2.0's routed netlist and DEF, and timed the hold cases on release 2.0's parasitics. R26 was also seen on a first routing trial of the change. Each was fixed before the change's record run.
+
+R31 to R35 came from a review of the derivative's plan (Luganville-DPD specification, Derivative at three terms) against the requirements and both specifications, by a reviewer who took no part in it, before the derivative's first placement. The reviewer worked eight given cases and others of its own on the derivative's copy, synthesized netlist and floorplan, and on release 2.1's routed layout with its sign-off parasitics. R31's drift was measured in the model, which is bit-exact with the RTL, and R32's failure in the bench. The cases that held are in the run record Review of the derivative's plan.
 
 The kit ships LEF and typical Liberty for fakeram7_64x28, but its Verilog is an empty stub. The project writes simulation models for all three SRAMs, which share one body.

@@ -445,10 +445,11 @@ Function at three terms
 
 Everything in the sections above holds with ``TERMS`` = 3. The main consequences:
 
-- The leading term t2 (m 1, k 0) reads its table at the current index, as t0 does, and multiplies the previous drive, as t1 does. Both already exist in the pipeline, so the forward latency stays 16 cycles. Every burst starts from zero history for every term, t2 included, because the drive delay line loads zero where the sample-valid bit is clear.
+- The leading term t2 (m 1, k 0) reads its table at the current index, as t0 does, and multiplies the previous drive, as t1 does. Both already exist in the pipeline, so the forward latency stays 16 cycles. Every burst starts from zero history for every term, t2 included, because every word that is not a burst sample enters F1 as zero and the forward gate stays open through the drain, so every delay register holds values made from zeros when the gate closes.
 - The branch sum has three 31-bit products, so it needs 33 bits, and the rounded sum r has 21 bits. r clips exactly when its bits 20 to 15 are not all equal.
 - The index register F3 keeps one copy per table and per split, now eight copies, so no copy drives more than one table's address register.
 - The adapter solves for 18 coefficients. Coefficient j = (b x 3 + t) x 3 + p, and table tb is filled from coefficients 3 tb to 3 tb + 2.
+- t1 and t2 both take the previous drive, so their order-0 regressors, 2 u_b(n - 1), are equal in every row, and the least-squares problem would be singular in the difference of c_b,1,0 and c_b,2,0. Left in, that difference drifts by rounding from one SOLVE to the next until both coefficients saturate at 2.0 (design review R31). The regressor therefore gives t2's order-0 element as exactly zero, in the RTL and the model. The rotation unit's exact bypass of a zero element then keeps that column's pivot at sqrt(delta) and its update at zero, so c_b,2,0 keeps the value that CLEAR (zero) or a coefficient packet gave it, and the adapter fits the constant of the previous drive through c_b,1,0 alone. The columns of order 1 and 2, u_b(n - 1) v(n - 2)^p and u_b(n - 1) v(n)^p, differ wherever the envelope moves.
 
 The adapter SRAM map of the section above gives, at N = 18, R in words 0 to 170, z in words 171 to 188 and the 36 coefficient parts in words 189 to 224, 225 of the 256 words. The rotation sequence is unchanged. Each row is rotated into R column by column, and a column costs a phase vectoring, an angle vectoring and one rotation before the next can start, about 83 cycles. A row therefore costs about 83 N cycles, which is 996 at N = 12 (995.6 measured at release 2.1) and about 1,500 at N = 18. The architecture plan meant to interleave two rows at three terms, but at 1,500 cycles a pair the adapter already keeps within the 2,000 cycles that the statement of work sets at plan size, so no interleaving is built. The sustained run measures the rate (``adapt_cycles_per_pair``), and the sign-off limits record it without a bound.
 
@@ -484,7 +485,7 @@ Floorplan
 
 The floorplan script is ``dpd``'s, which finds the tables by query and stacks as many as the netlist holds. The six tables form one column at the middle of the die, east of the capture SRAM, with main's three above peak's three, each mirrored so that its pins face east to its multiplier. The adapter and capture SRAMs, the pins and the clock entry are placed as in ``dpd``, scaled to the larger outline.
 
-The known risk grows with the term count. Every sample and its index fan out to six tables and six complex multipliers, and FILL's write data reaches all six tables. A single column keeps these fan-outs short. The column is 62 um tall (six tables of 6 um, 4.32 um between the tables of a branch and 8.64 um between the branches), so the farthest table lies about 31 um from the column's middle, where the index copies arrive from the envelope in the west. Two columns side by side would halve that distance but put the western column's multipliers between the two, in the path of the other column's index and drive. The fixed latency leaves no stage to pipeline the broadcast away, so the index copies must reach every table's address register within one cycle. F3 already keeps one index copy per table, and placement puts each copy near its table.
+The known risk grows with the term count. Every sample and its index fan out to six tables and six complex multipliers, and FILL's write data reaches all six tables. A single column keeps these fan-outs short. The tables stand on the 2.16 um macro grid, 10.8 um apart within a branch (4.80 um gaps) with 9.12 um between the branches, so the column is 64.32 um tall and the farthest table lies about 32 um from the column's middle, where the index copies arrive from the envelope in the west. Two columns side by side would halve that distance but put the western column's multipliers between the two, in the path of the other column's index and drive. The fixed latency leaves no stage to pipeline the broadcast away, so the index copies must reach every table's address register within one cycle. F3 already keeps one index copy per table, and placement puts each copy near its table.
 
 The power grid, the tables' own grid, the spare-cell grid of 10 x 6 clusters and the 16 scan chains come from the same scripts as ``dpd``'s and scale with the core. Over the larger core a spare cluster stands about every 19 um across and 22 um up, so every register stays within about 20 um of one.
 
