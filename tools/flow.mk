@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
   NUM_CORES=$(THREADS) TOP=$(TOP) TERMS=$(TERMS)
 
-.PHONY: synth floorplan place cts route gds layout-image spare-image handoff compare-views compare-views-fault signoff signoff-2.0 signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
+.PHONY: synth floorplan place cts route gds layout-image spare-image handoff compare-views compare-views-fault signoff signoff-2.0 signoff-2.1 release-defs signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its key file holds a hash of them and is rewritten only when that
@@ -350,16 +350,33 @@ compare-views-fault:
 # every miss. The target fails if any of them does.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-# Release 2.1 is release 2.0's layout with the WRO change in metal. Release
-# 2.0 is built first and checked against its routed DEF, the change goes on
-# it, and the change is signed off.
+# Release 3.0 is dpd as released in 2.1 and the derivative dpd_t3. Release
+# 2.0's layout and release 2.1's change are rebuilt and held to their
+# committed checksums, so that release 2.1's sign-off stands unchanged, and
+# the derivative is laid out and signed off.
 signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-gds
+	status=0; \
+	for step in release-defs t3-bench t3-unit t3-signoff; do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Routed DEFs of releases 2.0 and 2.1 against their committed checksums
+release-defs:
+	cd $(RESULTS) && sha256sum -c $(CURDIR)/runs/release-2.0.sha256
+	cd $(ECO_RESULTS) && sha256sum -c $(CURDIR)/runs/release-2.1.sha256
+
+# Release 2.1 alone: release 2.0 is built first and checked against its
+# routed DEF, the change goes on it, and the change is signed off.
+signoff-2.1:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-gds
 	status=0; \
 	for step in handoff eco-handoff eco-compare-views eco-bench eco-unit eco-checks eco-check-floorplan-routed \
 	  eco-equiv eco-layers eco-paths signoff-eco; do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff-2.1: make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
