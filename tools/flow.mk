@@ -354,9 +354,18 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 # 2.0's layout and release 2.1's change are rebuilt and held to their
 # committed checksums, so that release 2.1's sign-off stands unchanged, and
 # the derivative is laid out and signed off.
+#
+# The two releases' layouts build beside the derivative's, on THREADS each,
+# and their logs go to files of their own.
 signoff:
-	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco-gds
+	@mkdir -p $(BUILD)
+	{ $(MAKE) --no-print-directory gds > $(BUILD)/signoff-2.1.log 2>&1 && \
+	  $(MAKE) --no-print-directory eco-gds >> $(BUILD)/signoff-2.1.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff-2.1.status; } & \
+	$(MAKE) --no-print-directory t3-gds; t3=$$?; wait; \
+	tail -5 $(BUILD)/signoff-2.1.log; \
+	[ "$$(cat $(BUILD)/signoff-2.1.status)" = 0 ] || { echo "signoff: release 2.1's layouts failed"; exit 1; }; \
+	[ $$t3 -eq 0 ] || { echo "signoff: make t3-gds failed"; exit 1; }
 	status=0; \
 	for step in release-defs t3-bench t3-unit t3-signoff; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
@@ -404,5 +413,5 @@ release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
 	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
 	@echo "release run of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')"
-	$(MAKE) --no-print-directory signoff THREADS=$(RELEASE_THREADS) SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(RELEASE_THREADS) SIGNOFF_FLAGS=--release
 	@echo "release run of commit $$(git rev-parse --short HEAD), ended $$(date -u '+%Y-%m-%d %H:%M UTC')"
