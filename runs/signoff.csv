@@ -20,6 +20,27 @@ dpd,setup_slack_ns,0.023938
 dpd,synth_cells,55847
 dpd,timed_endpoints,44138
 dpd,wire_length_um,296689
+dpd_t3,bench_adapt_cycles_per_pair,1499.6
+dpd_t3,bench_fwd_latency_cycles,16
+dpd_t3,bench_idle_end_ns,4933.7
+dpd_t3,bench_idle_start_ns,1677.7
+dpd_t3,bench_load_end_ns,43951.9
+dpd_t3,bench_load_start_ns,3577.5
+dpd_t3,bench_samples_in_per_cycle,1
+dpd_t3,bench_samples_out_per_cycle,2
+dpd_t3,cell_area_um2,11091.6
+dpd_t3,core_area_um2,25108.4
+dpd_t3,die_area_um2,26515.5
+dpd_t3,excepted_endpoints,4
+dpd_t3,exceptions,6
+dpd_t3,hold_slack_ns,0.005397
+dpd_t3,max_delays_ns,5.8138
+dpd_t3,period_ns,0.8138
+dpd_t3,power_mw,94.9544
+dpd_t3,setup_slack_ns,0.017188
+dpd_t3,synth_cells,66480
+dpd_t3,timed_endpoints,50672
+dpd_t3,wire_length_um,343021
 dpd_wro,bench_adapt_cycles_per_pair,995.6
 dpd_wro,bench_fwd_latency_cycles,16
 dpd_wro,bench_idle_end_ns,4418.4

@@ -30,6 +30,13 @@ synth = "$t3/flow/synth/dpd_t3.v"
 def = "$t3/flow/orfs/results/asap7/dpd_t3/base/6_final.def"
 gds = "$t3/flow/orfs/results/asap7/dpd_t3/base/6_final.gds"
 
+# outline fixed before the first placement, from the derivative's own first
+# synthesis: 191.808 x 138.240 um die, 52.4% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 26515.4
+max = 26515.7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
