@@ -5,6 +5,52 @@ Luganville-DPD integration notes
 
 The figures below come from the routed layout of release 2.0, built by ``make release`` (run record Release 2.0), unless they name release 2.1. Release 2.0 has release 1.2's function, pins, outline, macro places and grid, laid out afresh: the list of barred cells is in force, 54 clusters of spare cells are built in for metal-only changes, and the scan chains are balanced again with the spare flops in them. Release 2.1 is release 2.0 with one metal-only change, made through 29 of those spares.
 
+The derivative dpd_t3
+---------------------
+
+``dpd_t3`` is ``dpd`` at three terms per branch, for a radio that needs a stronger predistorter (Luganville-DPD specification, Derivative at three terms). It has the same 186 signal pins, in the same order and on the same edges, the same clock, modes, port budgets and supply pins, and the same interface and registers. Only PARAMS (0x1003 against 0x1002) and ID's revision differ at the registers. Driver software tells the two macros apart by PARAMS bits 7:0, which also give the number of tables and coefficients, never by ID (Luganville-DPD interface specification, Registers). ``dpd_t3`` reads ID 0x0000_4450 and has STICKY bits 5 to 7 at every revision.
+
+The figures in this section come from the derivative's record run of release 3.0, unless they say otherwise. Its views have the same form as ``dpd``'s below, named ``dpd_t3.*``, and ``make t3-handoff`` writes them into ``build/t3/flow/handoff``.
+
+=================================== ========================== ==========================
+property                            ``dpd`` (release 2.1)      ``dpd_t3``
+=================================== ========================== ==========================
+die                                 176.688 x 127.440 um       191.808 x 138.240 um
+term tables (``fakeram7_64x28``)    4                          6
+SRAMs in all                        6                          8
+M9 supply stripes, each net         16                         17
+mean clock arrival, SS and FF       199.9 and 120.7 ps         215.5 and 131.2 ps
+clock tree, earliest to latest, SS  28.1 to 223.6 ps           35.1 to 234.9 ps
+clock to output ``main_i[0]``       303.2 ps SS, 175.0 ps FF   332.8 ps SS, 195.0 ps FF
+setup and hold ``smp_i[0]``, SS     -43.9 and 101.8 ps         -63.7 and 125.1 ps
+setup and hold ``smp_i[0]``, FF     -36.0 and 66.2 ps          -49.2 and 81.2 ps
+minimum period, SS                  793.7 ps                   802.1 ps
+spare cells                         864 in 54 clusters         912 in 57 clusters
+=================================== ========================== ==========================
+
+The clock rows come from the models and the sessions that write them, as for ``dpd`` below. The larger die puts the mean arrival 15.6 ps later at SS, so the chip's tree should reach ``dpd_t3``'s ``clk`` that much earlier than ``dpd``'s. The setup and hold figures at the pins move with it.
+
+The pins keep their order, spread over the longer edges:
+
+=========================================================== ====== ===== ==============================
+pins                                                        edge   layer span along the edge (um)
+=========================================================== ====== ===== ==============================
+``smp_valid``, ``smp_i``, ``smp_q``                         west   M4    y 106.6 to 134.1
+``sts_ready``, ``sts_valid``, ``sts_data``                  west   M4    y 91.2 to 105.8
+``rst_n``                                                   west   M4    y 90.3
+``main_valid``, ``main_i``, ``main_q``                      east   M4    y 70.6 to 134.6
+``tx_en``                                                   east   M4    y 69.1
+``peak_valid``, ``peak_i``, ``peak_q``                      east   M4    y 3.7 to 67.6
+``obs_valid``, ``obs_i``, ``obs_q``                         south  M5    x 33.4 to 66.4
+``scan_in``, ``scan_en``                                    north  M5    x 78.9 to 94.9
+``clk``                                                     north  M5    x 95.9
+``scan_out``                                                north  M5    x 96.9 to 111.9
+=========================================================== ====== ===== ==============================
+
+``VDD`` and ``VSS`` are M9 stripes as in ``dpd``, 17 each, 1.5 um wide at a pitch of 10.8 um, ``VSS`` from x = 5.41 um and ``VDD`` from x = 8.01 um, from y = 2.151 to 136.089 um. With each net fed at its 17 M9 pin shapes, the block's own static drop is 1.48% on ``VDD`` and 1.59% on ``VSS`` (10.4 and 11.1 mV) against the specification's 3%, an estimate that rests on the SRAMs' power figures. The chip's share of the limit is therefore about 1.5% on ``VDD`` and 1.4% on ``VSS``. The sustained workload draws 94.95 mW, 63.50 mW of it in the eight SRAMs as their Liberty views and the limits' stated power give it.
+
+The spare cells form a grid of 10 x 6 clusters as in ``dpd``, of which 57 stand clear of the macros, and none is in use.
+
 What changes for the chip from release 2.0 to 2.1
 --------------------------------------------------
 

@@ -478,7 +478,7 @@ core at 1.4 : 1, on the row and track grid         187.488 x 133.920 um, 52.4% u
 die                                                191.808 x 138.240 um, 26,516 um2
 ================================================== ===================================
 
-The cell count was estimated at about 70,000 placed cells, 10,000 more than ``dpd``'s 60,000. Synthesis gives 66,057 against ``dpd``'s 55,853, 10,200 more, and the placed count follows once the flow has run.
+The cell count was estimated at about 70,000 placed cells, 10,000 more than ``dpd``'s 60,000. The first synthesis gave 66,057 against ``dpd``'s 55,853, 10,200 more, so the estimate stands. The RTL of release 3.0, with the regressor change of design review R31, synthesizes to 66,480 cells (52.6% at the fixed outline) and places 71,140, the measured adapter rate is 1,499.6 cycles a pair, and FILL takes 1,625 cycles, 3.7% of the transmit-off slot.
 
 Floorplan
 ~~~~~~~~~
