@@ -222,8 +222,11 @@ ci:
 	status=$$?; wait; cat $(BUILD)/signoff-ci.log $(BUILD)/signoff-ci-eco.log $(BUILD)/signoff-ci-t3.log; \
 	[ $$status -eq 0 ] && for run in signoff-ci signoff-ci-eco signoff-ci-t3; do \
 	  [ "$$(cat $(BUILD)/$$run.status)" = 0 ] || exit 1; done
-	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
-	$(SIGNOFF) run signoff/dpd_t3.toml --early $(T3_SYNTH_NETLIST) --out $(BUILD)/signoff-early-t3 -j $(THREADS)
+	{ $(SIGNOFF) run signoff/dpd_t3.toml --early $(T3_SYNTH_NETLIST) --out $(BUILD)/signoff-early-t3 -j 3 \
+	  > $(BUILD)/signoff-early-t3.log 2>&1; echo $$? > $(BUILD)/signoff-early-t3.status; } & \
+	$(SIGNOFF) run signoff/dpd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS); \
+	status=$$?; wait; cat $(BUILD)/signoff-early-t3.log; \
+	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/signoff-early-t3.status)" = 0 ]
 
 # Clock tree, with timing repair at both corners
 CTS_INPUTS = $(FLOW_BUILD)/place.key flow/cts_prepare.tcl flow/scan_order.tcl flow/cts_done.tcl
