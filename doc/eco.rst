@@ -86,4 +86,4 @@ release      commit   what ``make release`` builds there
                       then the derivative ``dpd_t3`` laid out and signed off
 ============ ======== ===================================================================
 
-For example, ``git clone`` the repository, ``git checkout cdb5679``, link ``build`` to an empty folder and run ``make release``. It takes about 90 minutes at six threads. ``runs/release-1.1.sha256`` holds the checksum of release 1.1's routed DEF, which the release 1.2 build compares before it applies the ECO. ``runs/release-2.0.sha256`` does the same for release 2.0's, which ``make release`` of release 2.1 rebuilds from synthesis before it applies the change. ``runs/release-2.1.sha256`` holds release 2.1's, and ``make release`` of release 3.0 checks both after it rebuilds them.
+For example, ``git clone`` the repository, ``git checkout cdb5679``, link ``build`` to an empty folder and run ``make release``. It takes about 90 minutes at six threads. ``runs/release-1.1.sha256`` holds the checksum of release 1.1's routed DEF, which the release 1.2 build compares before it applies the ECO. ``runs/release-2.0.sha256`` does the same for release 2.0's, which ``make release`` of release 2.1 rebuilds from synthesis before it applies the change. ``runs/release-2.1.sha256`` holds release 2.1's, and ``make release`` of release 3.0 checks both after it rebuilds them. ``runs/release-3.0.sha256`` holds the routed DEF of release 3.0's ``dpd_t3``, for a later change on its layout.
