@@ -10,7 +10,7 @@ The derivative dpd_t3
 
 ``dpd_t3`` is ``dpd`` at three terms per branch, for a radio that needs a stronger predistorter (Luganville-DPD specification, Derivative at three terms). It has the same 186 signal pins, in the same order and on the same edges, the same clock, modes, port budgets and supply pins, and the same interface and registers. Only PARAMS (0x1003 against 0x1002) and ID's revision differ at the registers. Driver software tells the two macros apart by PARAMS bits 7:0, which also give the number of tables and coefficients, never by ID (Luganville-DPD interface specification, Registers). ``dpd_t3`` reads ID 0x0000_4450 and has STICKY bits 5 to 7 at every revision.
 
-The figures in this section come from the derivative's record run of release 3.0, unless they say otherwise. Its views have the same form as ``dpd``'s below, named ``dpd_t3.*``, and ``make t3-handoff`` writes them into ``build/t3/flow/handoff``.
+The figures in this section come from the release run of release 3.0 (commit 52e45b2), whose views were byte-identical to the record run's, GDS header aside. Its views have the same form as ``dpd``'s below, named ``dpd_t3.*``, and ``make t3-handoff`` writes them into ``build/t3/flow/handoff``.
 
 =================================== ========================== ==========================
 property                            ``dpd`` (release 2.1)      ``dpd_t3``

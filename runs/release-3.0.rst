@@ -67,4 +67,19 @@ The hand-off views were written and read back (eight SRAMs in the netlist, 186 p
 
 Commit 52e45b2 takes the run's ``dpd_t3`` rows into ``runs/signoff.csv``. Between 9ca1c4b and it only the tools notes, the make includes and the derivative's sign-off configuration changed: ``make signoff`` builds release 2.1's layouts beside the derivative's, the release run gives the derivative's sign-off six jobs, and the configuration holds the outline as a goal (26,515.4 to 26,515.7 um2).
 
-Not run in this record: release 2.1's views, own checks, mask comparison and sign-off, which stand from its own release run, since both of its DEFs are unchanged; continuous integration.
+Release run
+-----------
+
+``make release`` of 52e45b2, in a clean clone with an empty build folder at six threads and six sign-off jobs, ran from 19:03 to 20:47 UTC. Release 2.0's and 2.1's routed DEFs came out at their checksums, and the derivative's routed DEF equalled the record run's (``runs/release-3.0.sha256``). The run ended::
+
+   PASS  rtl          7 of 7 items passed, 3265 s
+   PASS  gatesim      24 of 24 items passed, 4243 s
+   PASS  mutants      2 of 2 items passed, 4497 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 233 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dpd_t3: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The goals check now counts the outline among its items. Of the report's 105 figures, all but the rtl check's simulation time equal the record run's. The hand-off LEF, netlist, Liberty models, SPEF, SDC files and spare-cell reports are byte-identical to the record run's, and the GDS differs in its header bytes only. The own checks and the floorplan check printed the same figures as in the record run. Release 3.0 is commit 52e45b2. Continuous integration passed on a clean clone of 81bf3d7 in 21 minutes, at the lowest priority beside this run's sign-off.
+
+Not run in either run: release 2.1's views, own checks, mask comparison and sign-off, which stand from its own release run, since both of its DEFs are unchanged.
