@@ -213,4 +213,4 @@ eco-compare-views: eco-handoff
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
 
 signoff-eco:
-	$(SIGNOFF) run signoff/dpd_wro.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/dpd_wro.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -201,6 +201,8 @@ check-floorplan-faults: place
 
 # Continuous integration
 SIGNOFF ?= signoff
+# jobs of a whole sign-off run; the release run gives it as many as flow threads
+SIGNOFF_JOBS ?= 4
 
 # The sign-off runs go in the background while the unit testbenches and the
 # flow through placement run: dpd's with mutants and coverage on 6 jobs, and
@@ -404,7 +406,7 @@ signoff-2.0:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 # signoff-eco does the same for the change's configuration.
 signoff-only:
-	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release run: make signoff with the release bars, at six threads, from a
 # checkout without changes and an empty build folder, so that the release of

@@ -79,7 +79,6 @@ t3-%: t3-source
 # run even where an earlier one fails. SIGNOFF_FLAGS=--record renews the
 # dpd_t3 rows of runs/signoff.csv.
 T3_SIGNOFF_OUT ?= $(BUILD)/signoff-t3
-SIGNOFF_JOBS ?= 4
 
 t3-signoff-only:
 	$(SIGNOFF) run signoff/dpd_t3.toml -D t3=$(T3_DIR) --out $(T3_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
