@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; ceiling at twice that
-cells = 100000
+# planned size about 50,000 cells; sign-off's size check allows 1.5 times that
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

@@ -4,8 +4,9 @@ kind = "block"
 kit = "asap7"
 
 # about 70,000 placed cells at three terms (about 60,000 at two, and about
-# 10,000 more for each further term per branch); ceiling at twice that
-cells = 140000
+# 10,000 more for each further term per branch); sign-off's size check
+# allows 1.5 times that
+cells = 70000
 
 [limits]
 ir_drop_pct = 3
