@@ -71,7 +71,7 @@ diff -ruN a/model/dpd_model_pkg.sv b/model/dpd_model_pkg.sv
 diff -ruN a/rtl/dpd_control.sv b/rtl/dpd_control.sv
 --- a/rtl/dpd_control.sv
 +++ b/rtl/dpd_control.sv
-@@ -537,7 +537,7 @@
+@@ -545,7 +545,7 @@
  
    // READ engine
    logic [6:0]          state_flags;
@@ -94,7 +94,7 @@ diff -ruN a/rtl/dpd_pkg.sv b/rtl/dpd_pkg.sv
 diff -ruN a/rtl/dpd_reader.sv b/rtl/dpd_reader.sv
 --- a/rtl/dpd_reader.sv
 +++ b/rtl/dpd_reader.sv
-@@ -19,7 +19,7 @@
+@@ -20,7 +20,7 @@
    input  logic                      start_table_busy,
    input  logic                      start_coef_busy,
    input  logic [6:0]                start_state,
@@ -103,7 +103,7 @@ diff -ruN a/rtl/dpd_reader.sv b/rtl/dpd_reader.sv
    input  logic                      table_held,
    input  logic                      coef_held,
    output logic [15:0]               reg_addr,
-@@ -70,7 +70,7 @@
+@@ -71,7 +71,7 @@
    logic        job_coef_busy [JOBS];
    logic [1:0]  job_class [JOBS];
    logic [6:0]  job_state [JOBS];
@@ -112,7 +112,7 @@ diff -ruN a/rtl/dpd_reader.sv b/rtl/dpd_reader.sv
    logic [1:0]  job_count;
  
    // head of the queue
-@@ -101,7 +101,7 @@
+@@ -102,7 +102,7 @@
    logic        next_coef_busy [JOBS];
    logic [1:0]  next_class [JOBS];
    logic [6:0]  next_state [JOBS];
@@ -121,7 +121,7 @@ diff -ruN a/rtl/dpd_reader.sv b/rtl/dpd_reader.sv
    logic [1:0]  next_count;
    logic [15:0] step_addr;
    logic        pop;
-@@ -196,7 +196,7 @@
+@@ -197,7 +197,7 @@
    always_comb begin
      case (job_addr[0])
        ADDR_STATE: reg_value = {25'h0, job_state[0]};
@@ -196,7 +196,7 @@ diff -ruN a/tb/dpd_tb_pkg.sv b/tb/dpd_tb_pkg.sv
  
    // addresses
    localparam int A_ID = 'h0000;
-@@ -556,12 +557,14 @@
+@@ -559,12 +560,14 @@
  
      // The READ sees STICKY as it stands in cycle h + 1, with the clip of the output shown then.
      function void sticky_word(int h, output logic [31:0] value, output logic [31:0] mask);
@@ -213,7 +213,7 @@ diff -ruN a/tb/dpd_tb_pkg.sv b/tb/dpd_tb_pkg.sv
        if (h <= badpkt_from + FEW)
          mask[STICKY_BADPKT] = 0;
        if (adp_busy && adp_cmd == OP_SOLVE)
-@@ -626,8 +629,14 @@
+@@ -629,8 +632,14 @@
        bit refused;
        what = $sformatf("WRITE of %04h", addr);
        refused = 0;
@@ -232,7 +232,7 @@ diff -ruN a/tb/dpd_tb_pkg.sv b/tb/dpd_tb_pkg.sv
 diff -ruN a/tb/dpd_tests_pkg.sv b/tb/dpd_tests_pkg.sv
 --- a/tb/dpd_tests_pkg.sv
 +++ b/tb/dpd_tests_pkg.sv
-@@ -370,8 +370,19 @@
+@@ -406,8 +406,19 @@
        idle(GAP_LIMIT + 1);
        rst_level = 1;
        idle(5);
@@ -254,7 +254,7 @@ diff -ruN a/tb/dpd_tests_pkg.sv b/tb/dpd_tests_pkg.sv
      endtask
  
      // configuration
-@@ -693,6 +704,7 @@
+@@ -729,6 +740,7 @@
  
      task test_reset_burst();
        logic [31:0] coef[$];
@@ -262,7 +262,7 @@ diff -ruN a/tb/dpd_tests_pkg.sv b/tb/dpd_tests_pkg.sv
        start();
        configure();
        clear_and_fill();
-@@ -901,6 +913,35 @@
+@@ -940,6 +952,35 @@
        idle(GAP_LIMIT + 1);
        read_regs(A_STICKY, 1);
        require(sb.framed && sb.sticky == 0, "STICKY read after reset in a clipping burst");
@@ -298,7 +298,7 @@ diff -ruN a/tb/dpd_tests_pkg.sv b/tb/dpd_tests_pkg.sv
        finish();
      endtask
  
-@@ -1037,6 +1078,18 @@
+@@ -1079,6 +1120,18 @@
        require(sb.cap_valid, "capture of 128 pairs");
        command(OP_ADAPT);
        require(sb.adp_busy && sb.adapt_rows == 126, "long ADAPT");
@@ -317,7 +317,7 @@ diff -ruN a/tb/dpd_tests_pkg.sv b/tb/dpd_tests_pkg.sv
        command(OP_SOLVE);
        command(OP_FILL);
        command(OP_CAPTURE);
-@@ -1442,10 +1495,111 @@
+@@ -1607,10 +1660,111 @@
        wait_idle(300);
      endtask
  
@@ -429,7 +429,7 @@ diff -ruN a/tb/dpd_tests_pkg.sv b/tb/dpd_tests_pkg.sv
  
        // back to back with ready high, then toggling
        for (int k = 0; k < 6; k++)
-@@ -1751,7 +1905,7 @@
+@@ -1947,7 +2101,7 @@
          3: addr = A_TABLE + below(TABLE_WORDS);
          4: addr = A_COEF + below(COEF_WORDS);
          5: addr = A_STICKY;

@@ -395,11 +395,12 @@ module dpd
     fwd_en_next |-> table_en_next
   );
 
-  // A table access takes the table port from the forward index, so it never meets a burst.
-  // The table gate stays open until its write is done or its read word is registered.
+  // A table access takes the table address registers from the forward index, so it never falls
+  // in the cycle in which a burst sample's index leaves F3 for them. The table gate stays open
+  // until its write is done or its read word is registered.
   a_table_access_alone: assert property (
     @(posedge clk) disable iff (rst_ctrl !== 1'b0)
-    tbl_req |-> !$past(fwd_en_next) && $past(table_en_next) && table_en_next
+    tbl_req |-> !split_valid[0] && !split_valid[1] && $past(table_en_next) && table_en_next
   );
 
   a_table_access_read: assert property (

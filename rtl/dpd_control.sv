@@ -3,8 +3,8 @@
 // The parser reads the sample port register while no burst runs. A header is the first valid word
 // after an idle cycle, and a TX_ON hands the input to the forward path for its burst and drain,
 // whether it was accepted or not, so burst words are never parsed. Every request that has a reply
-// claims its status words when its header is decoded, and the parser, the burst, the capture and the
-// adapter each write their replies in request order.
+// claims its status words when its header is decoded, and each reply is written when its request
+// completes.
 module dpd_control
   import dpd_pkg::*;
 #(
@@ -71,6 +71,7 @@ module dpd_control
   localparam logic [15:0] COEF_LAST = ADDR_COEF + 16'(2 * NCOEF - 1);
   localparam logic [4:0] DRAIN_FORWARD = 5'(FWD_LATENCY - 2);
   localparam logic [4:0] DRAIN_LAST = 5'(FWD_LATENCY);
+  localparam logic [4:0] DRAIN_TABLES = 5'd2;
 
   typedef enum logic [2:0] {
     PARSE_IDLE,
@@ -121,13 +122,20 @@ module dpd_control
 
   // Framing after reset. Reset may have cut a burst whose source goes on sending, and one idle cycle
   // is then no proof of a packet boundary, so the first header must follow a longer idle stretch.
+  // In the first cycle after reset the gap flag describes the word that the port register lost in
+  // reset, so that cycle's flag is ignored.
   logic framed;
+  logic reset_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       framed <= 1'b0;
-    end else if (word_after_gap) begin
-      framed <= 1'b1;
+      reset_last <= 1'b1;
+    end else begin
+      reset_last <= 1'b0;
+      if (word_after_gap && !reset_last) begin
+        framed <= 1'b1;
+      end
     end
   end
 
@@ -559,9 +567,12 @@ module dpd_control
   logic [3:0]          coef_pos;
   logic [31:0]         coef_word;
 
-  // A WRITE data word takes the table and coefficient ports in its cycle, whatever its address,
-  // and the forward path owns the table port from the TX_ON data word until the drain ends.
-  assign table_held = fill_we || write_word || state == PARSE_LENGTH || state == PARSE_BURST || state == PARSE_DRAIN;
+  // An accepted burst owns the table port from its data word until its last sample has passed the
+  // table address registers, two cycles into the drain. A refused or dropped TX_ON holds nothing.
+  logic burst_tables;
+
+  assign burst_tables = (state == PARSE_LENGTH && tx_ready) || (burst_ok && (state == PARSE_BURST || (state == PARSE_DRAIN && drain_count < DRAIN_TABLES)));
+  assign table_held = fill_we || table_write || burst_tables;
 
   dpd_reader #(
     .TABLE_LATENCY(TABLE_LATENCY)
@@ -577,7 +588,7 @@ module dpd_control
     .start_state     (state_flags),
     .start_sticky    (sticky),
     .table_held      (table_held),
-    .coef_held       (write_word),
+    .coef_held       (coef_write),
     .reg_addr        (reg_addr),
     .reg_data        (reg_data),
     .table_read      (reader_table_read),
@@ -646,6 +657,7 @@ module dpd_control
     .word_we   (word_we),
     .word_data (word_data),
     .word_extra(word_extra),
+    .word_parser(parser_we),
     .reg_we    (reg_we),
     .reg_pos   (reg_pos),
     .reg_data  (reg_word),
@@ -779,7 +791,7 @@ module dpd_control
   a_burst_words_inert: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     (state == PARSE_BURST || state == PARSE_DRAIN) |->
-      !register_write && !command_accept && !parser_we && take == 5'd0 && !reader_table_read
+      !register_write && !command_accept && !parser_we && take == 5'd0
   );
 
   a_tx_ready_rules: assert property (
@@ -800,11 +812,6 @@ module dpd_control
   a_table_port_alone: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     fill_we |-> !table_write && !reader_table_read
-  );
-
-  a_table_port_outside_bursts: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    tbl_req |-> !$past(fwd_en_next)
   );
 
   a_coef_port_idle_adapter: assert property (

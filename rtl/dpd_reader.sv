@@ -3,8 +3,9 @@
 // A READ has the FIFO positions of its whole reply when its header is decoded. From the next cycle
 // we read one address a cycle in packet order, and each read returns its two halves into their own
 // positions, so register, table and coefficient reads may come back in any order. A READ that
-// arrives while an earlier one still issues waits in a short queue, and a table or coefficient read
-// waits while a WRITE data word, a fill or a burst holds that port.
+// arrives while an earlier one still issues waits in a short queue. A table read waits while a
+// WRITE data word or a fill writes the tables or an accepted burst reads them, and a coefficient
+// read while a WRITE data word writes a coefficient.
 module dpd_reader
   import dpd_pkg::*;
 #(

@@ -238,6 +238,7 @@ package dpd_tb_pkg;
 
     // status
     status_packet queue[SOURCES][$];
+    status_packet last_reply[SOURCES];
     status_packet receiving;
     int receive_left;
     int receive_index;
@@ -497,8 +498,10 @@ package dpd_tb_pkg;
       return 1;
     endfunction
 
+    // The tests keep the newest reply of a source to check its time once it has left.
     function void push(status_packet packet);
       queue[packet.source].push_back(packet);
+      last_reply[packet.source] = packet;
     endfunction
 
     function void reply(int c, int op, int result);

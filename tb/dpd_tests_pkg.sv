@@ -329,6 +329,42 @@ package dpd_tests_pkg;
       rst_level = 1;
     endtask
 
+    // Reset s with the input idle from s - 12 and a WRITE header in s + 4. The idle run ends in
+    // s + 3, before the first word that can be taken, so it does not count. The header is lost in
+    // reset and its data word, which reads as a CLEAR header, must be ignored as well.
+    task idle_run_before_release();
+      logic [31:0] coef[$];
+      int ignored;
+      int state_header;
+      int seen;
+      run_command(OP_CLEAR, 2000);
+      for (int k = 0; k < COEF_WORDS; k++)
+        coef.push_back(32'h0012_3456);
+      write_regs(A_COEF, coef);
+      idle(20);
+      ignored = sb.ignored_words;
+      pulse_reset(8, NOTHING);
+      idle(4);
+      send_header(OP_WRITE, 1, A_BP_GS);
+      idle(1);
+      send_data(32'h8000_0000);
+      require(!sb.framed && sb.ignored_words > ignored, "data word after a header in s + 4");
+
+      // adapter idle, nothing answered and the coefficients kept
+      idle(GAP_LIMIT + 1);
+      read_regs(A_STATE, 1);
+      state_header = sb.cycle - 1;
+      wait_idle(300);
+      if (sb.read_first.exists(state_header) && sb.read_first[state_header][5])
+        sb.fail($sformatf("idle run ending in s + 3 taken for framing: adapter busy at the READ of STATE in cycle %0d",
+                          state_header));
+      watch_status(200, seen);
+      if (seen >= 0)
+        sb.fail($sformatf("idle run ending in s + 3 taken for framing: status word shown in cycle %0d", seen));
+      read_range(A_COEF, COEF_WORDS);
+      wait_idle(300);
+    endtask
+
     // Burst words from a source that does not know it was cut off. Gaps run up to GAP_LIMIT idle
     // cycles, the valid words would parse as WRITE and TX_ON packets, and the last word is valid.
     task packet_words(int length);
@@ -742,6 +778,9 @@ package dpd_tests_pkg;
       read_regs(A_ID, 2);
       wait_idle(200);
 
+      // idle run that ends before the first word taken
+      idle_run_before_release();
+
       // burst and register read after reset
       configure();
       clear_and_fill();
@@ -921,6 +960,9 @@ package dpd_tests_pkg;
       read_range(A_BP_GS, 16);
       wait_idle(300);
 
+      // table READ right before a refused TX_ON
+      read_before_refused_burst();
+
       // only a packet from the first coefficient with all of them marks c valid
       for (int k = 0; k < COEF_WORDS; k++)
         entries.push_back(rand32());
@@ -1072,6 +1114,22 @@ package dpd_tests_pkg;
       check_tables();
       burst(40, FULL_SCALE);
       finish();
+    endtask
+
+    // A refused TX_ON starts no burst and holds no table read. A READ right before it is answered
+    // as it would be alone, one address a cycle and a few cycles after its header.
+    task read_before_refused_burst();
+      status_packet read_reply;
+      int header;
+      read_regs(A_TABLE, 7);
+      header = sb.cycle - 1;
+      read_reply = sb.last_reply[SRC_PARSER];
+      tx_on(100, 8'h00);
+      require(!sb.burst_accepted, "TX_ON refused without valid tables");
+      samples(100, HEADERS);
+      idle(DRAIN);
+      shown_by(read_reply, header + 7 + FEW, "READ before a refused TX_ON");
+      wait_idle(300);
     endtask
 
     task test_drain();
@@ -1405,6 +1463,113 @@ package dpd_tests_pkg;
       end
     endtask
 
+    // A reply shown by cycle last. Call it once that cycle has passed.
+    task shown_by(status_packet packet, int last, string what);
+      if (packet == null)
+        sb.fail({"the test did not reach its case: ", what});
+      else if (packet.shown < 0)
+        sb.fail($sformatf("%s: %s (request in cycle %0d) not shown by cycle %0d", what, packet.what, packet.request,
+                          last));
+      else if (packet.shown > last)
+        sb.fail($sformatf("%s: %s (request in cycle %0d) shown in cycle %0d, not by cycle %0d", what, packet.what,
+                          packet.request, packet.shown, last));
+    endtask
+
+    // The data word and burst of a TX_ON whose header was sent without waiting for room. The case
+    // gives it room, so the block must take it.
+    task transmit(int length, string what);
+      int data_cycle;
+      data_cycle = sb.cycle;
+      burst_data_cycle = data_cycle;
+      send_data(32'(length));
+      samples(2, FULL_SCALE);
+      if (pins.tx_en !== 1'b1)
+        sb.fail($sformatf("%s: TX_ON with its data word in cycle %0d not transmitted, tx_en low in cycle %0d", what,
+                          data_cycle, data_cycle + 2));
+      samples(length - 2, FULL_SCALE);
+      idle(DRAIN);
+    endtask
+
+    // The capture's last y word comes in cycle y beside a READ of table entries and a long WRITE to
+    // an address that is not listed. That WRITE uses no table port, so the READ completes at once.
+    // The CAPTURE reply is written by y + 8 and may follow the READ's seven words.
+    task capture_reply_beside_write();
+      logic [31:0] words[$];
+      status_packet capture_reply;
+      int last_y;
+      wait_idle(300);
+      capture_setup(2, 60, 0);
+      command(OP_CAPTURE);
+      idle(FEW);
+      tx_on(5, 8'h00);
+      samples(5, FULL_SCALE);
+      last_y = sb.cap_y_close;
+      require(sb.cap_state == CAP_WINDOW && last_y == burst_data_cycle + 1 + 60 + 1, "capture opened by a burst");
+      idle(last_y - 11 - sb.cycle);
+      read_regs(A_TABLE, 3);
+      idle(1);
+      for (int k = 0; k < 40; k++)
+        words.push_back(rand32());
+      write_regs('h0040, words);
+      capture_reply = sb.last_reply[SRC_CAPTURE];
+      require(capture_reply != null && capture_reply.request == last_y, "capture closing during a WRITE");
+      wait_idle(500);
+      shown_by(capture_reply, last_y + 9 + 7, "CAPTURE reply beside a WRITE to an unlisted address");
+    endtask
+
+    // A READ of seven addresses and an armed capture claim the whole FIFO, a WRITE to an address
+    // that is not listed follows, and then a TX_ON. The CAPTURE reply is written by y + 8 and
+    // leaves before the TX_ON header even behind the READ, so the TX_ON finds its word free.
+    task capture_reply_frees_word();
+      logic [31:0] words[$];
+      status_packet capture_reply;
+      int last_y;
+      int header;
+      wait_idle(300);
+      capture_setup(2, 30, 0);
+      command(OP_CAPTURE);
+      idle(FEW);
+      tx_on(5, 8'h00);
+      samples(5, FULL_SCALE);
+      last_y = sb.cap_y_close;
+      idle(DRAIN + 2);
+      read_regs(A_TABLE, 7);
+      require(sb.room() == 0 && sb.cap_state == CAP_WINDOW, "status FIFO claimed by a READ and a capture");
+      idle(1);
+      for (int k = 0; k < 40; k++)
+        words.push_back(rand32());
+      write_regs('h0040, words);
+      send_header(OP_TX_ON, 1, 0);
+      header = sb.cycle - 1;
+      capture_reply = sb.last_reply[SRC_CAPTURE];
+      require(capture_reply != null && capture_reply.request == last_y, "capture closing during a WRITE");
+      shown_by(capture_reply, header, "CAPTURE reply before a TX_ON on a claimed FIFO");
+      transmit(200, "TX_ON on the word of a CAPTURE reply");
+      wait_idle(500);
+    endtask
+
+    // CLEAR, a READ of table entries and a WRITE of 300 words to an address that is not listed.
+    // The READ of STATE after the WRITE finds the adapter idle, so the CLEAR reply is written
+    // within a few cycles of that header. Only the STATE reply may go before it.
+    task clear_reply_beside_write();
+      logic [31:0] words[$];
+      status_packet clear_reply;
+      int state_header;
+      wait_idle(300);
+      command(OP_CLEAR);
+      clear_reply = sb.last_reply[SRC_ADAPTER];
+      require(sb.adp_busy && sb.adp_cmd == OP_CLEAR, "CLEAR before a long WRITE");
+      read_regs(A_TABLE, 5);
+      for (int k = 0; k < 300; k++)
+        words.push_back(rand32());
+      write_regs('h0040, words);
+      read_regs(A_STATE, 1);
+      state_header = sb.cycle - 1;
+      wait_idle(500);
+      require(sb.read_first.exists(state_header) && !sb.read_first[state_header][5], "adapter idle after a long WRITE");
+      shown_by(clear_reply, state_header + FEW + 1 + 3, "CLEAR reply beside a WRITE to an unlisted address");
+    endtask
+
     task shown_while_held();
       int seen;
       wait_idle(500);
@@ -1497,6 +1662,11 @@ package dpd_tests_pkg;
       wait_idle(300);
       ready_mode = READY_HIGH;
       read_regs(A_STATE, 2);
+
+      // replies of the capture and the adapter beside a long WRITE
+      capture_reply_beside_write();
+      capture_reply_frees_word();
+      clear_reply_beside_write();
       finish();
     endtask
 
@@ -1532,6 +1702,29 @@ package dpd_tests_pkg;
       tx_on(length, 8'h00);
       samples(length, FULL_SCALE);
       idle(DRAIN);
+      wait_idle(500);
+    endtask
+
+    // A READ of table entries right before a TX_ON of L samples, with its data word in cycle c. The
+    // TX_ON reply enters the FIFO in c + L + 18 and the READ reply comes before it, so the READ's
+    // header word leaves by c + L + 19 and is free for a TX_ON header in that cycle.
+    task read_over_burst();
+      status_packet read_reply;
+      status_packet burst_reply;
+      int reopen;
+      wait_idle(500);
+      read_regs(A_TABLE, 7);
+      read_reply = sb.last_reply[SRC_PARSER];
+      tx_on(20, 8'h00);
+      burst_reply = sb.last_reply[SRC_BURST];
+      require(read_reply != null && read_reply.ahead_of == burst_reply, "READ held over a burst");
+      reopen = burst_data_cycle + 20 + 18;
+      samples(20, FULL_SCALE);
+      idle(DRAIN + 1);
+      send_header(OP_TX_ON, 1, 0);
+      shown_by(read_reply, reopen + 1, "READ held over a burst");
+      transmit(300, "TX_ON on the word of a held READ's header");
+      shown_by(burst_reply, reopen + 1 + 15, "TX_ON reply behind a held READ");
       wait_idle(500);
     endtask
 
@@ -1579,6 +1772,9 @@ package dpd_tests_pkg;
       read_then_burst(A_TABLE + 250, 5, 20);
       read_then_burst(A_TABLE + 100, 7, 1);
       read_range(A_TABLE, TABLE_WORDS);
+
+      // a TX_ON on the word of a held READ's header
+      read_over_burst();
       finish();
     endtask
 
