@@ -37,7 +37,7 @@ The sample input carries bursts of samples while transmit is on and packets whil
 
 While no burst is running the input is parsed into packets. A valid word is a packet header when the parser is between packets and ``smp_valid`` was low in the cycle before. A valid word that is between packets but follows a valid word is ignored, so the host must leave at least one idle cycle before every packet. That rule restores framing after a refused burst or after a packet that the host cut short. Inside a packet, idle cycles may fall between words.
 
-Inside a burst or a packet, ``smp_valid`` is low for at most 15 consecutive cycles (``GAP_LIMIT``). Reset can cut a burst or a packet anywhere, and the source does not know it, so after reset one idle cycle proves nothing: the next valid word could be the rest of a burst after a short gap. After reset, therefore, the first header must follow at least 16 consecutive cycles with ``smp_valid`` low, and every valid word before such a run is ignored. Cycles in which reset was asserted count towards the run, so a host that keeps the input idle during reset can send its first packet at once. The flags that hold the run sample ``smp_valid`` in every cycle and are never reset. Only a run that ends in cycle s + 4 or later counts, that is, a run that reaches at least the cycle before the first word that can be taken (see Reset below). From that run on, the one-cycle rule above applies again until the next reset. Valid words ignored before it do not set ``DISCARD``. A host that leaves longer gaps inside its bursts or packets still works normally; it only loses this protection.
+Inside a burst or a packet, ``smp_valid`` is low for at most 15 consecutive cycles (``GAP_LIMIT``). Reset can cut a burst or a packet anywhere, and the source does not know it, so after reset one idle cycle proves nothing: the next valid word could be the rest of a burst after a short gap. After reset, therefore, the first header must follow at least 16 consecutive cycles with ``smp_valid`` low, and every valid word before such a run is ignored. Cycles in which reset was asserted count towards the run, so a host that keeps the input idle during reset can send its first packet at once. The flags that hold the run sample ``smp_valid`` in every cycle and are never reset. After power-up the first header must follow 16 clocked cycles with ``smp_valid`` low. Only a run that ends in cycle s + 4 or later counts, that is, a run that reaches at least the cycle before the first word that can be taken (see Reset below). From that run on, the one-cycle rule above applies again until the next reset. Valid words ignored before it do not set ``DISCARD``. A host that leaves longer gaps inside its bursts or packets still works normally; it only loses this protection.
 
 Packet words
 ~~~~~~~~~~~~
@@ -58,7 +58,7 @@ opcode name     length field                                                  st
 other  (bad)    data words that follow, ignored                               1 word
 ====== ======== ============================================================= ===================
 
-A packet whose opcode is unknown, or whose length field is wrong for its opcode (a READ of 0 or more than 7, a TX_ON whose length is not 1, a command with a nonzero length), consumes as many data words as its length field says (none for READ) and is answered BAD. A TX_ON with L = 0 is answered BAD and starts no burst.
+A packet whose opcode is unknown, or whose length field is wrong for its opcode (a READ of 0 or more than 7, a TX_ON whose length is not 1, a command with a nonzero length), consumes as many data words as its length field says (none for READ) and is answered BAD. A TX_ON with L = 0 is answered BAD.
 
 Bursts
 ~~~~~~
@@ -71,7 +71,7 @@ Let the TX_ON data word be on the pins in cycle c, and the command be accepted. 
 - the input is closed in cycles c + L + 1 to c + L + 17. Valid words there are discarded and set the sticky bit ``DISCARD``;
 - the TX_ON status (DONE) enters the status FIFO in cycle c + L + 18, so with the FIFO empty and ``sts_ready`` high it is on ``sts_data`` in cycle c + L + 19. The next header may come in cycle c + L + 18, if the cycle before it was idle.
 
-A refused or dropped TX_ON takes the same cycles: its L burst words are discarded without effect (they do not set ``DISCARD``), ``tx_en`` stays low, the input is closed alike, and the refusal (REFUSED) is written when it reopens. A burst word is never parsed, so a refused burst cannot be mistaken for packets.
+A refused or dropped TX_ON takes the same cycles: its L burst words are discarded without effect (they do not set ``DISCARD``), ``tx_en`` stays low, the input is closed alike, and the refusal (REFUSED) is written when it reopens. A burst word is never parsed, so a refused burst cannot be mistaken for packets. A TX_ON with L = 0 starts no burst and does not close the input, whether it is answered BAD or dropped.
 
 A burst word with ``smp_valid`` low enters the forward path as zero, and its output cycle has ``main_valid`` and ``peak_valid`` low. Outputs with valid low are zero. Back-to-back bursts are sent as one TX_ON.
 
@@ -80,7 +80,7 @@ Branch outputs and TX-enable
 
 ``main_valid`` and ``peak_valid`` are high together, in exactly the cycles c + n + 16 for which the word in cycle c + n was a valid burst sample. ``main_i``, ``main_q``, ``peak_i`` and ``peak_q`` then carry y_main and y_peak of that sample, and are zero in every other cycle. The outputs depend on the tables and breakpoints as they stood when the TX_ON was accepted, since neither can change during a burst.
 
-From release 1.2, two sticky bits tell the host that a branch clipped: ``CLIP_MAIN`` (STICKY bit 5) and ``CLIP_PEAK`` (bit 6). A bit is set by a valid output sample of its branch whose I or Q result was saturated, that is, whose rounded sum lay outside -32,768 to 32,767 (see the Luganville-DPD specification, Forward path). A result that rounds to exactly 32,767 or -32,768 is not a clip. The bit reads 1 from the cycle in which that sample is on ``main_*`` or ``peak_*`` (cycle c + n + 16 for the sample of cycle c + n). A READ whose header is on the pins in cycle h reports STICKY as it stood in cycle h + 1, so it sees every clip shown up to cycle h + 1, and a READ at the first header allowed after a burst (cycle c + L + 18) sees every clip of that burst.
+From release 1.2, two sticky bits tell the host that a branch clipped: ``CLIP_MAIN`` (STICKY bit 5) and ``CLIP_PEAK`` (bit 6). A bit is set by a valid output sample of its branch whose I or Q result was saturated, that is, whose rounded sum lay outside -32,768 to 32,767 (see the Luganville-DPD specification, Forward path). A result that rounds to exactly 32,767 or -32,768 is not a clip. The bit reads 1 from the cycle in which that sample is on ``main_*`` or ``peak_*`` (cycle c + n + 16 for the sample of cycle c + n). A READ therefore sees every clip shown up to the cycle after its header (Order of status packets), and a READ at the first header allowed after a burst (cycle c + L + 18) sees every clip of that burst.
 
 For example, main's gains overdrive the sample of burst cycle c + 40 so that its rounded I result is 32,768, while every other result of the burst stays within range, including one of -32,768 on ``peak_q``. ``main_i`` shows 32,767 in cycle c + 56, ``CLIP_MAIN`` reads 1 from that cycle on, and ``CLIP_PEAK`` stays 0.
 
@@ -108,20 +108,20 @@ bits       header field
 
 A READ reply has two data words per address, bits 31:16 of the register first, then bits 15:0.
 
-The status words wait in a FIFO of 16 words. When a packet that needs a reply is decoded, the words of that reply are reserved: 1 + 2n for a READ of n addresses, 1 for every other packet that has a reply. If fewer words are free than needed (16 less the words held, the word on ``sts_data`` included, and the words reserved; a word transferred in cycle t is free for a header on the pins in cycle t), the packet is dropped: a READ is not answered, a command is not carried out, and the sticky bit ``DROPPED`` is set. A dropped TX_ON still takes its burst cycles, with ``tx_en`` low. So a command that was accepted always has room for its completion, however long the receiver holds ``sts_ready`` low.
+The status words wait in a FIFO of 16 words. When a packet that needs a reply is decoded, the words of that reply are reserved: 1 + 2n for a READ of n addresses, 1 for every other packet that has a reply. If fewer words are free than needed (16 less the words held, the word on ``sts_data`` included, and the words reserved; a word transferred in cycle t is free for a header on the pins in cycle t), the packet is dropped: a READ is not answered, a command is not carried out, and the sticky bit ``DROPPED`` is set. So a command that was accepted always has room for its completion, however long the receiver holds ``sts_ready`` low.
 
 Order of status packets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reply is written when its request completes:
 
-- READ: a few cycles after its header, in packet order, after every earlier WRITE has taken effect. The addresses are read one a cycle in order, and a table entry or coefficient waits while a WRITE data word uses its port, so a WRITE that follows closely may be seen (see Where requests meet). STATE and STICKY are read as they stood at the header. Table entries that are not yet read when a TX_ON is accepted are read after its burst, so that reply comes after the burst but before the TX_ON reply;
-- BAD and REFUSED replies of commands other than TX_ON: a few cycles after the packet;
+- READ: when its last address has been read, in packet order, after every earlier WRITE has taken effect. Until then its words wait in the FIFO's reserved space, and replies of other sources written meanwhile may leave before it. The addresses are read one a cycle in order. A table entry waits only while a WRITE data word writes a table entry, and a coefficient only while a WRITE data word writes a coefficient part, so a WRITE that follows closely may be seen (see Where requests meet). Data words to any other address hold nothing. When nothing holds it, a READ of n addresses whose header is on the pins in cycle h is written by cycle h + n + 3 if it reads only registers, and by cycle h + n + 6 if it reads a table entry or a coefficient. With the FIFO empty and ``sts_ready`` high it is therefore shown by cycle h + n + 4 or h + n + 7. STATE and STICKY are read as they stood in cycle h + 1. Table entries that are not yet read when a TX_ON is accepted are read after its burst, so that reply comes after the burst but before the TX_ON reply;
+- BAD replies, a TX_ON's included, and REFUSED replies of commands other than TX_ON: in the cycle after the packet's last word;
 - TX_ON: when the input reopens after its burst;
-- CAPTURE: within eight cycles of the last y word on ``obs_*``;
+- CAPTURE: enters the status FIFO within eight cycles after the last y word on ``obs_*``;
 - CLEAR, ADAPT, SOLVE, FILL: when the adapter finishes.
 
-Replies from the same source (the parser's READ, BAD and REFUSED replies; bursts; the capture; the adapter) keep the order of their requests. Between sources, the order of replies whose requests complete within a few cycles of one another is free.
+Replies from the same source (the parser's READ, BAD and REFUSED replies; bursts; the capture; the adapter) keep the order of their requests. Between sources, the order of replies whose requests complete within four cycles of one another is free.
 
 Registers
 ---------
@@ -139,7 +139,8 @@ address             name        bits   meaning
 0x0002              STATE       6:0    read only: 0 tables valid, 1 R and z valid, 2 c valid, 3 capture valid,
                                        4 capture armed, 5 adapter busy, 6 TX-enable
 0x0003              STICKY      7:0    write 1 to clear (an event in the same cycle wins): 0 ``DROPPED``,
-                                       1 ``DISCARD``, 2 ``BADPKT`` (a BAD reply written),
+                                       1 ``DISCARD`` (a valid word while the input is closed after a
+                                       TX_ON's burst), 2 ``BADPKT`` (a BAD reply written),
                                        3 ``RANGE`` (a solve's quotient out of range), 4 ``WREFUSED``,
                                        5 ``CLIP_MAIN``, 6 ``CLIP_PEAK`` (a branch output clipped; release
                                        1.2 on, bits 6:5 read zero before), 7 ``WRO`` (a write to a read-only
@@ -163,7 +164,7 @@ Reset clears every register. Until they are written, the breakpoint gains are ze
 
 Driver software tells ``dpd`` and ``dpd_t3`` apart by PARAMS bits 7:0 (2 or 3 terms), which also give the number of tables (2 x ``TERMS``) and coefficients (6 x ``TERMS``) that the TABLE and COEF addresses hold. ID's bits 15:0 are the same on both, and bits 31:16 count each macro's own metal revisions, so ID alone cannot tell them apart. Nor does ID's revision tell which STICKY bits exist: ``dpd_t3`` has ``CLIP_MAIN``, ``CLIP_PEAK`` and ``WRO`` (bits 5 to 7) at every revision, revision 0 included, while ``dpd`` has ``WRO`` from revision 1.
 
-From release 2.1, ``WRO`` (STICKY bit 7) tells the host that it wrote to a read-only register. Every data word of a WRITE whose address is ID, PARAMS or STATE (0x0000 to 0x0002) sets it, and the word itself is still ignored. A word to any other address does not set it, whether the address is listed or not, so a write to an address that is not listed stays silent. A data word on the pins in cycle w sets the bit from cycle w + 2, the same cycle in which a word to a writable register takes effect. It is cleared like the other bits, by a WRITE of 1 to bit 7 of STICKY (a word to 0x0003 never sets it, so a clear there always takes effect) or by reset, and a READ reports it as it stood at the header, like bits 6:0.
+From release 2.1, ``WRO`` (STICKY bit 7) tells the host that it wrote to a read-only register. Every data word of a WRITE whose address is ID, PARAMS or STATE (0x0000 to 0x0002) sets it, and the word itself is still ignored. A word to any other address does not set it, whether the address is listed or not, so a write to an address that is not listed stays silent. A data word on the pins in cycle w sets the bit from cycle w + 2, the same cycle in which a word to a writable register takes effect. It is cleared like the other bits, by a WRITE of 1 to bit 7 of STICKY (a word to 0x0003 never sets it, so a clear there always takes effect) or by reset, and a READ reports it like bits 6:0.
 
 For example, one WRITE from 0x0000 of length 4 with data 0x0, 0x0, 0x0 and 0x80 sets ``WRO`` with each of its first three words and clears it with the fourth, so a READ of STICKY after it reads bit 7 as 0. The same WRITE with 0x0 as its fourth word leaves bit 7 at 1.
 
@@ -178,15 +179,17 @@ command      refused when                                           effect
 TX_ON        tables not valid, or a FILL runs                       the burst described above
 CAPTURE      a capture is armed, or an ADAPT runs. Otherwise a      clears capture valid and arms the capture; on
              ``CAP_LEN`` odd, below 2 or above 256 gives BAD        completion, capture valid
-ADAPT        adapter busy, R and z not valid, capture not valid,    rotates every captured row into R and z
-             or a capture armed
+ADAPT        adapter busy, R and z not valid, capture not valid,    rotates every captured row into R and z;
+             or a capture armed                                     capture valid stays set, so a second ADAPT
+                                                                    rotates the same rows again
 SOLVE        adapter busy, R and z not valid, or c not valid        updates c, then R = sqrt(delta) I, z = 0
-FILL         adapter busy, or c not valid                           writes every table; on completion, tables valid
+FILL         adapter busy, or c not valid                           writes every table; tables valid stays as it
+                                                                    is until completion, which sets it
 CLEAR        adapter busy                                           R = sqrt(delta) I, z = 0, c = identity; on
                                                                     completion, R and z valid and c valid
 ============ ====================================================== ===============================================
 
-CLEAR, ADAPT, SOLVE and FILL share the adapter, which is busy from acceptance to completion. A WRITE packet that starts at 0x2000 with at least 12 x ``TERMS`` data words writes every coefficient part and marks c valid. It leaves R and z, and their flag, as they are. Only CLEAR marks R and z valid, and SOLVE keeps them valid. Nothing else marks the tables, c, or R and z valid, so after reset TX_ON and FILL are refused until the host has run CLEAR or written c, and ADAPT and SOLVE until it has run CLEAR.
+CLEAR, ADAPT, SOLVE and FILL share the adapter, which is busy from acceptance to completion. A WRITE packet that starts at 0x2000 with at least 12 x ``TERMS`` data words writes every coefficient part and marks c valid. It leaves R and z, and their flag, as they are. Only CLEAR marks R and z valid, and SOLVE keeps them valid. Nothing else marks the tables, c, or R and z valid, so after reset TX_ON and FILL are refused until the host has run CLEAR or written c, and ADAPT and SOLVE until it has run CLEAR. Only reset clears tables valid.
 
 For example, to restore saved coefficients after reset and go on adapting, the host sends CLEAR, then the WRITE of c, then FILL. Writing c alone allows FILL and TX_ON, but ADAPT and SOLVE stay refused, because R and z in the adapter SRAM come from before the reset.
 
@@ -211,8 +214,10 @@ status FIFO full                         the request is dropped (``DROPPED``); a
                                          reserved word
 completions in the same cycle            each packet whole; order between sources is free
 READ followed closely by a WRITE         free for each WRITE data word that is on the pins before the READ's
-                                         reply header is shown; with n + 2 idle cycles after a READ of n
-                                         addresses the READ sees none of the WRITE
+                                         reply header is shown; with n + 2 idle cycles after a READ, where n
+                                         counts its addresses and those of the READs still queued ahead of
+                                         it, the READ sees none of the WRITE
+READ followed by a command               the READ never sees the command's effect
 ======================================== ==================================================================
 
 Reset

@@ -137,7 +137,7 @@ The index, the table data and the drive meet at the complex multiplier. The tabl
 Capture
 -------
 
-Capture is armed by the CAPTURE command and records L pairs (2 <= L <= 256, L even, from ``CAP_LEN``). The x window opens at burst sample ``CAP_OFFSET`` (counting from 0 at the first sample) of the first accepted burst whose TX_ON packet follows the CAPTURE packet, and takes L consecutive cycles. Pair i holds x(i), the word that entered the forward path in that cycle (zero where it was not a valid sample). The y window opens ``CAP_DELAY`` cycles (0 to 1023) after the x window and takes L consecutive cycles of the observation input, a word with ``obs_valid`` low being stored as zero. Both windows count pin cycles: y(i) is the word on ``obs_*`` ``CAP_DELAY`` cycles after the cycle in which x(i) was on ``smp_*``. If the burst ends before its sample ``CAP_OFFSET``, the capture stays armed for the next burst. Once open, neither window stops or waits: a gap in the burst, or a cycle after its last sample, gives x(i) = 0 for that cycle, so pair i always holds the two words that stood ``CAP_DELAY`` cycles apart at the pins, and every later pair stays aligned. Capture completes when the y window closes.
+Capture is armed by the CAPTURE command and records L pairs (2 <= L <= 256, L even, from ``CAP_LEN``). The x window opens at burst sample ``CAP_OFFSET`` (counting from 0 at the first sample) of the first accepted burst whose TX_ON packet follows the CAPTURE packet, and takes L consecutive cycles. Pair i holds x(i), the word that entered the forward path in that cycle (zero where it was not a valid sample). The y window opens ``CAP_DELAY`` cycles (0 to 1023) after the x window and takes L consecutive cycles of the observation input, a word with ``obs_valid`` low being stored as zero. Both windows count pin cycles: y(i) is the word on ``obs_*`` ``CAP_DELAY`` cycles after the cycle in which x(i) was on ``smp_*``. If the burst ends before its sample ``CAP_OFFSET``, the capture stays armed for the next burst. Once open, neither window stops or waits: a gap in the burst, or a cycle after its last sample, gives x(i) = 0 for that cycle, so pair i always holds the two words that stood ``CAP_DELAY`` cycles apart at the pins, and every later pair stays aligned. Capture completes, and stops being armed, when its reply is written, within eight cycles of the last y word.
 
 For example, with ``CAP_OFFSET`` 0 and ``CAP_DELAY`` 20, let ``smp_valid`` be low in burst cycle 100. Then x(100) = 0, y(100) is the observation word of burst cycle 120, and x(101) is the sample of burst cycle 101.
 
@@ -218,7 +218,7 @@ Solve
 
 SOLVE back-substitutes R dc = z for j = N - 1 down to 0:
 
-1. n = z_j. For k = j + 1 to N - 1 in order: re n = LR(re r_jk, re n, -re dc_k), then re n = LR(im r_jk, re n, im dc_k); im n = LR(re r_jk, im n, -im dc_k), then im n = LR(im r_jk, im n, -re dc_k).
+1. n = z_j. For k = j + 1 to N - 1 in order: re n = LR(re r_jk, re n, -re dc_k), then re n = LR(im r_jk, re n, im dc_k); im n = LR(re r_jk, im n, -im dc_k), then im n = LR(im r_jk, im n, -re dc_k). -dc_k is formed in 24 bits, so -2^23 stays -2^23.
 2. If r_jj <= 0, or abs(re n) >= 2 r_jj, re dc_j = 0 and the range flag is set; otherwise re dc_j = LV(r_jj, re n). The imaginary part alike.
 
 Then c_j = sat_24(c_j + rnd_mu(dc_j)) for every j, part by part, where mu = ``MU_SHIFT`` (0 to 7, and rnd_0 is the identity). Finally R = sqrt(delta) I (r_jj = ``RLS_DELTA``, every other entry zero) and z = 0, exactly as CLEAR writes them.
