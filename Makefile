@@ -8,7 +8,7 @@ all: bench
 
 include tb/bench.mk
 include tools/sim.mk
+include tools/dpd.mk
 include tools/flow.mk
 include tools/checks.mk
-include tools/eco.mk
 include tools/t3.mk

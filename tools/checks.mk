@@ -74,8 +74,8 @@ check-scan-fault: $(CELL_MODELS)
 
 # Outputs known after reset, RTL in four states
 XPROP_DIR = $(OWN_DIR)/xprop
-XPROP_ARGS ?=
-RTL_SOURCES = $(call design_list,d["files"])
+XPROP_ARGS ?= +id_high=0001
+RTL_SOURCES = $(RTL_FILES)
 
 define xprop_run
 	@mkdir -p $(XPROP_DIR)
@@ -84,14 +84,14 @@ define xprop_run
 	@grep "^xprop\|^cycle\|rror" $(2) | head -20
 endef
 
-check-xprop:
+check-xprop: $(SOURCE_DONE)
 	$(call xprop_run,$(RTL_SOURCES),$(XPROP_DIR)/xprop.log)
 	@grep -q "^exit 0" $(XPROP_DIR)/xprop.log && grep -q "^xprop PASS" $(XPROP_DIR)/xprop.log
 
 # A copy of the RTL in which the status FIFO's read pointer has no reset
 # RTL_ROOT is the folder that holds rtl/, as the patch names it.
-RTL_ROOT ?= .
-check-xprop-fault:
+RTL_ROOT ?= $(DPD_SOURCES)
+check-xprop-fault: $(SOURCE_DONE)
 	rm -rf $(XPROP_DIR)/fault && mkdir -p $(XPROP_DIR)/fault
 	cp --parents $(RTL_SOURCES) $(XPROP_DIR)/fault/
 	patch -d $(XPROP_DIR)/fault/$(RTL_ROOT) -p1 < tests/cases/xprop_no_reset.patch
@@ -118,7 +118,7 @@ IDLE_NETLIST ?= $(latest_netlist)
 IDLE_LAYOUT ?= $(latest_layout)
 IDLE_DIR = $(OWN_DIR)/idle
 IDLE_LIMIT = 15
-BENCH_FILES = $(call design_list,d["bench"]["files"])
+BENCH_FILES = $(addprefix $(DPD_SOURCES)/,$(call design_list,d["bench"]["files"]))
 window_ps = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { printf "%d", $$3 * 1000 }' $(1))
 
 # Activity of test $(1) on netlist $(2) into $(3), window markers $(4) and $(5)
@@ -143,7 +143,7 @@ define idle_power
 	  > $(3) 2>&1; status=$$?; grep "^activity\|^idle" $(3); exit $$status
 endef
 
-check-idle: $(CELL_MODELS)
+check-idle: $(CELL_MODELS) $(SOURCE_DONE)
 	@mkdir -p $(IDLE_DIR)
 	@test -f $(IDLE_NETLIST) -a -f $(IDLE_LAYOUT) || { echo "idle FAIL no netlist or layout"; exit 1; }
 	$(call idle_activity,sustained,$(IDLE_NETLIST),$(IDLE_DIR)/sustained.saif,load_start_ns,load_end_ns)
@@ -152,7 +152,7 @@ check-idle: $(CELL_MODELS)
 
 # The idle run again with the forward clock gate held open, against the
 # sustained activity of check-idle
-check-idle-fault: $(CELL_MODELS)
+check-idle-fault: $(CELL_MODELS) $(SOURCE_DONE)
 	@test -f $(IDLE_DIR)/sustained.saif || { echo "idle FAIL run check-idle first"; exit 1; }
 	tclsh tests/cases/idle_gate_open.tcl $(IDLE_NETLIST) $(IDLE_DIR)/gate_open.v
 	$(call idle_activity,idle,$(IDLE_DIR)/gate_open.v,$(IDLE_DIR)/gate_open.saif,idle_start_ns,idle_end_ns)

@@ -3,6 +3,11 @@
 # the metal-only stage (laypnr), the finishing steps of
 # OpenROAD-flow-scripts, equivalence (eqcheck), the change's own checks and
 # its sign-off
+#
+# The Makefile does not include this file. From release 3.1 dpd is laid out
+# whole from sources that hold the change, so the metal-only stage, eco/ and
+# signoff/dpd_wro.toml run only in a checkout of commit 9d80069, whose
+# sources are release 2.0's.
 
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCES = $(ECO_DIR)/src

@@ -17,7 +17,10 @@ OPENROAD ?= openroad
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAMS := fakeram7_64x28 fakeram_256x64 fakeram_256x128
-RTL_FILES ?= rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# dpd's RTL is the copy with release 2.1's change (tools/dpd.mk); the
+# derivative's targets name their own copy.
+RTL_FILES ?= $(addprefix $(DPD_SOURCES)/,$(call design_list,d["files"]))
+SOURCE_DONE ?= $(DPD_DIR)/source.done
 
 SYNTH_OUT := $(FLOW_BUILD)/synth
 comma := ,
@@ -28,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
   NUM_CORES=$(THREADS) TOP=$(TOP) TERMS=$(TERMS)
 
-.PHONY: synth floorplan place cts route gds layout-image spare-image handoff compare-views compare-views-fault signoff signoff-2.0 signoff-2.1 release-defs signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
+.PHONY: synth floorplan place cts route gds layout-image spare-image handoff compare-views compare-views-fault signoff dpd-signoff signoff-only release flow-gates place-timing equiv equiv-only check-floorplan check-floorplan-routed check-floorplan-faults ci FORCE
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its key file holds a hash of them and is rewritten only when that
@@ -43,7 +46,7 @@ endef
 include flow/cell_list.mk
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/cell_list.mk /opt/signoff/sdc.tcl
 
-$(FLOW_BUILD)/synth.key: FORCE
+$(FLOW_BUILD)/synth.key: $(SOURCE_DONE) FORCE
 	$(call content_key,$(SYNTH_INPUTS),$(GATESYN) --version; echo $(TOP) $(RTL_FILES))
 
 # The RTL is copied first, so that the equivalence check later reads exactly
@@ -206,23 +209,21 @@ SIGNOFF_JOBS ?= 4
 
 # The sign-off runs go in the background while the unit testbenches and the
 # flow through placement run: dpd's with mutants and coverage on 6 jobs, and
-# release 2.1's copy and then the derivative's copy on 3, beside THREADS of
-# the flow. The early sign-off needs the placed layout, so it comes last, and
-# the derivative, which CI does not place, has it on its synthesized netlist.
+# the derivative's design and bench on 3, beside THREADS of the flow. The
+# early sign-off needs the placed layout, so it comes last, and the
+# derivative, which CI does not place, has it on its synthesized netlist.
 T3_SYNTH_NETLIST = $(BUILD)/t3/flow/synth/dpd_t3.v
 
 ci:
-	$(MAKE) --no-print-directory eco-source t3-source
-	{ $(SIGNOFF) run signoff/dpd_wro.toml --only design,bench --out $(BUILD)/signoff-ci-eco -j 3 \
-	  > $(BUILD)/signoff-ci-eco.log 2>&1; echo $$? > $(BUILD)/signoff-ci-eco.status; \
-	  $(SIGNOFF) run signoff/dpd_t3.toml --only design,bench --out $(BUILD)/signoff-ci-t3 -j 3 \
+	$(MAKE) --no-print-directory dpd-source t3-source
+	{ $(SIGNOFF) run signoff/dpd_t3.toml --only design,bench --out $(BUILD)/signoff-ci-t3 -j 3 \
 	  > $(BUILD)/signoff-ci-t3.log 2>&1; echo $$? > $(BUILD)/signoff-ci-t3.status; } & \
 	{ $(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j 6 \
 	  > $(BUILD)/signoff-ci.log 2>&1; echo $$? > $(BUILD)/signoff-ci.status; } & \
-	$(MAKE) --no-print-directory unit eco-unit t3-unit BENCH_JOBS=$(THREADS) && \
+	$(MAKE) --no-print-directory dpd-unit t3-unit BENCH_JOBS=$(THREADS) && \
 	$(MAKE) --no-print-directory flow-gates equiv check-floorplan check-floorplan-faults check-cells check-spares t3-synth; \
-	status=$$?; wait; cat $(BUILD)/signoff-ci.log $(BUILD)/signoff-ci-eco.log $(BUILD)/signoff-ci-t3.log; \
-	[ $$status -eq 0 ] && for run in signoff-ci signoff-ci-eco signoff-ci-t3; do \
+	status=$$?; wait; cat $(BUILD)/signoff-ci.log $(BUILD)/signoff-ci-t3.log; \
+	[ $$status -eq 0 ] && for run in signoff-ci signoff-ci-t3; do \
 	  [ "$$(cat $(BUILD)/$$run.status)" = 0 ] || exit 1; done
 	{ $(SIGNOFF) run signoff/dpd_t3.toml --early $(T3_SYNTH_NETLIST) --out $(BUILD)/signoff-early-t3 -j 3 \
 	  > $(BUILD)/signoff-early-t3.log 2>&1; echo $$? > $(BUILD)/signoff-early-t3.status; } & \
@@ -355,58 +356,39 @@ compare-views-fault:
 # every miss. The target fails if any of them does.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-# Release 3.0 is dpd as released in 2.1 and the derivative dpd_t3. Release
-# 2.0's layout and release 2.1's change are rebuilt and held to their
-# committed checksums, so that release 2.1's sign-off stands unchanged, and
-# the derivative is laid out and signed off.
-#
-# The two releases' layouts build beside the derivative's, on THREADS each,
-# and their logs go to files of their own.
+# Both macros are laid out side by side, on THREADS each, the derivative's
+# log in a file of its own. Then each gets its hand-off views, own checks,
+# floorplan check and sign-off, the two sign-off runs side by side on
+# SIGNOFF_JOBS each.
 signoff:
 	@mkdir -p $(BUILD)
-	{ $(MAKE) --no-print-directory gds > $(BUILD)/signoff-2.1.log 2>&1 && \
-	  $(MAKE) --no-print-directory eco-gds >> $(BUILD)/signoff-2.1.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff-2.1.status; } & \
-	$(MAKE) --no-print-directory t3-gds; t3=$$?; wait; \
-	tail -5 $(BUILD)/signoff-2.1.log; \
-	[ "$$(cat $(BUILD)/signoff-2.1.status)" = 0 ] || { echo "signoff: release 2.1's layouts failed"; exit 1; }; \
-	[ $$t3 -eq 0 ] || { echo "signoff: make t3-gds failed"; exit 1; }
-	status=0; \
-	for step in release-defs t3-bench t3-unit t3-signoff; do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: make $$step failed"; status=1; }; \
-	done; \
-	exit $$status
+	{ $(MAKE) --no-print-directory t3-gds > $(BUILD)/signoff-t3-layout.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff-t3-layout.status; } & \
+	$(MAKE) --no-print-directory gds; dpd=$$?; wait; \
+	tail -5 $(BUILD)/signoff-t3-layout.log; \
+	[ $$dpd -eq 0 ] || { echo "signoff: make gds failed"; exit 1; }; \
+	[ "$$(cat $(BUILD)/signoff-t3-layout.status)" = 0 ] || { echo "signoff: make t3-gds failed"; exit 1; }
+	{ $(MAKE) --no-print-directory t3-signoff > $(BUILD)/signoff-t3.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff-t3.status; } & \
+	$(MAKE) --no-print-directory dpd-signoff; dpd=$$?; wait; \
+	tail -30 $(BUILD)/signoff-t3.log; \
+	[ $$dpd -eq 0 ] || { echo "signoff: make dpd-signoff failed"; exit 1; }; \
+	[ "$$(cat $(BUILD)/signoff-t3.status)" = 0 ] || { echo "signoff: make t3-signoff failed"; exit 1; }
 
-# Routed DEFs of releases 2.0 and 2.1 against their committed checksums
-release-defs:
-	cd $(RESULTS) && sha256sum -c $(CURDIR)/runs/release-2.0.sha256
-	cd $(ECO_RESULTS) && sha256sum -c $(CURDIR)/runs/release-2.1.sha256
-
-# Release 2.1 alone: release 2.0 is built first and checked against its
-# routed DEF, the change goes on it, and the change is signed off.
-signoff-2.1:
-	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco-gds
-	status=0; \
-	for step in handoff eco-handoff eco-compare-views eco-bench eco-unit eco-checks eco-check-floorplan-routed \
-	  eco-equiv eco-layers eco-paths signoff-eco; do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff-2.1: make $$step failed"; status=1; }; \
-	done; \
-	exit $$status
-
-# Release 2.0 alone, with its own configuration
-signoff-2.0:
+# Whole sign-off of dpd's routed layout: the copy's testbenches, hand-off
+# views, own checks, floorplan check and the sign-off command, each run even
+# where an earlier one fails, so that one run shows every miss.
+dpd-signoff:
 	$(MAKE) --no-print-directory gds
 	status=0; \
-	for step in handoff checks check-floorplan-routed signoff-only; do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff-2.0: make $$step failed"; status=1; }; \
+	for step in dpd-bench dpd-unit handoff checks check-floorplan-routed signoff-only; do \
+	  $(MAKE) --no-print-directory $$step || { echo "dpd-signoff: make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
-# signoff-eco does the same for the change's configuration.
 signoff-only:
-	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) -D src=$(DPD_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release run: make signoff with the release bars, at six threads, from a
 # checkout without changes and an empty build folder, so that the release of

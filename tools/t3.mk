@@ -1,5 +1,5 @@
-# Derivative dpd_t3 at three terms per branch: its sources, a copy of release
-# 2.1's, and the flow, checks and sign-off of its own layout
+# Derivative dpd_t3 at three terms per branch: its sources, a copy of dpd's,
+# and the flow, checks and sign-off of its own layout
 
 T3_DIR = $(BUILD)/t3
 T3_SOURCES = $(T3_DIR)/src
@@ -9,10 +9,10 @@ T3_RTL = $(T3_SOURCES)/rtl/dpd_pkg.sv $(filter-out $(T3_SOURCES)/rtl/dpd_pkg.sv,
 
 .PHONY: t3-source t3-bench t3-unit t3-signoff t3-signoff-only
 
-# Copy of the release 2.0 sources with release 2.1's patch, the sizing
+# Copy of the sources with release 2.1's patch, as for dpd, then the sizing
 # parameter, the top module's name, the metal revision of the derivative's own
-# layout (none yet) and then the derivative's patch. Each edit must match
-# exactly as often as written, or the copy stops.
+# layout (none yet) and the derivative's patch. Each edit must match exactly as
+# often as written, or the copy stops.
 define t3_edit
 	@count=$$(grep -c -- '$(2)' $(T3_SOURCES)/$(1) || true); \
 	  [ "$$count" = "$(4)" ] || { echo "t3-source: $(1) has '$(2)' $$count times, not $(4)"; exit 1; }
@@ -20,13 +20,13 @@ define t3_edit
 endef
 
 $(T3_DIR)/source.key: FORCE
-	$(call content_key,tools/t3.mk $(ECO_PATCH) $(T3_PATCH) \
-	  $(shell find $(ECO_PATCHED) -type f | sort),true)
+	$(call content_key,tools/t3.mk $(DPD_PATCH) $(T3_PATCH) \
+	  $(shell find $(SOURCE_PARTS) -type f | sort),true)
 
 $(T3_DIR)/source.done: $(T3_DIR)/source.key
 	rm -rf $(T3_SOURCES) && mkdir -p $(T3_SOURCES)
-	cp -r $(ECO_PATCHED) $(T3_SOURCES)/
-	patch -d $(T3_SOURCES) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	cp -r $(SOURCE_PARTS) $(T3_SOURCES)/
+	patch -d $(T3_SOURCES) -p1 --no-backup-if-mismatch < $(DPD_PATCH)
 	$(call t3_edit,rtl/dpd_pkg.sv,localparam int TERMS = 2;,localparam int TERMS = 3;,1)
 	$(call t3_edit,model/dpd_model_pkg.sv,localparam int TERMS = 2;,localparam int TERMS = 3;,1)
 	$(call t3_edit,rtl/dpd_pkg.sv,\(ID_REVISION = 16.h\)0001,\10000,1)
@@ -65,18 +65,18 @@ t3-unit: t3-source
 # The flow's and the checks' targets on the derivative: make t3-synth,
 # t3-place, t3-gds and so on run synth, place, gds on the copy's RTL, with the
 # derivative's own build folder
-T3_VARIABLES = TOP=dpd_t3 TERMS=3 FLOW_BUILD=$(T3_DIR)/flow RTL_FILES="$(T3_RTL)" \
+T3_VARIABLES = TOP=dpd_t3 TERMS=3 FLOW_BUILD=$(T3_DIR)/flow RTL_FILES="$(T3_RTL)" SOURCE_DONE=$(T3_DIR)/source.done \
   OWN_DIR=$(T3_DIR)/own HANDOFF_DIR=$(T3_DIR)/flow/handoff SIGNOFF_OUT=$(BUILD)/signoff-t3 \
   RTL_SOURCES="$(T3_RTL)" RTL_ROOT=$(T3_SOURCES) LAYOUT_IMAGE=doc/layout_t3.png \
-  SPARE_IMAGE=runs/spare_clusters_t3.png \
+  SPARE_IMAGE=runs/spare_clusters_t3.png XPROP_ARGS=+id_high=0000 \
   BENCH_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("$(T3_DIR)/design.json"))["bench"]["files"]))' 2>/dev/null)"
 
 t3-%: t3-source
 	$(MAKE) --no-print-directory $* $(T3_VARIABLES)
 
-# Whole sign-off of the derivative's routed layout: the layout, its hand-off
-# views, the own checks, the floorplan check and the sign-off command, each
-# run even where an earlier one fails. SIGNOFF_FLAGS=--record renews the
+# Whole sign-off of the derivative's routed layout: the layout, the copy's
+# testbenches, its hand-off views, the own checks, the floorplan check and the
+# sign-off command, each run even where an earlier one fails. SIGNOFF_FLAGS=--record renews the
 # dpd_t3 rows of runs/signoff.csv.
 T3_SIGNOFF_OUT ?= $(BUILD)/signoff-t3
 
@@ -86,7 +86,7 @@ t3-signoff-only:
 t3-signoff:
 	$(MAKE) --no-print-directory t3-gds
 	status=0; \
-	for step in t3-handoff t3-checks t3-check-floorplan-routed t3-signoff-only; do \
+	for step in t3-bench t3-unit t3-handoff t3-checks t3-check-floorplan-routed t3-signoff-only; do \
 	  $(MAKE) --no-print-directory $$step || { echo "t3-signoff: make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
