@@ -1,5 +1,5 @@
 include = "signoff/dpd.limits.toml"
-design = "design.json"
+design = "$src/design.json"
 
 # SRAM simulation models, written for this project
 [[macro]]
@@ -20,8 +20,10 @@ workload = "test=sustained"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# routed layout of the flow; -D flow=FOLDER points at another build
+# sources with release 2.1's change and the routed layout of the flow;
+# -D src=FOLDER and -D flow=FOLDER point at another build
 [vars]
+src = "build/dpd"
 flow = "build/flow"
 
 [files]
@@ -49,7 +51,15 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin into the reset unit's two-flop synchronizer"
 
-# The framing fault of design review R15, which the bench must catch
+# The framing fault of design review R15, in the copy, which the bench must
+# catch
 [[fault]]
 patch = "tests/cases/framing_after_reset.patch"
+build = "make dpd-source"
+fails = "bench"
+
+# The WRO decode also taking STICKY's own address, in the copy
+[[fault]]
+name = "wro_counts_sticky"
+build = "make dpd-source && patch -d build/dpd/src -p1 < tests/cases/wro_counts_sticky.patch"
 fails = "bench"
