@@ -162,7 +162,7 @@ address             name        bits   meaning
 
 Reset clears every register. Until they are written, the breakpoint gains are zero and so are both branch outputs.
 
-Driver software tells ``dpd`` and ``dpd_t3`` apart by PARAMS bits 7:0 (2 or 3 terms), which also give the number of tables (2 x ``TERMS``) and coefficients (6 x ``TERMS``) that the TABLE and COEF addresses hold. ID's bits 15:0 are the same on both, and bits 31:16 count each macro's own metal revisions, so ID alone cannot tell them apart. Nor does ID's revision tell which STICKY bits exist: ``dpd_t3`` has ``CLIP_MAIN``, ``CLIP_PEAK`` and ``WRO`` (bits 5 to 7) at every revision, revision 0 included, while ``dpd`` has ``WRO`` from revision 1.
+Driver software tells ``dpd`` and ``dpd_t3`` apart by PARAMS bits 7:0 (2 or 3 terms), which also give the number of tables (2 x ``TERMS``) and coefficients (6 x ``TERMS``) that the TABLE and COEF addresses hold. ID's bits 15:0 are the same on both, and bits 31:16 hold each macro's own revision, so ID alone cannot tell them apart. Nor does ID's revision tell which STICKY bits exist: ``dpd_t3`` has ``CLIP_MAIN``, ``CLIP_PEAK`` and ``WRO`` (bits 5 to 7) at every revision, revision 0 included, while ``dpd`` has ``WRO`` from revision 1.
 
 From release 2.1, ``WRO`` (STICKY bit 7) tells the host that it wrote to a read-only register. Every data word of a WRITE whose address is ID, PARAMS or STATE (0x0000 to 0x0002) sets it, and the word itself is still ignored. A word to any other address does not set it, whether the address is listed or not, so a write to an address that is not listed stays silent. A data word on the pins in cycle w sets the bit from cycle w + 2, the same cycle in which a word to a writable register takes effect. It is cleared like the other bits, by a WRITE of 1 to bit 7 of STICKY (a word to 0x0003 never sets it, so a clear there always takes effect) or by reset, and a READ reports it like bits 6:0.
 

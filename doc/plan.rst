@@ -386,59 +386,22 @@ longest scan chain                    669            669
 
 The spares add 1,026 cells, 118 um^2 and the clock power of 108 flops, 100 on root gates and 8 on the ungated clock. The list costs more than the spares. Where the repairs took INVxp33 and NOR2xp33 they now take INVx1 and NOR2x1, whose inputs load their drivers 2.3 and 3.0 times as much (0.64 against 0.28 fF and 1.04 against 0.35 fF at TT), and NOR2x1 is 1.5 times as wide. The target for standard-cell power in the sustained run is release 1.2's 25.51 mW plus 5%, 26.8 mW.
 
-Metal-only change of release 2.1
---------------------------------
+Release 2.1's change
+--------------------
 
-Release 2.1 is release 2.0 with one change made in metal alone, the block's first through its spare cells. STICKY gains bit 7, ``WRO``, which every data word of a WRITE to ID, PARAMS or STATE sets, and ID's bits 31:16 become the metal revision, 0x0001 (Luganville-DPD interface specification, Registers). Every cell of release 2.0, fill included, keeps its master, place and orientation, so only wires and vias change.
+Release 2.1 added one function: STICKY bit 7, ``WRO``, which every data word of a WRITE to ID, PARAMS or STATE sets, and ID's bits 31:16 became 0x0001 (Luganville-DPD interface specification, Registers). In the RTL, ``dpd_registers`` gets an eighth sticky bit and its set term (``write_en`` with an address of 0x0000 to 0x0002), ID returns the revision in bits 31:16, and the READ engine's three queued copies of STICKY grow to eight bits. The model gives ID as 0x0001_4450 and predicts bit 7. The testbench checks WRO for each of the three addresses, for STICKY's own address and for unlisted ones, its clear, its reset alone and in mid-traffic with an access in the first cycle after it, a WRITE from 0x0000 of length 4 and one that wraps from 0xFFFF, a READ queued behind another while the bit changes, and the revision in every READ of ID.
 
-The sources of release 2.0 stay as they are, so that make rebuilds its layout exactly. The change is the patch ``eco/wro.patch``, which make applies to a copy of the RTL, the reference model, the testbench and the unit testbenches. In the RTL, ``dpd_registers`` gets an eighth sticky bit and its set term (``write_en`` with an address of 0x0000 to 0x0002), ID returns the revision in bits 31:16, and the READ engine's three queued copies of STICKY grow to eight bits. The model gives ID as 0x0001_4450 and predicts bit 7. The testbench checks WRO for each of the three addresses, for STICKY's own address and for unlisted ones, its clear, its reset alone and in mid-traffic with an access in the first cycle after it, a WRITE from 0x0000 of length 4 and one that wraps from 0xFFFF, a READ queued behind another while the bit changes, and the revision in every READ of ID.
-
-That makes four new registers, ``sticky[7]`` and ``job_sticky[0..2][7]``. Two existing registers change their next state: bit 7 of the READ engine's return word takes STICKY bit 7 when the head job reads 0x0003, and bit 16 is set when it reads 0x0000.
-
-Each new register takes a spare flop on the ungated clock, because STICKY bit 7 can change in any cycle and the queued copies must follow it whenever their jobs move. Eight spare flops hang on the ungated clock. ``sticky[7]`` takes spare_21_flop_1, 13 um from the other sticky bits and on the same clock leaf. The head copy takes spare_28_flop_0, 7 um from the head job's registers, and the two queued copies take the pair of spare_27, 31 um west of theirs. Their places in the scan chains stay as they are.
-
-The new logic uses nets of release 2.0 wherever the same signal exists there, and bit 7 is wired the way bit 6 is:
-
-=============================== ====================================================================
-register or pin                 next state, built from spares
-=============================== ====================================================================
-``sticky[7]``                   not reset, and either a write to 0x0000 to 0x0002 or the bit itself
-                                without a clear. The write decode is the register write (the inverse
-                                of an existing net), address bits 3:2 low, existing zero tests of
-                                bits 15:8 and 7:4, and the NAND of bits 1:0. The clear is the same
-                                decode with bits 1:0 high and data bit 7. Nine gates.
-``job_sticky[j][7]``            the OAI22 (NOR2 for the last copy) that bit 6 of the same copy uses,
-                                with the same select nets and bit 7's data, behind a hold multiplexer
-                                (AOI22 and inverters) whose select is the enable of that copy's clock
-                                gate. The enable is on through reset, so the reset that bit 6 takes
-                                through its select nets reaches bit 7 too. Four or five gates per
-                                copy.
-return word bit 7 (D of         its output inverter now takes an AO22 of the old term with the head
-``reg_word[7]``)                job's STICKY select (an existing net that includes the reset) and the
-                                head copy's bit 7
-return word bit 16 (D of        its output inverter now takes an AO22 of the old term with the reset
-``reg_word[16]``)               and the existing test for address 0x0000
-=============================== ====================================================================
-
-That is 25 gates and four flops. Where a gate needs a two-input AND, NAND or NOR and no such cell is free close by, an AO22, AOI22 or OAI22 with both its pairs on the same two nets stands in, so that no input of a used spare stays on a tie net. Each gate takes the nearest free spare of its cell from the register that it feeds. An input that leaves a tie net leaves at least one load on it, since a tie cell with no load is a one-pin net.
-
-A net whose wiring in release 2.0 reaches above M4 is never reused. A branch to it would change a mask above M4, and routed again on M2 to M4 it would lose its upper wiring. Four of the nets that first came to hand were such nets (the STICKY write strobe, a copy of the reset and the enables of two copies' clock gates), so the write decode is built from its terms, the reset is taken from a copy on M1 and M2, and the two enables are rebuilt from their OR2's inputs as a NOR2 with an inverter.
-
-Only nets whose pins change are routed again, about 63 against a bound of 80: the new nets, the existing nets that gain a pin, and the tie nets and the two nets in front of the return word's inverters, which lose one. A net that loses a pin is routed again whole. A net that only gains pins keeps its wiring and gets a branch. Every changed net is kept to M2 to M4, with M1 only inside pins, in a routing session in which every other net, the clock trees included, stands as fixed special wiring. The changed nets' wiring then replaces theirs in release 2.0's routed DEF, so that no other wire moves. The masks that change are M1 to M4 and the vias V1 to V3 between them. V4 to V8, M5 to M9 and every base layer, fill included, stay as in release 2.0, so the power grid on M8 and M9 is untouched. A comparison of the two GDS files, layer by layer, counts the shapes added and removed and fails on any change outside those layers.
-
-The rerouted nets also change the timing of existing paths, so the whole block is timed again after extraction at both corners, in the flow's final report and in sign-off, as well as the paths into the registers that the change feeds. No hold buffer may be added, so a hold miss would be mended with a spare buffer or a longer route. Each new flop's hold multiplexer takes its own QN, a path of about 33 ps of clock to output and two gates against about 14 ps of hold time and uncertainty at FF. The other new D paths start at registers 10 to 40 um away on other clock leaves, and release 2.0's leaf arrivals leave about 20 ps of hold slack on the worst of them before any new wire. The target for the new D pins is release 2.0's hold-repair margin of 5 ps.
-
-Sign-off of the change has a configuration of its own, whose frozen table starts from release 2.0's routed DEF and keeps its ports, base layers, pins, pin order, outline and the layers from V4 up. Its goals are no cell added, removed, moved or resized and at most 80 nets routed again. Sign-off's equivalence check compares the layout with the synthesized netlist of the changed RTL, and its RTL comparison with the changed RTL. The project's own equivalence step pairs registers by name, so it gives each spare flop in use the name of the register that it holds, from a map that the netlist step writes. The scan chains keep their flops, order and lengths.
+The sources in ``rtl/``, ``model/`` and ``tests/`` stay release 2.0's where the change touches them, and the change is the patch ``eco/wro.patch``. Make applies it to a copy of the RTL, the reference model, the testbench and the unit testbenches (``make dpd-source``), and that copy is what the flow, the own checks and sign-off of ``dpd`` read. From release 3.1 ``dpd`` is laid out whole from the copy. Release 2.1 itself was a metal-only change on release 2.0's routed layout, made through 29 spare cells with M1 to M4 and V1 to V3 alone. Its scripts (``eco/``, ``tools/eco.mk``) and sign-off configuration (``signoff/dpd_wro.toml``) stay in the tree but outside the build: they run in a checkout of commit 9d80069, whose sources are release 2.0's, and the run record Release 2.1 describes them.
 
 Derivative at three terms
 -------------------------
 
-Release 3.0 adds a second macro, ``dpd_t3``, for a radio that needs a stronger predistorter. It is release 2.1's function at ``TERMS`` = 3: six 64 x 28 term tables, the capture and adapter SRAMs (eight SRAMs in all), and N = 18 complex coefficients in the adapter. The block ``dpd`` stays exactly as released in 2.1, and both macros have the same ports, pin edges, clock, modes, corners, budgets, layers and supply limits.
+Release 3.0 added a second macro, ``dpd_t3``, for a radio that needs a stronger predistorter. It is ``dpd``'s function at ``TERMS`` = 3: six 64 x 28 term tables, the capture and adapter SRAMs (eight SRAMs in all), and N = 18 complex coefficients in the adapter. Both macros have the same ports, pin edges, clock, modes, corners, budgets, layers and supply limits.
 
 Sources
 ~~~~~~~
 
-The derivative has no sources of its own in ``rtl/``. Make builds them as a copy (``make t3-source``): release 2.0's RTL, model, testbench and unit testbenches, release 2.1's patch ``eco/wro.patch``, then ``TERMS`` = 3 in the RTL and model packages, the top module renamed ``dpd_t3`` (``rtl/dpd_t3.sv``), the metal revision set to zero, and last the derivative's own patch ``derivative/dpd_t3.patch``. Every edit must match as often as written or the copy stops. The patch holds each change at three terms beyond the sizing parameter, the name and the revision, and each change in it names the failing test or report that called for it (Luganville-DPD design review, Derivative at three terms).
+The derivative has no sources of its own in ``rtl/``. Make builds them as a copy (``make t3-source``): the RTL, model, testbench and unit testbenches, release 2.1's patch ``eco/wro.patch``, then ``TERMS`` = 3 in the RTL and model packages, the top module renamed ``dpd_t3`` (``rtl/dpd_t3.sv``), the metal revision set to zero, and last the derivative's own patch ``derivative/dpd_t3.patch``. Every edit must match as often as written or the copy stops. The patch holds each change at three terms beyond the sizing parameter, the name and the revision, and each change in it names the failing test or report that called for it (Luganville-DPD design review, Derivative at three terms).
 
 Function at three terms
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +423,7 @@ FILL evaluates two Horner steps for each part of each bin, table by table, so it
 Identification
 ~~~~~~~~~~~~~~
 
-ID's bits 31:16 count the metal revisions of each macro's own layout, so ``dpd`` of release 2.1 reads 0x0001_4450 and ``dpd_t3`` reads 0x0000_4450. PARAMS gives ``TERMS`` in bits 7:0 and ``FWD_LATENCY`` in 15:8, 0x1003 on ``dpd_t3`` and 0x1002 on ``dpd``. Driver software tells the two macros apart by PARAMS, never by ID, because a later metal revision of ``dpd_t3`` could read the same ID as ``dpd`` (Luganville-DPD interface specification, Registers). A WRITE to PARAMS sets ``WRO`` on both.
+ID's bits 31:16 hold each macro's own revision, so ``dpd`` reads 0x0001_4450 from release 2.1 on and ``dpd_t3`` reads 0x0000_4450. PARAMS gives ``TERMS`` in bits 7:0 and ``FWD_LATENCY`` in 15:8, 0x1003 on ``dpd_t3`` and 0x1002 on ``dpd``. Driver software tells the two macros apart by PARAMS, never by ID, because a later revision of ``dpd_t3`` could read the same ID as ``dpd`` (Luganville-DPD interface specification, Registers). A WRITE to PARAMS sets ``WRO`` on both.
 
 Outline
 ~~~~~~~
