@@ -204,7 +204,7 @@ check-floorplan-faults: place
 
 # Continuous integration
 SIGNOFF ?= signoff
-# jobs of a whole sign-off run; the release run gives it as many as flow threads
+# jobs of each whole sign-off run
 SIGNOFF_JOBS ?= 4
 
 # The sign-off runs go in the background while the unit testbenches and the
@@ -390,15 +390,17 @@ dpd-signoff:
 signoff-only:
 	$(SIGNOFF) run signoff/dpd.toml -D flow=$(FLOW_BUILD) -D src=$(DPD_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Release run: make signoff with the release bars, at six threads, from a
-# checkout without changes and an empty build folder, so that the release of
-# any commit can be rebuilt exactly. The sign-off command does not record at a
-# release: it compares the run's figures with runs/signoff.csv instead.
+# Release run: make signoff with the release bars, at six flow threads and
+# four jobs for each of the two sign-off runs, from a checkout without
+# changes and an empty build folder, so that the release of any commit can be
+# rebuilt exactly. The sign-off command does not record at a release: it
+# compares the run's figures with runs/signoff.csv instead.
 RELEASE_THREADS = 6
+RELEASE_JOBS = 4
 
 release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
 	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
 	@echo "release run of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')"
-	$(MAKE) --no-print-directory signoff THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(RELEASE_THREADS) SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(RELEASE_JOBS) SIGNOFF_FLAGS=--release
 	@echo "release run of commit $$(git rev-parse --short HEAD), ended $$(date -u '+%Y-%m-%d %H:%M UTC')"
