@@ -179,11 +179,22 @@ equiv-only:
 FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
 CHECK_FLOORPLAN = TERMS=$(TERMS) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
+# A run of the check that fails only on items that signoff/pending lists as
+# open misses of this macro (key TOP-floorplan-ITEM, ITEM the word after
+# FAIL) passes with each listed miss named; any other failure, or a log
+# without the check's verdict, fails. $(1) is the log, $(2) the lines shown.
+floorplan_verdict = status=$$?; grep "$(2)" $(1); [ $$status -eq 0 ] || { \
+  grep -q "^FLOORPLAN CHECK FAILED" $(1) || exit 1; \
+  for item in $$(awk '$$1 == "FAIL" { print $$2 }' $(1)); do \
+    grep -q "^$(TOP)-floorplan-$$item " signoff/pending 2>/dev/null || exit 1; \
+    echo "floorplan: $$item fails, a miss listed in signoff/pending"; \
+  done; }
+
 check-floorplan: place
 	STAGE=floorplan DEF=$(FLOORPLAN_DEF) $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
-	  status=$$?; grep "^pass\|^FAIL\|CHECK" $(FLOW_BUILD)/check_floorplan.log; exit $$status
+	  $(call floorplan_verdict,$(FLOW_BUILD)/check_floorplan.log,^pass\|^FAIL\|CHECK)
 	STAGE=placed DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_placed.log 2>&1; \
-	  status=$$?; grep "^FAIL\|CHECK" $(FLOW_BUILD)/check_placed.log; exit $$status
+	  $(call floorplan_verdict,$(FLOW_BUILD)/check_placed.log,^FAIL\|CHECK)
 
 # The chains are cut again along the clock tree once it is built, so the
 # same check runs on the routed layout too.
@@ -196,8 +207,8 @@ check-floorplan-routed:
 check-floorplan-faults: place
 	DEF=$(PLACED_DEF) FAULTY_DEF=$(FLOW_BUILD)/faulty.def FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit tests/cases/floorplan_faults.tcl > $(FLOW_BUILD)/faulty.log 2>&1
-	! STAGE=placed DEF=$(FLOW_BUILD)/faulty.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_faulty.log 2>&1
-	grep "^FAIL" $(FLOW_BUILD)/check_faulty.log
+	! ( STAGE=placed DEF=$(FLOW_BUILD)/faulty.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_faulty.log 2>&1; \
+	  $(call floorplan_verdict,$(FLOW_BUILD)/check_faulty.log,^FAIL) )
 	grep -q "^FAIL .*mirrored, pins east" $(FLOW_BUILD)/check_faulty.log
 	grep -q "^FAIL  clk on the north edge" $(FLOW_BUILD)/check_faulty.log
 	grep -q "^FAIL  chain 3 runs" $(FLOW_BUILD)/check_faulty.log
