@@ -100,8 +100,8 @@ R27   Metal-only change: the project's equivalence step pairs          high     
       registers by name, and the new registers sit in spare flops with          the step renames the four flops from it before the proof,      with two copies swapped in the map),
       other names, on the ungated clock with a hold multiplexer where           which takes clock gates as enables. Each flop holds the        sign-off's equiv and rtl
       synthesis puts them under the copies' clock gates.                        register's true value, as every flop of the design does.
-R28   Metal-only change: the plan did not say that the change is a     medium   Stated in the specification (Metal-only change of release      ``make eco-bench``, ``eco-unit``;
-      patch applied to a copy with release 2.0's sources kept, nor              2.1): the patch, the model, and the tests with reset alone and release 2.0's DEF checksum in ``make
+R28   Metal-only change: the plan did not say that the change is a     medium   Stated in the specification (Release 2.1's change): the        ``make eco-bench``, ``eco-unit``;
+      patch applied to a copy with release 2.0's sources kept, nor              patch, the model, and the tests with reset alone and           release 2.0's DEF checksum in ``make
       name the model change and the tests.                                      in mid-traffic, WRITEs to 0x0000 to 0x0004 and from 0xFFFF,    eco-route``
                                                                                 and a queued READ.
 R29   Metal-only change: rerouted existing nets change the timing of   medium   The whole block is timed after extraction at both corners in   ``make eco-paths``, sign-off's slack
@@ -129,6 +129,14 @@ R34   Derivative at three terms: the plan said the drive delay line    low      
 R35   Derivative at three terms: ``dpd_t3`` reads ID revision 0 like   low      The interface specification says that ``dpd_t3`` has STICKY    ``make t3-unit`` (registers testbench
       dpd before release 2.1, so a driver that keys WRO on the                  bits 5 to 7 at every revision, and that the driver tells the   reads WRO at revision 0),
       revision would think it has none.                                         macros apart by PARAMS.                                        ``t3-bench``
+R36   Repaired status FIFO: READ A of 6 registers at h, READ B of 1    low      The interface specification's n counts the addresses of the    ``make bench`` (``order`` and
+      table entry at h + 2, three idle cycles, then a WRITE to that             READs still queued ahead too. The RTL has always behaved so,   ``random`` pass; the case itself was
+      entry: B returns the new value, though the specification said             and the repair did not change it.                              run once, outside the bench)
+      n + 2 idle cycles after a READ of n keep a WRITE from it.
+R37   Repaired status FIFO: ``random`` at seed 29 with 1,500           low      None in the testbench: the twelve runs of the bench never      listed among the weaknesses
+      operations fails: a coefficient WRITE that follows a READ of              reach it, and the design behaves as specified. The bench's     (README)
+      coefficients closely holds its reads, so the READ returns new             window for a READ seeing a WRITE is narrower than the
+      values, which the scoreboard allows only up to h + n + 3.                 specification's.
 ===== ================================================================ ======== ============================================================== =====================================
 
 R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix. The figures in the failing cases of R1 to R14 were worked by hand from the plan. Those of R15 and R16 were measured by their tests on the RTL before the fix. R16 came from a later reading of the specification, whose Solve section had accepted the drift as rounding. It was fixed in the specification, the model and the RTL together, and its tests failed on the RTL and model before the fix.
@@ -137,8 +145,10 @@ R17 to R20 came from a review of the clipping-flag ECO plan (Clipping-flag ECO) 
 
 R21 to R25 came from a review of the layout plan of release 2.0 (Cells kept out, Spare cells), against the requirements and the plan, by a reviewer who took no part in it. The reviewer worked the cases through the first placement with spares (trial B), and each was fixed before trial C.
 
-R26 to R30 came from a review of the plan of release 2.1's metal-only change (Metal-only change of release 2.1), against the requirements and the interface specification's new text, by a reviewer who took no part in it. The reviewer worked seven given cases and others of its own through the plan and release 2.0's routed netlist and DEF, and timed the hold cases on release 2.0's parasitics. R26 was also seen on a first routing trial of the change. Each was fixed before the change's record run.
+R26 to R30 came from a review of the plan of release 2.1's metal-only change (Luganville-DPD specification, Release 2.1's change), against the requirements and the interface specification's new text, by a reviewer who took no part in it. The reviewer worked seven given cases and others of its own through the plan and release 2.0's routed netlist and DEF, and timed the hold cases on release 2.0's parasitics. R26 was also seen on a first routing trial of the change. Each was fixed before the change's record run. Their ``make eco-*`` tests run in a checkout of commit 9d80069, where the metal-only stage is part of the build.
 
 R31 to R35 came from a review of the derivative's plan (Luganville-DPD specification, Derivative at three terms) against the requirements and both specifications, by a reviewer who took no part in it, before the derivative's first placement. The reviewer worked eight given cases and others of its own on the derivative's copy, synthesized netlist and floorplan, and on release 2.1's routed layout with its sign-off parasitics. R31's drift was measured in the model, which is bit-exact with the RTL, and R32's failure in the bench. The cases that held are in the run record Review of the derivative's plan.
+
+R36 and R37 came from a review of the repaired control unit and status FIFO of release 3.1 against the requirements and the interface specification, by a reviewer who took no part in the repair. The reviewer worked cases through the RTL and showed each finding with a directed test on a scratch copy of the testbench. Neither is a fault that the repair brought in: both fail the same way on the RTL before it. The cases that held are in the run record Release 3.1.
 
 The kit ships LEF and typical Liberty for fakeram7_64x28, but its Verilog is an empty stub. The project writes simulation models for all three SRAMs, which share one body.
