@@ -61,7 +61,8 @@ proc enable_cone {gate} {
 
 # Gates and enables at the centre
 # The gates stand in a row across the centre of the die, each with its
-# enable cells in the rows below it.
+# enable cells in the rows below it. The tree builder may then move the
+# gates towards their loads, unless the flow settings hold them here.
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -82,6 +83,11 @@ foreach gate $roots {
   incr x $column
 }
 detailed_placement
+if {$::env(CLOCK_GATES_HELD)} {
+  foreach gate $roots {
+    $gate setPlacementStatus FIRM
+  }
+}
 
 # Enable registers off the tree
 # Each enable register is clocked with its gate rather than with the leaves,
