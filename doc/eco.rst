@@ -1,7 +1,7 @@
 Changes after tape-out
 ======================
 
-A change that comes after the layout is closed is made on the routed database, so that every cell that does not take part in it keeps its place. From release 2.0 the block carries spare cells for this (Luganville-DPD specification, Spare cells), so that most small fixes change only metal. Release 2.1 is the first such change: the WRO sticky bit and the metal revision in ID, on 25 spare gates and four spare flops (Luganville-DPD specification, Metal-only change of release 2.1). Release 1.2 made the last change of the other kind: it added new cells to the routed layout of release 1.1.
+A change that comes after the layout is closed is made on the routed database, so that every cell that does not take part in it keeps its place. From release 2.0 the block carries spare cells for this (Luganville-DPD specification, Spare cells), so that most small fixes change only metal. Release 2.1 was the first such change: the WRO sticky bit and the revision in ID, on 25 spare gates and four spare flops (Luganville-DPD specification, Release 2.1's change). Release 1.2 made the last change of the other kind: it added new cells to the routed layout of release 1.1. Release 3.1 changed the RTL of the control unit and status FIFO beyond what the spares can take, so both macros were laid out afresh, and no change on a routed layout is in the build now.
 
 Metal-only change with spare cells
 ----------------------------------
@@ -15,7 +15,7 @@ The spare-cell report that comes with the hand-off views (``spare_cells.tsv``) l
 5. Only the nets whose pins changed are routed again: their wires are removed, global routing runs incrementally and the detailed router connects them, with every other net's wiring kept. Timing, slew and capacitance of the new paths are then reported at both corners, and the spare check and the equivalence check must pass.
 6. Sign-off runs with a configuration of its own, whose ``[frozen]`` table starts from the release's routed DEF and keeps the ports, the pins, the pin order, the outline and the base layers (the same cells in the same places), so that only metal differs.
 
-Release 2.1 scripts these steps for its change. ``make eco-route`` checks release 2.0's routed DEF against ``runs/release-2.0.sha256`` and runs them in order:
+Release 2.1 scripts these steps for its change. They run in a checkout of commit 9d80069, whose sources are release 2.0's and whose Makefile includes ``tools/eco.mk``. There ``make eco-route`` checks release 2.0's routed DEF against ``runs/release-2.0.sha256`` and runs them in order:
 
 ================================ ==================================================================
 script                           what it does
@@ -85,5 +85,7 @@ release      commit   what ``make release`` builds there
 3.0          52e45b2  release 2.1 rebuilt and both its routed DEFs held to their checksums,
                       then the derivative ``dpd_t3`` laid out and signed off
 ============ ======== ===================================================================
+
+Release 3.1 has no release run. Its record run (``make signoff SIGNOFF_FLAGS=--record``, run record Release 3.1) built both macros from synthesis at commit 63ec131, in a clean clone with an empty ``build/``, and ``runs/release-3.1.sha256`` holds the checksums of both routed DEFs, which ``sha256sum -c runs/release-3.1.sha256`` checks from the project's root.
 
 For example, ``git clone`` the repository, ``git checkout cdb5679``, link ``build`` to an empty folder and run ``make release``. It takes about 90 minutes at six threads. ``runs/release-1.1.sha256`` holds the checksum of release 1.1's routed DEF, which the release 1.2 build compares before it applies the ECO. ``runs/release-2.0.sha256`` does the same for release 2.0's, which ``make release`` of release 2.1 rebuilds from synthesis before it applies the change. ``runs/release-2.1.sha256`` holds release 2.1's, and ``make release`` of release 3.0 checks both after it rebuilds them. ``runs/release-3.0.sha256`` holds the routed DEF of release 3.0's ``dpd_t3``, for a later change on its layout.

@@ -8,7 +8,7 @@ This document fixes the number formats, the arithmetic and the pipeline. What is
 RTL freeze
 ----------
 
-The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There have been three. At commit 5260dc4 the parser's framing after reset was fixed (design review R15), which took the unreset flags from 2 to 18 and added one register. The second, at commit 04446ae, makes SOLVE's linear vectoring an exact division with a rounding last step, so that a zero numerator leaves its coefficient unchanged (design review R16). Release 1.2 added the clipping flags as an ECO on the routed layout of release 1.1, with the change as a patch that the build applied to a copy (Clipping-flag ECO). Release 2.0 takes that patch into ``rtl/``, ``model/`` and ``tb/`` exactly as it stood (commit 5ab32cc) and lays the block out afresh, with the cell list in force, spare cells and balanced chains (Cells kept out, Spare cells). The outline is fixed with the freeze:
+The RTL is frozen at commit e8b561b, after the first whole sign-off run. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and its commit names it. There have been four. At commit 5260dc4 the parser's framing after reset was fixed (design review R15), which took the unreset flags from 2 to 18 and added one register. The second, at commit 04446ae, makes SOLVE's linear vectoring an exact division with a rounding last step, so that a zero numerator leaves its coefficient unchanged (design review R16). Release 1.2 added the clipping flags as an ECO on the routed layout of release 1.1, with the change as a patch that the build applied to a copy (Clipping-flag ECO). Release 2.0 takes that patch into ``rtl/``, ``model/`` and ``tb/`` exactly as it stood (commit 5ab32cc) and lays the block out afresh, with the cell list in force, spare cells and balanced chains (Cells kept out, Spare cells). Release 3.1 repairs four faults of the control unit and the status FIFO, each with a failing test (commit 55e8066, run record Release 3.1), and lays both macros out afresh. The outline is fixed with the freeze:
 
 ============================ ===================================================
 quantity                     value
@@ -17,6 +17,8 @@ die                          176.688 x 127.440 um, 22,517 um2
 core                         172.368 x 123.120 um at (2.16, 2.16), 21,222 um2
 utilization at the floorplan 53.0% of the core, cells with scan flops and macros
 ============================ ===================================================
+
+The cells that release 2.1's change and release 3.1's repair add lie inside the same outline, so ``dpd``'s utilization at the floorplan is 54.35% at release 3.1, beyond the floorplan check's 53% +- 1, a miss listed in ``signoff/pending``.
 
 Sizing
 ------
@@ -256,7 +258,7 @@ Reset
 Clocking
 --------
 
-There is one clock, ``clk``: 813.8 ps in mode ``func`` and 5 ns in mode ``shift`` (``scan_en`` held at 1). It enters at the middle of the north edge and runs on a trunk of about 58 um to four root clock gates at the centre of the die:
+There is one clock, ``clk``: 813.8 ps in mode ``func`` and 5 ns in mode ``shift`` (``scan_en`` held at 1). It enters at the middle of the north edge and runs on a trunk of about 58 um to four root clock gates, which the floorplan script places in a row at the centre of the die with their enable cells below them:
 
 ============ ====================================================== ===========================
 gate         enable (registered beside the gate)                    clocks
@@ -274,6 +276,8 @@ When transmit is off, no capture is armed, the adapter is idle (so no FILL runs)
 Each SRAM is clocked by a buffer of its own, which stands beside the SRAM's root gate and is driven straight from it. The SRAM's edge therefore comes one or more tree levels ahead of the registers around it (for example 60 ps at SS for the capture SRAM and 100 ps for the adapter SRAM). An SRAM input needs 50 ps of hold against about 25 ps of clock to output from the register that drives it, so an SRAM on a leaf of the tree took four to five hold buffers on each input. Its inputs come from registers beside it with most of a period to spare, and its read data gains the same time.
 
 The mean insertion delay target is 250 ps at the slow corner, with at most one gate level between a root gate and a port register, and the port registers within 5% of the period (40.7 ps) of the mean arrival.
+
+The tree builder may move the root gates towards their loads. On ``dpd`` it does, and its tree is shallower so. On ``dpd_t3`` the gates are held at the centre through the tree, since the builder's own move gave it a tree two levels deeper on the layout of release 3.1 (run record Release 3.1).
 
 Test
 ----
@@ -441,7 +445,7 @@ core at 1.4 : 1, on the row and track grid         187.488 x 133.920 um, 52.4% u
 die                                                191.808 x 138.240 um, 26,516 um2
 ================================================== ===================================
 
-The cell count was estimated at about 70,000 placed cells, 10,000 more than ``dpd``'s 60,000. The first synthesis gave 66,057 against ``dpd``'s 55,853, 10,200 more, so the estimate stands. The RTL of release 3.0, with the regressor change of design review R31, synthesizes to 66,480 cells (52.6% at the fixed outline) and places 71,140, the measured adapter rate is 1,499.6 cycles a pair, and FILL takes 1,625 cycles, 3.7% of the transmit-off slot.
+The cell count was estimated at about 70,000 placed cells, 10,000 more than ``dpd``'s 60,000. The first synthesis gave 66,057 against ``dpd``'s 55,853, 10,200 more, so the estimate stands. The RTL of release 3.1, with the regressor change of design review R31 and the control repair, synthesizes to 66,792 cells (52.9% at the fixed outline), the measured adapter rate is 1,499.6 cycles a pair, and FILL takes 1,625 cycles, 3.7% of the transmit-off slot.
 
 Floorplan
 ~~~~~~~~~
