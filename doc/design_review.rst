@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the statement of work before design started, by reviewers who took no part in it and had only the requirements and the plan. Each finding below was shown with a failing case. The fix is now part of the specification, and the last column names the testbench run (``+test=NAME``), unit testbench (``make unit``) or flow run that covers it. R1 to R10 came from that review, and later findings from later readings, as the note after the table says.
+The architecture was reviewed against the statement of work before design started, apart from the design work and with only the requirements and the plan. Each finding below was shown with a failing case. The fix is now part of the specification, and the last column names the testbench run (``+test=NAME``), unit testbench (``make unit``) or flow run that covers it. R1 to R10 came from that review, and later findings from later readings, as the note after the table says.
 
 ===== ================================================================ ======== ============================================================== =====================================
 id    failing case                                                     severity fix                                                            covered by
@@ -141,14 +141,14 @@ R37   Repaired status FIFO: ``random`` at seed 29 with 1,500           low      
 
 R11 to R15 came from a second reading of the plan, made later against the same requirements. R11, R12 and R14 were already handled by the specification and needed only their tests. R13 was handled by the RTL and is now stated in the specification. R15 was a fault of the specification and the RTL, fixed in both, and its test failed on the RTL before the fix. The figures in the failing cases of R1 to R14 were worked by hand from the plan. Those of R15 and R16 were measured by their tests on the RTL before the fix. R16 came from a later reading of the specification, whose Solve section had accepted the drift as rounding. It was fixed in the specification, the model and the RTL together, and its tests failed on the RTL and model before the fix.
 
-R17 to R20 came from a review of the clipping-flag ECO plan (Clipping-flag ECO) against the requirements and the interface specification's new text, by a reviewer who took no part in the plan. R18's figures were measured on a first trial of the ECO, and R17's case was worked from the patch as it then stood. Each was fixed before the ECO's record run (run record Clipping-flag ECO, plan review and attempts).
+R17 to R20 came from a review of the clipping-flag ECO plan (Clipping-flag ECO) against the requirements and the interface specification's new text, separate from the plan's work. R18's figures were measured on a first trial of the ECO, and R17's case was worked from the patch as it then stood. Each was fixed before the ECO's record run (run record Clipping-flag ECO, plan review and attempts).
 
-R21 to R25 came from a review of the layout plan of release 2.0 (Cells kept out, Spare cells), against the requirements and the plan, by a reviewer who took no part in it. The reviewer worked the cases through the first placement with spares (trial B), and each was fixed before trial C.
+R21 to R25 came from a review of the layout plan of release 2.0 (Cells kept out, Spare cells), against the requirements and the plan, separate from that work. The review worked the cases through the first placement with spares (trial B), and each was fixed before trial C.
 
-R26 to R30 came from a review of the plan of release 2.1's metal-only change (Luganville-DPD specification, Release 2.1's change), against the requirements and the interface specification's new text, by a reviewer who took no part in it. The reviewer worked seven given cases and others of its own through the plan and release 2.0's routed netlist and DEF, and timed the hold cases on release 2.0's parasitics. R26 was also seen on a first routing trial of the change. Each was fixed before the change's record run. Their ``make eco-*`` tests run in a checkout of commit 9d80069, where the metal-only stage is part of the build.
+R26 to R30 came from a review of the plan of release 2.1's metal-only change (Luganville-DPD specification, Release 2.1's change), against the requirements and the interface specification's new text, separate from that work. The review worked seven given cases and others of its own through the plan and release 2.0's routed netlist and DEF, and timed the hold cases on release 2.0's parasitics. R26 was also seen on a first routing trial of the change. Each was fixed before the change's record run. Their ``make eco-*`` tests run in a checkout of commit 9d80069, where the metal-only stage is part of the build.
 
-R31 to R35 came from a review of the derivative's plan (Luganville-DPD specification, Derivative at three terms) against the requirements and both specifications, by a reviewer who took no part in it, before the derivative's first placement. The reviewer worked eight given cases and others of its own on the derivative's copy, synthesized netlist and floorplan, and on release 2.1's routed layout with its sign-off parasitics. R31's drift was measured in the model, which is bit-exact with the RTL, and R32's failure in the bench. The cases that held are in the run record Review of the derivative's plan.
+R31 to R35 came from a review of the derivative's plan (Luganville-DPD specification, Derivative at three terms) against the requirements and both specifications, separate from that work, before the derivative's first placement. The review worked eight given cases and others of its own on the derivative's copy, synthesized netlist and floorplan, and on release 2.1's routed layout with its sign-off parasitics. R31's drift was measured in the model, which is bit-exact with the RTL, and R32's failure in the bench. The cases that held are in the run record Review of the derivative's plan.
 
-R36 and R37 came from a review of the repaired control unit and status FIFO of release 3.1 against the requirements and the interface specification, by a reviewer who took no part in the repair. The reviewer worked cases through the RTL and showed each finding with a directed test on a scratch copy of the testbench. Neither is a fault that the repair brought in: both fail the same way on the RTL before it. The cases that held are in the run record Release 3.1.
+R36 and R37 came from a review of the repaired control unit and status FIFO of release 3.1 against the requirements and the interface specification, separate from the repair's work. The review worked cases through the RTL and showed each finding with a directed test on a scratch copy of the testbench. Neither is a fault that the repair brought in: both fail the same way on the RTL before it. The cases that held are in the run record Release 3.1.
 
 The kit ships LEF and typical Liberty for fakeram7_64x28, but its Verilog is an empty stub. The project writes simulation models for all three SRAMs, which share one body.

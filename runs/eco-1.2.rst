@@ -6,7 +6,7 @@ The clipping flags of release 1.2 were made as an ECO on the routed database of 
 Plan review
 -----------
 
-The plan, the requirements and the interface specification's new text went to a reviewer who had no part in them. The review worked the cycle cases through the patched RTL and found them sound: the bit reads 1 from cycle c + n + 16, a READ at header h reports STICKY as in cycle h + 1, a clip in the last sample is seen by the first header allowed after the burst, a clear and a clip cannot meet, and ``rst_fwd`` and ``rst_ctrl`` change in the same cycle. It also checked that every new flop sits under a gate with the enable that the patched netlist gives it, and that every new scan link is direct, on one clock net and never behind a synchronizer's first stage. It found four faults, which are rows R17 to R20 of the design review:
+The plan, the requirements and the interface specification's new text went to a review separate from the ECO's work. The review worked the cycle cases through the patched RTL and found them sound: the bit reads 1 from cycle c + n + 16, a READ at header h reports STICKY as in cycle h + 1, a clip in the last sample is seen by the first header allowed after the burst, a clear and a clip cannot meet, and ``rst_fwd`` and ``rst_ctrl`` change in the same cycle. It also checked that every new flop sits under a gate with the enable that the patched netlist gives it, and that every new scan link is direct, on one clock net and never behind a synchronizer's first stage. It found four faults, which are rows R17 to R20 of the design review:
 
 ======= ========================================================================= ========
 row     fault                                                                     severity

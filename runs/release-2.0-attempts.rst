@@ -48,9 +48,9 @@ A grid point whose cluster would come within 4.32 um of a macro now moves to the
 Review of the plan
 ------------------
 
-The plan (Cells kept out, Spare cells, Costs of release 2.0) went with the requirements to a reviewer who took no part in it, together with the scripts and trial B's build. The reviewer worked through a fix that needs a new flop near the control unit, a new gate beside the branch outputs, the idle run with clocked spare flops, hold on the spare flops' scan links, the tie cells' fanout and LVS, the spares through repair and the tree, the equivalence step, the list in the timing engine and the distances. Five faults came back (design review R21 to R25): the clock vote of a cluster beside the control unit (medium), a mix too small for one enabled register bit with reset (medium), a wrong statement of the spares' idle power (low), an equivalence step that removed spares by name and gave their outputs the wrong value (low), and distances and counts that did not reproduce (low).
+The plan (Cells kept out, Spare cells, Costs of release 2.0) went with the requirements to a review separate from the layout work, together with the scripts and trial B's build. The review worked through a fix that needs a new flop near the control unit, a new gate beside the branch outputs, the idle run with clocked spare flops, hold on the spare flops' scan links, the tie cells' fanout and LVS, the spares through repair and the tree, the equivalence step, the list in the timing engine and the distances. Five faults came back (design review R21 to R25): the clock vote of a cluster beside the control unit (medium), a mix too small for one enabled register bit with reset (medium), a wrong statement of the spares' idle power (low), an equivalence step that removed spares by name and gave their outputs the wrong value (low), and distances and counts that did not reproduce (low).
 
-The reviewer found sound: the list bars every fractional cell and only those in the timing engine, and every pattern matches; 16 chains of 668 or 669 flops with 599 leaf changes; 171 scan links that touch a spare, 14 of them across leaves, with 6 hold buffers among them; spare clocks within -11 to +7 ps of their 8 nearest registers at SS; 108 tie nets of 12 loads and at most 4.0 um of wire, with no spare output on a net; every spare kept through repair, the tree, hold repair and the ECO after routing, no spare flop resized; every ``main_*`` and ``peak_*`` output register within 12.4 um of a cluster, with at least 221.6 ps of setup slack at its D. LVS and DRC were not run in the review, nor hold at FF.
+The review found sound: the list bars every fractional cell and only those in the timing engine, and every pattern matches; 16 chains of 668 or 669 flops with 599 leaf changes; 171 scan links that touch a spare, 14 of them across leaves, with 6 hold buffers among them; spare clocks within -11 to +7 ps of their 8 nearest registers at SS; 108 tie nets of 12 loads and at most 4.0 um of wire, with no spare output on a net; every spare kept through repair, the tree, hold repair and the ECO after routing, no spare flop resized; every ``main_*`` and ``peak_*`` output register within 12.4 um of a cluster, with at least 221.6 ps of setup slack at its D. LVS and DRC were not run in the review, nor hold at FF.
 
 C: after the review
 -------------------

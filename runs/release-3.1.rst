@@ -45,7 +45,7 @@ The figures that the bench measures did not move: a forward latency of 16 cycles
 Review of the repair
 --------------------
 
-A reviewer who took no part in the repair worked cases through the repaired RTL against the interface specification and showed each finding with a directed test on a scratch copy of the testbench. Two findings, both of which the RTL before the repair shares (design review R36 and R37): a READ queued behind a six-address READ can see a WRITE sent after n + 2 idle cycles, which the specification now covers by counting the addresses of READs queued ahead, and the scoreboard's window for a READ seeing a closely following WRITE is narrower than the specification's (``random`` at seed 29 with 1,500 operations fails; the twelve runs never reach it). What held: order within each source, packets whole and never interleaved, ``sts_data`` held while not taken, the free-space rule and ``DROPPED`` under ``sts_ready`` high, random and low, 37 of 38 extra random seeds, table reads resuming in c + L + 4 with their words meeting only invalid output slots (eight rounds of a READ, a TX_ON of 1 to 8 samples and a clipping burst at the first header allowed, bit-exact, with ``a_table_access_alone`` never firing), framing after reset at both edges of the rule, and STATE and STICKY as of h + 1.
+Cases were worked through the repaired RTL against the interface specification, apart from the repair's own tests, and each finding was shown with a directed test on a scratch copy of the testbench. Two findings, both of which the RTL before the repair shares (design review R36 and R37): a READ queued behind a six-address READ can see a WRITE sent after n + 2 idle cycles, which the specification now covers by counting the addresses of READs queued ahead, and the scoreboard's window for a READ seeing a closely following WRITE is narrower than the specification's (``random`` at seed 29 with 1,500 operations fails; the twelve runs never reach it). What held: order within each source, packets whole and never interleaved, ``sts_data`` held while not taken, the free-space rule and ``DROPPED`` under ``sts_ready`` high, random and low, 37 of 38 extra random seeds, table reads resuming in c + L + 4 with their words meeting only invalid output slots (eight rounds of a READ, a TX_ON of 1 to 8 samples and a clipping burst at the first header allowed, bit-exact, with ``a_table_access_alone`` never firing), framing after reset at both edges of the rule, and STATE and STICKY as of h + 1.
 
 Sources and build
 -----------------

@@ -1,7 +1,7 @@
 Review of the derivative's plan
 ===============================
 
-Before the first placement of ``dpd_t3``, its plan (Luganville-DPD specification, Derivative at three terms) was read against the requirements and both specifications by a reviewer who took no part in it. The reviewer worked eight given cases and others of its own on the derivative's copy of the sources before its patch had any content, its synthesized netlist and floorplan at commit a199ece, and release 2.1's routed layout with its sign-off parasitics. Five findings went into the design review table as R31 to R35, and the plan, the patch and the tests were changed as the table says. The cases below held.
+Before the first placement of ``dpd_t3``, its plan (Luganville-DPD specification, Derivative at three terms) was read against the requirements and both specifications in a review separate from the derivative's work. The review worked eight given cases and others of its own on the derivative's copy of the sources before its patch had any content, its synthesized netlist and floorplan at commit a199ece, and release 2.1's routed layout with its sign-off parasitics. Five findings went into the design review table as R31 to R35, and the plan, the patch and the tests were changed as the table says. The cases below held.
 
 ========================================== ===================================================================
 case                                       result
@@ -45,4 +45,4 @@ others                                     Branch sum of 33 bits, coefficient an
                                            and west pins at 0.84 um pitch.
 ========================================== ===================================================================
 
-The reviewer's drop and timing figures are estimates on the floorplan and on release 2.1's layout. The derivative's own sign-off measures both on its routed layout.
+The review's drop and timing figures are estimates on the floorplan and on release 2.1's layout. The derivative's own sign-off measures both on its routed layout.
