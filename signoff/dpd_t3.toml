@@ -1,6 +1,12 @@
 include = "signoff/dpd_t3.limits.toml"
 design = "$t3/design.json"
 
+# The derivative's gate-level pivot run takes longer than the default time-out
+# of its simulator runs on a machine of this kind (no verdict after 20 minutes
+# in the release run at 206927d, against 740 s for dpd's), so every tool's
+# time-out is doubled.
+patience = 2
+
 # SRAM simulation models, written for this project
 [[macro]]
 name = "fakeram7_64x28"
