@@ -134,6 +134,23 @@ line and branch coverage            99.5%, 99.1%   99.52%, 99.16% 99.52%, 99.15%
 mutants caught                      29/30, 19/20   29/30, 19/20   29/30, 19/20   29/30, 19/20
 =================================== ============== ============== ============== ==============
 
-The survivors are 23 and 102 on both, as before. Continuous integration passed on clean clones of dc54750 (13 minutes 0 seconds) and b3ce8ca (15 minutes 55 seconds), each at the lowest priority beside a record run. No release run was made.
+The survivors are 23 and 102 on both, as before. Continuous integration passed on clean clones of dc54750 (13 minutes 0 seconds) and b3ce8ca (15 minutes 55 seconds), each at the lowest priority beside a record run.
 
 What was not run, or rests on something weaker: the SRAMs' typical-only views make every figure through them, the power and the drop estimates; the DRC deck ran on a sample of windows; the rtl check rests the compare points above on random cycles; release 2.1's metal-only stage and its checks were not run, since its layout is replaced.
+
+Release run
+-----------
+
+The first machine was replaced after the record run, and its build folder went with it. ``make release`` then built commit 206927d, whose sources, flow and sign-off configuration are those of 63ec131, in a clean clone with an empty build folder on the new machine, from 14:18 to 16:17 UTC. Both routed DEFs came out at the checksums of ``runs/release-3.1.sha256``, and ``dpd``'s hand-off read-back, own checks and routed floorplan check passed with the record run's figures (776 hold buffers, 6.1% idle, mean arrival 204.6 ps, worst register 19.9 um from a spare cluster). The two sign-off runs ended::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dpd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+   FAIL  gatesim      17 of 24 items passed, 5262 s
+           fail final/test=pivot: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL dpd_t3 (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The derivative's gate-level runs of the routed netlist reached no verdict in ``pivot`` within the simulator's time-out of 20 minutes, from any of the four starts, and the six runs after it were not started. The same runs passed in the record run on the first machine. ``dpd``'s ``pivot`` on its routed netlist took 740 s of wall time for 747,784 cycles on the new machine, and the derivative's adapter takes 1.5 times the cycles on a netlist of 1.2 times the cells, so the time-out, not a fault, is the likely cause; the failed runs give no log to show it. Every other check of both macros passed, the record checks among them, so the figures of both macros are those of the record run. ``make signoff`` ended with an error, as in the record run, on the derivative's hold-buffer count.
+
+Commit 2a80a6b sets ``patience = 2`` in the derivative's sign-off configuration, which doubles every tool's time-out. With it, ``signoff run signoff/dpd_t3.toml --only gatesim`` on the release run's build (configuration of 2a80a6b, eight jobs, 16:25 to 17:10 UTC) passed 24 of 24 runs in 2,294 s; the four ``pivot`` runs of the routed netlist ran 1,218,883 cycles each in 1,379 to 1,527 s of wall time, past the default time-out of 1,200 s and within the doubled one. The whole sign-off of ``dpd_t3`` was not run again with the new setting, so on the present machine its checks passed in two runs, not one: the record run's SIGNOFF PASS dpd_t3 on the first machine stands as its sign-off.
