@@ -62,6 +62,7 @@ release-3.1 dpd     63ec131  whole sign-off   +22.7     0         +6.9      0   
 release-3.1 t3      63ec131  whole sign-off   +22.4     0         +6.4      0          0     11,196 cells, 55.4%
 release-3.1 dpd     206927d  whole sign-off   +22.7     0         +6.9      0          0     9,654 cells, 57.4%
 release-3.1 t3      206927d  whole sign-off   +22.4     0         +6.4      0          0     11,196 cells, 55.4%
+release-3.1 t3      cd3e872  whole sign-off   +22.4     0         +6.4      0          0     11,196 cells, 55.4%
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 
 The hold-and-power-1.0 row is release 1.0's layout rebuilt with one more database, on which the measurements were made, with the flow's slack after the routing ECO. The attempts rows are flow runs from changes to the layout scripts, A to E not committed and F committed as a6ef56d, with the flow's slack after the routing ECO and sign-off's slack, clocks, electrical and placement checks on C and F (see the record Hold repair at the frozen outline, attempts). The first release-1.1 row is the record run, which renewed ``runs/signoff.csv``, and the second the release run (``make release``), which compared its figures with it. The eco-1.2 rows are the clipping ECO on release 1.1's routed layout, with the flow's slack after its ECO stage and, for A, sign-off's selected checks, whose electrical check failed on seven slew violations (see the record Clipping-flag ECO, plan review and attempts). The first release-1.2 row is the ECO's record run, which added the ``dpd_eco`` rows to ``runs/signoff.csv``, and the second its release run, which compared its figures with them (see the record Release 1.2).
@@ -72,7 +73,7 @@ The 2.1 attempts rows are the routing trials of the metal-only change on a scrat
 
 The t3-first-layout rows are the derivative's first layout, on its copy before the patch, with the flow's final report and then sign-off's slack and electrical checks (see the record First layout of the derivative). The first release-3.0 row is the record run of release 3.0, which rebuilt release 2.0's and 2.1's routed DEFs at their checksums, signed off ``dpd_t3`` with sign-off's own figures and added the ``dpd_t3`` rows to ``runs/signoff.csv``, and the second its release run, which compared its figures with them (see the record Release 3.0).
 
-The release-3.1 rows are the first layouts after the control repair, with sign-off's slack and electrical checks (the derivative's with its root gates free at 6f82570 and held at f365b1c), the record run of both macros, and the release run on a new machine, in which ``dpd`` passed and the derivative's gate-level runs timed out (see the record Release 3.1). The first record run, at 6f82570, was stopped when the derivative's own checks failed, and has no row.
+The release-3.1 rows are the first layouts after the control repair, with sign-off's slack and electrical checks (the derivative's with its root gates free at 6f82570 and held at f365b1c), the record run of both macros, and the release run on a new machine, in which ``dpd`` passed and the derivative's gate-level runs timed out, and the derivative's whole sign-off again on the same build with doubled time-outs at cd3e872 (see the record Release 3.1). The first record run, at 6f82570, was stopped when the derivative's own checks failed, and has no row.
 
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.
