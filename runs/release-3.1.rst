@@ -151,9 +151,9 @@ The first machine was replaced after the record run, and its build folder went w
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF FAIL dpd_t3 (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, antenna, rebuilt, levels
 
-The derivative's gate-level runs of the routed netlist reached no verdict in ``pivot`` within the simulator's time-out of 20 minutes, from any of the four starts, and the six runs after it were not started. The same runs passed in the record run on the first machine. ``dpd``'s ``pivot`` on its routed netlist took 740 s of wall time for 747,784 cycles on the new machine, and the derivative's adapter takes 1.5 times the cycles on a netlist of 1.2 times the cells, so the time-out, not a fault, is the likely cause; the failed runs give no log to show it. Every other check of both macros passed, the record checks among them, so the figures of both macros are those of the record run. ``make signoff`` ended with an error, as in the record run, on the derivative's hold-buffer count.
+The derivative's gate-level runs of the routed netlist reached no verdict in ``pivot`` within the simulator's time-out of 20 minutes, from any of the four starts, and the six tests after it were not run. The same runs passed in the record run on the first machine. ``dpd``'s ``pivot`` on its routed netlist took 740 s of wall time for 747,784 cycles on the new machine, and the failed runs left no log; the runs below, which measure the derivative's ``pivot`` at 1,218,883 cycles, show that the time-out, not a fault, was the cause. Every other check of both macros passed, the record checks among them, so the figures of both macros are those of the record run. ``make signoff`` ended with an error, as in the record run, on the derivative's hold-buffer count.
 
-Commit 2a80a6b sets ``patience = 2`` in the derivative's sign-off configuration, which doubles every tool's time-out. With it, ``signoff run signoff/dpd_t3.toml --only gatesim`` on the release run's build (configuration of 2a80a6b, eight jobs, 16:25 to 17:10 UTC) passed 24 of 24 runs in 2,294 s; the four ``pivot`` runs of the routed netlist ran 1,218,883 cycles each in 1,379 to 1,527 s of wall time, past the default time-out of 1,200 s and within the doubled one. Then the whole sign-off of ``dpd_t3`` ran again on the release run's build with the release bars (``signoff run signoff/dpd_t3.toml --release``, configuration of cd3e872, twelve jobs, 17:17 to 17:59 UTC) and ended::
+Commit 2a80a6b sets ``patience = 2`` in the derivative's sign-off configuration, which doubles every tool's time-out. With it, ``signoff run signoff/dpd_t3.toml --only gatesim`` on the release run's build (configuration of 2a80a6b, eight jobs, 16:32 to 17:10 UTC) passed 24 of 24 runs in 2,294 s; the four ``pivot`` runs of the routed netlist ran 1,218,883 cycles each in 1,379 to 1,527 s of wall time, past the default time-out of 1,200 s and within the doubled one. Then the whole sign-off of ``dpd_t3`` ran again on the release run's build with the release bars (``signoff run signoff/dpd_t3.toml --release``, configuration of cd3e872, twelve jobs, 17:17 to 17:59 UTC) and ended::
 
    PASS  gatesim      24 of 24 items passed, 2656 s
    PASS  record       23 of 23 items passed, 0 s
