@@ -568,10 +568,11 @@ module dpd_control
   logic [31:0]         coef_word;
 
   // An accepted burst owns the table port from its data word until its last sample has passed the
-  // table address registers, two cycles into the drain. A refused or dropped TX_ON holds nothing.
+  // table address registers, two cycles into the drain. A TX_ON that waits for its data word, or
+  // that is refused, dropped or of length 0, holds nothing.
   logic burst_tables;
 
-  assign burst_tables = (state == PARSE_LENGTH && tx_ready) || (burst_ok && (state == PARSE_BURST || (state == PARSE_DRAIN && drain_count < DRAIN_TABLES)));
+  assign burst_tables = burst_accept || (burst_ok && (state == PARSE_BURST || (state == PARSE_DRAIN && drain_count < DRAIN_TABLES)));
   assign table_held = fill_we || table_write || burst_tables;
 
   dpd_reader #(
