@@ -429,7 +429,7 @@ diff -ruN a/tb/dpd_tests_pkg.sv b/tb/dpd_tests_pkg.sv
  
        // back to back with ready high, then toggling
        for (int k = 0; k < 6; k++)
-@@ -1947,7 +2101,7 @@
+@@ -1985,7 +2139,7 @@
          3: addr = A_TABLE + below(TABLE_WORDS);
          4: addr = A_COEF + below(COEF_WORDS);
          5: addr = A_STICKY;

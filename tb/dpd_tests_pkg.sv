@@ -1728,6 +1728,39 @@ package dpd_tests_pkg;
       wait_idle(500);
     endtask
 
+    // A READ of four table entries in cycle h, then a TX_ON whose data word follows its header after
+    // gap idle cycles. Only an accepted burst holds table reads, so the READ is shown by h + 11, and
+    // the BAD reply of a TX_ON of length 0 follows the READ's nine words.
+    task read_before_tx_on(int gap, int length);
+      status_packet read_reply;
+      status_packet bad_reply;
+      string what;
+      int header;
+      what = $sformatf("READ before a TX_ON of %0d with %0d idle cycles before its data word", length, gap);
+      wait_idle(500);
+      read_regs(A_TABLE, 4);
+      header = sb.cycle - 1;
+      read_reply = sb.last_reply[SRC_PARSER];
+      tx_on(length, 8'h00, gap);
+      require(read_reply != null && read_reply.request == header && burst_data_cycle == header + 3 + gap, what);
+
+      if (length > 0) begin
+        require(sb.burst_accepted, what);
+        samples(length, FULL_SCALE);
+        idle(DRAIN);
+      end else begin
+        bad_reply = sb.last_reply[SRC_PARSER];
+        require(bad_reply != read_reply && bad_reply.request == burst_data_cycle, what);
+      end
+      wait_idle(500);
+
+      // The BAD reply is written in the cycle after its data word, by h + 19 while the gap stays
+      // within GAP_LIMIT, so it leaves right behind the READ's last word.
+      shown_by(read_reply, header + 4 + 7, what);
+      if (length == 0)
+        shown_by(bad_reply, header + 4 + 7 + 9, "BAD reply of a TX_ON of length 0 behind a READ");
+    endtask
+
     task test_order();
       logic [31:0] entries[$];
       start();
@@ -1775,6 +1808,11 @@ package dpd_tests_pkg;
 
       // a TX_ON on the word of a held READ's header
       read_over_burst();
+
+      // a TX_ON that is not yet accepted holds no table read
+      read_before_tx_on(12, 300);
+      read_before_tx_on(0, 0);
+      read_before_tx_on(GAP_LIMIT, 0);
       finish();
     endtask
 
