@@ -218,6 +218,9 @@ READ followed closely by a WRITE         free for each WRITE data word that is o
                                          counts its addresses and those of the READs still queued ahead of
                                          it, the READ sees none of the WRITE
 READ followed by a command               the READ never sees the command's effect
+READ of table entries followed by a      entries not yet read in the cycle of the TX_ON's data word are read
+TX_ON                                    after its burst; the header, idle cycles before the data word, a
+                                         data word with L = 0 and a refused or dropped TX_ON hold none
 ======================================== ==================================================================
 
 Reset
