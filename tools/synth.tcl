@@ -56,7 +56,10 @@ set_clock_gating -cells ICGx2_ASAP7_75t_L
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_clock_latency 0 [get_clocks clk]
 
-synthesize -stages $out/stages
+# High effort keeps the constraints and gives about 2% less cell area than
+# the default, which the outline frozen at RTL freeze needs since the RTL
+# has grown.
+synthesize -effort high -stages $out/stages
 write_hints $out/hints
 
 # Results
