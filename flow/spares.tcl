@@ -6,6 +6,9 @@
 # clock gate, and are stitched into the chains with the rest. Gates, ties
 # and tie nets are held from sizing and removal. The flops are not, because
 # the tree builder stops on a held flop.
+# Every spare is put on legal sites and made FIRM here, so that each later
+# legalization moves the logic around a cluster rather than the cluster.
+# Left movable, a spare flop was carried 5.5 um from its cluster's centre.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -44,7 +47,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc overlaps_macro {boxes x0 y0 x1 y1} {
+proc overlaps_box {boxes x0 y0 x1 y1} {
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
     if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
@@ -54,10 +57,41 @@ proc overlaps_macro {boxes x0 y0 x1 y1} {
   return 0
 }
 
+# Rows and sites
+# Cluster rows go on core rows and their cells on the site grid, with each
+# row's orientation. Taps and other fixed cells are kept clear. The flow
+# sources this file inside a procedure, so what clear_place reads is global.
+global fixed_boxes site_x site_width row_first row_ys
+set row_orients [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set row_orients $row_y [$row getOrient]
+  set site_width [[$row getSite] getWidth]
+  set site_x $row_x
+}
+set row_ys [lsort -integer [dict keys $row_orients]]
+set row_first [lindex $row_ys 0]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isFixed]} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc snap {value origin step} {
+  expr {$origin + int(round(double($value - $origin) / $step)) * $step}
+}
+
 # Place of a cluster
-# A grid point whose cluster would touch a keep-out moves to the nearest
-# clear place within half a pitch, in steps of one row, or is left out.
+# A grid point whose cluster would touch a keep-out or a fixed cell moves to
+# the nearest clear place whose edge stays within half a pitch of it, in
+# steps of one row, or is left out. The place comes back as its lower left
+# corner and its offset. Bounding the centre instead left out the clusters
+# beside the term tables, and registers in the channel between the tables
+# then stood over 20 um from any cluster.
 proc clear_place {boxes core centre_x centre_y width height reach_x reach_y step} {
+  global fixed_boxes site_x site_width row_first row_ys
   set best ""
   set best_distance ""
   set steps_x [expr {$reach_x / $step}]
@@ -70,13 +104,18 @@ proc clear_place {boxes core centre_x centre_y width height reach_x reach_y step
       if {$best_distance ne "" && $distance >= $best_distance} {
         continue
       }
-      set x0 [expr {$centre_x + $dx - $width / 2}]
-      set y0 [expr {$centre_y + $dy - $height / 2}]
+      set x0 [snap [expr {$centre_x + $dx - $width / 2}] $site_x $site_width]
+      set y0 [snap [expr {$centre_y + $dy - $height / 2}] $row_first $step]
       if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x0 + $width > [$core xMax] || $y0 + $height > [$core yMax]} {
         continue
       }
-      if {![overlaps_macro $boxes $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]} {
-        set best [list $x0 $y0]
+      if {[lsearch -integer $row_ys $y0] < 0 || [lsearch -integer $row_ys [expr {$y0 + $height - $step}]] < 0} {
+        continue
+      }
+      set x1 [expr {$x0 + $width}]
+      set y1 [expr {$y0 + $height}]
+      if {![overlaps_box $boxes $x0 $y0 $x1 $y1] && ![overlaps_box $fixed_boxes $x0 $y0 $x1 $y1]} {
+        set best [list $x0 $y0 $dx $dy]
         set best_distance $distance
       }
     }
@@ -144,6 +183,7 @@ dict for {kind entry} $spare_cells {
 set ties_per_cluster 3
 incr width [expr {$ties_per_cluster * [[$db findMaster $tie_master] getWidth]}]
 set row_width [expr {$width / 4 + int(1.4 * $micron)}]
+set row_width [expr {int(ceil(double($row_width) / $site_width)) * $site_width}]
 set cluster_height [expr {4 * $row_height}]
 
 # Clusters
@@ -159,13 +199,13 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     set centre_x [expr {[$core xMin] + int(($column + 0.5) * $pitch_x)}]
     set centre_y [expr {[$core yMin] + int(($row + 0.5) * $pitch_y)}]
     set place [clear_place $macro_boxes $core $centre_x $centre_y $row_width $cluster_height \
-      [expr {int($pitch_x / 2)}] [expr {int($pitch_y / 2)}] $row_height]
+      [expr {int(($pitch_x + $row_width) / 2)}] [expr {int(($pitch_y + $cluster_height) / 2)}] $row_height]
     if {$place eq ""} {
       incr left_out
       continue
     }
-    lassign $place x0 y0
-    if {$x0 != $centre_x - $row_width / 2 || $y0 != $centre_y - $cluster_height / 2} {
+    lassign $place x0 y0 dx dy
+    if {$dx != 0 || $dy != 0} {
       incr moved
     }
     set name "spare_$clusters"
@@ -215,8 +255,9 @@ for {set row 0} {$row < $spare_rows} {incr row} {
           set x $x0
           incr y $row_height
         }
+        $inst setOrient [dict get $row_orients $y]
         $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus FIRM
         incr x [[$inst getMaster] getWidth]
         if {$kind ne "flop"} {
           $inst setDoNotTouch 1
