@@ -79,11 +79,12 @@ export CTS_ARGS = -apply_ndr none -no_gate_clones -root_buf BUFx16f_ASAP7_75t_L 
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_slew 70 -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder may move the root gates from the centre towards their
-# loads. On dpd_t3 that built a tree two levels deeper than with the gates
-# held at the centre (562 against 331 buffers, 265 to 275 against 236 to 253
-# ps of latency at the tree), and on dpd the reverse (345 buffers free, 525
-# held), so each macro keeps the tree that is shallower.
-export CLOCK_GATES_HELD = $(if $(filter dpd_t3,$(TOP)),1,0)
+# loads, or they can be held where the floorplan puts them. Which tree comes
+# out shallower depends on the placement, so each macro keeps the one that
+# did on its own layout: dpd 8 levels held against 9 free (223.5 against
+# 236.9 ps of mean arrival), dpd_t3 7 free against 9 held (214.0 against
+# 239.6 ps).
+export CLOCK_GATES_HELD = $(if $(filter dpd,$(TOP)),1,0)
 export POST_CTS_TCL = $(FLOW_SETTINGS)/cts_done.tcl
 # Hold margin on top of the specification's 8 ps uncertainty, from the
 # endpoint-by-endpoint comparison of the flow's routed hold slack with
