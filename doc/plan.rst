@@ -277,7 +277,7 @@ Each SRAM is clocked by a buffer of its own, which stands beside the SRAM's root
 
 The mean insertion delay target is 250 ps at the slow corner, with at most one gate level between a root gate and a port register, and the port registers within 5% of the period (40.7 ps) of the mean arrival.
 
-The tree builder may move the root gates towards their loads. On ``dpd`` it does, and its tree is shallower so. On ``dpd_t3`` the gates are held at the centre through the tree, since the builder's own move gave it a tree two levels deeper on the layout of release 3.1 (run record Release 3.1).
+The tree builder may move the root gates towards their loads, or the gates can be held at the centre through the tree. Which tree comes out shallower depends on the placement, so each macro takes the choice that was shallower on its own layout. On the layouts of release 3.2 ``dpd`` holds its gates (8 levels against 9) and ``dpd_t3`` leaves them to the builder (7 levels against 9) (run record Release 3.2).
 
 Test
 ----
@@ -319,6 +319,8 @@ Floorplan
 
 The outline is (synthesized cell area with scan flops, plus macro area) / 0.53, at 1.4 : 1 width to height. It is derived from the first synthesis and fixed at RTL freeze. The clock tree, hold buffers and repair are expected to add about 15% of cell area, so the routed density ends near 60%.
 
+Synthesis runs at high effort, which gives about 2% less cell area than the default effort at the same constraints. The RTL has grown since the freeze, and at the default effort ``dpd`` would fill 54.27% of its core at the floorplan. At high effort it fills 53.48%, and ``dpd_t3`` 52.22%.
+
 - The adapter SRAM sits flush with the west edge in the south-west corner, pins facing east, with the rotation unit and adapter logic east of it along the south edge.
 - The capture SRAM sits flush with the south edge east of the adapter logic, pins facing the observation pins and the adapter.
 - The west pins (``smp_*``, ``sts_*``, ``rst_n``) lie in the strip above the adapter SRAM. The input registers, envelope and control sit in the north-west.
@@ -338,7 +340,7 @@ The list names cells by patterns that use ``*`` alone, because the timing engine
 Spare cells
 -----------
 
-From release 2.0 the block carries spare cells for metal-only changes after tape-out. Their clusters stand on a grid of 10 by 6 points over the core, 17.2 um apart in x and 20.5 um in y. A cluster must stay 4.32 um (twice the macro halo) from every macro, which keeps it off the macros, their halos and the channels between the term tables. A grid point whose cluster would break that moves to the nearest clear place within half a pitch, and is left out where there is none. Six points move (beside the capture SRAM and at the west end of the term tables) and six are left out (four over the adapter SRAM and two over the term tables), which leaves 54 clusters. Away from the macros every point of the core is within 13.4 um of a cluster centre, half the diagonal of a grid cell. Beside the macros it is farther: on the routed layout of trial C (run record Release 2.0 attempts) the farthest register lay 19.6 um from the centre of its nearest cluster in a straight line and 27.5 um along x and y, and 99% of the registers lay within 13.0 um and 18.3 um. The 73 registers beyond 20 um along x and y sit beside the term tables and the channel between them, which no cluster may enter.
+From release 2.0 the block carries spare cells for metal-only changes after tape-out. Their clusters stand on a grid of 10 by 6 points over the core, 17.2 um apart in x and 20.5 um in y. A cluster must stay 4.32 um (twice the macro halo) from every macro, which keeps it off the macros, their halos and the channels between the term tables. A grid point whose cluster would break that moves to the nearest clear place at which the cluster's edge stays within half a pitch of the point, and is left out where there is none. In ``dpd`` the four points over the adapter SRAM are left out, which leaves 56 clusters, and in ``dpd_t3`` three, which leaves 57. The two points over ``dpd``'s term tables move just east of them, so that registers in the channel between the tables keep a cluster within reach. Away from the macros every point of the core is within 13.4 um of a cluster centre, half the diagonal of a grid cell. Beside the macros it is farther: on the routed layout of trial C (run record Release 2.0 attempts) the farthest register lay 19.6 um from the centre of its nearest cluster in a straight line and 27.5 um along x and y, and 99% of the registers lay within 13.0 um and 18.3 um. The 73 registers beyond 20 um along x and y sit beside the term tables and the channel between them, which no cluster may enter.
 
 =========== ===== ====================================================================
 cell        count use
@@ -358,9 +360,9 @@ TIEHIx1     1     a constant one
 TIELOx1     3     ties every input low, ten loads each
 =========== ===== ====================================================================
 
-The mix follows the clipping-flag ECO of release 1.2, which took 10 flops, 11 NAND2 and NOR2 gates, 9 and-or gates (AO21, AO32, AO331, OAI22), 5 AND and OR gates, 2 buffers and 19 inverters, and the gates that such fixes usually need. Most registers of the design have a synchronous reset and an enable, and one such bit takes a spare flop, two inverters (Q from QN, and the enable's inverse), an AOI22 as the hold multiplexer and a NOR2 with the reset. A cluster can therefore build one such bit and a plain register beside it, or two such bits with gates from a neighbouring cluster. The kit's 7.5-track library has no two-input multiplexer, so AO22x1 and AOI22x1 stand in for it. Only cells of whole drive are used, because the fractional ones are barred (Cells kept out). A cluster holds 16 spares and three tie cells, so the block carries 864 spares (1.4% of the placed cells, more than the 1% first aimed at, for the enabled register bit) and 162 tie cells, 1,026 cells in all and 118 um^2.
+The mix follows the clipping-flag ECO of release 1.2, which took 10 flops, 11 NAND2 and NOR2 gates, 9 and-or gates (AO21, AO32, AO331, OAI22), 5 AND and OR gates, 2 buffers and 19 inverters, and the gates that such fixes usually need. Most registers of the design have a synchronous reset and an enable, and one such bit takes a spare flop, two inverters (Q from QN, and the enable's inverse), an AOI22 as the hold multiplexer and a NOR2 with the reset. A cluster can therefore build one such bit and a plain register beside it, or two such bits with gates from a neighbouring cluster. The kit's 7.5-track library has no two-input multiplexer, so AO22x1 and AOI22x1 stand in for it. Only cells of whole drive are used, because the fractional ones are barred (Cells kept out). A cluster holds 16 spares and three tie cells, so ``dpd`` carries 896 spares (1.5% of the placed cells, more than the 1% first aimed at, for the enabled register bit) and 168 tie cells, 1,064 cells in all and 122 um^2.
 
-The spares are placed after global placement, before the chains are stitched, and legalized with the other cells. Their instances are named ``spare_N_KIND_I`` (``spare_17_nand2_0``, say) and the tie cells ``spare_N_tie_I``, whose nets are ``spare_N_tied_I``. Every input is tied low and every gate output is left open. Gates, tie cells and tie nets are held from sizing and removal. The flops are not held, because the tree builder stops on a held flop, and the spare-cell check holds their cell and place instead.
+The spares are placed after global placement, before the chains are stitched. Each cluster row goes on a core row, with its cells on the site grid in the row's orientation and clear of taps, and every spare is fixed in place there (FIRM), so that each legalization moves the other cells around the clusters. Their instances are named ``spare_N_KIND_I`` (``spare_17_nand2_0``, say) and the tie cells ``spare_N_tie_I``, whose nets are ``spare_N_tied_I``. Every input is tied low and every gate output is left open. Gates, tie cells and tie nets are held from sizing and removal. The flops are not held from sizing, because the tree builder stops on such a flop, and the spare-cell check holds their cell instead.
 
 A spare flop has its D tied low, its SE on ``scan_en`` and its SI and QN in a scan chain. Its clock comes from the 16 registers nearest to its cluster, taken above any fine-grained clock gate: the output of a root gate, or the ungated clock. Both flops of a cluster take the domain that most of those registers are in, unless the next domain has at most three fewer, in which case each flop takes one of the two. A cluster beside both the control unit (ungated) and the forward path (forward gate) then offers a flop on each, because a fix of the parser needs edges while transmit is off, when the forward gate is closed. A flop that a fix takes runs whenever the registers around it can, and the fix adds its own enable where it needs one. Putting a spare flop to use changes only metal, its D and the gates in front of it.
 
