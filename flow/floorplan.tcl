@@ -1,5 +1,11 @@
 # Pins and macros, placed along the data flow
 
+# Cells kept out
+# The flow's floorplan step repairs timing after this script without setting
+# the cell list, as its later steps do, so the list is set here. Without it a
+# repair at the floorplan sized thousands of cells to barred fractional drives.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
