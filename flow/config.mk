@@ -81,10 +81,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder may move the root gates from the centre towards their
 # loads, or they can be held where the floorplan puts them. Which tree comes
 # out shallower depends on the placement, so each macro keeps the one that
-# did on its own layout: dpd 8 levels held against 9 free (223.5 against
-# 236.9 ps of mean arrival), dpd_t3 7 free against 9 held (214.0 against
+# did on its own layout. On release 3.2's layouts both leave the gates to
+# the builder: dpd 340 buffers free against 456 held (206.2 against 215.8
+# ps of mean arrival), dpd_t3 7 levels free against 9 held (214.0 against
 # 239.6 ps).
-export CLOCK_GATES_HELD = $(if $(filter dpd,$(TOP)),1,0)
+export CLOCK_GATES_HELD = 0
 export POST_CTS_TCL = $(FLOW_SETTINGS)/cts_done.tcl
 # Hold margin on top of the specification's 8 ps uncertainty, from the
 # endpoint-by-endpoint comparison of the flow's routed hold slack with
