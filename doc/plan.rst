@@ -277,7 +277,7 @@ Each SRAM is clocked by a buffer of its own, which stands beside the SRAM's root
 
 The mean insertion delay target is 250 ps at the slow corner, with at most one gate level between a root gate and a port register, and the port registers within 5% of the period (40.7 ps) of the mean arrival.
 
-The tree builder may move the root gates towards their loads, or the gates can be held at the centre through the tree. Which tree comes out shallower depends on the placement, so each macro takes the choice that was shallower on its own layout. On the layouts of release 3.2 ``dpd`` holds its gates (8 levels against 9) and ``dpd_t3`` leaves them to the builder (7 levels against 9) (run record Release 3.2).
+The tree builder may move the root gates towards their loads, or the gates can be held at the centre through the tree. Which tree comes out shallower depends on the placement, so each macro takes the choice that was shallower on its own layout. On the layouts of release 3.2 both macros leave them to the builder: ``dpd``'s tree has 340 buffers against 456 with the gates held, and ``dpd_t3``'s 7 levels against 9 (run record Release 3.2).
 
 Test
 ----
