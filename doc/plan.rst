@@ -18,7 +18,7 @@ core                         172.368 x 123.120 um at (2.16, 2.16), 21,222 um2
 utilization at the floorplan 53.0% of the core, cells with scan flops and macros
 ============================ ===================================================
 
-The cells that release 2.1's change and release 3.1's repair add lie inside the same outline, so ``dpd``'s utilization at the floorplan is 54.35% at release 3.1, beyond the floorplan check's 53% +- 1, a miss listed in ``signoff/pending``.
+The cells that release 2.1's change and the control repairs of releases 3.1 and 3.2 add lie inside the same outline. With synthesis at high effort (Floorplan) ``dpd``'s utilization at the floorplan is 53.49% at release 3.2, inside the floorplan check's 53% +- 1.
 
 Sizing
 ------
@@ -319,7 +319,7 @@ Floorplan
 
 The outline is (synthesized cell area with scan flops, plus macro area) / 0.53, at 1.4 : 1 width to height. It is derived from the first synthesis and fixed at RTL freeze. The clock tree, hold buffers and repair are expected to add about 15% of cell area, so the routed density ends near 60%.
 
-Synthesis runs at high effort, which gives about 2% less cell area than the default effort at the same constraints. The RTL has grown since the freeze, and at the default effort ``dpd`` would fill 54.27% of its core at the floorplan. At high effort it fills 53.48%, and ``dpd_t3`` 52.22%.
+Synthesis runs at high effort, which gives about 2% less cell area than the default effort at the same constraints. The RTL has grown since the freeze, and at the default effort ``dpd`` would fill 54.27% of its core at the floorplan. At high effort it fills 53.49%, and ``dpd_t3`` 52.22%.
 
 - The adapter SRAM sits flush with the west edge in the south-west corner, pins facing east, with the rotation unit and adapter logic east of it along the south edge.
 - The capture SRAM sits flush with the south edge east of the adapter logic, pins facing the observation pins and the adapter.
