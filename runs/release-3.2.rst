@@ -115,4 +115,14 @@ mutants caught                      29/30, 19/20   29/30, 19/20   29/30, 19/20  
 
 Setup slack is 7 to 8 ps lower on both macros, ``dpd``'s clock slew, hold buffers and SLVT share rose, and ``dpd_t3``'s port registers stand further from the mean and its standard cells draw 0.59 mW more; the other figures held or improved. The worst setup paths were not traced against release 3.1's. Forward latency, rates, adapter cycles per pair and the bench figures did not move. The survivors are 23 and 102 on both, as before.
 
-What was not run, or rests on something weaker: the SRAMs' typical-only views make every figure through them, the power and the drop estimates; the DRC deck ran on a sample of windows; the rtl check rests the compare points above on random cycles; no release run (``make release``) was made of release 3.2; the change was not given a separate review of the kind that release 3.1's repair had, beyond the cases above.
+What was not run, or rests on something weaker: the SRAMs' typical-only views make every figure through them, the power and the drop estimates; the DRC deck ran on a sample of windows; the rtl check rests the compare points above on random cycles; the change was not given a separate review of the kind that release 3.1's repair had, beyond the cases above.
+
+Release run
+-----------
+
+``make release`` built commit a4f97d8, whose sources, flow and sign-off configuration are those of 2fbafcf, with ``runs/signoff.csv`` renewed, in a clean clone with an empty build folder at six flow threads and four jobs for each sign-off run, from 00:35 to 01:52 UTC. Both routed DEFs came out at the checksums of ``runs/release-3.2.sha256``. The two sign-off runs ended::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dpd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+   SIGNOFF PASS dpd_t3: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels

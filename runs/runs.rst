@@ -71,6 +71,8 @@ release-3.2 dpd     47bd6cc  selected checks  +19.7     0         +9.3      -   
 release-3.2 t3      47bd6cc  selected checks  +14.1     0         +8.8      -          -     -
 release-3.2 dpd     2fbafcf  whole sign-off   +15.4     0         +8.6      0          0     9,521 cells, 56.8%
 release-3.2 t3      2fbafcf  whole sign-off   +14.1     0         +8.8      0          0     11,123 cells, 55.1%
+release-3.2 dpd     a4f97d8  whole sign-off   +15.4     0         +8.6      0          0     9,521 cells, 56.8%
+release-3.2 t3      a4f97d8  whole sign-off   +14.1     0         +8.8      0          0     11,123 cells, 55.1%
 =================== ======== ================ ========= ========= ========= ========== ===== ==================
 
 The hold-and-power-1.0 row is release 1.0's layout rebuilt with one more database, on which the measurements were made, with the flow's slack after the routing ECO. The attempts rows are flow runs from changes to the layout scripts, A to E not committed and F committed as a6ef56d, with the flow's slack after the routing ECO and sign-off's slack, clocks, electrical and placement checks on C and F (see the record Hold repair at the frozen outline, attempts). The first release-1.1 row is the record run, which renewed ``runs/signoff.csv``, and the second the release run (``make release``), which compared its figures with it. The eco-1.2 rows are the clipping ECO on release 1.1's routed layout, with the flow's slack after its ECO stage and, for A, sign-off's selected checks, whose electrical check failed on seven slew violations (see the record Clipping-flag ECO, plan review and attempts). The first release-1.2 row is the ECO's record run, which added the ``dpd_eco`` rows to ``runs/signoff.csv``, and the second its release run, which compared its figures with them (see the record Release 1.2).
@@ -83,7 +85,7 @@ The t3-first-layout rows are the derivative's first layout, on its copy before t
 
 The release-3.1 rows are the first layouts after the control repair, with sign-off's slack and electrical checks (the derivative's with its root gates free at 6f82570 and held at f365b1c), the record run of both macros, and the release run on a new machine, in which ``dpd`` passed and the derivative's gate-level runs timed out, and the derivative's whole sign-off again on the same build with doubled time-outs at cd3e872 (see the record Release 3.1). The first record run, at 6f82570, was stopped when the derivative's own checks failed, and has no row.
 
-The release-3.2 rows are the first layouts after the READ-hold repair with release 3.1's flow, with sign-off's slack, electrical, clocks and power checks, and their record run at f9df270, which passed sign-off but missed the floorplan target on ``dpd``; the layouts with synthesis at high effort, fixed spares and the root-gate choice of 47bd6cc, with sign-off's slack, electrical and clocks checks, whose ``dpd`` carried cells of barred drives from the floorplan repair; and the record run at 2fbafcf (see the record Release 3.2). A record run started at 889e0e4 was stopped when continuous integration found those barred cells, and has no row.
+The release-3.2 rows are the first layouts after the READ-hold repair with release 3.1's flow, with sign-off's slack, electrical, clocks and power checks, and their record run at f9df270, which passed sign-off but missed the floorplan target on ``dpd``; the layouts with synthesis at high effort, fixed spares and the root-gate choice of 47bd6cc, with sign-off's slack, electrical and clocks checks, whose ``dpd`` carried cells of barred drives from the floorplan repair; the record run at 2fbafcf, and the release run at a4f97d8, which compared its figures with it (see the record Release 3.2). A record run started at 889e0e4 was stopped when continuous integration found those barred cells, and has no row.
 
 
 Synthesis slack is synthesis's own estimate, with ideal clocks and wires by fan-out. Placement slack has ideal clocks and estimated wires. Cell area counts scan flops, and the percentage is sign-off's utilization with taps and macros.
